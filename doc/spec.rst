@@ -91,16 +91,15 @@ Top units
      - Job
    * - Allocation input
      - ``rob_alloc_in``
-     - lane registers, SEC correction and count, per-view credit counters, an extra register
-       stage towards the east slices
+     - lane registers, SEC correction and count, per-view credit counters
    * - Return crossbar
      - ``rob_return_xbar``
      - a two-entry buffer per return port from which either entry may leave, one return a cycle
        into each slice, round robin among the ports that hold its view
    * - Attribute tables
      - ``rob_attr``
-     - one fakeram_256x64 per view read at the primitive index of each released fragment, a
-       holding register after each table, ``REL_PRIM``, the register access slot and the forced
+     - one fakeram_256x64 per view read at the primitive index of each released fragment, two
+       holding registers after each table, ``REL_PRIM``, the register access slot and the forced
        release stop
    * - Blend crossbar
      - ``rob_blend_xbar``
@@ -189,9 +188,9 @@ Top pipelines
 Allocation input
    Each lane's ``alN_valid`` and ``alN_data`` are registered at the west edge. The next stage
    computes the Hamming syndrome over the 40 received bits, flips the named field bit and counts
-   a nonzero syndrome (BATUQUE-ROB interface, Data fields). Its register drives the west slices
-   (0 and 2) directly and the east slices (1 and 3) through one more register, since those are
-   about 200 um away. The credit counter of view N starts at 512, loses one on each ``alN``
+   a nonzero syndrome (BATUQUE-ROB interface, Data fields). Its register drives the slice
+   directly. The east slices (1 and 3) are about 200 um from the west edge, which a buffered
+   route covers within the slice boundary budget below. The credit counter of view N starts at 512, loses one on each ``alN``
    transfer and gains one on each ``rel_credit`` pulse. ``alN_ready`` is a flop that is high
    while the counter will be nonzero after this cycle and the core is out of reset.
 
@@ -225,19 +224,22 @@ Release path
         - ``boN`` transfer when the blend unit is ready
 
    The sixth cycle that BATUQUE-ROB interface, Latency and rate allows is taken by the forced
-   release stop below, which holds fragments already issued for one cycle.
+   release stop below, which holds a fragment at the top input register for one cycle.
 
 Attribute stage
-   The holding register keeps the table word for as long as the fragment waits for the blend
+   The top input register of each view is backed by a one-entry skid, since ``iss_ready`` is a
+   flop. Each view has two holding registers after its table. A fragment takes a holding register
+   in the cycle in which its read is made, and the table word is loaded into it in the next
+   cycle. The holding register keeps the word for as long as the fragment waits for the blend
    crossbar, because the SRAM's read data is not held after a cycle without chip enable or after
-   another read. A zero-mask fragment passes the stage in its turn without a read and is dropped
-   there. Every fragment that passes the stage loads its primitive index into ``REL_PRIM`` of
-   its view and sets bit 8.
+   another read. A zero-mask fragment passes the stage in its turn without a read, and leaves at
+   the blend crossbar without a blend transfer. Every fragment that passes the stage loads its
+   primitive index into ``REL_PRIM`` of its view and sets bit 8.
 
    A register access takes view V's table only in a cycle in which the release does not read it.
-   When the view releases every cycle, the access waits. After 16 cycles of waiting the top holds
-   the view's ``iss_ready`` low for one cycle, which leaves one cycle without a table read, so the
-   access waits at most 20 ``clk`` cycles. An ``ATTR_LO`` write goes only to the staging
+   When the view releases every cycle, the access waits. After 16 cycles of waiting the view's
+   release skips one read, and its fragment stays one cycle longer in the top input register,
+   so the access waits at most 20 ``clk`` cycles. An ``ATTR_LO`` write goes only to the staging
    register, and an ``ATTR_HI`` write commits all 64 bits in one table cycle, so a release never
    reads a half-written word.
 
@@ -263,8 +265,9 @@ Register block
    register and raises its acknowledge level, which crosses back through ``rob_sync``. On the
    synchronized rise, the register side loads ``rp_rdata`` from the held read data and raises
    ``rp_ack`` in the same edge. The core side also drives a busy level from taking a request
-   until its acknowledge has fallen again. It crosses back through ``rob_sync``, and after
-   ``rp_rst_n`` the register side takes no request until it is low. Counters, flags and
+   until its acknowledge has fallen again. It crosses back through ``rob_sync``, and the register
+   side takes a request only while both the synchronized busy and acknowledge are low. After
+   ``rp_rst_n`` this keeps a new request out until the core side has finished an old one. Counters, flags and
    ``REL_PRIM`` live in the ``clk`` domain and are read by the core side.
 
 TAP and MBIST sequencer
@@ -485,9 +488,9 @@ a clock-to-output or a setup plus a wire:
      - Planned
      - Budget
    * - top flop to slice pin
-     - 97 ps clock-to-output, a buffered route of up to 150 um from the spine (about 60 ps), up
-       to 30 ps of clock spread at the port registers
-     - about 190 ps
+     - 97 ps clock-to-output, a buffered route of up to 200 um (the allocation fields to the
+       east slices, about 100 ps), up to 30 ps of clock spread at the port registers
+     - about 230 ps
      - 400 ps
    * - slice pin to its input flop
      - a short route at the port edge and setup
@@ -741,9 +744,10 @@ flops and stitches the chains on the database.
 
 The chains of a level are balanced in length. Scan exceptions:
 
-- The TAP flops and the MBIST sequencer's ``tck``-side flops are on no chain. The TAP is the
-  test controller and must keep its state through scan, and its flops are asynchronous-reset
-  types (DFFASRHQNx1), for which ASAP7 has no scan version.
+- No chain runs on ``tck``, so the TAP flops and the MBIST sequencer's ``tck``-side flops (its
+  done synchronizer) are on no chain. The TAP is the test controller and must keep its state
+  through scan, and its flops are asynchronous-reset types (DFFASRHQNx1), for which ASAP7 has no
+  scan version.
 - The SRAMs are not scanned. ``test_mode`` holds every chip enable low through shift and capture,
   and MBIST covers the arrays.
 
