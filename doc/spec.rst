@@ -118,7 +118,8 @@ Top units
    * - MBIST sequencer
      - ``rob_mbist_seq``
      - starts a run on a rise of the run level seen after ``rst_n``, holds the core in reset,
-       runs the four slice engines and the top engine, collects done and the 28 fail bits, and
+       runs the slice engines and the top's table engines, collects done and the 28 fail bits,
+       and
        keeps the core in reset after the run until the next ``rst_n``
 
 SRAMs sit only inside their wrappers ``rob_sram_128x64``, ``rob_sram_256x34`` and
@@ -276,9 +277,9 @@ TAP and MBIST sequencer
    is ``trst_n`` directly. The run level (``MBIST_CTRL``) crosses to ``clk`` through
    ``rob_sync``. ``rst_n`` clears the sequencer, which must then see the level at 0 before a rise
    starts a run. A run holds the core in reset, selects the MBIST port of every wrapper, and
-   raises ``mbist_run`` to the four slice engines and the top's engine at once. Done is the AND of
-   the five engines' done. It crosses to ``tck`` through ``rob_sync``, and the 28 fail bits cross
-   as data qualified by it. After the run ends or is stopped, the sequencer keeps the core in
+   starts the four slice engines (``mbist_run``) and the top's four table engines at once. When
+   every engine is done, the sequencer loads the 28 fail bits and raises done. Done crosses to
+   ``tck`` through ``rob_sync``, and the fail bits cross as data qualified by it. After the run ends or is stopped, the sequencer keeps the core in
    reset until the next ``rst_n``.
 
 Sizes and margins
