@@ -324,22 +324,22 @@ Counting the slice ports of BATUQUE-ROB interface, Slice ports, gives:
    * - total
      - 283
 
-On M5 at its 48 nm pitch the 283 pins need 13.6 um of edge. We place them at every third track,
-about 41 um, centered on the scoreboard on the long edge that faces the spine.
+On M5 at its 48 nm pitch the 283 pins need 13.6 um of edge. We place them at every fourth
+track, 283 x 4 x 0.048 = 54 um, centered on the long edge that faces the spine, where the
+scoreboard sits.
 
 Top die and spine
 ~~~~~~~~~~~~~~~~~
 
 The four slices sit 2x2 around a central spine. The spine's height is set by the 42 um of the
-attribute SRAMs (fakeram_256x64, 16.72 x 42 um) with 5 um of clearance on each side, so it is
-52 um high, and as wide as the slice pair, 2 x 126 + 10 = 262 um. Its logic is 16,000 cells,
-about 2,470 um2 at the slice's cell density, and the four tables take 4 x 16.72 x 42 = 2,809 um2,
-so the spine is at about 39% and leaves room for the crossbars' wiring. The die is planned at:
-
-- width 2 x 126 + 10 (middle channel) + 2 x 2 (west and east pin margins) = 266 um
-- height 2 x 84 + 52 + 2 x 10 (channels between the slice rows and the spine) = 240 um
-
-Every channel is plain (no cells) and 10 um wide at most. The die is about 63,840 um2.
+attribute SRAMs (fakeram_256x64, 16.72 x 42 um) with 5 um above and below them, which hold the
+register rows that meet the slice ports, so it is 52 um high. It is as wide as the slice pair,
+2 x 126 + 10 = 262 um, where the 10 um is the plain channel between the two slices of a row.
+Its logic is 16,000 cells, about 2,470 um2 at the slice's cell density, and the four tables take
+4 x 16.72 x 42 = 2,809 um2, so the spine is at about 39% and leaves room for the crossbars'
+wiring. The slices abut the spine and reach the die edges, so the die is planned at
+262 x (2 x 84 + 52) = 262 x 220 um, about 57,600 um2. The plan's first estimate of
+266 x 240 um held margins that this floorplan does not need.
 
 Pin edges
 ~~~~~~~~~
@@ -375,7 +375,7 @@ pitch). The 712 south pins need 712 x 0.064 = 45.6 um of tracks. The M7 straps t
 onto the slices take about a sixth of the tracks over that span (planned), so the south pins
 need about 55 um, centered on the middle channel, and the 324 north pins about 25 um. The
 floorplan script counts the free M7 tracks between the straps. Each north or south pin is an
-unbuffered M7 run of about 84 + 10 = 94 um to the spine, roughly 8 ps. The west and east pins
+unbuffered M7 run of about 84 um across a slice to the spine, roughly 8 ps. The west and east pins
 sit within the spine's 52 um on M4 and M6, which at 48 and 64 nm pitch hold 170 pins in under
 10 um.
 
@@ -446,7 +446,7 @@ specification's locked figures:
    * - ``srN_*``
      - 500 ps
      - 470 ps
-     - port buffer registers sit in the spine at the end of a 94 um M7 run (about 8 ps)
+     - port buffer registers sit in the spine at the end of an 84 um M7 run (about 8 ps)
    * - ``alN_*``
      - 450 ps
      - 520 ps
@@ -454,7 +454,7 @@ specification's locked figures:
    * - ``cpN_*``
      - 400 ps
      - 570 ps
-     - ``rob_cmpl`` registers at the end of a 94 um M7 run
+     - ``rob_cmpl`` registers at the end of an 84 um M7 run
    * - ``boN_*``
      - 400 ps
      - 570 ps
@@ -520,7 +520,7 @@ Power and IR
 ~~~~~~~~~~~~
 
 The power virus is the testbench's workload run (see Verification). The planned power is 100 to
-130 mW on the 0.064 mm2 die, about 1.8 W/mm2.
+130 mW on the 0.058 mm2 die, 1.7 to 2.3 W/mm2.
 
 The SRAMs are counted at the specification's figures of 1.5 mW per 256-word macro and 1.0 mW
 per 128-word macro. The 16 color banks at 1.0, 8 field macros at 1.5 and 4 attribute tables at
@@ -537,8 +537,8 @@ to its cells), because the bump pitch dominates and a block's own grid drops abo
 limit at clock buffers is 1.6% at virus power, shared as 1.3% top and 0.3% slice.
 
 Bumps sit at a 48 um pitch over the whole die, VDD and VSS interleaved, so each rail has one bump
-per 2 x 48 x 48 = 4,608 um2, about 14 bumps per rail on 63,840 um2. At 130 mW and 0.7 V that is
-about 13 mA a bump. Each bump is an IR source spread over its pad area on the M9 straps under it
+per 2 x 48 x 48 = 4,608 um2, about 12 bumps per rail on 57,600 um2. At 130 mW and 0.7 V that is
+about 15 mA a bump. Each bump is an IR source spread over its pad area on the M9 straps under it
 (a 16 um pad, planned), not a single point, since M9 is thin and a point source reads about twice
 the drop. M8 and M9 carry only power, and M7 straps drop it onto the slices' M6 supply pins.
 The M8 and M9 strap widths and pitches are sized from a grid-only IR run at the floorplan, before
@@ -579,13 +579,11 @@ Top
 
               north: sr0..sr3 on M7, about 25 um, centered on the middle channel
    +------------------------+----+------------------------+
-   |      u_slice0 (R0)     | ch |      u_slice1 (R0)     |  ports on their south edge
+   |      u_slice0 (R0)     | ch |      u_slice1 (R0)     |  84 um, ports on their south edge
    +------------------------+----+------------------------+
-   |                    channel, 10 um                    |
  W | alloc in | return xbar | attribute SRAMs | blend xbar | regs, TAP | E   spine 262 x 52 um
-   |                    channel, 10 um                    |
    +------------------------+----+------------------------+
-   |      u_slice2 (MX)     | ch |      u_slice3 (MX)     |  ports on their north edge
+   |      u_slice2 (MX)     | ch |      u_slice3 (MX)     |  84 um, ports on their north edge
    +------------------------+----+------------------------+
               south: bo0..bo3 and cp0..cp3 on M7, about 55 um, centered
 
@@ -872,5 +870,5 @@ Our own scripts in ``make signoff`` cover what the command does not measure:
    * - SLVT share
      - at most 25% of the standard cells of each final netlist, taps, fillers and decaps aside
    * - utilization and outline
-     - slice a 3:2 rectangle, placed and final utilization within 54% to 58%, top channels at
+     - slice a 3:2 rectangle, placed and final utilization within 54% to 58%, top channel at
        most 10 um
