@@ -157,9 +157,10 @@ Power
 
 The block has one supply, VDD with VSS, at 0.7 V typical and 0.63 V at the slow corner. It needs
 bumps at a 48 um pitch over its whole outline, VDD and VSS alternating, each landing on the
-block's M9 straps. The M8 and M9 mesh is sized from a grid-only IR run at the floorplan. The static drop from the bumps
-to any cell stays within 3% per rail at 1.25 times the power-virus power, and within 2% at every
-clock buffer. The virus power is planned at 100 to 130 mW, of which the 28 SRAMs take 34 mW.
+block's M9 straps. The M8 and M9 mesh is sized from a grid-only IR run at the floorplan. The
+static drop from the bumps to any cell stays within 3% per rail at 1.25 times the power-virus
+power, and within 2% at every clock buffer. The virus power is planned at 100 to 130 mW, of
+which the 28 SRAMs take 34 mW.
 The IR reports name the testbench's workload run as their activity.
 
 Hand-off views

@@ -119,14 +119,13 @@ Top units
      - ``rob_mbist_seq``
      - starts a run on a rise of the run level seen after ``rst_n``, holds the core in reset,
        runs the slice engines and the top's table engines, collects done and the 28 fail bits,
-       and
-       keeps the core in reset after the run until the next ``rst_n``
+       and keeps the core in reset after the run until the next ``rst_n``
 
 SRAMs sit only inside their wrappers ``rob_sram_128x64``, ``rob_sram_256x34`` and
 ``rob_sram_256x64``, which hold the MBIST port select and keep the chip enable low while
 ``test_mode`` is high. Clock gates are ``rob_clock_gate`` (the library's ICG with its test enable
 on ``scan_en``) and synchronizers are ``rob_sync`` (two flops). The March C- engine ``rob_march``
-serves one macro and is shared by ``rob_mbist`` and the top's engine.
+serves one macro, in ``rob_mbist`` and in the top's table engines alike.
 
 Slice pipelines
 ---------------
@@ -191,9 +190,10 @@ Allocation input
    computes the Hamming syndrome over the 40 received bits, flips the named field bit and counts
    a nonzero syndrome (BATUQUE-ROB interface, Data fields). Its register drives the slice
    directly. The east slices (1 and 3) are about 200 um from the west edge, which a buffered
-   route covers within the slice boundary budget below. The credit counter of view N starts at 512, loses one on each ``alN``
-   transfer and gains one on each ``rel_credit`` pulse. ``alN_ready`` is a flop that is high
-   while the counter will be nonzero after this cycle and the core is out of reset.
+   route covers within the slice boundary budget below. The credit counter of view N starts at
+   512, loses one on each ``alN`` transfer and gains one on each ``rel_credit`` pulse.
+   ``alN_ready`` is a flop that is high while the counter will be nonzero after this cycle and
+   the core is out of reset.
 
 Return crossbar
    Each return port has a two-entry buffer, and either entry may leave, since returns carry no
@@ -268,8 +268,8 @@ Register block
    ``rp_ack`` in the same edge. The core side also drives a busy level from taking a request
    until its acknowledge has fallen again. It crosses back through ``rob_sync``, and the register
    side takes a request only while both the synchronized busy and acknowledge are low. After
-   ``rp_rst_n`` this keeps a new request out until the core side has finished an old one. Counters, flags and
-   ``REL_PRIM`` live in the ``clk`` domain and are read by the core side.
+   ``rp_rst_n`` this keeps a new request out until the core side has finished an old one.
+   Counters, flags and ``REL_PRIM`` live in the ``clk`` domain and are read by the core side.
 
 TAP and MBIST sequencer
    ``rob_tap`` holds the state machine, the 4-bit instruction register and the data registers of
@@ -279,8 +279,8 @@ TAP and MBIST sequencer
    starts a run. A run holds the core in reset, selects the MBIST port of every wrapper, and
    starts the four slice engines (``mbist_run``) and the top's four table engines at once. When
    every engine is done, the sequencer loads the 28 fail bits and raises done. Done crosses to
-   ``tck`` through ``rob_sync``, and the fail bits cross as data qualified by it. After the run ends or is stopped, the sequencer keeps the core in
-   reset until the next ``rst_n``.
+   ``tck`` through ``rob_sync``, and the fail bits cross as data qualified by it. After the run
+   ends or is stopped, the sequencer keeps the core in reset until the next ``rst_n``.
 
 Sizes and margins
 -----------------
@@ -375,9 +375,9 @@ pitch). The 712 south pins need 712 x 0.064 = 45.6 um of tracks. The M7 straps t
 onto the slices take about a sixth of the tracks over that span (planned), so the south pins
 need about 55 um, centered on the middle channel, and the 324 north pins about 25 um. The
 floorplan script counts the free M7 tracks between the straps. Each north or south pin is an
-unbuffered M7 run of about 84 um across a slice to the spine, roughly 8 ps. The west and east pins
-sit within the spine's 52 um on M4 and M6, which at 48 and 64 nm pitch hold 170 pins in under
-10 um.
+unbuffered M7 run of about 84 um across a slice to the spine, roughly 8 ps. The west and east
+pins sit within the spine's 52 um on M4 and M6, which at 48 and 64 nm pitch hold 170 pins in
+under 10 um.
 
 Scoreboard depth and throughput
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -395,8 +395,8 @@ sustains min(1, ``SB_DEPTH`` / occupancy) fragments a cycle. We keep two entries
 the planned slice size, unless the compare path then misses timing. It is planned at 56, which
 gives 56 / 49 > 1 and full rate. The requirements' figure of 0.8 fragments a cycle at 32 entries
 counts only the 40-cycle round trip. With the whole 48-cycle occupancy, 32 entries would give
-32 / 48 = 0.67, which is why the floor is 51. The tag is 6 bits, so 64 is the largest depth that
-the ports carry.
+32 / 48 = 0.67, so the requirements' range of 32 to 64 is narrowed to 51 to 64. The tag is 6
+bits, so 64 is the largest depth that the ports carry.
 
 Scoreboard path
 ~~~~~~~~~~~~~~~
@@ -555,22 +555,24 @@ Slice
 
                           north edge, 126 um
    +--------------------------------------------------------------+
-   |   +-------+ : +-------+            +-------+ : +-------+      |
-   |   |bank 0 |:::|bank 1 |            |bank 2 |:::|bank 3 |      |
-   |   +-------+ : +-------+            +-------+ : +-------+      |
-   | +--+         color queues, head prefetch and staging      +--+ |  84 um
-   | |F0|::        sample-mask array (512 x 4)              ::|F1| |
-   | +--+     allocation   | scoreboard | issue |   return     +--+ |
+   |           +--------+--------+--------+--------+               |
+   |           | bank 0 | bank 1 | bank 2 | bank 3 |               |
+   |           +::::::::+::::::::+::::::::+::::::::+               |
+   | +--+        color queues, head prefetch and staging      +--+ |
+   | |F0|::       sample-mask array (512 x 4)               ::|F1| |  84 um
+   | +--+                                                     +--+ |
+   |       allocation  |  scoreboard  |  issue  |  return          |
    +--------------------------------------------------------------+
-                south edge: 283 pins on M5, centered on the scoreboard
+             south edge, 283 pins on M5, centered on the scoreboard
 
-``:::`` marks the macros' pin edges. fakeram pins are all on one short side on M4, so the macros
-are placed R0 or MY only. Banks 0 and 1 form a mirrored pair with their pin edges facing a shared
-column of queue logic, and banks 2 and 3 likewise. The field macros F0 and F1 stand on the short
-edges below the bank row, F0 mirrored, so both pin edges face inwards. The scoreboard and issue
-logic sit in the middle of the south half, the mask array and head logic between them and the
-SRAMs. Signals route on M1 to M6, and the supply pins are on M6. The copies in the bottom row are
-mirrored about x (MX), so their port edge faces north, towards the spine.
+``::`` marks the macros' pin edges. The fakeram pins all lie on one side of the macro, on M4.
+The four color banks line the north edge side by side, turned a quarter (R90) so that their pin
+edges face south into the head logic, and take 4 x 21.6 = 86.4 um of the edge. The field macros
+F0 (MY) and F1 (R0) stand on the short edges below the bank row with their pin edges facing
+inwards. The scoreboard and issue logic sit in the middle of the south half, the mask array and
+head logic between them and the SRAMs. Every macro keeps a 3 um keep-out. Signals route on M1
+to M6, and the supply pins are on M6. The copies in the bottom row are mirrored about x (MX), so
+their port edge faces north, towards the spine.
 
 Top
 ~~~
@@ -587,8 +589,8 @@ Top
    +------------------------+----+------------------------+
               south: bo0..bo3 and cp0..cp3 on M7, about 55 um, centered
 
-The four attribute SRAMs stand in the middle of the spine in two mirrored pairs, each pair's pin
-edges facing the blend crossbar logic between them. Top signals use M2 to M7 and cross the slices
+The four attribute SRAMs stand in the spine in two mirrored pairs (MY and R0), each pair's pin
+edges facing the logic between them. Top signals use M2 to M7 and cross the slices
 on M7 only. The slices' supply pins on M6 are fed by M7 straps from the M8 and M9 mesh.
 
 Clocks, modes and resets
@@ -820,12 +822,11 @@ Protocol models
 Before the scoreboard RTL, two Murphi models check the ordering rules (``make model``, with
 rumur, outside CI). One models the messages (allocate, return, issue, complete) with every
 unexpected message an error. The other models the release pipeline cycle by cycle with its
-queues, the scoreboard and only the stalls and bypasses stated here. Both run one view at the
-smallest size at which requests collide, which is four slots, two scoreboard entries and two pixel
-keys.
-They check ownership of slots and tags, that color and fields stay with their slot, release
-order, pixel conflicts and deadlock. They leave out the other views (which are independent), the
-attribute tables and the register port. Each run is held under five minutes. Every counterexample
+queues, the scoreboard and only the stalls and bypasses stated here. They run at the smallest
+size at which requests collide, which is two views sharing two return ports and two blend
+outputs, three slots a view, two scoreboard entries and two pixel keys. They check ownership of
+slots and tags, that color and fields stay with their slot, release order, pixel conflicts and
+deadlock. They leave out the other two views, the attribute tables and the register port. Each run is held under five minutes. Every counterexample
 becomes a testbench case under tests/cases/.
 
 Sign-off
