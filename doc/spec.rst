@@ -826,8 +826,9 @@ queues, the scoreboard and only the stalls and bypasses stated here. They run at
 size at which requests collide, which is two views sharing two return ports and two blend
 outputs, three slots a view, two scoreboard entries and two pixel keys. They check ownership of
 slots and tags, that color and fields stay with their slot, release order, pixel conflicts and
-deadlock. They leave out the other two views, the attribute tables and the register port. Each run is held under five minutes. Every counterexample
-becomes a testbench case under tests/cases/.
+deadlock. They leave out the other two views, the attribute tables and the register port. Each
+run is held under five minutes. Every counterexample becomes a testbench case under
+tests/cases/.
 
 Sign-off
 ~~~~~~~~
