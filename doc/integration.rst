@@ -15,8 +15,6 @@ Rasterizer
      shader with the fragment, since the block does not return it.
    - It generates the six Hamming check bits of ``alN_data`` (BATUQUE-ROB interface, Data
      fields) and holds ``alN_valid`` and ``alN_data`` until the transfer.
-   - The attribute word of a primitive must be in the view's table before the first fragment of
-     that primitive is allocated.
 
 Shaders
    - A return must not transfer earlier than 8 cycles after the allocation transfer of its slot.
@@ -66,8 +64,10 @@ Attribute tables
 ----------------
 
 Each view has a table of 256 words of 64 bits, indexed by the 8-bit primitive index. A word is
-written as two register writes: ``ATTR_LO`` to a staging register, then ``ATTR_HI``, which
-commits the whole word. The staging register is shared by all views, so one agent writes the
+written by two register writes, first ``ATTR_LO``, which goes to a staging register, then
+``ATTR_HI``, which commits the whole word. Software loads a primitive's word, and sees the
+acknowledge of its ``ATTR_HI`` write, before the rasterizer allocates the primitive's first
+fragment. The staging register is shared by all views, so one agent writes the
 tables and never interleaves two words. Software may rewrite the word of primitive P once
 ``REL_PRIM`` of the view shows a primitive allocated after P. The index wraps at 256, so fewer
 than 256 primitives of a view may be between loading and release at any time. A table access
