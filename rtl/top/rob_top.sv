@@ -427,12 +427,7 @@ module rob_top (
   );
 
   // TOP SCAN CHAINS
-  // Chains 16 to 19 are stitched through the top's own flops on the database; in RTL they are tied low
-  // verilator lint_off UNUSEDSIGNAL
-  logic [3:0] top_scan_in;
-  // verilator lint_on UNUSEDSIGNAL
-
-  assign top_scan_in = scan_in[19:16];
+  // Chains 16 to 19 are stitched through the top's own flops on the database, so RTL ties them low
   assign scan_out[19:16] = '0;
 
 endmodule
