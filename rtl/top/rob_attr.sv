@@ -47,6 +47,7 @@ module rob_attr (
   logic       granted;
   logic [1:0] granted_view;
   logic       read_clock;
+  logic [63:0] granted_word;
   logic [31:0] read_word;
   logic       done_q;
 
@@ -270,8 +271,17 @@ module rob_attr (
     .gated_clk (read_clock)
   );
 
+  always_comb begin
+    case (granted_view)
+      2'd0: granted_word = table_read_data[0];
+      2'd1: granted_word = table_read_data[1];
+      2'd2: granted_word = table_read_data[2];
+      default: granted_word = table_read_data[3];
+    endcase
+  end
+
   always_ff @(posedge read_clock) begin
-    read_word <= access_high ? table_read_data[granted_view][63:32] : table_read_data[granted_view][31:0];
+    read_word <= access_high ? granted_word[63:32] : granted_word[31:0];
   end
 
   assign access_done = done_q;

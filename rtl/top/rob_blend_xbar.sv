@@ -32,6 +32,11 @@ module rob_blend_xbar (
   logic [3:0]            bound_room;
   logic [3:0]            free_request;
   logic [3:0]            free_output;
+  logic [3:0]            rotated_request;
+  logic [3:0]            rotated_free;
+  logic [3:0][1:0]       request_rank;
+  logic [3:0][1:0]       free_rank;
+  logic [15:0]           rotated_match;    // view position, output position
   logic [3:0][3:0]       match;            // view, output
   logic [3:0][3:0]       select;           // output, view
 
@@ -58,33 +63,31 @@ module rob_blend_xbar (
   assign view_busy = bound;
 
   // FREE VIEW MATCHING
-  // The k-th free view in rotated order takes the k-th free output in rotated order
-  always_comb begin
-    logic [1:0] view_rank;
-    logic [1:0] output_rank;
-    logic [3:0][1:0] rank_of_output;
-    logic [3:0] output_taken;
-    match = '0;
-    output_rank = '0;
-    rank_of_output = '0;
-    output_taken = '0;
-    for (int step = 0; step < 4; step++) begin
-      if (free_output[2'(rotation + 2'(step))]) begin
-        rank_of_output[2'(rotation + 2'(step))] = output_rank;
-        output_taken[2'(rotation + 2'(step))] = 1'b1;
-        output_rank = output_rank + 2'd1;
-      end
+  // Rotated position i stands for view and output (rotation + i); the k-th free view takes the k-th free output
+  for (genvar position = 0; position < 4; position++) begin : g_rotate
+    assign rotated_request[position] = free_request[2'(rotation + 2'(position))];
+    assign rotated_free[position] = free_output[2'(rotation + 2'(position))];
+  end
+
+  assign request_rank[0] = 2'd0;
+  assign request_rank[1] = 2'(rotated_request[0]);
+  assign request_rank[2] = 2'(rotated_request[0]) + 2'(rotated_request[1]);
+  assign request_rank[3] = 2'(rotated_request[0]) + 2'(rotated_request[1]) + 2'(rotated_request[2]);
+  assign free_rank[0] = 2'd0;
+  assign free_rank[1] = 2'(rotated_free[0]);
+  assign free_rank[2] = 2'(rotated_free[0]) + 2'(rotated_free[1]);
+  assign free_rank[3] = 2'(rotated_free[0]) + 2'(rotated_free[1]) + 2'(rotated_free[2]);
+
+  for (genvar view_position = 0; view_position < 4; view_position++) begin : g_rank_view
+    for (genvar port_position = 0; port_position < 4; port_position++) begin : g_rank_port
+      assign rotated_match[4*view_position + port_position] = rotated_request[view_position] & rotated_free[port_position]
+                                                            & (request_rank[view_position] == free_rank[port_position]);
     end
-    view_rank = '0;
-    for (int step = 0; step < 4; step++) begin
-      if (free_request[2'(rotation + 2'(step))]) begin
-        for (int port = 0; port < 4; port++) begin
-          if (output_taken[port] && (rank_of_output[port] == view_rank)) begin
-            match[2'(rotation + 2'(step))][port] = 1'b1;
-          end
-        end
-        view_rank = view_rank + 2'd1;
-      end
+  end
+
+  for (genvar view = 0; view < 4; view++) begin : g_match_view
+    for (genvar port = 0; port < 4; port++) begin : g_match_port
+      assign match[view][port] = rotated_match[{2'(2'(view) - rotation), 2'(2'(port) - rotation)}];
     end
   end
 
@@ -93,6 +96,7 @@ module rob_blend_xbar (
   for (genvar port = 0; port < 4; port++) begin : g_port
     logic         push;
     logic         pop;
+    logic [3:0][165:0] candidate;
     logic [165:0] incoming;
     logic [1:0]   incoming_view;
     logic         head_load;
@@ -107,14 +111,12 @@ module rob_blend_xbar (
     assign push = select[port] != '0;
     assign pop = head_valid[port] & out_ready[port];
 
-    always_comb begin
-      incoming = '0;
-      incoming_view = '0;
-      for (int view = 0; view < 4; view++) begin
-        incoming = incoming | ({166{select[port][view]}} & {hold_data[view], 2'(view)});
-        incoming_view = incoming_view | ({2{select[port][view]}} & 2'(view));
-      end
+    for (genvar view = 0; view < 4; view++) begin : g_candidate
+      assign candidate[view] = {166{select[port][view]}} & {hold_data[view], 2'(view)};
     end
+
+    assign incoming = candidate[0] | candidate[1] | candidate[2] | candidate[3];
+    assign incoming_view = {select[port][3] | select[port][2], select[port][3] | select[port][1]};
 
     assign head_load = (~head_valid[port] & push) | (pop & (tail_valid[port] | push));
     assign tail_load = push & head_valid[port] & ~pop;

@@ -74,10 +74,13 @@ module rob_return_xbar (
     logic [3:0][1:0] request;
     logic [3:0]      port_request;
     logic [1:0]      pointer;
+    logic [3:0]      rotated_request;
+    logic [3:0]      rotated_grant;
     logic [3:0]      chosen_port;
     logic [1:0]      chosen_index;
     logic            chosen;
     logic            load;
+    logic [7:0][76:0] candidate;
     logic [76:0]     selected;
     logic            output_clock;
     logic            output_valid;
@@ -90,18 +93,21 @@ module rob_return_xbar (
     end
 
     // Round robin over the ports, starting after the last port served
-    always_comb begin
-      chosen_port = '0;
-      chosen_index = '0;
-      chosen = 1'b0;
-      for (int step = 0; step < 4; step++) begin
-        if (!chosen && port_request[2'(pointer + 2'(step))]) begin
-          chosen_port[2'(pointer + 2'(step))] = 1'b1;
-          chosen_index = 2'(pointer + 2'(step));
-          chosen = 1'b1;
-        end
-      end
+    for (genvar position = 0; position < 4; position++) begin : g_rotate
+      assign rotated_request[position] = port_request[2'(pointer + 2'(position))];
     end
+
+    assign rotated_grant[0] = rotated_request[0];
+    assign rotated_grant[1] = rotated_request[1] & ~rotated_request[0];
+    assign rotated_grant[2] = rotated_request[2] & ~(rotated_request[1] | rotated_request[0]);
+    assign rotated_grant[3] = rotated_request[3] & ~(rotated_request[2] | rotated_request[1] | rotated_request[0]);
+
+    for (genvar port = 0; port < 4; port++) begin : g_choose
+      assign chosen_port[port] = rotated_grant[2'(2'(port) - pointer)];
+    end
+
+    assign chosen = port_request != '0;
+    assign chosen_index = {chosen_port[3] | chosen_port[2], chosen_port[3] | chosen_port[1]};
 
     // The output register takes a return when it is empty or the slice takes its content
     assign load = ~output_valid | slice_ready[slice];
@@ -111,14 +117,13 @@ module rob_return_xbar (
       assign grant[slice][port][1] = load & chosen_port[port] & ~request[port][0];
     end
 
-    always_comb begin
-      selected = '0;
-      for (int port = 0; port < 4; port++) begin
-        for (int entry = 0; entry < 2; entry++) begin
-          selected = selected | ({77{grant[slice][port][entry]}} & entry_data[port][entry][78:2]);
-        end
-      end
+    for (genvar port = 0; port < 4; port++) begin : g_candidate
+      assign candidate[2*port] = {77{grant[slice][port][0]}} & entry_data[port][0][78:2];
+      assign candidate[2*port+1] = {77{grant[slice][port][1]}} & entry_data[port][1][78:2];
     end
+
+    assign selected = candidate[0] | candidate[1] | candidate[2] | candidate[3]
+                    | candidate[4] | candidate[5] | candidate[6] | candidate[7];
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin

@@ -12,32 +12,31 @@ module rob_tap (
   input  logic [27:0] status_fail
 );
 
-  typedef enum logic [3:0] {
-    ExitTwoDr     = 4'h0,
-    ExitOneDr     = 4'h1,
-    ShiftDr       = 4'h2,
-    PauseDr       = 4'h3,
-    SelectIrScan  = 4'h4,
-    UpdateDr      = 4'h5,
-    CaptureDr     = 4'h6,
-    SelectDrScan  = 4'h7,
-    ExitTwoIr     = 4'h8,
-    ExitOneIr     = 4'h9,
-    ShiftIr       = 4'hA,
-    PauseIr       = 4'hB,
-    RunTestIdle   = 4'hC,
-    UpdateIr      = 4'hD,
-    CaptureIr     = 4'hE,
-    TestLogicReset = 4'hF
-  } tap_state_t;
+  // STATE CODES
+  localparam logic [3:0] ExitTwoDr = 4'h0;
+  localparam logic [3:0] ExitOneDr = 4'h1;
+  localparam logic [3:0] ShiftDr = 4'h2;
+  localparam logic [3:0] PauseDr = 4'h3;
+  localparam logic [3:0] SelectIrScan = 4'h4;
+  localparam logic [3:0] UpdateDr = 4'h5;
+  localparam logic [3:0] CaptureDr = 4'h6;
+  localparam logic [3:0] SelectDrScan = 4'h7;
+  localparam logic [3:0] ExitTwoIr = 4'h8;
+  localparam logic [3:0] ExitOneIr = 4'h9;
+  localparam logic [3:0] ShiftIr = 4'hA;
+  localparam logic [3:0] PauseIr = 4'hB;
+  localparam logic [3:0] RunTestIdle = 4'hC;
+  localparam logic [3:0] UpdateIr = 4'hD;
+  localparam logic [3:0] CaptureIr = 4'hE;
+  localparam logic [3:0] TestLogicReset = 4'hF;
 
   localparam logic [3:0]  Idcode = 4'b0001;
   localparam logic [3:0]  MbistCtrl = 4'b0010;
   localparam logic [3:0]  MbistStatus = 4'b0011;
   localparam logic [31:0] DeviceIdentity = 32'h1B07_E54B;
 
-  tap_state_t  state;
-  tap_state_t  next_state;
+  logic [3:0]  state;
+  logic [3:0]  next_state;
   logic [3:0]  instruction;
   logic [3:0]  instruction_shift;
   logic [31:0] data_shift;
