@@ -1,0 +1,4 @@
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# The platform estimates clock wires at 51 ohm/um, while the tree is routed on M4 to M6 at about 19
+set_wire_rc -clock -layer M5
