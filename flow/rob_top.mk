@@ -1,0 +1,66 @@
+ROB_TOP_WORK := $(CURDIR)/build/rob_top
+ROB_TOP_RESULTS := $(ROB_TOP_WORK)/results/asap7/rob_top/base
+ROB_TOP_CORES ?= 4
+
+# The platform sets DONT_USE_CELLS over a design's own value, so it goes on the command line.
+# DFFHQx4 has no scan twin, and SDFH stays usable for sizing the scan flops.
+ROB_TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
+
+ROB_TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/rob_top/config.mk \
+  WORK_HOME=$(ROB_TOP_WORK) \
+  NUM_CORES=$(ROB_TOP_CORES) \
+  DONT_USE_CELLS='$(ROB_TOP_DONT_USE)' \
+  $(ROB_TOP_FLOW_ARGS)
+
+ROB_TOP_LIBS := $(ROB_TOP_WORK)/lib/fakeram_256x64.lib
+
+.PHONY: top-libs top-synth top-floorplan top-place top-cts top-route top-final \
+        top-grid-ir top-sources top-early top-picture
+
+# MACRO VIEWS
+$(ROB_TOP_LIBS): flow/common/macro_liberty.tcl
+	tclsh flow/common/macro_liberty.tcl $(ROB_TOP_WORK)/lib fakeram_256x64
+
+top-libs: $(ROB_TOP_LIBS)
+
+# STAGES
+# Each stage starts from the database that the stage before saved.
+top-synth: $(ROB_TOP_LIBS)
+	$(ROB_TOP_FLOW) clean_synth
+	$(ROB_TOP_FLOW) synth
+
+top-floorplan: $(ROB_TOP_LIBS)
+	$(ROB_TOP_FLOW) do-floorplan
+
+top-place: $(ROB_TOP_LIBS)
+	$(ROB_TOP_FLOW) do-place
+
+top-cts: $(ROB_TOP_LIBS)
+	$(ROB_TOP_FLOW) do-cts
+
+top-route: $(ROB_TOP_LIBS)
+	$(ROB_TOP_FLOW) do-route
+
+top-final: $(ROB_TOP_LIBS)
+	$(ROB_TOP_FLOW) do-finish
+
+# POWER GRID
+# The grid-only drop at the floorplan, from an estimated current map and the bumps
+top-grid-ir: $(ROB_TOP_LIBS)
+	$(ROB_TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/rob_top/grid_ir.tcl RUN_LOG_NAME_STEM=grid_ir \
+	  GRID_IR_DB=$(ROB_TOP_RESULTS)/2_floorplan.odb GRID_IR_DIR=$(ROB_TOP_WORK)/grid_ir
+
+# The bumps as sign-off's supply sources, rewritten into the sign-off configuration
+top-sources:
+	$(ROB_TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/rob_top/sources.tcl RUN_LOG_NAME_STEM=sources \
+	  SOURCES_DB=$(ROB_TOP_RESULTS)/2_floorplan.odb SOURCES_CONFIG=$(CURDIR)/signoff/rob_top.toml
+
+# CHECKS
+ROB_TOP_PLACED ?= 3_place.odb
+
+top-early:
+	signoff run signoff/rob_top.toml --early $(ROB_TOP_RESULTS)/$(ROB_TOP_PLACED) --out build/rob_top/early
+
+top-picture:
+	$(PYTHON_EXE) flow/rob_top/picture.py $(ROB_TOP_RESULTS)/$(basename $(ROB_TOP_PLACED)).def runs/rob_top_place.png

@@ -1,0 +1,108 @@
+source [file join [file dirname [info script]] geometry.tcl]
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+
+# The names of a port's bits in order, scalar first
+proc port_bits {pattern} {
+  set names {}
+  foreach port [get_ports $pattern] { lappend names [get_name $port] }
+  return [lsort -dictionary $names]
+}
+
+# M7 TRACK SUPPLY
+# A pin track is free if a minimum-width wire on it keeps 72 nm, the spacing to a wide M7 shape, from both straps
+set m7 [$tech findLayer M7]
+set ::m7_pitch [expr {[$m7 getPitchX] / double($dbu)}]
+set ::m7_width [expr {[$m7 getWidth] / double($dbu)}]
+set ::m7_first 0.016
+proc m7_track_free {x} {
+  set keep [expr {$::m7_strap_width / 2.0 + 0.072 + $::m7_width / 2.0}]
+  foreach first [list $::m7_strap_offset [expr {$::m7_strap_offset + $::m7_strap_width + $::m7_strap_spacing}]] {
+    set center [expr {$first + $::m7_strap_width / 2.0}]
+    set k [expr {round(($x - $center) / $::m7_strap_pitch)}]
+    if {abs($x - ($center + $k * $::m7_strap_pitch)) < $keep - 1e-6} { return 0 }
+  }
+  return 1
+}
+
+# Free M7 tracks nearest the middle, alternately east and west of it, in order from west to east
+proc m7_run {count} {
+  set middle [expr {round(($::middle_x - $::m7_first) / $::m7_pitch)}]
+  set tracks {}
+  for {set step 0} {[llength $tracks] < $count} {incr step} {
+    foreach k [list [expr {$middle + $step}] [expr {$middle - $step - 1}]] {
+      set x [expr {$::m7_first + $k * $::m7_pitch}]
+      if {$x < $::slice_width / 2.0 || $x > $::die_width - $::slice_width / 2.0} {
+        error "the M7 pin run of $count pins leaves the middle half of the die at x $x"
+      }
+      if {[m7_track_free $x] && [llength $tracks] < $count} { lappend tracks $x }
+    }
+  }
+  return [lsort -real $tracks]
+}
+
+proc place_edge_run {names edge} {
+  set tracks [m7_run [llength $names]]
+  set y [expr {$edge eq "north" ? $::die_height - 0.2 : 0.2}]
+  foreach name $names x $tracks {
+    place_pin -pin_name $name -layer M7 -location [list $x $y] -pin_size [list $::m7_width 0.4] -force_to_die_boundary
+  }
+  set span [expr {[lindex $tracks end] - [lindex $tracks 0]}]
+  set blocked [expr {round($span / $::m7_pitch) + 1 - [llength $names]}]
+  puts [format "rob_top %s edge: %d pins on M7 over %.2f um centred on x %.2f, %d tracks under straps" \
+    $edge [llength $names] $span $::middle_x $blocked]
+  return $span
+}
+
+# NORTH: shader returns
+set north {}
+foreach n {0 1 2 3} {
+  foreach pattern [list sr${n}_valid sr${n}_ready sr${n}_data*] { lappend north {*}[port_bits $pattern] }
+}
+set north_span [place_edge_run $north north]
+
+# SOUTH: blend outputs, each followed by the completion of the same blend unit
+set south {}
+foreach n {0 1 2 3} {
+  foreach pattern [list bo${n}_valid bo${n}_ready bo${n}_data* cp${n}_valid cp${n}_ready cp${n}_data*] {
+    lappend south {*}[port_bits $pattern]
+  }
+}
+set south_span [place_edge_run $south south]
+
+# WEST AND EAST
+# Alternate M4 and M6 within the spine, centred on it, one pin every 0.192 um (four M4 or three M6 tracks)
+proc place_side_run {names edge} {
+  set step 0.192
+  set x [expr {$edge eq "west" ? 0.2 : $::die_width - 0.2}]
+  set first [expr {$::middle_y - $step * ([llength $names] - 1) / 2.0}]
+  foreach name $names index [lsearch -all $names *] {
+    set layer [expr {$index % 2 ? "M6" : "M4"}]
+    set offset [expr {$layer eq "M4" ? 0.012 : 0.016}]
+    set pitch [expr {$layer eq "M4" ? 0.048 : 0.064}]
+    set y [expr {$offset + round(($first + $index * $step - $offset) / $pitch) * $pitch}]
+    if {$y < $::spine_bottom || $y > $::spine_top} { error "$edge pin $name at y $y is outside the spine" }
+    set size [expr {$layer eq "M4" ? 0.024 : 0.032}]
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list 0.4 $size] -force_to_die_boundary
+  }
+  puts [format "rob_top %s edge: %d pins on M4 and M6 over %.2f um" $edge [llength $names] [expr {$step * ([llength $names] - 1)}]]
+}
+
+# Allocation lanes with the core clock and reset in their middle
+set west {}
+foreach n {0 1} { foreach pattern [list al${n}_valid al${n}_ready al${n}_data*] { lappend west {*}[port_bits $pattern] } }
+lappend west rst_n clk
+foreach n {2 3} { foreach pattern [list al${n}_valid al${n}_ready al${n}_data*] { lappend west {*}[port_bits $pattern] } }
+place_side_run $west west
+
+# Register port, TAP and test ports from north to south
+set east {}
+foreach pattern {rp_clk rp_rst_n rp_req rp_ack rp_we rp_addr* rp_wdata* rp_rdata* tck trst_n tms tdi tdo scan_en test_mode scan_in* scan_out*} {
+  lappend east {*}[port_bits $pattern]
+}
+place_side_run [lreverse $east] east
+
+# Every port placed once
+set placed [expr {[llength $north] + [llength $south] + [llength $west] + [llength $east]}]
+set ports [llength [get_ports *]]
+if {$placed != $ports} { error "placed $placed pins, the design has $ports ports" }
