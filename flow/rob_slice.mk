@@ -54,9 +54,27 @@ slice-abstract: $(ROB_SLICE_LIBS)
 	$(ROB_SLICE_FLOW) do-generate_abstract CORNERS=fast
 
 # CHECKS
+# The placed database that the checks read: 3_place.odb after detailed placement, or
+# 3_3_place_gp.odb after global placement alone
+ROB_SLICE_PLACED ?= 3_place.odb
+ROB_SLICE_MODES := func shift mbist
+
 slice-check:
-	openroad -no_init -no_splash -exit -threads $(ROB_SLICE_CORES) scripts/check_floorplan.tcl \
-	  -- $(ROB_SLICE_RESULTS)/2_floorplan.odb $(ROB_SLICE_RESULTS)/3_place.odb flow/rob_slice/config.mk
+	for mode in $(ROB_SLICE_MODES); do \
+	  $(ROB_SLICE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/check_stage.tcl RUN_LOG_NAME_STEM=check_$$mode \
+	    ROB_SCAN_PINS_FREE=0 CHECK_DB=$(ROB_SLICE_RESULTS)/$(ROB_SLICE_PLACED) \
+	    CHECK_SDC=$(CURDIR)/constraints/rob_slice/$$mode.sdc || exit 1; \
+	done
+	CHECK_CONFIG=flow/rob_slice/config.mk CHECK_TOP_LAYER=M6 \
+	CHECK_FLOORPLAN=$(ROB_SLICE_RESULTS)/2_floorplan.odb CHECK_PLACED=$(ROB_SLICE_RESULTS)/$(ROB_SLICE_PLACED) \
+	  openroad -no_init -no_splash -exit -threads $(ROB_SLICE_CORES) scripts/check_floorplan.tcl
 
 slice-early:
-	signoff run signoff/rob_slice.toml --early $(ROB_SLICE_RESULTS)/3_place.odb --out build/rob_slice/early
+	signoff run signoff/rob_slice.toml --early $(ROB_SLICE_RESULTS)/$(ROB_SLICE_PLACED) --out build/rob_slice/early
+
+# CONTINUOUS INTEGRATION
+# Synthesis, floorplan and global placement, then the checks on the globally placed database
+slice-ci: slice-synth
+	$(ROB_SLICE_FLOW) do-floorplan
+	$(ROB_SLICE_FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) slice-check slice-early ROB_SLICE_PLACED=3_3_place_gp.odb

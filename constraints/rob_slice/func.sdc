@@ -18,7 +18,7 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_128x64 */fak
 # MODE
 # Functional use holds scan shift and scan test off. The flow leaves both free, so that
 # the shift paths through the scan flops get their hold repair.
-if {![info exists ::env(ROB_SCAN_PINS_FREE)]} {
+if {!([info exists ::env(ROB_SCAN_PINS_FREE)] && $::env(ROB_SCAN_PINS_FREE) eq "1")} {
   set_case_analysis 0 [get_ports scan_en]
   set_case_analysis 0 [get_ports test_mode]
 }

@@ -35,3 +35,45 @@ proc scan_flops_of {clock_name} {
   }
   return $flops
 }
+
+# A flop whose output reaches nothing but the data pin of one other flop, directly or through
+# one buffer or inverter, is the first stage of a synchronizer or of a shift register
+proc data_loads {net} {
+  if {[llength [$net getBTerms]] > 0} {
+    return {}
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SI"} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc is_flop_data {iterm} {
+  set master [[$iterm getInst] getMaster]
+  return [expr {[$master findMTerm SI] ne "NULL" && [[$iterm getMTerm] getName] eq "D"}]
+}
+
+proc feeds_only_one_flop {inst} {
+  set loads [data_loads [[$inst findITerm QN] getNet]]
+  if {[llength $loads] != 1} {
+    return 0
+  }
+  set load [lindex $loads 0]
+  if {[is_flop_data $load]} {
+    return 1
+  }
+  set stage [$load getInst]
+  if {![regexp {^(BUF|INV)} [[$stage getMaster] getName]]} {
+    return 0
+  }
+  foreach iterm [$stage getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set next [data_loads [$iterm getNet]]
+      return [expr {[llength $next] == 1 && [is_flop_data [lindex $next 0]]}]
+    }
+  }
+  return 0
+}

@@ -51,7 +51,7 @@ export POST_FLOORPLAN_TCL = $(ROB_COMMON)/scan_swap.tcl
 export PRE_IO_PLACEMENT_TCL = $(ROB_COMMON)/pin_groups.tcl
 export PIN_SIDES = bottom *
 export PIN_PITCH_TRACKS = 4
-export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks -annealing
+export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks
 export MACRO_PLACEMENT_TCL = $(ROB_SLICE)/macro_place.tcl
 export MACRO_KEEPOUT = 3
 export MACRO_ROWS_HALO_X = $(MACRO_KEEPOUT)
@@ -60,6 +60,8 @@ export PDN_TCL = $(ROB_SLICE)/pdn.tcl
 
 # PLACEMENT
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(ROB_COMMON)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(ROB_COMMON)/supply_connect.tcl
+export POST_DETAIL_PLACE_TCL = $(ROB_COMMON)/supply_connect.tcl
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 export PLACE_DENSITY_LB_ADDON = 0.20
@@ -73,6 +75,7 @@ export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
 
 # ROUTING
+export POST_GLOBAL_ROUTE_TCL = $(ROB_COMMON)/supply_connect.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 

@@ -1,0 +1,22 @@
+# SRAM CLOCK PINS OFF THE TREE
+# The tree builder would put the SRAMs on a macro tree of their own, clocked well before the
+# registers. Their clock pins leave the net here and join the register tree once it is built.
+set ::macro_clock_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set lib_pin [lindex [get_lib_pins */[$master getName]/[[$iterm getMTerm] getName]] 0]
+    if {[get_property $lib_pin is_clock]} {
+      lappend ::macro_clock_pins [list $iterm $net]
+      $iterm disconnect
+    }
+  }
+}
+utl::info FLW 951 "clock: [llength $::macro_clock_pins] SRAM clock pins taken off the tree"

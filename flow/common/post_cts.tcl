@@ -1,0 +1,70 @@
+# SRAM CLOCK PINS ON THE REGISTER TREE
+# Each SRAM clock pin joins the nearest leaf net of the ungated register tree that grew from
+# its own clock net, so the SRAM sees the clock when its neighbouring registers do.
+proc leaf_nets_below {root} {
+  set leaves {}
+  set queue [list $root]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set drives_registers 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if {[regexp {^BUF} [$master getName]]} {
+        foreach output [[$iterm getInst] getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend queue [$output getNet]
+          }
+        }
+      } elseif {[$master findMTerm SI] ne "NULL" || [regexp {^DFF} [$master getName]]} {
+        set drives_registers 1
+      }
+    }
+    if {$drives_registers} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+proc net_driver_location {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getInst] getLocation]
+    }
+  }
+  set box [[lindex [[lindex [$net getBTerms] 0] getBPins] 0] getBBox]
+  return [list [$box xMin] [$box yMin]]
+}
+
+foreach entry $::macro_clock_pins {
+  lassign $entry iterm root
+  set box [[$iterm getInst] getBBox]
+  set best ""
+  foreach leaf [leaf_nets_below $root] {
+    lassign [net_driver_location $leaf] x y
+    set distance [expr {abs($x - ([$box xMin] + [$box xMax]) / 2) + abs($y - ([$box yMin] + [$box yMax]) / 2)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $leaf]
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 952 "clock: no register leaf below [$root getName] for [[$iterm getInst] getName]"
+  }
+  $iterm connect [lindex $best 1]
+  utl::info FLW 953 "clock: [[$iterm getInst] getName] on [[lindex $best 1] getName]"
+}
+
+# PORT BUDGETS AGAINST THE BUILT TREE
+set ::clock_tree_built 1
+source $::env(ROB_SDC_FILE)
+estimate_parasitics -placement
+
+# TIMING REPAIR
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+global_connect

@@ -1,0 +1,41 @@
+include = "signoff/rob_slice.limits.toml"
+design = "designs/rob_slice.json"
+
+[files]
+synth = "build/rob_slice/results/asap7/rob_slice/base/1_2_yosys.v"
+odb = "build/rob_slice/results/asap7/rob_slice/base/6_final.odb"
+gds = "build/rob_slice/results/asap7/rob_slice/base/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/rob_slice/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rob_slice/shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/rob_slice/mbist.sdc"]
+
+# SRAMS
+# Run-time copies of the platform's views without internal power and leakage, so that the
+# specification's macro power is each macro's whole power. They are typical only and stand
+# for every corner.
+[[macro]]
+name = "fakeram7_128x64"
+lib = { slow = "build/rob_slice/lib/fakeram7_128x64.lib", typical = "build/rob_slice/lib/fakeram7_128x64.lib", fast = "build/rob_slice/lib/fakeram7_128x64.lib" }
+model = ["tb/models/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x34"
+lib = { slow = "build/rob_slice/lib/fakeram7_256x34.lib", typical = "build/rob_slice/lib/fakeram7_256x34.lib", fast = "build/rob_slice/lib/fakeram7_256x34.lib" }
+model = ["tb/models/fakeram7_256x34.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after floorplan and stitched after global placement, and the RTL ties the chain outputs low"
