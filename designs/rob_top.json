@@ -1,0 +1,107 @@
+{
+  "top": "rob_top",
+  "files": [
+    "rtl/common/rob_clock_gate.sv",
+    "rtl/common/rob_sync.sv",
+    "rtl/common/rob_march.sv",
+    "rtl/common/rob_sram_128x64.sv",
+    "rtl/common/rob_sram_256x34.sv",
+    "rtl/common/rob_sram_256x64.sv",
+    "rtl/slice/rob_alloc.sv",
+    "rtl/slice/rob_head.sv",
+    "rtl/slice/rob_issue.sv",
+    "rtl/slice/rob_lowest_set.sv",
+    "rtl/slice/rob_mbist.sv",
+    "rtl/slice/rob_return.sv",
+    "rtl/slice/rob_scoreboard.sv",
+    "rtl/slice/rob_slice.sv",
+    "rtl/top/rob_alloc_in.sv",
+    "rtl/top/rob_attr.sv",
+    "rtl/top/rob_blend_xbar.sv",
+    "rtl/top/rob_cmpl.sv",
+    "rtl/top/rob_mbist_seq.sv",
+    "rtl/top/rob_regs.sv",
+    "rtl/top/rob_return_xbar.sv",
+    "rtl/top/rob_tap.sv",
+    "rtl/top/rob_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "rp_clk",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    },
+    {
+      "port": "tck",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rp_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "trst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "rob_top_tb",
+    "files": [
+      "tb/rob_ref_model.sv",
+      "tb/rob_top_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=full_store",
+      "+test=errors",
+      "+test=regs",
+      "+test=blend_order",
+      "+test=bank",
+      "+test=tap_mbist",
+      "+test=resets",
+      "+test=crossings"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "tb/rob_ref_model.sv",
+  "macros": [
+    "fakeram7_128x64",
+    "fakeram7_256x34",
+    "fakeram_256x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/rob_top/config.mk",
+    "sdc": [
+      "constraints/rob_top/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_fragments_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
