@@ -57,13 +57,16 @@ slice-abstract: $(ROB_SLICE_LIBS)
 # The placed database that the checks read: 3_place.odb after detailed placement, or
 # 3_3_place_gp.odb after global placement alone
 ROB_SLICE_PLACED ?= 3_place.odb
-ROB_SLICE_MODES := func shift mbist
+
+# Scan shift holds every clock gate open, which OpenSTA reads as a stopped clock
+ROB_SLICE_MODES := func:1 shift:0 mbist:1
 
 slice-check:
-	for mode in $(ROB_SLICE_MODES); do \
+	for entry in $(ROB_SLICE_MODES); do \
+	  mode=$${entry%%:*}; \
 	  $(ROB_SLICE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/check_stage.tcl RUN_LOG_NAME_STEM=check_$$mode \
 	    ROB_SCAN_PINS_FREE=0 CHECK_DB=$(ROB_SLICE_RESULTS)/$(ROB_SLICE_PLACED) \
-	    CHECK_SDC=$(CURDIR)/constraints/rob_slice/$$mode.sdc || exit 1; \
+	    CHECK_SDC=$(CURDIR)/constraints/rob_slice/$$mode.sdc CHECK_UNCONSTRAINED=$${entry##*:} || exit 1; \
 	done
 	CHECK_CONFIG=flow/rob_slice/config.mk CHECK_TOP_LAYER=M6 \
 	CHECK_FLOORPLAN=$(ROB_SLICE_RESULTS)/2_floorplan.odb CHECK_PLACED=$(ROB_SLICE_RESULTS)/$(ROB_SLICE_PLACED) \

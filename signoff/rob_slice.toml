@@ -19,6 +19,15 @@ sdc = ["constraints/rob_slice/shift.sdc"]
 name = "mbist"
 sdc = ["constraints/rob_slice/mbist.sdc"]
 
+# PORT BUDGETS
+# Every slice port is registered on both sides, so each side takes 400 ps of the cycle,
+# counted from the mean clock arrival at the slice's registers
+[[timing.port]]
+name = ["*"]
+modes = ["func", "shift", "mbist"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
 # SRAMS
 # Run-time copies of the platform's views without internal power and leakage, so that the
 # specification's macro power is each macro's whole power. They are typical only and stand

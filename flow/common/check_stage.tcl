@@ -8,6 +8,7 @@ proc fail {message} {
 }
 
 # LIBRARIES, DATABASE AND CONSTRAINTS
+source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 define_corners slow fast
 foreach corner {slow fast} {
   foreach file $::env([string toupper $corner]_LIB_FILES) {
@@ -30,12 +31,19 @@ foreach line [split $sdc_messages \n] {
 }
 
 # UNCONSTRAINED ENDPOINTS
-sta::redirect_string_begin
-check_setup -verbose -unconstrained_endpoints
-set unconstrained [sta::redirect_string_end]
-if {[regexp {unconstrained endpoint} $unconstrained]} {
-  puts -nonewline $unconstrained
-  fail "unconstrained endpoints under [file tail $::env(CHECK_SDC)]"
+# OpenSTA passes no clock edge through an integrated clock gate whose enable or test enable is
+# held at 1, so in scan shift every gated register reads as unclocked although sign-off times
+# it. CHECK_UNCONSTRAINED=0 leaves this test out for such a mode.
+if {[info exists ::env(CHECK_UNCONSTRAINED)] && $::env(CHECK_UNCONSTRAINED) eq "0"} {
+  puts "check_stage: unconstrained endpoints not judged under [file tail $::env(CHECK_SDC)]"
+} else {
+  sta::redirect_string_begin
+  check_setup -verbose -unconstrained_endpoints
+  set unconstrained [sta::redirect_string_end]
+  if {[regexp {unconstrained endpoint} $unconstrained]} {
+    puts -nonewline $unconstrained
+    fail "unconstrained endpoints under [file tail $::env(CHECK_SDC)]"
+  }
 }
 
 # MACROS

@@ -6,6 +6,7 @@ set sdc $::env(SUMMARY_SDC)
 set picture [expr {[info exists ::env(SUMMARY_PNG)] ? $::env(SUMMARY_PNG) : ""}]
 
 # LIBRARIES
+source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 define_corners slow fast
 foreach corner {slow fast} {
   foreach file $::env([string toupper $corner]_LIB_FILES) {
@@ -27,8 +28,8 @@ if {[file exists [file rootname $database].spef]} {
 foreach corner {slow fast} {
   set setup [sta::worst_slack_scene [sta::find_scene $corner] max]
   set hold [sta::worst_slack_scene [sta::find_scene $corner] min]
-  puts [format "timing %s: setup wns %.1f ps, tns %.1f ps, hold wns %.1f ps" $corner \
-    [sta::time_sta_ui [expr {min(0, $setup)}]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene $corner] max]] \
+  puts [format "timing %s: worst setup slack %.1f ps, tns %.1f ps, worst hold slack %.1f ps" $corner \
+    [sta::time_sta_ui $setup] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene $corner] max]] \
     [sta::time_sta_ui $hold]]
 }
 
@@ -59,7 +60,16 @@ puts [format "cells: %d, SLVT %d (%.1f%%)" $cells $slvt [expr {$cells ? 100.0 * 
 # PICTURE
 if {$picture ne ""} {
   set die [$block getDieArea]
-  gui::set_display_controls "Nets/Power" visible false
-  gui::set_display_controls "Nets/Ground" visible false
-  save_image -area [list 0 0 [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]] -width 900 $picture
+  gui::set_display_controls "Layers/*" visible false
+  gui::set_display_controls "Instances/Physical/*" visible false
+  gui::set_display_controls "Instances/StdCells/*" visible false
+  # Cells of each module given in SUMMARY_MODULES in a highlight color of their own
+  if {[info exists ::env(SUMMARY_MODULES)]} {
+    set group 0
+    foreach module $::env(SUMMARY_MODULES) {
+      select -type Inst -name "$module*" -highlight $group
+      incr group
+    }
+  }
+  save_image -area [list 0 0 [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]] -width 480 $picture
 }
