@@ -16,7 +16,7 @@ ROB_TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 ROB_TOP_LIBS := $(ROB_TOP_WORK)/lib/fakeram_256x64.lib
 
 .PHONY: top-libs top-synth top-floorplan top-place top-cts top-route top-final \
-        top-grid-ir top-sources top-early top-picture
+        top-grid-ir top-sources top-timing top-early top-picture
 
 # MACRO VIEWS
 $(ROB_TOP_LIBS): flow/common/macro_liberty.tcl
@@ -59,8 +59,18 @@ top-sources:
 # CHECKS
 ROB_TOP_PLACED ?= 3_place.odb
 
+# Slack under each mode's sign-off constraints, with the scan pins held as sign-off holds them
+top-timing:
+	mkdir -p $(ROB_TOP_WORK)/reports
+	for mode in func shift mbist; do \
+	  $(ROB_TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/rob_top/timing_report.tcl RUN_LOG_NAME_STEM=timing_$$mode \
+	    ROB_SCAN_PINS_FREE=0 REPORT_DB=$(ROB_TOP_RESULTS)/$(ROB_TOP_PLACED) \
+	    REPORT_SDC=$(CURDIR)/constraints/rob_top/$$mode.sdc \
+	    REPORT_OUT=$(ROB_TOP_WORK)/reports/timing_$(basename $(ROB_TOP_PLACED))_$$mode.txt > /dev/null || exit 1; \
+	done
+
 top-early:
-	signoff run signoff/rob_top.toml --early $(ROB_TOP_RESULTS)/$(ROB_TOP_PLACED) --out build/rob_top/early
+	signoff run signoff/rob_top.toml --early $(ROB_TOP_RESULTS)/$(ROB_TOP_PLACED) --out build/rob_top/early $(ROB_TOP_EARLY_ARGS)
 
 top-picture:
 	$(PYTHON_EXE) flow/rob_top/picture.py $(ROB_TOP_RESULTS)/$(basename $(ROB_TOP_PLACED)).def runs/rob_top_place.png

@@ -1,6 +1,9 @@
 include = "signoff/rob_top.limits.toml"
 design = "designs/rob_top.json"
 
+[vars]
+slice_views = "build/rob_slice/results/asap7/rob_slice/base"
+
 [files]
 synth = "build/rob_top/results/asap7/rob_top/base/1_2_yosys.v"
 odb = "build/rob_top/results/asap7/rob_top/base/6_final.odb"
@@ -19,13 +22,34 @@ sdc = ["constraints/rob_top/shift.sdc"]
 name = "mbist"
 sdc = ["constraints/rob_top/mbist.sdc"]
 
+# DERIVED PORT BUDGETS
+# The tester changes TMS and TDI at the falling edge of TCK and samples TDO at the rise, each
+# behind 2 ns of cable and probe
+[[timing.port]]
+name = ["tms", "tdi", "tdo"]
+modes = ["func", "shift", "mbist"]
+input_ns = [10.0, 12.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10.0
+
+# The tester drives and strobes the chains at 40% of the period of their clock in each mode
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func", "shift", "mbist"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10.0
+
 # SLICE
-# The hardened slice, placed four times, with the views that the slice flow writes
+# The hardened slice, placed four times, with the views that the slice flow writes. Before the
+# slice is routed, -D slice_views=DIR points them at a placed slice's views.
 [[macro]]
 name = "rob_slice"
-lef = "build/rob_slice/results/asap7/rob_slice/base/rob_slice.lef"
-gds = "build/rob_slice/results/asap7/rob_slice/base/6_final.gds"
-lib = { slow = "build/rob_slice/results/asap7/rob_slice/base/rob_slice_slow.lib", typical = "build/rob_slice/results/asap7/rob_slice/base/rob_slice_typ.lib", fast = "build/rob_slice/results/asap7/rob_slice/base/rob_slice_fast.lib" }
+lef = "$slice_views/rob_slice.lef"
+gds = "$slice_views/6_final.gds"
+lib = { slow = "$slice_views/rob_slice_slow.lib", typical = "$slice_views/rob_slice_typ.lib", fast = "$slice_views/rob_slice_fast.lib" }
 
 # SRAMS
 # Run-time copies of the platform's views without internal power and leakage, so that the

@@ -22,8 +22,10 @@ foreach inst [$block getInsts] {
 }
 
 # ATTRIBUTE SRAMS
-# Each view's table sits between its slice ports and the blend crossbar in the middle. The two tables of a
-# half face each other across a channel that holds their address and holding registers.
+# The middle of the spine belongs to the two crossbars, whose holding and skid registers must sit
+# together, so the tables go to the ends. The two tables of a half face each other across a channel
+# that holds their address and read registers, and a strip at each end of the spine keeps the
+# allocation input (west) and the register block and TAP (east) beside their pins.
 set tables {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "fakeram_256x64"} { lappend tables [$inst getName] }
@@ -34,8 +36,9 @@ if {[llength $tables] != 4} { error "expected four fakeram_256x64 attribute tabl
 set pin_channel 12.0
 set pair_width [expr {2 * $::sram_width + $pin_channel}]
 set sram_y [expr {$::middle_y - $::sram_height / 2.0}]
-set west_left [expr {($::slice_width + $::die_width) / 4.0 - $pair_width / 2.0}]
-set east_left [expr {(3 * $::die_width - $::slice_width) / 4.0 - $pair_width / 2.0}]
+set end_strip 12.0
+set west_left $end_strip
+set east_left [expr {$::die_width - $end_strip - $pair_width}]
 set inner_offset [expr {$::sram_width + $pin_channel}]
 
 # Views 0 and 1 take the outer places, views 2 and 3 the inner ones, mirrored about the middle
