@@ -18,7 +18,7 @@ module rob_cmpl (
   logic [3:0][3:0] lane_valid;
   logic [3:0][5:0] lane_tag;
 
-  // Ready is high from the first cycle after reset
+  // READY
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ready_q <= '0;

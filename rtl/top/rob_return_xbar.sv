@@ -92,7 +92,7 @@ module rob_return_xbar (
       assign port_request[port] = request[port][0] | request[port][1];
     end
 
-    // Round robin over the ports, starting after the last port served
+    // Round robin from the port after the last one served
     for (genvar position = 0; position < 4; position++) begin : g_rotate
       assign rotated_request[position] = port_request[2'(pointer + 2'(position))];
     end
@@ -109,7 +109,7 @@ module rob_return_xbar (
     assign chosen = port_request != '0;
     assign chosen_index = {chosen_port[3] | chosen_port[2], chosen_port[3] | chosen_port[1]};
 
-    // The output register takes a return when it is empty or the slice takes its content
+    // OUTPUT REGISTER
     assign load = ~output_valid | slice_ready[slice];
 
     for (genvar port = 0; port < 4; port++) begin : g_grant

@@ -82,18 +82,21 @@ module rob_tap (
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
       instruction_shift <= '0;
+    end else if (state == CaptureIr) begin
+      instruction_shift <= 4'b0001;
+    end else if (state == ShiftIr) begin
+      instruction_shift <= {tdi, instruction_shift[3:1]};
+    end
+  end
+
+  // Parallel outputs change at the falling edge of tck, as IEEE 1149.1 requires
+  always_ff @(negedge tck or negedge trst_n) begin
+    if (!trst_n) begin
       instruction <= Idcode;
-    end else begin
-      if (state == CaptureIr) begin
-        instruction_shift <= 4'b0001;
-      end else if (state == ShiftIr) begin
-        instruction_shift <= {tdi, instruction_shift[3:1]};
-      end
-      if (state == TestLogicReset) begin
-        instruction <= Idcode;
-      end else if (state == UpdateIr) begin
-        instruction <= instruction_shift;
-      end
+    end else if (state == TestLogicReset) begin
+      instruction <= Idcode;
+    end else if (state == UpdateIr) begin
+      instruction <= instruction_shift;
     end
   end
 
@@ -143,7 +146,7 @@ module rob_tap (
   end
 
   // MBIST RUN LEVEL
-  always_ff @(posedge tck or negedge trst_n) begin
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       run_q <= 1'b0;
     end else if (state == TestLogicReset) begin
