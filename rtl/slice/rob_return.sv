@@ -45,6 +45,7 @@ module rob_return (
   logic [9:0]        occupancy;
   logic [9:0]        offset;
   logic              outstanding;
+  logic              claim;
   logic              accept;
 
   logic              release_valid;
@@ -53,7 +54,6 @@ module rob_return (
   logic [Slots-1:0]  pending;
   logic [Slots-1:0]  returned;
   logic [3:0]        mask_store [Slots];
-  logic [Groups-1:0] group_clk;
 
   logic [3:0][1:0]   queue_count;
   logic [3:0][1:0]   queue_write_pointer;
@@ -61,7 +61,12 @@ module rob_return (
   logic [3:0]        queue_push;
   logic [3:0]        queue_pop;
   logic [3:0][6:0]   queue_row;
+  logic [3:0][3:0]   queue_mask;
   logic [3:0]        room;
+
+  logic [3:0]        written;
+  logic [3:0][6:0]   written_row;
+  logic [3:0][3:0]   written_mask;
 
   // INPUT REGISTERS
   assign transfer = ret_valid & ret_ready;
@@ -88,11 +93,12 @@ module rob_return (
   end
 
   // SLOT CHECK
-  // A slot is outstanding between the head and the tail; pending marks one already returned.
+  // A slot is outstanding between the head and the tail. Pending marks one that already has a return.
   assign occupancy = tail_slot - head_slot;
   assign offset = {1'b0, slot - head_slot[8:0]};
   assign outstanding = offset < occupancy;
-  assign accept = take & outstanding & ~pending[slot];
+  assign claim = take & outstanding;
+  assign accept = claim & ~pending[slot];
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -103,8 +109,8 @@ module rob_return (
   end
 
   // RELEASE
-  // Flags of a released slot clear one cycle late; the head has moved past it and a late
-  // return to it already fails the outstanding check.
+  // Flags of a released slot clear one cycle late. The head has already moved past the slot,
+  // and a late return to it fails the outstanding check.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       release_valid <= 1'b0;
@@ -114,46 +120,12 @@ module rob_return (
     release_slot <= head_slot[8:0];
   end
 
-  // PENDING FLAGS
-  for (genvar s = 0; s < Slots; s++) begin : g_pending
-    always_ff @(posedge clk) begin
-      if (!reset_n) begin
-        pending[s] <= 1'b0;
-      end else if (accept & (slot == 9'(s))) begin
-        pending[s] <= 1'b1;
-      end else if (release_valid & (release_slot == 9'(s))) begin
-        pending[s] <= 1'b0;
-      end
-    end
-  end
-
-  // MASK STORE
-  for (genvar g = 0; g < Groups; g++) begin : g_group
-    rob_clock_gate u_group_gate (
-      .clk       (clk),
-      .enable    (accept & (slot[8:3] == 6'(g))),
-      .scan_en   (scan_en),
-      .gated_clk (group_clk[g])
-    );
-
-    for (genvar k = 0; k < 8; k++) begin : g_row
-      logic [3:0] row_mask;
-
-      always_ff @(posedge group_clk[g]) begin
-        if (slot[2:0] == 3'(k)) begin
-          row_mask <= mask;
-        end
-      end
-
-      assign mask_store[8*g+k] = row_mask;
-    end
-  end
-
   // COLOR BANK QUEUES
   // slot[1:0] picks the bank and slot[8:2] the row; head reads win and the write waits
   for (genvar b = 0; b < 4; b++) begin : g_bank
     logic [2:0]  entry_clk;
     logic [6:0]  entry_row [3];
+    logic [3:0]  entry_mask [3];
     logic [63:0] entry_color [3];
     logic [2:0]  occupancy_after;
 
@@ -169,14 +141,17 @@ module rob_return (
       );
 
       logic [6:0]  row;
+      logic [3:0]  row_mask;
       logic [63:0] data;
 
       always_ff @(posedge entry_clk[e]) begin
         row <= slot[8:2];
+        row_mask <= mask;
         data <= color;
       end
 
       assign entry_row[e] = row;
+      assign entry_mask[e] = row_mask;
       assign entry_color[e] = data;
     end
 
@@ -197,12 +172,26 @@ module rob_return (
     end
 
     assign queue_row[b] = entry_row[queue_read_pointer[b]];
+    assign queue_mask[b] = entry_mask[queue_read_pointer[b]];
 
     // BANK PORT
     assign bank_enable[b] = color_read[b] | queue_pop[b];
     assign bank_write[b] = queue_pop[b];
     assign bank_address[b] = color_read[b] ? color_row[b] : queue_row[b];
     assign bank_write_data[b] = entry_color[queue_read_pointer[b]];
+
+    // WRITE RECORD
+    // The flags and the mask store follow a bank write one cycle later from flops, which keeps
+    // the head's read decision out of their wide enables.
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        written[b] <= 1'b0;
+      end else begin
+        written[b] <= queue_pop[b];
+      end
+      written_row[b] <= queue_row[b];
+      written_mask[b] <= queue_mask[b];
+    end
 
     // READY
     // The head reads a bank at most once in three cycles, so in the two cycles before the next
@@ -225,17 +214,65 @@ module rob_return (
     end
   end
 
-  // RETURNED FLAGS
-  // Set when the color write reaches the bank, so a head read after it finds the data.
-  for (genvar s = 0; s < Slots; s++) begin : g_returned
-    always_ff @(posedge clk) begin
-      if (!reset_n) begin
-        returned[s] <= 1'b0;
-      end else if (queue_pop[s%4] & (queue_row[s%4] == 7'(s/4))) begin
-        returned[s] <= 1'b1;
-      end else if (release_valid & (release_slot == 9'(s))) begin
-        returned[s] <= 1'b0;
+  // SLOT FLAGS
+  // Pending is set when a return to an outstanding slot is taken, and setting it again for a
+  // duplicate changes nothing. Returned and the mask follow the bank write, so a head read after
+  // them finds the data. Both flags clear at the release.
+  for (genvar g = 0; g < Groups; g++) begin : g_flag_group
+    logic [3:0] bank_sets;
+    logic       flag_clk;
+
+    for (genvar b = 0; b < 4; b++) begin : g_bank_set
+      assign bank_sets[b] = written[b] & (written_row[b][6:1] == 6'(g));
+    end
+
+    rob_clock_gate u_flag_gate (
+      .clk       (clk),
+      .enable    (~reset_n | (claim & (slot[8:3] == 6'(g))) | (release_valid & (release_slot[8:3] == 6'(g))) | (|bank_sets)),
+      .scan_en   (scan_en),
+      .gated_clk (flag_clk)
+    );
+
+    for (genvar k = 0; k < 8; k++) begin : g_slot
+      localparam int SlotIndex = 8 * g + k;
+      localparam int Bank = k % 4;
+
+      logic slot_pending;
+      logic slot_returned;
+      logic slot_release;
+      logic slot_written;
+      logic [3:0] slot_mask;
+
+      assign slot_release = release_valid & (release_slot == 9'(SlotIndex));
+      assign slot_written = bank_sets[Bank] & (written_row[Bank][0] == 1'(k / 4));
+
+      always_ff @(posedge flag_clk) begin
+        if (!reset_n) begin
+          slot_pending <= 1'b0;
+          slot_returned <= 1'b0;
+        end else begin
+          if (claim & (slot == 9'(SlotIndex))) begin
+            slot_pending <= 1'b1;
+          end else if (slot_release) begin
+            slot_pending <= 1'b0;
+          end
+          if (slot_written) begin
+            slot_returned <= 1'b1;
+          end else if (slot_release) begin
+            slot_returned <= 1'b0;
+          end
+        end
       end
+
+      always_ff @(posedge flag_clk) begin
+        if (slot_written) begin
+          slot_mask <= written_mask[Bank];
+        end
+      end
+
+      assign pending[SlotIndex] = slot_pending;
+      assign returned[SlotIndex] = slot_returned;
+      assign mask_store[SlotIndex] = slot_mask;
     end
   end
 

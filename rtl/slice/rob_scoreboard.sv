@@ -30,16 +30,18 @@ module rob_scoreboard #(
   logic                  lane_clk;
 
   logic [SB_DEPTH-1:0]   entry_valid;
+  logic [SB_DEPTH-1:0]   entry_held;
   logic [21:0]           entry_key [SB_DEPTH];
   logic [SB_DEPTH-1:0]   entry_clk;
   logic [SB_DEPTH-1:0]   entry_match;
-  logic [SB_DEPTH-1:0]   entry_insert_ready;
-  logic [SB_DEPTH-1:0]   entry_insert;
   logic [SB_DEPTH-1:0]   entry_clear;
+  logic                  inserted;
+  logic [5:0]            inserted_index;
 
   logic                  pick_found;
   logic [5:0]            pick_index;
   logic [SB_DEPTH-1:0]   pick_select;
+  logic [SB_DEPTH-1:0]   inserted_select;
 
   logic                  conflict;
   logic                  insert_ready;
@@ -86,10 +88,18 @@ module rob_scoreboard #(
     lane_tag <= cmp_tag;
   end
 
+  // ENTRY STATE
+  // The entry inserted in the last cycle is held through a registered insert flag, so the late
+  // compare result reaches only a few flops instead of every valid bit.
+  for (genvar i = 0; i < SB_DEPTH; i++) begin : g_state
+    assign pick_select[i] = pick_index == 6'(i);
+    assign inserted_select[i] = inserted_index == 6'(i);
+    assign entry_held[i] = entry_valid[i] | (inserted & inserted_select[i]);
+  end
+
   // COMPARE
   for (genvar i = 0; i < SB_DEPTH; i++) begin : g_compare
-    assign entry_match[i] = entry_valid[i] & (entry_key[i] == head_key);
-    assign pick_select[i] = pick_index == 6'(i);
+    assign entry_match[i] = entry_held[i] & (entry_key[i] == head_key);
   end
 
   assign conflict = |entry_match;
@@ -102,19 +112,18 @@ module rob_scoreboard #(
   assign issue = retire | insert;
   assign issue_tag = pick_index;
 
-  // INSERT
+  // KEY WRITE
+  // A free entry's key is never compared, so the candidate entry takes the head key in every
+  // cycle and the insert itself only sets the held flag.
   for (genvar i = 0; i < SB_DEPTH; i++) begin : g_entry
-    assign entry_insert_ready[i] = pick_select[i] & insert_ready;
-    assign entry_insert[i] = entry_insert_ready[i] & ~conflict;
+    logic [21:0] key;
 
     rob_clock_gate u_entry_gate (
       .clk       (clk),
-      .enable    (entry_insert[i]),
+      .enable    (pick_found & pick_select[i]),
       .scan_en   (scan_en),
       .gated_clk (entry_clk[i])
     );
-
-    logic [21:0] key;
 
     always_ff @(posedge entry_clk[i]) begin
       key <= head_key;
@@ -124,7 +133,7 @@ module rob_scoreboard #(
   end
 
   // COMPLETION CHECK
-  assign valid_by_tag = {{(TagSpace-SB_DEPTH){1'b0}}, entry_valid};
+  assign valid_by_tag = {{(TagSpace-SB_DEPTH){1'b0}}, entry_held};
 
   for (genvar lane = 0; lane < Lanes; lane++) begin : g_lane
     logic [Lanes-1:0] same_tag;
@@ -150,7 +159,7 @@ module rob_scoreboard #(
       assign named[lane] = lane_valid[lane] & (lane_tag[lane] == 6'(i));
     end
 
-    assign entry_clear[i] = entry_valid[i] & (|named);
+    assign entry_clear[i] = entry_held[i] & (|named);
   end
 
   assign clear_count = {2'b0, lane_clear[0]} + {2'b0, lane_clear[1]} + {2'b0, lane_clear[2]} + {2'b0, lane_clear[3]};
@@ -161,14 +170,17 @@ module rob_scoreboard #(
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       entry_valid <= '0;
+      inserted <= 1'b0;
     end else begin
-      entry_valid <= (entry_valid & ~entry_clear) | entry_insert;
+      entry_valid <= entry_held & ~entry_clear;
+      inserted <= insert;
     end
+    inserted_index <= pick_index;
   end
 
   // NEXT FREE ENTRY
   // Both candidates come from registered state, and the late insert only selects between them.
-  assign free_keep = {{(TagSpace-SB_DEPTH){1'b0}}, ~entry_valid | entry_clear};
+  assign free_keep = {{(TagSpace-SB_DEPTH){1'b0}}, ~entry_held | entry_clear};
   assign free_next = free_keep & ~{{(TagSpace-SB_DEPTH){1'b0}}, pick_select};
 
   rob_lowest_set u_keep_pick (
