@@ -43,6 +43,7 @@ module rob_head (
   logic             head_fields_valid;
   logic             head_load;
   logic             head_clk;
+  logic             slot_clk;
   logic [1:0]       head_bank;
 
   logic [3:0]       stage_valid;
@@ -124,16 +125,28 @@ module rob_head (
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       head_fields_valid <= 1'b0;
+    end else if (head_load) begin
+      head_fields_valid <= 1'b1;
+    end else if (issue) begin
+      head_fields_valid <= 1'b0;
+    end
+  end
+
+  // HEAD SLOT
+  // Pointers that move on issue are gated, so the late issue decision ends at a clock gate
+  // enable instead of running through the increment.
+  rob_clock_gate u_slot_gate (
+    .clk       (clk),
+    .enable    (issue | ~reset_n),
+    .scan_en   (scan_en),
+    .gated_clk (slot_clk)
+  );
+
+  always_ff @(posedge slot_clk) begin
+    if (!reset_n) begin
       head_slot <= '0;
     end else begin
-      if (head_load) begin
-        head_fields_valid <= 1'b1;
-      end else if (issue) begin
-        head_fields_valid <= 1'b0;
-      end
-      if (issue) begin
-        head_slot <= head_slot + 10'd1;
-      end
+      head_slot <= head_slot + 10'd1;
     end
   end
 
@@ -146,19 +159,35 @@ module rob_head (
     assign color_read[b] = ~stage_valid[b] & ~stage_pending[b] & color_returned[b];
     assign stage_consume[b] = issue & (head_bank == 2'(b));
 
+    logic       row_clk;
+    logic [6:0] row;
+
     always_ff @(posedge clk) begin
       if (!reset_n) begin
-        color_row[b] <= '0;
         stage_valid[b] <= 1'b0;
         stage_pending[b] <= 1'b0;
       end else begin
         stage_pending[b] <= color_read[b];
         stage_valid[b] <= stage_pending[b] | (stage_valid[b] & ~stage_consume[b]);
-        if (stage_consume[b]) begin
-          color_row[b] <= color_row[b] + 7'd1;
-        end
       end
     end
+
+    rob_clock_gate u_row_gate (
+      .clk       (clk),
+      .enable    (stage_consume[b] | ~reset_n),
+      .scan_en   (scan_en),
+      .gated_clk (row_clk)
+    );
+
+    always_ff @(posedge row_clk) begin
+      if (!reset_n) begin
+        row <= '0;
+      end else begin
+        row <= row + 7'd1;
+      end
+    end
+
+    assign color_row[b] = row;
 
     rob_clock_gate u_stage_gate (
       .clk       (clk),

@@ -42,8 +42,9 @@ module rob_return (
   logic              input_clk;
   logic              transfer;
 
-  logic [9:0]        occupancy;
-  logic [9:0]        offset;
+  logic              store_wrapped;
+  logic              above_head;
+  logic              below_tail;
   logic              outstanding;
   logic              claim;
   logic              accept;
@@ -93,10 +94,12 @@ module rob_return (
   end
 
   // SLOT CHECK
-  // A slot is outstanding between the head and the tail. Pending marks one that already has a return.
-  assign occupancy = tail_slot - head_slot;
-  assign offset = {1'b0, slot - head_slot[8:0]};
-  assign outstanding = offset < occupancy;
+  // A slot is outstanding from the head up to the tail, across the wrap when the pointers'
+  // top bits differ. Pending marks one that already has a return.
+  assign store_wrapped = head_slot[9] ^ tail_slot[9];
+  assign above_head = slot >= head_slot[8:0];
+  assign below_tail = slot < tail_slot[8:0];
+  assign outstanding = store_wrapped ? (above_head | below_tail) : (above_head & below_tail);
   assign claim = take & outstanding;
   assign accept = claim & ~pending[slot];
 

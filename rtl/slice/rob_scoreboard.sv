@@ -209,13 +209,14 @@ module rob_scoreboard #(
   end
 
   // ENTRIES HELD
+  // The count takes an insert one cycle late from the registered flag, like the held flags.
   assign used_cleared = stat_sb_used - {4'b0, clear_count};
   assign used_inserted = used_cleared + 7'd1;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       stat_sb_used <= '0;
-    end else if (insert) begin
+    end else if (inserted) begin
       stat_sb_used <= used_inserted;
     end else begin
       stat_sb_used <= used_cleared;
