@@ -72,5 +72,13 @@ top-timing:
 top-early:
 	signoff run signoff/rob_top.toml --early $(ROB_TOP_RESULTS)/$(ROB_TOP_PLACED) --out build/rob_top/early $(ROB_TOP_EARLY_ARGS)
 
+# A picture of the placed top for the run records
+ROB_TOP_PICTURE_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/, asap7_tech_1x_201209.lef \
+  asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef fakeram_256x64.lef) \
+  $(abspath $(or $(ROB_SLICE_VIEWS),build/rob_slice/results/asap7/rob_slice/base))/rob_slice.lef
+
 top-picture:
-	$(PYTHON_EXE) flow/rob_top/picture.py $(ROB_TOP_RESULTS)/$(basename $(ROB_TOP_PLACED)).def runs/rob_top_place.png
+	echo "read_db $(ROB_TOP_RESULTS)/$(ROB_TOP_PLACED)" > $(ROB_TOP_WORK)/picture_def.tcl
+	echo "write_def $(ROB_TOP_WORK)/picture.def" >> $(ROB_TOP_WORK)/picture_def.tcl
+	openroad -no_init -no_splash -exit $(ROB_TOP_WORK)/picture_def.tcl > /dev/null
+	$(PYTHON_EXE) flow/rob_top/picture.py $(ROB_TOP_WORK)/picture.def runs/rob_top_place.png $(ROB_TOP_PICTURE_LEFS)

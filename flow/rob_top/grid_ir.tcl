@@ -7,6 +7,13 @@ set block [ord::get_db_block]
 set out $::env(GRID_IR_DIR)
 file mkdir $out
 
+# The netlist's cells are not placed yet and leave this session, which writes no database; the
+# macros, taps and end caps stay
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] && [$master getType] ni {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} { odb::dbInst_destroy $inst }
+}
+
 # LAYER RESISTANCE
 # The platform leaves M8 and M9 without resistance; sign-off reads 0.01 kohm/um for both
 source $::env(PLATFORM_DIR)/setRC.tcl

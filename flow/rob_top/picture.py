@@ -1,5 +1,5 @@
 # usage: picture.py LAYOUT.def PICTURE.png LEF...
-# Draws the cell and macro outlines and the pins of a placed layout, without the supply grid.
+# Draws the cells, the macros and the pins of a placed layout, without the supply grid.
 import sys
 
 import klayout.db as db
@@ -14,7 +14,6 @@ lefdef.read_lef_with_def = False
 lefdef.produce_cell_outlines = True
 lefdef.cell_outline_layer = "OUTLINE"
 lefdef.produce_special_routing = False
-lefdef.produce_obstructions = False
 lefdef.produce_blockages = False
 lefdef.produce_lef_pins = False
 lefdef.macro_resolution_mode = 1
@@ -27,17 +26,16 @@ view.load_layout(layout_file, options, True)
 view.max_hier()
 view.add_missing_layers()
 
-# Macros and cells as outlines, pins in red
+# Cells as outlines, slices (M6 obstruction) and SRAMs (M4 obstruction) filled, pins in red
+colors = {"OUTLINE": 0x203060, "M6.OBS": 0xB8C8E0, "M4.OBS": 0xE0C890, "M7.PIN": 0xD02020, "M4.PIN": 0xD02020,
+          "M6.PIN": 0xD02020}
 for layer in view.each_layer():
-    name = layer.source
-    layer.visible = name.startswith("OUTLINE") or ".PIN" in name or "PIN" in name
-    if "PIN" in name:
-        layer.fill_color = 0xD02020
-        layer.frame_color = 0xD02020
-    else:
-        layer.fill_color = 0x4070C0
-        layer.frame_color = 0x203060
-        layer.dither_pattern = 1
+    name = layer.source.split(" ")[0]
+    layer.visible = name in colors
+    if name in colors:
+        layer.fill_color = colors[name]
+        layer.frame_color = colors[name]
+        layer.dither_pattern = 1 if name == "OUTLINE" else 0
 
 view.zoom_fit()
 view.save_image(picture, 640, 560)
