@@ -85,6 +85,7 @@
   "spec": "doc/spec.rst",
   "model": "tb/rob_ref_model.sv",
   "macros": [
+    "rob_slice",
     "fakeram7_128x64",
     "fakeram7_256x34",
     "fakeram_256x64"
