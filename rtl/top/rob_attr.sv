@@ -13,6 +13,7 @@ module rob_attr (
 
   // HOLDING REGISTERS
   output logic [3:0]        hold_valid,
+  output logic [3:0]        hold_blend,
   output logic [3:0][163:0] hold_data,
   input  logic [3:0]        hold_accept,
 
@@ -72,6 +73,7 @@ module rob_attr (
 
     logic [1:0]   occupied;
     logic [1:0]   waiting;
+    logic [1:0]   blends;
     logic         write_pointer;
     logic         read_pointer;
     logic         room;
@@ -201,10 +203,14 @@ module rob_attr (
         if (!rst_n) begin
           occupied[entry] <= 1'b0;
           waiting[entry] <= 1'b0;
+          blends[entry] <= 1'b0;
         end else begin
           occupied[entry] <= (occupied[entry] & ~(hold_accept[view] & (read_pointer == 1'(entry))))
                            | (advance & (write_pointer == 1'(entry)));
           waiting[entry] <= advance & (write_pointer == 1'(entry)) & head_reads;
+          if (advance & (write_pointer == 1'(entry))) begin
+            blends[entry] <= head_reads;
+          end
         end
       end
     end
@@ -219,7 +225,9 @@ module rob_attr (
       end
     end
 
+    // The blend flag spares the crossbar a test of the sample mask behind the entry multiplexer
     assign hold_valid[view] = occupied[read_pointer] & ~waiting[read_pointer];
+    assign hold_blend[view] = occupied[read_pointer] & ~waiting[read_pointer] & blends[read_pointer];
     assign hold_data[view] = {attributes[read_pointer], fragment[read_pointer]};
 
     // RELEASED PRIMITIVE

@@ -234,6 +234,7 @@ module rob_regs (
   end
 
   // COUNTERS
+  // The peak loads from the same input and edge as the held count, so a read never sees the count above it
   logic [3:0][15:0] corrected_count;
   logic [3:0][15:0] return_drop_count;
   logic [3:0][15:0] completion_drop_count;
@@ -264,8 +265,8 @@ module rob_regs (
           primitive_valid[view] <= 1'b1;
           released_index[view] <= released_primitive[view];
         end
-        if (used_q[view] > used_peak[view]) begin
-          used_peak[view] <= used_q[view];
+        if (scoreboard_used[view] > used_peak[view]) begin
+          used_peak[view] <= scoreboard_used[view];
         end
       end
     end

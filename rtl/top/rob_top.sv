@@ -166,6 +166,7 @@ module rob_top (
 
   // ATTRIBUTE TABLES
   logic [3:0]         hold_valid;
+  logic [3:0]         hold_blend;
   logic [3:0][163:0]  hold_data;
   logic [3:0]         hold_accept;
   logic               access_request;
@@ -195,6 +196,7 @@ module rob_top (
     .issue_ready        (slice_iss_ready),
     .issue_data         (slice_iss_data),
     .hold_valid         (hold_valid),
+    .hold_blend         (hold_blend),
     .hold_data          (hold_data),
     .hold_accept        (hold_accept),
     .access_request     (access_request),
@@ -224,6 +226,7 @@ module rob_top (
     .rst_n       (core_rst_n),
     .scan_en     (scan_en),
     .hold_valid  (hold_valid),
+    .hold_blend  (hold_blend),
     .hold_data   (hold_data),
     .hold_accept (hold_accept),
     .out_valid   ({bo3_valid, bo2_valid, bo1_valid, bo0_valid}),
