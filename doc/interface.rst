@@ -294,9 +294,10 @@ Release order
    interleave freely, and one view waiting never stops another.
 
    While a fragment of a view waits in a blend output's skid buffer, the view's next fragments go
-   to that same output, so a view's fragments never overtake each other at the blend units. A
-   view with nothing in a skid buffer may take any output that no other view holds. The first
-   choice rotates.
+   to that same output, so a view's fragments never overtake each other at the blend units. Each
+   view has a home output, and no two views share one. Two neighbouring views whose skids are
+   empty and who have nothing to send exchange homes, so the assignment rotates while the block
+   is idle and stays fixed under steady load.
 
 Pixel conflicts
    The pixel key of a fragment is {render target, y, x}. A fragment F of view v is not released
@@ -482,8 +483,9 @@ Each reset clears its own domain only.
      - Empties every store, scoreboard, buffer and skid, and clears the counters, error flags,
        ``REL_PRIM`` and the MBIST sequencer. Credits return to 512, the next slot of each view is
        0 and the first tag 0. ``alN_ready``, ``srN_ready`` and ``cpN_ready`` are low and
-       ``boN_valid`` is low from at most 2 cycles after ``rst_n`` falls until ``rst_n`` rises.
-       Transfers in those 2 cycles are part of the work that the neighbours drop. Every ready is
+       ``boN_valid`` is low from the third rising ``clk`` edge after ``rst_n`` falls (two
+       synchronizer stages and one register) until ``rst_n`` rises. Transfers in those cycles
+       are part of the work that the neighbours drop. Every ready is
        high again at most 6 cycles after ``rst_n`` rises (``alN_ready`` where the view has credit).
        The core side of the register handshake is left as it is while its request is high, so an
        access in flight completes once, and a request that comes during the reset waits without
