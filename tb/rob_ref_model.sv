@@ -538,7 +538,7 @@ package rob_ref_pkg;
         for (int lower = 0; lower < tag; lower++) begin
           rob_fragment previous;
           previous = state.holder[lower];
-          if (previous == null || (previous.completed && previous.complete_cycle + 12 <= cycle)) begin
+          if (previous == null || (previous.completed && previous.complete_cycle + 10 <= cycle)) begin
             fail($sformatf("bo%0d gives tag %0d to %s while tag %0d was free", port, tag,
                            fragment.describe(), lower));
             break;
@@ -656,12 +656,20 @@ package rob_ref_pkg;
     endfunction
 
     // REGISTER WRITES
-    function void register_write(bit [11:0] address, bit [31:0] data, longint low, longint high, bit certain);
+    // A write is logged when its request rises, and its window closes at the acknowledge
+    rob_attr_word open_word;
+    bit [11:0] open_address;
+    bit [31:0] open_data;
+
+    function void register_write(bit [11:0] address, bit [31:0] data, longint low);
+      open_word = null;
+      open_address = address;
+      open_data = data;
       if (address == ADDR_ERR) begin
         for (int bit_index = 0; bit_index < 12; bit_index++)
           if (data[bit_index]) begin
             err_clear_low[bit_index] = low;
-            err_clear_high[bit_index] = high;
+            err_clear_high[bit_index] = 64'h7FFF_FFFF_FFFF_FFFF;
           end
       end else if (address[11]) begin
         int view;
@@ -680,19 +688,35 @@ package rob_ref_pkg;
           entry.has_alternative = staging_maybe_zero;
           entry.unknown = 0;
           entry.low = low;
-          entry.high = high;
-          if (!certain) begin
-            if (word.log.size() == 0 || word.log[$].unknown || word.log[$].has_alternative
-                || entry.has_alternative)
-              entry.unknown = 1;
-            else begin
-              entry.alternative = word.log[$].value;
-              entry.has_alternative = 1;
-            end
-          end
+          entry.high = 64'h7FFF_FFFF_FFFF_FFFF;
           word.log.push_back(entry);
+          open_word = word;
         end
       end
+    endfunction
+
+    // A write cut by rp_rst_n may or may not have happened
+    function void register_write_done(longint high, bit certain);
+      if (open_address == ADDR_ERR) begin
+        for (int bit_index = 0; bit_index < 12; bit_index++)
+          if (open_data[bit_index])
+            err_clear_high[bit_index] = high;
+      end
+      if (open_word != null) begin
+        int last;
+        last = open_word.log.size() - 1;
+        open_word.log[last].high = high;
+        if (!certain) begin
+          if (last == 0 || open_word.log[last - 1].unknown || open_word.log[last - 1].has_alternative
+              || open_word.log[last].has_alternative)
+            open_word.log[last].unknown = 1;
+          else begin
+            open_word.log[last].alternative = open_word.log[last - 1].value;
+            open_word.log[last].has_alternative = 1;
+          end
+        end
+      end
+      open_word = null;
     endfunction
 
     // REGISTER READS
@@ -815,7 +839,7 @@ package rob_ref_pkg;
           if (count > most)
             most = count;
         end
-        if (value > most || value < least)
+        if (int'(value) > most || int'(value) < least || value[31:16] != 0)
           fail($sformatf("%s: counter %h reads %0d, expected %0d..%0d", where, address, value, least, most));
       end else if (address[11:2] == ADDR_REL_PRIM[11:2]) begin
         check_rel_prim(view, low, high, value, where, epoch_change);
@@ -850,9 +874,9 @@ package rob_ref_pkg;
         end
         if (value[15:7] != 0 || value[31:23] != 0)
           fail($sformatf("%s: SB_USED %0d reserved bits set: %h", where, view, value));
-        if (value[6:0] < least || value[6:0] > most)
+        if (int'(value[6:0]) < least || int'(value[6:0]) > most)
           fail($sformatf("%s: SB_USED %0d holds %0d entries, expected %0d..%0d", where, view, value[6:0], least, most));
-        if (value[22:16] < peak_least || value[22:16] > peak_most || value[22:16] < value[6:0])
+        if (int'(value[22:16]) < peak_least || int'(value[22:16]) > peak_most || value[22:16] < value[6:0])
           fail($sformatf("%s: SB_USED %0d peak %0d, expected %0d..%0d and at least %0d", where, view,
                          value[22:16], peak_least, peak_most, value[6:0]));
         if (depth > 0 && value[22:16] > depth)
@@ -884,7 +908,9 @@ package rob_ref_pkg;
           if (ceiling > most)
             most = ceiling;
         end
-        if (value[31:10] != 0 || value < least || value > most)
+        if (least < 0)
+          least = 0;
+        if (value[31:10] != 0 || int'(value) < least || int'(value) > most)
           fail($sformatf("%s: CREDITS %0d reads %0d, expected %0d..%0d", where, view, value, least, most));
       end else if (address[11]) begin
         bit checked;

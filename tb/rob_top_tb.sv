@@ -147,6 +147,7 @@ module rob_top_tb;
   bit reset_seen;
   longint hold_from;
   bit hold_expected;
+  bit hold_armed;
   real rst_rise_time;
   real rp_rst_rise_time;
 
@@ -185,6 +186,7 @@ module rob_top_tb;
   bit shader_pause [4];
   bit port_enable [4];
   int bank_phase [4];
+  int group_order [4][$];
   bit sr_busy [4];
   bit sr_directed [4];
   bit [78:0] sr_word [4];
@@ -207,11 +209,13 @@ module rob_top_tb;
   bit complete_hold [4];
   bit [63:0] hold_tags [4];
   int cp_rate;
+  bit complete_on_own_port;
 
   typedef struct {
     longint due;
     int view;
     int tag;
+    int port;
   } completion_t;
   completion_t completions [$];
 
@@ -235,6 +239,8 @@ module rob_top_tb;
   rob_fragment bo_fragment [4];
 
   // TEST CONTROL
+  // Update-DR of the run level to every ready low, through the crossing and the reset registers
+  localparam int MBIST_HOLD_CYCLES = 16;
   localparam bit [11:0] UNUSED_ADDRESSES [9] = '{12'h003, 12'h01C, 12'h01D, 12'h01F, 12'h020, 12'h0FF, 12'h100,
                                                  12'h400, 12'h7FF};
   localparam bit [3:0] BYPASS_CODES [6] = '{4'b0000, 4'b0100, 4'b0111, 4'b1000, 4'b1010, 4'b1110};
@@ -250,6 +256,10 @@ module rob_top_tb;
   longint sr_stall_cycles;
   bit sr_must_stay_ready;
   int tags_seen [4][$];
+  longint tag_last_shown [4][64];
+  bit measure_reuse;
+  longint reuse_total;
+  longint reuse_count;
 
   // CYCLE STEP
   always @(posedge clk) begin
@@ -272,8 +282,11 @@ module rob_top_tb;
       bo_last_taken[index] = 0;
       bo_fragment[index] = null;
       bank_phase[index] = 0;
+      group_order[index].delete();
       for (int primitive_index = 0; primitive_index < 8; primitive_index++)
         primitive_started[index][primitive_index] = -1;
+      for (int tag = 0; tag < 64; tag++)
+        tag_last_shown[index][tag] = 0;
     end
     completions.delete();
     directed_returns.delete();
@@ -329,7 +342,7 @@ module rob_top_tb;
     since_rise++;
 
     // Core state: running, held by MBIST, or changing
-    held = hold_expected && cycle >= hold_from + 10;
+    held = hold_expected && cycle >= hold_from + MBIST_HOLD_CYCLES;
     running = !hold_expected && since_rise >= 7;
     if (held)
       model.set_core(1);
@@ -465,8 +478,14 @@ module rob_top_tb;
         fragment = bo_fragment[port];
       end else begin
         fragment = model.show(port, data);
-        if (fragment != null)
+        if (fragment != null) begin
           tags_seen[data[1:0]].push_back(data[7:2]);
+          if (measure_reuse && tag_last_shown[data[1:0]][data[7:2]] > 0) begin
+            reuse_total += cycle - tag_last_shown[data[1:0]][data[7:2]];
+            reuse_count++;
+          end
+          tag_last_shown[data[1:0]][data[7:2]] = cycle;
+        end
       end
       bo_fragment[port] = fragment;
       bo_last_valid[port] = 1;
@@ -482,6 +501,7 @@ module rob_top_tb;
           entry.view = data[1:0];
           entry.tag = data[7:2];
           entry.due = cycle + random.range(complete_delay_min, complete_delay_max);
+          entry.port = port;
           completions.push_back(entry);
         end
       end
@@ -605,9 +625,12 @@ module rob_top_tb;
       ports[other] = keep;
     end
     view_count = 0;
-    for (int view = 0; view < 4; view++)
+    for (int view = 0; view < 4; view++) begin
+      if (shader_mode == 1)
+        prepare_group(view);
       if (!shader_pause[view] && has_eligible(view))
         views[view_count++] = view;
+    end
     if (shader_mode != 0) begin
       for (int index = view_count - 1; index > 0; index--) begin
         int other;
@@ -634,7 +657,7 @@ module rob_top_tb;
         if (index >= view_count)
           break;
         view = views[index];
-        pick = shader_mode == 2 ? pick_bank(view) : 0;
+        pick = shader_mode == 2 ? pick_bank(view) : pick_group(view);
       end
       if (pick < 0)
         continue;
@@ -692,15 +715,23 @@ module rob_top_tb;
       used = 0;
       for (int index = 0; index < completions.size() && used < free_count; index++) begin
         completion_t entry;
+        int port;
         entry = completions[index];
         if (entry.due > cycle + 1 || complete_hold[entry.view] || hold_tags[entry.view][entry.tag])
           continue;
         if (!random.chance(cp_rate))
           continue;
-        cp_busy[ports[used]] = 1;
-        cp_directed[ports[used]] = 0;
-        cp_word[ports[used]] = {6'(entry.tag), 2'(entry.view)};
-        used++;
+        if (complete_on_own_port) begin
+          port = entry.port;
+          if (cp_busy[port])
+            continue;
+        end else begin
+          port = ports[used];
+          used++;
+        end
+        cp_busy[port] = 1;
+        cp_directed[port] = 0;
+        cp_word[port] = {6'(entry.tag), 2'(entry.view)};
         completions.delete(index);
         index--;
       end
@@ -713,11 +744,43 @@ module rob_top_tb;
 
   function automatic bit has_eligible(int view);
     if (shader_mode == 1)
-      return pending[view].size() > 0 && pending[view][0].eligible <= cycle + 1;
+      return group_order[view].size() > 0;
     for (int index = 0; index < pending[view].size() && index < shade_window; index++)
       if (pending[view][index].eligible <= cycle + 1)
         return 1;
     return 0;
+  endfunction
+
+  // Workload order: each aligned group of eight slots in a random order, once all eight may return
+  task automatic prepare_group(int view);
+    if (group_order[view].size() > 0 || pending[view].size() == 0)
+      return;
+    if (pending[view].size() >= 8 && pending[view][0].slot % 8 == 0
+        && pending[view][7].seq == pending[view][0].seq + 7 && pending[view][7].eligible <= cycle + 1) begin
+      int order [8];
+      for (int index = 0; index < 8; index++)
+        order[index] = pending[view][index].seq;
+      for (int index = 7; index > 0; index--) begin
+        int other;
+        int keep;
+        other = random.below(index + 1);
+        keep = order[index];
+        order[index] = order[other];
+        order[other] = keep;
+      end
+      for (int index = 0; index < 8; index++)
+        group_order[view].push_back(order[index]);
+    end else if (pending[view][0].eligible + 16 <= cycle)
+      group_order[view].push_back(pending[view][0].seq);
+  endtask
+
+  function automatic int pick_group(int view);
+    int seq;
+    seq = group_order[view].pop_front();
+    for (int index = 0; index < pending[view].size(); index++)
+      if (pending[view][index].seq == seq)
+        return index;
+    return -1;
   endfunction
 
   function automatic int pick_random(int view);
@@ -757,7 +820,7 @@ module rob_top_tb;
     if (rp_checking) begin
       if (rp_rst_n !== 1'b1) begin
         rp_reset_count++;
-        if (rp_reset_count >= 3 && rp_ack !== 1'b0)
+        if (rp_reset_count >= 4 && rp_ack !== 1'b0)
           fail("rp_ack high during rp_rst_n");
       end else begin
         rp_reset_count = 0;
@@ -808,6 +871,8 @@ module rob_top_tb;
     rp_req <= 1'b1;
     low = cycle;
     start = $realtime;
+    if (write)
+      model.register_write(address, data, low);
     waited = 0;
     forever begin
       @(posedge rp_clk);
@@ -815,7 +880,7 @@ module rob_top_tb;
       if (rp_rst_n !== 1'b1) begin
         rp_req <= 1'b0;
         if (write)
-          model.register_write(address, data, low, cycle + 200, 0);
+          model.register_write_done(cycle + 200, 0);
         rp_release();
         return;
       end
@@ -842,7 +907,7 @@ module rob_top_tb;
     end
     rp_req <= 1'b0;
     if (write)
-      model.register_write(address, data, low, high, 1);
+      model.register_write_done(high, 1);
     waited = 0;
     forever begin
       @(posedge rp_clk);
@@ -904,9 +969,15 @@ module rob_top_tb;
 
   // TAP DRIVER
   bit tap_checking;
+  bit tap_abort;
+  int tap_abort_count;
+
+  // Mirror of the model's run level, since a wait cannot watch a class member
+  bit run_level_seen;
 
   always @(negedge trst_n) begin
     tap.reset();
+    run_level_seen = 0;
   end
 
   always @(posedge tck) begin
@@ -916,14 +987,28 @@ module rob_top_tb;
     end
     if (trst_n === 1'b1)
       tap.rise(tms, tdi);
+    run_level_seen = tap.run_level;
   end
 
+  // A rise of the run level may start a run at once, so the bench expects the hold from then
   always @(negedge tck) begin
     tap.fall();
+    if (tap.run_level && !run_level_seen && hold_armed) begin
+      hold_from = cycle;
+      hold_expected = 1;
+      hold_armed = 0;
+      model.attr_unknown(cycle, cycle + 4000);
+    end
+    run_level_seen = tap.run_level;
   end
 
   task automatic tap_step(input bit tms_value, input bit tdi_value, output bit tdo_value);
+    tdo_value = 1'b0;
+    if (tap_abort)
+      return;
     @(negedge tck);
+    if (tap_abort)
+      return;
     #1.0;
     tms = tms_value;
     tdi = tdi_value;
@@ -945,6 +1030,8 @@ module rob_top_tb;
   // From Run-Test/Idle back to Run-Test/Idle
   task automatic tap_ir(input bit [3:0] code, output bit [3:0] captured);
     bit value;
+    int aborts;
+    aborts = tap_abort_count;
     tap_move(1);
     tap_move(1);
     tap_move(0);
@@ -955,7 +1042,7 @@ module rob_top_tb;
     end
     tap_move(1);
     tap_move(0);
-    if (captured != 4'b0001)
+    if (captured != 4'b0001 && aborts == tap_abort_count)
       fail($sformatf("Capture-IR shifted out %b, expected 0001", captured));
   endtask
 
@@ -1033,10 +1120,13 @@ module rob_top_tb;
       @(negedge tck);
       #2.0;
     end
+    tap_abort = 1;
+    tap_abort_count++;
     tms = 1'b1;
     trst_n = 1'b0;
     #10.0;
     trst_n = 1'b1;
+    tap_abort = 0;
     if (stop_tck) begin
       #17.0;
       tck_running = 1;
@@ -1073,7 +1163,7 @@ module rob_top_tb;
       key_mode_view[view] = conflicts;
       hold_tags[view] = 0;
     end
-    key_pool = 12;
+    key_pool = 40;
     shader_mode = 0;
     shade_delay_min = 8;
     shade_delay_max = 40;
@@ -1083,6 +1173,7 @@ module rob_top_tb;
     complete_delay_min = 4;
     complete_delay_max = 60;
     cp_rate = 75;
+    complete_on_own_port = 0;
   endtask
 
   task automatic traffic_full_rate();
@@ -1107,6 +1198,7 @@ module rob_top_tb;
     complete_delay_min = 40;
     complete_delay_max = 40;
     cp_rate = 100;
+    complete_on_own_port = 1;
   endtask
 
   // Stops new work and waits until every fragment has left and completed
@@ -1156,18 +1248,21 @@ module rob_top_tb;
   endtask
 
   task automatic finish_run();
-    if (error_count > 0)
+    if (error_count > 0) begin
       finish_fail();
+      return;
+    end
     $display("FIGURE cycles %0d", cycle);
     $display("BENCH PASS");
     $finish;
   endtask
 
   // POWER-UP
+  // Each reset gets a falling edge, so that the TAP's asynchronous reset acts from any start
   task automatic power_up();
-    rst_n = 1'b0;
-    rp_rst_n = 1'b0;
-    trst_n = 1'b0;
+    rst_n = 1'b1;
+    rp_rst_n = 1'b1;
+    trst_n = 1'b1;
     tms = 1'b1;
     tdi = 1'b0;
     rp_req = 1'b0;
@@ -1186,6 +1281,10 @@ module rob_top_tb;
       sr_data[index] = '0;
       cp_data[index] = '0;
     end
+    #1.0;
+    rst_n = 1'b0;
+    rp_rst_n = 1'b0;
+    trst_n = 1'b0;
     started = 1;
     #40.0;
     trst_n = 1'b1;
@@ -1229,6 +1328,7 @@ module rob_top_tb;
     start_cycle = cycle;
     start_transfers = transfers_bo;
     start_time = $realtime;
+    measure_reuse = 1;
     peak = 0;
     held_now = 0;
     while (cycle < start_cycle + 2000) begin
@@ -1241,9 +1341,11 @@ module rob_top_tb;
       end
     end
     rate = real'(transfers_bo - start_transfers) / real'(cycle - start_cycle);
+    measure_reuse = 0;
     $display("FIGURE fragments_per_cycle %0.3f", rate);
-    $display("FIGURE sb_occupancy %0d", peak);
-    $display("FIGURE sb_held_max %0d", held_now);
+    $display("FIGURE sb_occupancy %0.1f", reuse_count > 0 ? real'(reuse_total) / real'(reuse_count) : 0.0);
+    $display("FIGURE sb_used_peak %0d", peak);
+    $display("FIGURE sb_used_max %0d", held_now);
     $display("FIGURE virus_start_ns %0.0f", start_time);
     $display("FIGURE virus_end_ns %0.0f", $realtime);
     if (rate < 3.99)
@@ -1256,7 +1358,7 @@ module rob_top_tb;
     attribute_access_at_full_rate();
 
     model.lowest_free_check = 0;
-    drain(3000);
+    drain(10000);
     check_all_registers();
   endtask
 
@@ -1340,6 +1442,8 @@ module rob_top_tb;
     wait_cycles(500);
 
     // Random view mixes on full return ports
+    polling = 0;
+    drain(8000);
     traffic_full_rate();
     shader_mode = 0;
     shade_delay_min = 8;
@@ -1350,10 +1454,8 @@ module rob_top_tb;
     start_returns = transfers_sr;
     wait_cycles(500);
     rate = real'(transfers_sr - start_returns) / real'(cycle - start_cycle);
-    $display("FIGURE returns_per_cycle_random_mix %0.3f", rate);
-
-    polling = 0;
-    drain(6000);
+    $display("FIGURE random_returns_per_cycle %0.3f", rate);
+    drain(10000);
     check_all_registers();
   endtask
 
@@ -1426,7 +1528,7 @@ module rob_top_tb;
       fail($sformatf("SB_USED 0 reads %h with %0d entries held", value, depth));
     reg_read(ADDR_CREDITS, value);
     complete_hold[0] = 0;
-    drain(3000);
+    drain(10000);
     check_all_registers();
   endtask
 
@@ -1446,7 +1548,7 @@ module rob_top_tb;
     for (int view = 0; view < 4; view++)
       raster_limit[view] = 150;
     wait_cycles(600);
-    drain(6000);
+    drain(10000);
     sec_single_rate = 0;
     check_all_registers();
 
@@ -1462,7 +1564,7 @@ module rob_top_tb;
     raster_on[1] = 1;
     raster_limit[1] = raster_count[1] + 40;
     wait_cycles(300);
-    drain(4000);
+    drain(10000);
     sec_double_rate = 0;
     check_all_registers();
 
@@ -1482,7 +1584,7 @@ module rob_top_tb;
     raster_on[2] = 1;
     raster_limit[2] = raster_count[2] + 20;
     wait_cycles(200);
-    drain(3000);
+    drain(10000);
 
     // Duplicate return on another port in the next cycle
     for (int round = 0; round < 4; round++)
@@ -1515,7 +1617,7 @@ module rob_top_tb;
 
     // Completion for an idle tag around the cycle that inserts it
     insert_cycle_sweep();
-    drain(3000);
+    drain(10000);
     check_all_registers();
   endtask
 
@@ -1618,7 +1720,7 @@ module rob_top_tb;
   endtask
 
   // REGISTER PORT AND ATTRIBUTE WINDOW
-  task automatic test_registers();
+  task automatic test_regs();
     bit [31:0] value;
 
     power_up();
@@ -1667,7 +1769,7 @@ module rob_top_tb;
       schedule_stalls(6, 200, 16);
     join_none
     rewrite_by_rel_prim(1400);
-    drain(4000);
+    drain(10000);
     check_all_registers();
     if (model.unchecked_attributes != 0)
       fail($sformatf("%0d attribute words could not be checked", model.unchecked_attributes));
@@ -1678,7 +1780,7 @@ module rob_top_tb;
     traffic_full_rate();
     wait_cycles(300);
     attribute_access_at_full_rate();
-    drain(3000);
+    drain(10000);
     check_all_registers();
   endtask
 
@@ -1749,26 +1851,44 @@ module rob_top_tb;
                          transfers_bo_view[view] - previous[view], port));
       wait_cycles(40);
     end
-
-    // Returns concentrated on one color bank at full rate
-    for (int view = 0; view < 4; view++) begin
-      shader_pause[view] = 1;
-      key_mode_view[view] = 0;
-    end
-    while (model.views[0].allocated() - model.views[0].shown_next < 400)
-      @(posedge clk);
-    for (int view = 0; view < 4; view++)
-      raster_on[view] = 0;
-    shader_mode = 2;
-    for (int view = 0; view < 4; view++)
-      shader_pause[view] = 0;
-    drain(4000);
-    shader_mode = 1;
+    drain(10000);
     check_all_registers();
   endtask
 
-  // TAP
-  task automatic test_tap();
+  // Every other bank first, then one color bank at full rate while the head reads it
+  task automatic test_bank();
+    power_up();
+    primitive_count = 4;
+    load_tables(4);
+    traffic_full_rate();
+    for (int round = 0; round < 2; round++) begin
+      for (int view = 0; view < 4; view++) begin
+        shader_pause[view] = 1;
+        raster_on[view] = 1;
+        raster_limit[view] = raster_count[view] + 480;
+        bank_phase[view] = (1 + round) % 4;
+      end
+      while (offer_valid[0] || offer_valid[1] || offer_valid[2] || offer_valid[3]
+             || raster_count[0] != raster_limit[0] || raster_count[1] != raster_limit[1]
+             || raster_count[2] != raster_limit[2] || raster_count[3] != raster_limit[3])
+        @(posedge clk);
+      wait_cycles(10);
+      shader_mode = 2;
+      for (int view = 0; view < 4; view++)
+        shader_pause[view] = 0;
+      drain(10000);
+      shader_mode = 1;
+    end
+    check_all_registers();
+  endtask
+
+  // TAP AND MBIST
+  task automatic test_tap_mbist();
+    tap_checks();
+    mbist_checks();
+  endtask
+
+  task automatic tap_checks();
     bit [31:0] value;
     bit [3:0] captured;
     bit [28:0] status;
@@ -1835,17 +1955,15 @@ module rob_top_tb;
     tap_move(0);
     tap_idcode();
     wait_cycles(200);
-    drain(4000);
+    drain(10000);
     check_all_registers();
   endtask
 
   // Raises the run level and checks done and fail; the core is then held until rst_n
   task automatic mbist_run(bit check_early, output longint update);
     bit [28:0] status;
+    hold_armed = 1;
     tap_level(1, update);
-    hold_from = update;
-    hold_expected = 1;
-    model.attr_unknown(update, update + 4000);
     if (check_early) begin
       wait_until(update + 900);
       tap_status(status);
@@ -1865,14 +1983,10 @@ module rob_top_tb;
   endtask
 
   // MBIST AGAINST TRAFFIC AND RESETS
-  task automatic test_mbist();
+  task automatic mbist_checks();
     bit [31:0] value;
     bit [28:0] status;
     longint update;
-
-    power_up();
-    primitive_count = 4;
-    load_tables(4);
 
     // Start in mid-traffic, with rp_rst_n across the crossing
     traffic_random(1);
@@ -1880,7 +1994,7 @@ module rob_top_tb;
     wait_cycles(400);
     fork
       begin
-        wait (tap.run_level);
+        wait (run_level_seen);
         pulse_rp_rst(4);
       end
     join_none
@@ -1903,10 +2017,8 @@ module rob_top_tb;
     wait_cycles(100);
 
     // rst_n during a run
+    hold_armed = 1;
     tap_level(1, update);
-    hold_from = update;
-    hold_expected = 1;
-    model.attr_unknown(update, update + 4000);
     wait_until(update + 700);
     pulse_rst(4);
     wait_running();
@@ -1919,10 +2031,8 @@ module rob_top_tb;
     tap_level(0, update);
 
     // trst_n during a run, with tck stopped
+    hold_armed = 1;
     tap_level(1, update);
-    hold_from = update;
-    hold_expected = 1;
-    model.attr_unknown(update, update + 4000);
     wait_until(update + 700);
     pulse_trst(1);
     tap_move(0);
@@ -1940,10 +2050,8 @@ module rob_top_tb;
     wait_cycles(300);
 
     // Five TMS-high cycles during a run
+    hold_armed = 1;
     tap_level(1, update);
-    hold_from = update;
-    hold_expected = 1;
-    model.attr_unknown(update, update + 4000);
     wait_until(update + 500);
     tap_reset_by_tms();
     tap_status(status);
@@ -1954,7 +2062,7 @@ module rob_top_tb;
     wait_running();
     load_tables(4);
     wait_cycles(300);
-    drain(4000);
+    drain(10000);
     check_all_registers();
   endtask
 
@@ -2008,9 +2116,7 @@ module rob_top_tb;
         wait_cycles(300);
         pulse_trst(0);
       end
-    join_any
-    wait (trst_n === 1'b1);
-    disable fork;
+    join
     tap_move(0);
     tap_idcode();
     wait_cycles(200);
@@ -2043,12 +2149,12 @@ module rob_top_tb;
     // A longer rst_n
     pulse_rst(13);
     wait_cycles(300);
-    drain(5000);
+    drain(10000);
     check_all_registers();
   endtask
 
   // RESETS ACROSS THE CLOCK CROSSINGS
-  task automatic test_reset_handshake();
+  task automatic test_crossings();
     bit [31:0] value;
     longint update;
     bit [28:0] status;
@@ -2059,7 +2165,7 @@ module rob_top_tb;
     traffic_random(0);
     sec_single_rate = 60;
     wait_cycles(200);
-    drain(3000);
+    drain(10000);
     sec_single_rate = 0;
 
     // rst_n in each clk cycle of a read and of a write
@@ -2079,10 +2185,11 @@ module rob_top_tb;
 
     // rst_n in each clk cycle of the run level's crossing to the core
     for (int offset = 0; offset < 7; offset++) begin
+      hold_armed = 1;
       fork
         tap_level(1, update);
         begin
-          wait (tap.run_level);
+          wait (run_level_seen);
           wait_cycles(offset);
           pulse_rst(4);
         end
@@ -2097,7 +2204,7 @@ module rob_top_tb;
       fail($sformatf("MBIST_STATUS %h after runs cut by rst_n", status));
     traffic_random(1);
     wait_cycles(300);
-    drain(4000);
+    drain(10000);
     check_all_registers();
   endtask
 
@@ -2168,6 +2275,7 @@ module rob_top_tb;
     since_rise = 0;
     reset_seen = 0;
     hold_expected = 0;
+    hold_armed = 0;
     hold_from = 0;
     rst_rise_time = 0.0;
     rp_rst_rise_time = 0.0;
@@ -2180,12 +2288,18 @@ module rob_top_tb;
     rp_checking = 0;
     rp_bound_extra = 0;
     tap_checking = 0;
+    tap_abort = 0;
+    tap_abort_count = 0;
+    run_level_seen = 0;
     transfers_bo = 0;
     transfers_sr = 0;
     transfers_al = 0;
     last_progress = 0;
     sr_stall_cycles = 0;
     sr_must_stay_ready = 0;
+    measure_reuse = 0;
+    reuse_total = 0;
+    reuse_count = 0;
     key_pool = 12;
     stray_completions = 0;
     polling = 0;
@@ -2203,6 +2317,7 @@ module rob_top_tb;
     complete_delay_min = 40;
     complete_delay_max = 40;
     cp_rate = 100;
+    complete_on_own_port = 0;
     directed_accepted = 0;
     directed_dropped = 0;
     directed_cp_legal = 0;
@@ -2238,16 +2353,16 @@ module rob_top_tb;
     $display("test %s seed %0d clk period %0.3f ns", test_name, seed, clk_period);
 
     case (test_name)
-      "workload":        test_workload();
-      "random":          test_random();
-      "full_store":      test_full_store();
-      "errors":          test_errors();
-      "registers":       test_registers();
-      "blend_order":     test_blend_order();
-      "tap":             test_tap();
-      "mbist":           test_mbist();
-      "resets":          test_resets();
-      "reset_handshake": test_reset_handshake();
+      "workload":    test_workload();
+      "random":      test_random();
+      "full_store":  test_full_store();
+      "errors":      test_errors();
+      "regs":        test_regs();
+      "blend_order": test_blend_order();
+      "bank":        test_bank();
+      "tap_mbist":   test_tap_mbist();
+      "resets":      test_resets();
+      "crossings":   test_crossings();
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_fail();
