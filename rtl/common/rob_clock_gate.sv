@@ -6,7 +6,7 @@ module rob_clock_gate (
   output logic gated_clk
 );
 
-  // Scan shift opens the gate so that every gated flop shifts
+  // Scan shift opens the gate so that every gated flop shifts.
   ICGx2_ASAP7_75t_R u_icg (
     .CLK  (clk),
     .ENA  (enable),

@@ -29,7 +29,7 @@ module rob_sram_256x64 (
   assign macro_address = mbist_select ? mbist_address : func_address;
   assign macro_write_data = mbist_select ? mbist_write_data : func_write_data;
 
-  // Scan test keeps the array unchanged through shift and capture
+  // Scan test keeps the array unchanged through shift and capture.
   assign macro_enable = ~test_mode & (mbist_select ? mbist_enable : func_enable);
 
   fakeram_256x64 u_macro (

@@ -73,7 +73,7 @@ module rob_alloc (
   end
 
   // WRITE QUEUES
-  // slot[0] picks the macro and slot[8:1] the row; head reads win and the write waits
+  // slot[0] picks the macro and slot[8:1] the row. A head read wins and the write waits.
   for (genvar m = 0; m < 2; m++) begin : g_macro
     logic [1:0]       entry_clk;
     logic [7:0]       entry_row [2];

@@ -124,7 +124,7 @@ module rob_return (
   end
 
   // COLOR BANK QUEUES
-  // slot[1:0] picks the bank and slot[8:2] the row; head reads win and the write waits
+  // slot[1:0] picks the bank and slot[8:2] the row. A head read wins and the write waits.
   for (genvar b = 0; b < 4; b++) begin : g_bank
     logic [2:0]  entry_clk;
     logic [6:0]  entry_row [3];
