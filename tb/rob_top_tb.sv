@@ -258,6 +258,7 @@ module rob_top_tb;
   int tags_seen [4][$];
   longint tag_last_shown [4][64];
   bit measure_reuse;
+  int home_view [4];
   longint reuse_total;
   longint reuse_count;
 
@@ -480,6 +481,14 @@ module rob_top_tb;
         fragment = model.show(port, data);
         if (fragment != null) begin
           tags_seen[data[1:0]].push_back(data[7:2]);
+          // Under steady load each view keeps its home output
+          if (measure_reuse) begin
+            if (home_view[port] < 0)
+              home_view[port] = data[1:0];
+            else if (home_view[port] != data[1:0])
+              fail($sformatf("bo%0d carries view %0d after view %0d under steady load", port, data[1:0],
+                             home_view[port]));
+          end
           if (measure_reuse && tag_last_shown[data[1:0]][data[7:2]] > 0) begin
             reuse_total += cycle - tag_last_shown[data[1:0]][data[7:2]];
             reuse_count++;
@@ -1329,6 +1338,8 @@ module rob_top_tb;
     start_transfers = transfers_bo;
     start_time = $realtime;
     measure_reuse = 1;
+    for (int port = 0; port < 4; port++)
+      home_view[port] = -1;
     peak = 0;
     held_now = 0;
     while (cycle < start_cycle + 2000) begin
