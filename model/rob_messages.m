@@ -1,11 +1,11 @@
 const
-  VIEWS: 2;
-  SLOTS: 3;
+  VIEWS: 1;
+  SLOTS: 2;
   SB_DEPTH: 2;
   KEYS: 2;
   OUTPUTS: 2;
   PORTS: 2;
-  PORT_DEPTH: 2;
+  PORT_DEPTH: 1;
   PATH_DEPTH: 2;
   SKID_DEPTH: 2;
 
