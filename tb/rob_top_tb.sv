@@ -1523,7 +1523,9 @@ module rob_top_tb;
     complete_hold[0] = 1;
     raster_limit[0] = raster_count[0] + 100;
     tags_seen[0].delete();
+    model.lowest_free_check = 1;
     wait_cycles(400);
+    model.lowest_free_check = 0;
     depth = tags_seen[0].size();
     $display("FIGURE sb_depth %0d", depth);
     if (depth < 51 || depth > 64)
@@ -1872,6 +1874,7 @@ module rob_top_tb;
     primitive_count = 4;
     load_tables(4);
     traffic_full_rate();
+    model.lowest_free_check = 1;
     for (int round = 0; round < 2; round++) begin
       for (int view = 0; view < 4; view++) begin
         shader_pause[view] = 1;
