@@ -135,502 +135,726 @@ reason = "the top's own flops are swapped to scan flops after floorplan and stit
 # Do not edit below this line by hand.
 [power]
 sources.VDD = [
-  ["M9", 40.300, 31.295],
-  ["M9", 40.300, 33.295],
-  ["M9", 40.300, 35.295],
-  ["M9", 40.300, 37.295],
-  ["M9", 40.300, 39.295],
-  ["M9", 40.300, 41.295],
-  ["M9", 40.300, 43.295],
-  ["M9", 40.300, 45.295],
-  ["M9", 35.100, 31.295],
-  ["M9", 35.100, 33.295],
-  ["M9", 35.100, 35.295],
-  ["M9", 35.100, 37.295],
-  ["M9", 35.100, 39.295],
-  ["M9", 35.100, 41.295],
-  ["M9", 35.100, 43.295],
-  ["M9", 35.100, 45.295],
-  ["M9", 29.900, 31.295],
-  ["M9", 29.900, 33.295],
-  ["M9", 29.900, 35.295],
-  ["M9", 29.900, 37.295],
-  ["M9", 29.900, 39.295],
-  ["M9", 29.900, 41.295],
-  ["M9", 29.900, 43.295],
-  ["M9", 29.900, 45.295],
-  ["M9", 40.300, 127.295],
-  ["M9", 40.300, 129.295],
-  ["M9", 40.300, 131.295],
-  ["M9", 40.300, 133.295],
-  ["M9", 40.300, 135.295],
-  ["M9", 40.300, 137.295],
-  ["M9", 40.300, 139.295],
-  ["M9", 40.300, 141.295],
-  ["M9", 35.100, 127.295],
-  ["M9", 35.100, 129.295],
-  ["M9", 35.100, 131.295],
-  ["M9", 35.100, 133.295],
-  ["M9", 35.100, 135.295],
-  ["M9", 35.100, 137.295],
-  ["M9", 35.100, 139.295],
-  ["M9", 35.100, 141.295],
-  ["M9", 29.900, 127.295],
-  ["M9", 29.900, 129.295],
-  ["M9", 29.900, 131.295],
-  ["M9", 29.900, 133.295],
-  ["M9", 29.900, 135.295],
-  ["M9", 29.900, 137.295],
-  ["M9", 29.900, 139.295],
-  ["M9", 29.900, 141.295],
-  ["M9", 87.100, 79.295],
-  ["M9", 87.100, 81.295],
-  ["M9", 87.100, 83.295],
-  ["M9", 87.100, 85.295],
-  ["M9", 87.100, 87.295],
-  ["M9", 87.100, 89.295],
-  ["M9", 87.100, 91.295],
-  ["M9", 87.100, 93.295],
-  ["M9", 81.900, 79.295],
-  ["M9", 81.900, 81.295],
-  ["M9", 81.900, 83.295],
-  ["M9", 81.900, 85.295],
-  ["M9", 81.900, 87.295],
-  ["M9", 81.900, 89.295],
-  ["M9", 81.900, 91.295],
-  ["M9", 81.900, 93.295],
-  ["M9", 76.700, 79.295],
-  ["M9", 76.700, 81.295],
-  ["M9", 76.700, 83.295],
-  ["M9", 76.700, 85.295],
-  ["M9", 76.700, 87.295],
-  ["M9", 76.700, 89.295],
-  ["M9", 76.700, 91.295],
-  ["M9", 76.700, 93.295],
-  ["M9", 87.100, 175.295],
-  ["M9", 87.100, 177.295],
-  ["M9", 87.100, 179.295],
-  ["M9", 87.100, 181.295],
-  ["M9", 87.100, 183.295],
-  ["M9", 87.100, 185.295],
-  ["M9", 87.100, 187.295],
-  ["M9", 87.100, 189.295],
-  ["M9", 81.900, 175.295],
-  ["M9", 81.900, 177.295],
-  ["M9", 81.900, 179.295],
-  ["M9", 81.900, 181.295],
-  ["M9", 81.900, 183.295],
-  ["M9", 81.900, 185.295],
-  ["M9", 81.900, 187.295],
-  ["M9", 81.900, 189.295],
-  ["M9", 76.700, 175.295],
-  ["M9", 76.700, 177.295],
-  ["M9", 76.700, 179.295],
-  ["M9", 76.700, 181.295],
-  ["M9", 76.700, 183.295],
-  ["M9", 76.700, 185.295],
-  ["M9", 76.700, 187.295],
-  ["M9", 76.700, 189.295],
-  ["M9", 133.900, 31.295],
-  ["M9", 133.900, 33.295],
-  ["M9", 133.900, 35.295],
-  ["M9", 133.900, 37.295],
-  ["M9", 133.900, 39.295],
-  ["M9", 133.900, 41.295],
-  ["M9", 133.900, 43.295],
-  ["M9", 133.900, 45.295],
-  ["M9", 128.700, 31.295],
-  ["M9", 128.700, 33.295],
-  ["M9", 128.700, 35.295],
-  ["M9", 128.700, 37.295],
-  ["M9", 128.700, 39.295],
-  ["M9", 128.700, 41.295],
-  ["M9", 128.700, 43.295],
-  ["M9", 128.700, 45.295],
-  ["M9", 123.500, 31.295],
-  ["M9", 123.500, 33.295],
-  ["M9", 123.500, 35.295],
-  ["M9", 123.500, 37.295],
-  ["M9", 123.500, 39.295],
-  ["M9", 123.500, 41.295],
-  ["M9", 123.500, 43.295],
-  ["M9", 123.500, 45.295],
-  ["M9", 133.900, 127.295],
-  ["M9", 133.900, 129.295],
-  ["M9", 133.900, 131.295],
-  ["M9", 133.900, 133.295],
-  ["M9", 133.900, 135.295],
-  ["M9", 133.900, 137.295],
-  ["M9", 133.900, 139.295],
-  ["M9", 133.900, 141.295],
-  ["M9", 128.700, 127.295],
-  ["M9", 128.700, 129.295],
-  ["M9", 128.700, 131.295],
-  ["M9", 128.700, 133.295],
-  ["M9", 128.700, 135.295],
-  ["M9", 128.700, 137.295],
-  ["M9", 128.700, 139.295],
-  ["M9", 128.700, 141.295],
-  ["M9", 123.500, 127.295],
-  ["M9", 123.500, 129.295],
-  ["M9", 123.500, 131.295],
-  ["M9", 123.500, 133.295],
-  ["M9", 123.500, 135.295],
-  ["M9", 123.500, 137.295],
-  ["M9", 123.500, 139.295],
-  ["M9", 123.500, 141.295],
-  ["M9", 185.900, 79.295],
-  ["M9", 185.900, 81.295],
-  ["M9", 185.900, 83.295],
-  ["M9", 185.900, 85.295],
-  ["M9", 185.900, 87.295],
-  ["M9", 185.900, 89.295],
-  ["M9", 185.900, 91.295],
-  ["M9", 185.900, 93.295],
-  ["M9", 180.700, 79.295],
-  ["M9", 180.700, 81.295],
-  ["M9", 180.700, 83.295],
-  ["M9", 180.700, 85.295],
-  ["M9", 180.700, 87.295],
-  ["M9", 180.700, 89.295],
-  ["M9", 180.700, 91.295],
-  ["M9", 180.700, 93.295],
-  ["M9", 175.500, 79.295],
-  ["M9", 175.500, 81.295],
-  ["M9", 175.500, 83.295],
-  ["M9", 175.500, 85.295],
-  ["M9", 175.500, 87.295],
-  ["M9", 175.500, 89.295],
-  ["M9", 175.500, 91.295],
-  ["M9", 175.500, 93.295],
-  ["M9", 185.900, 175.295],
-  ["M9", 185.900, 177.295],
-  ["M9", 185.900, 179.295],
-  ["M9", 185.900, 181.295],
-  ["M9", 185.900, 183.295],
-  ["M9", 185.900, 185.295],
-  ["M9", 185.900, 187.295],
-  ["M9", 185.900, 189.295],
-  ["M9", 180.700, 175.295],
-  ["M9", 180.700, 177.295],
-  ["M9", 180.700, 179.295],
-  ["M9", 180.700, 181.295],
-  ["M9", 180.700, 183.295],
-  ["M9", 180.700, 185.295],
-  ["M9", 180.700, 187.295],
-  ["M9", 180.700, 189.295],
-  ["M9", 175.500, 175.295],
-  ["M9", 175.500, 177.295],
-  ["M9", 175.500, 179.295],
-  ["M9", 175.500, 181.295],
-  ["M9", 175.500, 183.295],
-  ["M9", 175.500, 185.295],
-  ["M9", 175.500, 187.295],
-  ["M9", 175.500, 189.295],
-  ["M9", 232.700, 31.295],
-  ["M9", 232.700, 33.295],
-  ["M9", 232.700, 35.295],
-  ["M9", 232.700, 37.295],
-  ["M9", 232.700, 39.295],
-  ["M9", 232.700, 41.295],
-  ["M9", 232.700, 43.295],
-  ["M9", 232.700, 45.295],
-  ["M9", 227.500, 31.295],
-  ["M9", 227.500, 33.295],
-  ["M9", 227.500, 35.295],
-  ["M9", 227.500, 37.295],
-  ["M9", 227.500, 39.295],
-  ["M9", 227.500, 41.295],
-  ["M9", 227.500, 43.295],
-  ["M9", 227.500, 45.295],
-  ["M9", 222.300, 31.295],
-  ["M9", 222.300, 33.295],
-  ["M9", 222.300, 35.295],
-  ["M9", 222.300, 37.295],
-  ["M9", 222.300, 39.295],
-  ["M9", 222.300, 41.295],
-  ["M9", 222.300, 43.295],
-  ["M9", 222.300, 45.295],
-  ["M9", 232.700, 127.295],
-  ["M9", 232.700, 129.295],
-  ["M9", 232.700, 131.295],
-  ["M9", 232.700, 133.295],
-  ["M9", 232.700, 135.295],
-  ["M9", 232.700, 137.295],
-  ["M9", 232.700, 139.295],
-  ["M9", 232.700, 141.295],
-  ["M9", 227.500, 127.295],
-  ["M9", 227.500, 129.295],
-  ["M9", 227.500, 131.295],
-  ["M9", 227.500, 133.295],
-  ["M9", 227.500, 135.295],
-  ["M9", 227.500, 137.295],
-  ["M9", 227.500, 139.295],
-  ["M9", 227.500, 141.295],
-  ["M9", 222.300, 127.295],
-  ["M9", 222.300, 129.295],
-  ["M9", 222.300, 131.295],
-  ["M9", 222.300, 133.295],
-  ["M9", 222.300, 135.295],
-  ["M9", 222.300, 137.295],
-  ["M9", 222.300, 139.295],
-  ["M9", 222.300, 141.295]
+  ["M9", 24.700, 13.235],
+  ["M9", 24.700, 15.235],
+  ["M9", 24.700, 17.235],
+  ["M9", 24.700, 19.235],
+  ["M9", 24.700, 21.235],
+  ["M9", 24.700, 23.235],
+  ["M9", 24.700, 25.235],
+  ["M9", 24.700, 27.235],
+  ["M9", 19.500, 13.235],
+  ["M9", 19.500, 15.235],
+  ["M9", 19.500, 17.235],
+  ["M9", 19.500, 19.235],
+  ["M9", 19.500, 21.235],
+  ["M9", 19.500, 23.235],
+  ["M9", 19.500, 25.235],
+  ["M9", 19.500, 27.235],
+  ["M9", 14.300, 13.235],
+  ["M9", 14.300, 15.235],
+  ["M9", 14.300, 17.235],
+  ["M9", 14.300, 19.235],
+  ["M9", 14.300, 21.235],
+  ["M9", 14.300, 23.235],
+  ["M9", 14.300, 25.235],
+  ["M9", 14.300, 27.235],
+  ["M9", 24.700, 109.235],
+  ["M9", 24.700, 111.235],
+  ["M9", 24.700, 113.235],
+  ["M9", 24.700, 115.235],
+  ["M9", 24.700, 117.235],
+  ["M9", 24.700, 119.235],
+  ["M9", 24.700, 121.235],
+  ["M9", 24.700, 123.235],
+  ["M9", 19.500, 109.235],
+  ["M9", 19.500, 111.235],
+  ["M9", 19.500, 113.235],
+  ["M9", 19.500, 115.235],
+  ["M9", 19.500, 117.235],
+  ["M9", 19.500, 119.235],
+  ["M9", 19.500, 121.235],
+  ["M9", 19.500, 123.235],
+  ["M9", 14.300, 109.235],
+  ["M9", 14.300, 111.235],
+  ["M9", 14.300, 113.235],
+  ["M9", 14.300, 115.235],
+  ["M9", 14.300, 117.235],
+  ["M9", 14.300, 119.235],
+  ["M9", 14.300, 121.235],
+  ["M9", 14.300, 123.235],
+  ["M9", 24.700, 205.235],
+  ["M9", 24.700, 207.235],
+  ["M9", 24.700, 209.235],
+  ["M9", 24.700, 211.235],
+  ["M9", 24.700, 213.235],
+  ["M9", 24.700, 215.235],
+  ["M9", 24.700, 217.235],
+  ["M9", 24.700, 219.235],
+  ["M9", 19.500, 205.235],
+  ["M9", 19.500, 207.235],
+  ["M9", 19.500, 209.235],
+  ["M9", 19.500, 211.235],
+  ["M9", 19.500, 213.235],
+  ["M9", 19.500, 215.235],
+  ["M9", 19.500, 217.235],
+  ["M9", 19.500, 219.235],
+  ["M9", 14.300, 205.235],
+  ["M9", 14.300, 207.235],
+  ["M9", 14.300, 209.235],
+  ["M9", 14.300, 211.235],
+  ["M9", 14.300, 213.235],
+  ["M9", 14.300, 215.235],
+  ["M9", 14.300, 217.235],
+  ["M9", 14.300, 219.235],
+  ["M9", 71.500, 61.235],
+  ["M9", 71.500, 63.235],
+  ["M9", 71.500, 65.235],
+  ["M9", 71.500, 67.235],
+  ["M9", 71.500, 69.235],
+  ["M9", 71.500, 71.235],
+  ["M9", 71.500, 73.235],
+  ["M9", 71.500, 75.235],
+  ["M9", 66.300, 61.235],
+  ["M9", 66.300, 63.235],
+  ["M9", 66.300, 65.235],
+  ["M9", 66.300, 67.235],
+  ["M9", 66.300, 69.235],
+  ["M9", 66.300, 71.235],
+  ["M9", 66.300, 73.235],
+  ["M9", 66.300, 75.235],
+  ["M9", 61.100, 61.235],
+  ["M9", 61.100, 63.235],
+  ["M9", 61.100, 65.235],
+  ["M9", 61.100, 67.235],
+  ["M9", 61.100, 69.235],
+  ["M9", 61.100, 71.235],
+  ["M9", 61.100, 73.235],
+  ["M9", 61.100, 75.235],
+  ["M9", 71.500, 157.235],
+  ["M9", 71.500, 159.235],
+  ["M9", 71.500, 161.235],
+  ["M9", 71.500, 163.235],
+  ["M9", 71.500, 165.235],
+  ["M9", 71.500, 167.235],
+  ["M9", 71.500, 169.235],
+  ["M9", 71.500, 171.235],
+  ["M9", 66.300, 157.235],
+  ["M9", 66.300, 159.235],
+  ["M9", 66.300, 161.235],
+  ["M9", 66.300, 163.235],
+  ["M9", 66.300, 165.235],
+  ["M9", 66.300, 167.235],
+  ["M9", 66.300, 169.235],
+  ["M9", 66.300, 171.235],
+  ["M9", 61.100, 157.235],
+  ["M9", 61.100, 159.235],
+  ["M9", 61.100, 161.235],
+  ["M9", 61.100, 163.235],
+  ["M9", 61.100, 165.235],
+  ["M9", 61.100, 167.235],
+  ["M9", 61.100, 169.235],
+  ["M9", 61.100, 171.235],
+  ["M9", 123.500, 13.235],
+  ["M9", 123.500, 15.235],
+  ["M9", 123.500, 17.235],
+  ["M9", 123.500, 19.235],
+  ["M9", 123.500, 21.235],
+  ["M9", 123.500, 23.235],
+  ["M9", 123.500, 25.235],
+  ["M9", 123.500, 27.235],
+  ["M9", 118.300, 13.235],
+  ["M9", 118.300, 15.235],
+  ["M9", 118.300, 17.235],
+  ["M9", 118.300, 19.235],
+  ["M9", 118.300, 21.235],
+  ["M9", 118.300, 23.235],
+  ["M9", 118.300, 25.235],
+  ["M9", 118.300, 27.235],
+  ["M9", 113.100, 13.235],
+  ["M9", 113.100, 15.235],
+  ["M9", 113.100, 17.235],
+  ["M9", 113.100, 19.235],
+  ["M9", 113.100, 21.235],
+  ["M9", 113.100, 23.235],
+  ["M9", 113.100, 25.235],
+  ["M9", 113.100, 27.235],
+  ["M9", 123.500, 109.235],
+  ["M9", 123.500, 111.235],
+  ["M9", 123.500, 113.235],
+  ["M9", 123.500, 115.235],
+  ["M9", 123.500, 117.235],
+  ["M9", 123.500, 119.235],
+  ["M9", 123.500, 121.235],
+  ["M9", 123.500, 123.235],
+  ["M9", 118.300, 109.235],
+  ["M9", 118.300, 111.235],
+  ["M9", 118.300, 113.235],
+  ["M9", 118.300, 115.235],
+  ["M9", 118.300, 117.235],
+  ["M9", 118.300, 119.235],
+  ["M9", 118.300, 121.235],
+  ["M9", 118.300, 123.235],
+  ["M9", 113.100, 109.235],
+  ["M9", 113.100, 111.235],
+  ["M9", 113.100, 113.235],
+  ["M9", 113.100, 115.235],
+  ["M9", 113.100, 117.235],
+  ["M9", 113.100, 119.235],
+  ["M9", 113.100, 121.235],
+  ["M9", 113.100, 123.235],
+  ["M9", 123.500, 205.235],
+  ["M9", 123.500, 207.235],
+  ["M9", 123.500, 209.235],
+  ["M9", 123.500, 211.235],
+  ["M9", 123.500, 213.235],
+  ["M9", 123.500, 215.235],
+  ["M9", 123.500, 217.235],
+  ["M9", 123.500, 219.235],
+  ["M9", 118.300, 205.235],
+  ["M9", 118.300, 207.235],
+  ["M9", 118.300, 209.235],
+  ["M9", 118.300, 211.235],
+  ["M9", 118.300, 213.235],
+  ["M9", 118.300, 215.235],
+  ["M9", 118.300, 217.235],
+  ["M9", 118.300, 219.235],
+  ["M9", 113.100, 205.235],
+  ["M9", 113.100, 207.235],
+  ["M9", 113.100, 209.235],
+  ["M9", 113.100, 211.235],
+  ["M9", 113.100, 213.235],
+  ["M9", 113.100, 215.235],
+  ["M9", 113.100, 217.235],
+  ["M9", 113.100, 219.235],
+  ["M9", 170.300, 61.235],
+  ["M9", 170.300, 63.235],
+  ["M9", 170.300, 65.235],
+  ["M9", 170.300, 67.235],
+  ["M9", 170.300, 69.235],
+  ["M9", 170.300, 71.235],
+  ["M9", 170.300, 73.235],
+  ["M9", 170.300, 75.235],
+  ["M9", 165.100, 61.235],
+  ["M9", 165.100, 63.235],
+  ["M9", 165.100, 65.235],
+  ["M9", 165.100, 67.235],
+  ["M9", 165.100, 69.235],
+  ["M9", 165.100, 71.235],
+  ["M9", 165.100, 73.235],
+  ["M9", 165.100, 75.235],
+  ["M9", 159.900, 61.235],
+  ["M9", 159.900, 63.235],
+  ["M9", 159.900, 65.235],
+  ["M9", 159.900, 67.235],
+  ["M9", 159.900, 69.235],
+  ["M9", 159.900, 71.235],
+  ["M9", 159.900, 73.235],
+  ["M9", 159.900, 75.235],
+  ["M9", 170.300, 157.235],
+  ["M9", 170.300, 159.235],
+  ["M9", 170.300, 161.235],
+  ["M9", 170.300, 163.235],
+  ["M9", 170.300, 165.235],
+  ["M9", 170.300, 167.235],
+  ["M9", 170.300, 169.235],
+  ["M9", 170.300, 171.235],
+  ["M9", 165.100, 157.235],
+  ["M9", 165.100, 159.235],
+  ["M9", 165.100, 161.235],
+  ["M9", 165.100, 163.235],
+  ["M9", 165.100, 165.235],
+  ["M9", 165.100, 167.235],
+  ["M9", 165.100, 169.235],
+  ["M9", 165.100, 171.235],
+  ["M9", 159.900, 157.235],
+  ["M9", 159.900, 159.235],
+  ["M9", 159.900, 161.235],
+  ["M9", 159.900, 163.235],
+  ["M9", 159.900, 165.235],
+  ["M9", 159.900, 167.235],
+  ["M9", 159.900, 169.235],
+  ["M9", 159.900, 171.235],
+  ["M9", 217.100, 13.235],
+  ["M9", 217.100, 15.235],
+  ["M9", 217.100, 17.235],
+  ["M9", 217.100, 19.235],
+  ["M9", 217.100, 21.235],
+  ["M9", 217.100, 23.235],
+  ["M9", 217.100, 25.235],
+  ["M9", 217.100, 27.235],
+  ["M9", 211.900, 13.235],
+  ["M9", 211.900, 15.235],
+  ["M9", 211.900, 17.235],
+  ["M9", 211.900, 19.235],
+  ["M9", 211.900, 21.235],
+  ["M9", 211.900, 23.235],
+  ["M9", 211.900, 25.235],
+  ["M9", 211.900, 27.235],
+  ["M9", 206.700, 13.235],
+  ["M9", 206.700, 15.235],
+  ["M9", 206.700, 17.235],
+  ["M9", 206.700, 19.235],
+  ["M9", 206.700, 21.235],
+  ["M9", 206.700, 23.235],
+  ["M9", 206.700, 25.235],
+  ["M9", 206.700, 27.235],
+  ["M9", 217.100, 109.235],
+  ["M9", 217.100, 111.235],
+  ["M9", 217.100, 113.235],
+  ["M9", 217.100, 115.235],
+  ["M9", 217.100, 117.235],
+  ["M9", 217.100, 119.235],
+  ["M9", 217.100, 121.235],
+  ["M9", 217.100, 123.235],
+  ["M9", 211.900, 109.235],
+  ["M9", 211.900, 111.235],
+  ["M9", 211.900, 113.235],
+  ["M9", 211.900, 115.235],
+  ["M9", 211.900, 117.235],
+  ["M9", 211.900, 119.235],
+  ["M9", 211.900, 121.235],
+  ["M9", 211.900, 123.235],
+  ["M9", 206.700, 109.235],
+  ["M9", 206.700, 111.235],
+  ["M9", 206.700, 113.235],
+  ["M9", 206.700, 115.235],
+  ["M9", 206.700, 117.235],
+  ["M9", 206.700, 119.235],
+  ["M9", 206.700, 121.235],
+  ["M9", 206.700, 123.235],
+  ["M9", 217.100, 205.235],
+  ["M9", 217.100, 207.235],
+  ["M9", 217.100, 209.235],
+  ["M9", 217.100, 211.235],
+  ["M9", 217.100, 213.235],
+  ["M9", 217.100, 215.235],
+  ["M9", 217.100, 217.235],
+  ["M9", 217.100, 219.235],
+  ["M9", 211.900, 205.235],
+  ["M9", 211.900, 207.235],
+  ["M9", 211.900, 209.235],
+  ["M9", 211.900, 211.235],
+  ["M9", 211.900, 213.235],
+  ["M9", 211.900, 215.235],
+  ["M9", 211.900, 217.235],
+  ["M9", 211.900, 219.235],
+  ["M9", 206.700, 205.235],
+  ["M9", 206.700, 207.235],
+  ["M9", 206.700, 209.235],
+  ["M9", 206.700, 211.235],
+  ["M9", 206.700, 213.235],
+  ["M9", 206.700, 215.235],
+  ["M9", 206.700, 217.235],
+  ["M9", 206.700, 219.235],
+  ["M9", 263.900, 61.235],
+  ["M9", 263.900, 63.235],
+  ["M9", 263.900, 65.235],
+  ["M9", 263.900, 67.235],
+  ["M9", 263.900, 69.235],
+  ["M9", 263.900, 71.235],
+  ["M9", 263.900, 73.235],
+  ["M9", 263.900, 75.235],
+  ["M9", 258.700, 61.235],
+  ["M9", 258.700, 63.235],
+  ["M9", 258.700, 65.235],
+  ["M9", 258.700, 67.235],
+  ["M9", 258.700, 69.235],
+  ["M9", 258.700, 71.235],
+  ["M9", 258.700, 73.235],
+  ["M9", 258.700, 75.235],
+  ["M9", 253.500, 61.235],
+  ["M9", 253.500, 63.235],
+  ["M9", 253.500, 65.235],
+  ["M9", 253.500, 67.235],
+  ["M9", 253.500, 69.235],
+  ["M9", 253.500, 71.235],
+  ["M9", 253.500, 73.235],
+  ["M9", 253.500, 75.235],
+  ["M9", 263.900, 157.235],
+  ["M9", 263.900, 159.235],
+  ["M9", 263.900, 161.235],
+  ["M9", 263.900, 163.235],
+  ["M9", 263.900, 165.235],
+  ["M9", 263.900, 167.235],
+  ["M9", 263.900, 169.235],
+  ["M9", 263.900, 171.235],
+  ["M9", 258.700, 157.235],
+  ["M9", 258.700, 159.235],
+  ["M9", 258.700, 161.235],
+  ["M9", 258.700, 163.235],
+  ["M9", 258.700, 165.235],
+  ["M9", 258.700, 167.235],
+  ["M9", 258.700, 169.235],
+  ["M9", 258.700, 171.235],
+  ["M9", 253.500, 157.235],
+  ["M9", 253.500, 159.235],
+  ["M9", 253.500, 161.235],
+  ["M9", 253.500, 163.235],
+  ["M9", 253.500, 165.235],
+  ["M9", 253.500, 167.235],
+  ["M9", 253.500, 169.235],
+  ["M9", 253.500, 171.235]
 ]
 sources.VSS = [
-  ["M9", 42.900, 79.295],
-  ["M9", 42.900, 81.295],
-  ["M9", 42.900, 83.295],
-  ["M9", 42.900, 85.295],
-  ["M9", 42.900, 87.295],
-  ["M9", 42.900, 89.295],
-  ["M9", 42.900, 91.295],
-  ["M9", 42.900, 93.295],
-  ["M9", 37.700, 79.295],
-  ["M9", 37.700, 81.295],
-  ["M9", 37.700, 83.295],
-  ["M9", 37.700, 85.295],
-  ["M9", 37.700, 87.295],
-  ["M9", 37.700, 89.295],
-  ["M9", 37.700, 91.295],
-  ["M9", 37.700, 93.295],
-  ["M9", 32.500, 79.295],
-  ["M9", 32.500, 81.295],
-  ["M9", 32.500, 83.295],
-  ["M9", 32.500, 85.295],
-  ["M9", 32.500, 87.295],
-  ["M9", 32.500, 89.295],
-  ["M9", 32.500, 91.295],
-  ["M9", 32.500, 93.295],
-  ["M9", 27.300, 79.295],
-  ["M9", 27.300, 81.295],
-  ["M9", 27.300, 83.295],
-  ["M9", 27.300, 85.295],
-  ["M9", 27.300, 87.295],
-  ["M9", 27.300, 89.295],
-  ["M9", 27.300, 91.295],
-  ["M9", 27.300, 93.295],
-  ["M9", 42.900, 175.295],
-  ["M9", 42.900, 177.295],
-  ["M9", 42.900, 179.295],
-  ["M9", 42.900, 181.295],
-  ["M9", 42.900, 183.295],
-  ["M9", 42.900, 185.295],
-  ["M9", 42.900, 187.295],
-  ["M9", 42.900, 189.295],
-  ["M9", 37.700, 175.295],
-  ["M9", 37.700, 177.295],
-  ["M9", 37.700, 179.295],
-  ["M9", 37.700, 181.295],
-  ["M9", 37.700, 183.295],
-  ["M9", 37.700, 185.295],
-  ["M9", 37.700, 187.295],
-  ["M9", 37.700, 189.295],
-  ["M9", 32.500, 175.295],
-  ["M9", 32.500, 177.295],
-  ["M9", 32.500, 179.295],
-  ["M9", 32.500, 181.295],
-  ["M9", 32.500, 183.295],
-  ["M9", 32.500, 185.295],
-  ["M9", 32.500, 187.295],
-  ["M9", 32.500, 189.295],
-  ["M9", 27.300, 175.295],
-  ["M9", 27.300, 177.295],
-  ["M9", 27.300, 179.295],
-  ["M9", 27.300, 181.295],
-  ["M9", 27.300, 183.295],
-  ["M9", 27.300, 185.295],
-  ["M9", 27.300, 187.295],
-  ["M9", 27.300, 189.295],
-  ["M9", 89.700, 31.295],
-  ["M9", 89.700, 33.295],
-  ["M9", 89.700, 35.295],
-  ["M9", 89.700, 37.295],
-  ["M9", 89.700, 39.295],
-  ["M9", 89.700, 41.295],
-  ["M9", 89.700, 43.295],
-  ["M9", 89.700, 45.295],
-  ["M9", 84.500, 31.295],
-  ["M9", 84.500, 33.295],
-  ["M9", 84.500, 35.295],
-  ["M9", 84.500, 37.295],
-  ["M9", 84.500, 39.295],
-  ["M9", 84.500, 41.295],
-  ["M9", 84.500, 43.295],
-  ["M9", 84.500, 45.295],
-  ["M9", 79.300, 31.295],
-  ["M9", 79.300, 33.295],
-  ["M9", 79.300, 35.295],
-  ["M9", 79.300, 37.295],
-  ["M9", 79.300, 39.295],
-  ["M9", 79.300, 41.295],
-  ["M9", 79.300, 43.295],
-  ["M9", 79.300, 45.295],
-  ["M9", 89.700, 127.295],
-  ["M9", 89.700, 129.295],
-  ["M9", 89.700, 131.295],
-  ["M9", 89.700, 133.295],
-  ["M9", 89.700, 135.295],
-  ["M9", 89.700, 137.295],
-  ["M9", 89.700, 139.295],
-  ["M9", 89.700, 141.295],
-  ["M9", 84.500, 127.295],
-  ["M9", 84.500, 129.295],
-  ["M9", 84.500, 131.295],
-  ["M9", 84.500, 133.295],
-  ["M9", 84.500, 135.295],
-  ["M9", 84.500, 137.295],
-  ["M9", 84.500, 139.295],
-  ["M9", 84.500, 141.295],
-  ["M9", 79.300, 127.295],
-  ["M9", 79.300, 129.295],
-  ["M9", 79.300, 131.295],
-  ["M9", 79.300, 133.295],
-  ["M9", 79.300, 135.295],
-  ["M9", 79.300, 137.295],
-  ["M9", 79.300, 139.295],
-  ["M9", 79.300, 141.295],
-  ["M9", 136.500, 79.295],
-  ["M9", 136.500, 81.295],
-  ["M9", 136.500, 83.295],
-  ["M9", 136.500, 85.295],
-  ["M9", 136.500, 87.295],
-  ["M9", 136.500, 89.295],
-  ["M9", 136.500, 91.295],
-  ["M9", 136.500, 93.295],
-  ["M9", 131.300, 79.295],
-  ["M9", 131.300, 81.295],
-  ["M9", 131.300, 83.295],
-  ["M9", 131.300, 85.295],
-  ["M9", 131.300, 87.295],
-  ["M9", 131.300, 89.295],
-  ["M9", 131.300, 91.295],
-  ["M9", 131.300, 93.295],
-  ["M9", 126.100, 79.295],
-  ["M9", 126.100, 81.295],
-  ["M9", 126.100, 83.295],
-  ["M9", 126.100, 85.295],
-  ["M9", 126.100, 87.295],
-  ["M9", 126.100, 89.295],
-  ["M9", 126.100, 91.295],
-  ["M9", 126.100, 93.295],
-  ["M9", 136.500, 175.295],
-  ["M9", 136.500, 177.295],
-  ["M9", 136.500, 179.295],
-  ["M9", 136.500, 181.295],
-  ["M9", 136.500, 183.295],
-  ["M9", 136.500, 185.295],
-  ["M9", 136.500, 187.295],
-  ["M9", 136.500, 189.295],
-  ["M9", 131.300, 175.295],
-  ["M9", 131.300, 177.295],
-  ["M9", 131.300, 179.295],
-  ["M9", 131.300, 181.295],
-  ["M9", 131.300, 183.295],
-  ["M9", 131.300, 185.295],
-  ["M9", 131.300, 187.295],
-  ["M9", 131.300, 189.295],
-  ["M9", 126.100, 175.295],
-  ["M9", 126.100, 177.295],
-  ["M9", 126.100, 179.295],
-  ["M9", 126.100, 181.295],
-  ["M9", 126.100, 183.295],
-  ["M9", 126.100, 185.295],
-  ["M9", 126.100, 187.295],
-  ["M9", 126.100, 189.295],
-  ["M9", 183.300, 31.295],
-  ["M9", 183.300, 33.295],
-  ["M9", 183.300, 35.295],
-  ["M9", 183.300, 37.295],
-  ["M9", 183.300, 39.295],
-  ["M9", 183.300, 41.295],
-  ["M9", 183.300, 43.295],
-  ["M9", 183.300, 45.295],
-  ["M9", 178.100, 31.295],
-  ["M9", 178.100, 33.295],
-  ["M9", 178.100, 35.295],
-  ["M9", 178.100, 37.295],
-  ["M9", 178.100, 39.295],
-  ["M9", 178.100, 41.295],
-  ["M9", 178.100, 43.295],
-  ["M9", 178.100, 45.295],
-  ["M9", 172.900, 31.295],
-  ["M9", 172.900, 33.295],
-  ["M9", 172.900, 35.295],
-  ["M9", 172.900, 37.295],
-  ["M9", 172.900, 39.295],
-  ["M9", 172.900, 41.295],
-  ["M9", 172.900, 43.295],
-  ["M9", 172.900, 45.295],
-  ["M9", 183.300, 127.295],
-  ["M9", 183.300, 129.295],
-  ["M9", 183.300, 131.295],
-  ["M9", 183.300, 133.295],
-  ["M9", 183.300, 135.295],
-  ["M9", 183.300, 137.295],
-  ["M9", 183.300, 139.295],
-  ["M9", 183.300, 141.295],
-  ["M9", 178.100, 127.295],
-  ["M9", 178.100, 129.295],
-  ["M9", 178.100, 131.295],
-  ["M9", 178.100, 133.295],
-  ["M9", 178.100, 135.295],
-  ["M9", 178.100, 137.295],
-  ["M9", 178.100, 139.295],
-  ["M9", 178.100, 141.295],
-  ["M9", 172.900, 127.295],
-  ["M9", 172.900, 129.295],
-  ["M9", 172.900, 131.295],
-  ["M9", 172.900, 133.295],
-  ["M9", 172.900, 135.295],
-  ["M9", 172.900, 137.295],
-  ["M9", 172.900, 139.295],
-  ["M9", 172.900, 141.295],
-  ["M9", 230.100, 79.295],
-  ["M9", 230.100, 81.295],
-  ["M9", 230.100, 83.295],
-  ["M9", 230.100, 85.295],
-  ["M9", 230.100, 87.295],
-  ["M9", 230.100, 89.295],
-  ["M9", 230.100, 91.295],
-  ["M9", 230.100, 93.295],
-  ["M9", 224.900, 79.295],
-  ["M9", 224.900, 81.295],
-  ["M9", 224.900, 83.295],
-  ["M9", 224.900, 85.295],
-  ["M9", 224.900, 87.295],
-  ["M9", 224.900, 89.295],
-  ["M9", 224.900, 91.295],
-  ["M9", 224.900, 93.295],
-  ["M9", 219.700, 79.295],
-  ["M9", 219.700, 81.295],
-  ["M9", 219.700, 83.295],
-  ["M9", 219.700, 85.295],
-  ["M9", 219.700, 87.295],
-  ["M9", 219.700, 89.295],
-  ["M9", 219.700, 91.295],
-  ["M9", 219.700, 93.295],
-  ["M9", 230.100, 175.295],
-  ["M9", 230.100, 177.295],
-  ["M9", 230.100, 179.295],
-  ["M9", 230.100, 181.295],
-  ["M9", 230.100, 183.295],
-  ["M9", 230.100, 185.295],
-  ["M9", 230.100, 187.295],
-  ["M9", 230.100, 189.295],
-  ["M9", 224.900, 175.295],
-  ["M9", 224.900, 177.295],
-  ["M9", 224.900, 179.295],
-  ["M9", 224.900, 181.295],
-  ["M9", 224.900, 183.295],
-  ["M9", 224.900, 185.295],
-  ["M9", 224.900, 187.295],
-  ["M9", 224.900, 189.295],
-  ["M9", 219.700, 175.295],
-  ["M9", 219.700, 177.295],
-  ["M9", 219.700, 179.295],
-  ["M9", 219.700, 181.295],
-  ["M9", 219.700, 183.295],
-  ["M9", 219.700, 185.295],
-  ["M9", 219.700, 187.295],
-  ["M9", 219.700, 189.295]
+  ["M9", 27.300, 61.235],
+  ["M9", 27.300, 63.235],
+  ["M9", 27.300, 65.235],
+  ["M9", 27.300, 67.235],
+  ["M9", 27.300, 69.235],
+  ["M9", 27.300, 71.235],
+  ["M9", 27.300, 73.235],
+  ["M9", 27.300, 75.235],
+  ["M9", 22.100, 61.235],
+  ["M9", 22.100, 63.235],
+  ["M9", 22.100, 65.235],
+  ["M9", 22.100, 67.235],
+  ["M9", 22.100, 69.235],
+  ["M9", 22.100, 71.235],
+  ["M9", 22.100, 73.235],
+  ["M9", 22.100, 75.235],
+  ["M9", 16.900, 61.235],
+  ["M9", 16.900, 63.235],
+  ["M9", 16.900, 65.235],
+  ["M9", 16.900, 67.235],
+  ["M9", 16.900, 69.235],
+  ["M9", 16.900, 71.235],
+  ["M9", 16.900, 73.235],
+  ["M9", 16.900, 75.235],
+  ["M9", 27.300, 157.235],
+  ["M9", 27.300, 159.235],
+  ["M9", 27.300, 161.235],
+  ["M9", 27.300, 163.235],
+  ["M9", 27.300, 165.235],
+  ["M9", 27.300, 167.235],
+  ["M9", 27.300, 169.235],
+  ["M9", 27.300, 171.235],
+  ["M9", 22.100, 157.235],
+  ["M9", 22.100, 159.235],
+  ["M9", 22.100, 161.235],
+  ["M9", 22.100, 163.235],
+  ["M9", 22.100, 165.235],
+  ["M9", 22.100, 167.235],
+  ["M9", 22.100, 169.235],
+  ["M9", 22.100, 171.235],
+  ["M9", 16.900, 157.235],
+  ["M9", 16.900, 159.235],
+  ["M9", 16.900, 161.235],
+  ["M9", 16.900, 163.235],
+  ["M9", 16.900, 165.235],
+  ["M9", 16.900, 167.235],
+  ["M9", 16.900, 169.235],
+  ["M9", 16.900, 171.235],
+  ["M9", 74.100, 13.235],
+  ["M9", 74.100, 15.235],
+  ["M9", 74.100, 17.235],
+  ["M9", 74.100, 19.235],
+  ["M9", 74.100, 21.235],
+  ["M9", 74.100, 23.235],
+  ["M9", 74.100, 25.235],
+  ["M9", 74.100, 27.235],
+  ["M9", 68.900, 13.235],
+  ["M9", 68.900, 15.235],
+  ["M9", 68.900, 17.235],
+  ["M9", 68.900, 19.235],
+  ["M9", 68.900, 21.235],
+  ["M9", 68.900, 23.235],
+  ["M9", 68.900, 25.235],
+  ["M9", 68.900, 27.235],
+  ["M9", 63.700, 13.235],
+  ["M9", 63.700, 15.235],
+  ["M9", 63.700, 17.235],
+  ["M9", 63.700, 19.235],
+  ["M9", 63.700, 21.235],
+  ["M9", 63.700, 23.235],
+  ["M9", 63.700, 25.235],
+  ["M9", 63.700, 27.235],
+  ["M9", 74.100, 109.235],
+  ["M9", 74.100, 111.235],
+  ["M9", 74.100, 113.235],
+  ["M9", 74.100, 115.235],
+  ["M9", 74.100, 117.235],
+  ["M9", 74.100, 119.235],
+  ["M9", 74.100, 121.235],
+  ["M9", 74.100, 123.235],
+  ["M9", 68.900, 109.235],
+  ["M9", 68.900, 111.235],
+  ["M9", 68.900, 113.235],
+  ["M9", 68.900, 115.235],
+  ["M9", 68.900, 117.235],
+  ["M9", 68.900, 119.235],
+  ["M9", 68.900, 121.235],
+  ["M9", 68.900, 123.235],
+  ["M9", 63.700, 109.235],
+  ["M9", 63.700, 111.235],
+  ["M9", 63.700, 113.235],
+  ["M9", 63.700, 115.235],
+  ["M9", 63.700, 117.235],
+  ["M9", 63.700, 119.235],
+  ["M9", 63.700, 121.235],
+  ["M9", 63.700, 123.235],
+  ["M9", 74.100, 205.235],
+  ["M9", 74.100, 207.235],
+  ["M9", 74.100, 209.235],
+  ["M9", 74.100, 211.235],
+  ["M9", 74.100, 213.235],
+  ["M9", 74.100, 215.235],
+  ["M9", 74.100, 217.235],
+  ["M9", 74.100, 219.235],
+  ["M9", 68.900, 205.235],
+  ["M9", 68.900, 207.235],
+  ["M9", 68.900, 209.235],
+  ["M9", 68.900, 211.235],
+  ["M9", 68.900, 213.235],
+  ["M9", 68.900, 215.235],
+  ["M9", 68.900, 217.235],
+  ["M9", 68.900, 219.235],
+  ["M9", 63.700, 205.235],
+  ["M9", 63.700, 207.235],
+  ["M9", 63.700, 209.235],
+  ["M9", 63.700, 211.235],
+  ["M9", 63.700, 213.235],
+  ["M9", 63.700, 215.235],
+  ["M9", 63.700, 217.235],
+  ["M9", 63.700, 219.235],
+  ["M9", 120.900, 61.235],
+  ["M9", 120.900, 63.235],
+  ["M9", 120.900, 65.235],
+  ["M9", 120.900, 67.235],
+  ["M9", 120.900, 69.235],
+  ["M9", 120.900, 71.235],
+  ["M9", 120.900, 73.235],
+  ["M9", 120.900, 75.235],
+  ["M9", 115.700, 61.235],
+  ["M9", 115.700, 63.235],
+  ["M9", 115.700, 65.235],
+  ["M9", 115.700, 67.235],
+  ["M9", 115.700, 69.235],
+  ["M9", 115.700, 71.235],
+  ["M9", 115.700, 73.235],
+  ["M9", 115.700, 75.235],
+  ["M9", 110.500, 61.235],
+  ["M9", 110.500, 63.235],
+  ["M9", 110.500, 65.235],
+  ["M9", 110.500, 67.235],
+  ["M9", 110.500, 69.235],
+  ["M9", 110.500, 71.235],
+  ["M9", 110.500, 73.235],
+  ["M9", 110.500, 75.235],
+  ["M9", 120.900, 157.235],
+  ["M9", 120.900, 159.235],
+  ["M9", 120.900, 161.235],
+  ["M9", 120.900, 163.235],
+  ["M9", 120.900, 165.235],
+  ["M9", 120.900, 167.235],
+  ["M9", 120.900, 169.235],
+  ["M9", 120.900, 171.235],
+  ["M9", 115.700, 157.235],
+  ["M9", 115.700, 159.235],
+  ["M9", 115.700, 161.235],
+  ["M9", 115.700, 163.235],
+  ["M9", 115.700, 165.235],
+  ["M9", 115.700, 167.235],
+  ["M9", 115.700, 169.235],
+  ["M9", 115.700, 171.235],
+  ["M9", 110.500, 157.235],
+  ["M9", 110.500, 159.235],
+  ["M9", 110.500, 161.235],
+  ["M9", 110.500, 163.235],
+  ["M9", 110.500, 165.235],
+  ["M9", 110.500, 167.235],
+  ["M9", 110.500, 169.235],
+  ["M9", 110.500, 171.235],
+  ["M9", 167.700, 13.235],
+  ["M9", 167.700, 15.235],
+  ["M9", 167.700, 17.235],
+  ["M9", 167.700, 19.235],
+  ["M9", 167.700, 21.235],
+  ["M9", 167.700, 23.235],
+  ["M9", 167.700, 25.235],
+  ["M9", 167.700, 27.235],
+  ["M9", 162.500, 13.235],
+  ["M9", 162.500, 15.235],
+  ["M9", 162.500, 17.235],
+  ["M9", 162.500, 19.235],
+  ["M9", 162.500, 21.235],
+  ["M9", 162.500, 23.235],
+  ["M9", 162.500, 25.235],
+  ["M9", 162.500, 27.235],
+  ["M9", 157.300, 13.235],
+  ["M9", 157.300, 15.235],
+  ["M9", 157.300, 17.235],
+  ["M9", 157.300, 19.235],
+  ["M9", 157.300, 21.235],
+  ["M9", 157.300, 23.235],
+  ["M9", 157.300, 25.235],
+  ["M9", 157.300, 27.235],
+  ["M9", 167.700, 109.235],
+  ["M9", 167.700, 111.235],
+  ["M9", 167.700, 113.235],
+  ["M9", 167.700, 115.235],
+  ["M9", 167.700, 117.235],
+  ["M9", 167.700, 119.235],
+  ["M9", 167.700, 121.235],
+  ["M9", 167.700, 123.235],
+  ["M9", 162.500, 109.235],
+  ["M9", 162.500, 111.235],
+  ["M9", 162.500, 113.235],
+  ["M9", 162.500, 115.235],
+  ["M9", 162.500, 117.235],
+  ["M9", 162.500, 119.235],
+  ["M9", 162.500, 121.235],
+  ["M9", 162.500, 123.235],
+  ["M9", 157.300, 109.235],
+  ["M9", 157.300, 111.235],
+  ["M9", 157.300, 113.235],
+  ["M9", 157.300, 115.235],
+  ["M9", 157.300, 117.235],
+  ["M9", 157.300, 119.235],
+  ["M9", 157.300, 121.235],
+  ["M9", 157.300, 123.235],
+  ["M9", 167.700, 205.235],
+  ["M9", 167.700, 207.235],
+  ["M9", 167.700, 209.235],
+  ["M9", 167.700, 211.235],
+  ["M9", 167.700, 213.235],
+  ["M9", 167.700, 215.235],
+  ["M9", 167.700, 217.235],
+  ["M9", 167.700, 219.235],
+  ["M9", 162.500, 205.235],
+  ["M9", 162.500, 207.235],
+  ["M9", 162.500, 209.235],
+  ["M9", 162.500, 211.235],
+  ["M9", 162.500, 213.235],
+  ["M9", 162.500, 215.235],
+  ["M9", 162.500, 217.235],
+  ["M9", 162.500, 219.235],
+  ["M9", 157.300, 205.235],
+  ["M9", 157.300, 207.235],
+  ["M9", 157.300, 209.235],
+  ["M9", 157.300, 211.235],
+  ["M9", 157.300, 213.235],
+  ["M9", 157.300, 215.235],
+  ["M9", 157.300, 217.235],
+  ["M9", 157.300, 219.235],
+  ["M9", 219.700, 61.235],
+  ["M9", 219.700, 63.235],
+  ["M9", 219.700, 65.235],
+  ["M9", 219.700, 67.235],
+  ["M9", 219.700, 69.235],
+  ["M9", 219.700, 71.235],
+  ["M9", 219.700, 73.235],
+  ["M9", 219.700, 75.235],
+  ["M9", 214.500, 61.235],
+  ["M9", 214.500, 63.235],
+  ["M9", 214.500, 65.235],
+  ["M9", 214.500, 67.235],
+  ["M9", 214.500, 69.235],
+  ["M9", 214.500, 71.235],
+  ["M9", 214.500, 73.235],
+  ["M9", 214.500, 75.235],
+  ["M9", 209.300, 61.235],
+  ["M9", 209.300, 63.235],
+  ["M9", 209.300, 65.235],
+  ["M9", 209.300, 67.235],
+  ["M9", 209.300, 69.235],
+  ["M9", 209.300, 71.235],
+  ["M9", 209.300, 73.235],
+  ["M9", 209.300, 75.235],
+  ["M9", 219.700, 157.235],
+  ["M9", 219.700, 159.235],
+  ["M9", 219.700, 161.235],
+  ["M9", 219.700, 163.235],
+  ["M9", 219.700, 165.235],
+  ["M9", 219.700, 167.235],
+  ["M9", 219.700, 169.235],
+  ["M9", 219.700, 171.235],
+  ["M9", 214.500, 157.235],
+  ["M9", 214.500, 159.235],
+  ["M9", 214.500, 161.235],
+  ["M9", 214.500, 163.235],
+  ["M9", 214.500, 165.235],
+  ["M9", 214.500, 167.235],
+  ["M9", 214.500, 169.235],
+  ["M9", 214.500, 171.235],
+  ["M9", 209.300, 157.235],
+  ["M9", 209.300, 159.235],
+  ["M9", 209.300, 161.235],
+  ["M9", 209.300, 163.235],
+  ["M9", 209.300, 165.235],
+  ["M9", 209.300, 167.235],
+  ["M9", 209.300, 169.235],
+  ["M9", 209.300, 171.235],
+  ["M9", 266.500, 13.235],
+  ["M9", 266.500, 15.235],
+  ["M9", 266.500, 17.235],
+  ["M9", 266.500, 19.235],
+  ["M9", 266.500, 21.235],
+  ["M9", 266.500, 23.235],
+  ["M9", 266.500, 25.235],
+  ["M9", 266.500, 27.235],
+  ["M9", 261.300, 13.235],
+  ["M9", 261.300, 15.235],
+  ["M9", 261.300, 17.235],
+  ["M9", 261.300, 19.235],
+  ["M9", 261.300, 21.235],
+  ["M9", 261.300, 23.235],
+  ["M9", 261.300, 25.235],
+  ["M9", 261.300, 27.235],
+  ["M9", 256.100, 13.235],
+  ["M9", 256.100, 15.235],
+  ["M9", 256.100, 17.235],
+  ["M9", 256.100, 19.235],
+  ["M9", 256.100, 21.235],
+  ["M9", 256.100, 23.235],
+  ["M9", 256.100, 25.235],
+  ["M9", 256.100, 27.235],
+  ["M9", 266.500, 109.235],
+  ["M9", 266.500, 111.235],
+  ["M9", 266.500, 113.235],
+  ["M9", 266.500, 115.235],
+  ["M9", 266.500, 117.235],
+  ["M9", 266.500, 119.235],
+  ["M9", 266.500, 121.235],
+  ["M9", 266.500, 123.235],
+  ["M9", 261.300, 109.235],
+  ["M9", 261.300, 111.235],
+  ["M9", 261.300, 113.235],
+  ["M9", 261.300, 115.235],
+  ["M9", 261.300, 117.235],
+  ["M9", 261.300, 119.235],
+  ["M9", 261.300, 121.235],
+  ["M9", 261.300, 123.235],
+  ["M9", 256.100, 109.235],
+  ["M9", 256.100, 111.235],
+  ["M9", 256.100, 113.235],
+  ["M9", 256.100, 115.235],
+  ["M9", 256.100, 117.235],
+  ["M9", 256.100, 119.235],
+  ["M9", 256.100, 121.235],
+  ["M9", 256.100, 123.235],
+  ["M9", 266.500, 205.235],
+  ["M9", 266.500, 207.235],
+  ["M9", 266.500, 209.235],
+  ["M9", 266.500, 211.235],
+  ["M9", 266.500, 213.235],
+  ["M9", 266.500, 215.235],
+  ["M9", 266.500, 217.235],
+  ["M9", 266.500, 219.235],
+  ["M9", 261.300, 205.235],
+  ["M9", 261.300, 207.235],
+  ["M9", 261.300, 209.235],
+  ["M9", 261.300, 211.235],
+  ["M9", 261.300, 213.235],
+  ["M9", 261.300, 215.235],
+  ["M9", 261.300, 217.235],
+  ["M9", 261.300, 219.235],
+  ["M9", 256.100, 205.235],
+  ["M9", 256.100, 207.235],
+  ["M9", 256.100, 209.235],
+  ["M9", 256.100, 211.235],
+  ["M9", 256.100, 213.235],
+  ["M9", 256.100, 215.235],
+  ["M9", 256.100, 217.235],
+  ["M9", 256.100, 219.235]
 ]

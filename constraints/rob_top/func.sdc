@@ -92,15 +92,12 @@ set_input_delay {*}$port -min 0 $scan_port_in
 set_output_delay {*}$port -max 1600 $scan_port_out
 set_output_delay {*}$port -min 0 $scan_port_out
 
-# In the flow the scan enable and scan test ports switch like the core inputs
+# In the flow the scan test port switches like the core inputs. The scan enable gets no delay
+# there: the tester changes it only with the clocks at shift speed and sign-off holds it constant
+# in every mode, so the flow only buffers its 5,600 loads for slew and load.
 if {$scan_pins_free} {
-  set_input_delay {*}$core -max 400 [get_ports {scan_en test_mode}]
-  set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode}]
-
-  # The tester changes the scan enable only with the clocks at shift speed, ten clk periods, and
-  # sign-off holds it constant in every mode, so the flow does not build its 5,600-load tree for 1 ns
-  set_multicycle_path 10 -setup -from [get_ports scan_en]
-  set_multicycle_path 9 -hold -from [get_ports scan_en]
+  set_input_delay {*}$core -max 400 [get_ports test_mode]
+  set_input_delay {*}$core -min 0 [get_ports test_mode]
 }
 
 # RESETS

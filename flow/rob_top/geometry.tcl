@@ -46,12 +46,13 @@ set ::m8_strap_pitch 5.2
 set ::m9_strap_pitch 5.2
 
 # BUMPS
-# VDD and VSS alternate on a 48 um grid centred on the die, each pad 16 um across
+# VDD and VSS alternate on a 48 um grid centred on the die, each pad 16 um across, as many
+# columns and rows as keep every pad on the die
 set ::bump_pitch 48.0
 set ::bump_pad 16.0
 proc bumps {} {
-  set columns [expr {int($::die_width / $::bump_pitch)}]
-  set rows [expr {int($::die_height / $::bump_pitch)}]
+  set columns [expr {int(($::die_width - $::bump_pad) / $::bump_pitch) + 1}]
+  set rows [expr {int(($::die_height - $::bump_pad) / $::bump_pitch) + 1}]
   set found {}
   for {set i 0} {$i < $columns} {incr i} {
     for {set j 0} {$j < $rows} {incr j} {

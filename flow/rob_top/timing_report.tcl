@@ -10,6 +10,12 @@ foreach corner {slow fast} {
   }
 }
 read_db $::env(REPORT_DB)
+
+# From the clock tree on, the port budgets count from the built tree
+set built [regexp {^[4-6]_} [file tail $::env(REPORT_DB)]]
+if {$built} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(REPORT_SDC)
 source $::env(LAYER_PARASITICS_FILE)
 if {[file exists [file rootname $::env(REPORT_DB)].spef]} {
@@ -47,6 +53,13 @@ foreach {corner side} {slow max fast min} {
   }
 }
 close $out
+
+# CLOCKS
+if {$built} {
+  report_clock_skew -setup -corner slow -digits 1 >> $::env(REPORT_OUT)
+  report_clock_skew -hold -corner fast -digits 1 >> $::env(REPORT_OUT)
+  report_clock_min_period >> $::env(REPORT_OUT)
+}
 
 # WORST PATHS
 report_checks -path_delay max -corner slow -group_path_count 2 -endpoint_path_count 1 -fields {fanout cap slew} \
