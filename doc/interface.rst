@@ -386,12 +386,12 @@ Register map
      - ``RET_DROP`` N
      - RO
      - 0x0
-     - cycles with a dropped return of view N, 16 bits, stops at 0xFFFF
+     - dropped returns of view N, 16 bits, stops at 0xFFFF
    * - 0x00C + N
      - ``CMP_DROP`` N
      - RO
      - 0x0
-     - cycles with a dropped completion of view N, 16 bits, stops at 0xFFFF
+     - dropped completions of view N, 16 bits, stops at 0xFFFF
    * - 0x010 + N
      - ``REL_PRIM`` N
      - RO
@@ -423,9 +423,11 @@ Register map
 
 The staging register is shared by all views and primitives. A read of either half reads the
 table word. The counters count from the ``clk`` domain and are cleared by ``rst_n`` only.
-``RET_DROP`` and ``CMP_DROP`` count cycles in which the view dropped a return or a completion.
-Two completions that name one held entry in the same cycle clear it once, and the cycle counts as
-a dropped completion.
+``RET_DROP`` counts dropped returns, at most one a cycle for each view. ``CMP_DROP`` counts
+dropped completions. Up to four can be dropped in one cycle, and the slice reports them one a
+cycle over the following cycles, so the count can lag by a few cycles. A burst that leaves more
+than 16 drops waiting to be reported is undercounted. Two completions that name one held entry in
+the same cycle clear it once, and the second counts as a dropped completion.
 
 TAP and MBIST
 -------------
@@ -624,7 +626,7 @@ slice's own parameter, and the top overrides no parameter.
    * - ``stat_cmp_drop``
      - out
      - 1
-     - pulse: a completion was dropped
+     - one pulse for each dropped completion, spread over the cycles after the drops
    * - ``stat_busy``
      - out
      - 1
