@@ -48,10 +48,12 @@ slice-route: $(ROB_SLICE_LIBS)
 slice-final: $(ROB_SLICE_LIBS)
 	$(ROB_SLICE_FLOW) do-finish
 
-# One session a corner, so that each view has its own corner's clock-to-output
+# Timing views and abstract from the final database, one session a corner
 slice-abstract: $(ROB_SLICE_LIBS)
-	$(ROB_SLICE_FLOW) do-generate_abstract CORNERS=slow
-	$(ROB_SLICE_FLOW) do-generate_abstract CORNERS=fast
+	for corner in slow fast; do \
+	  $(ROB_SLICE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
+	    ABSTRACT_CORNER=$$corner || exit 1; \
+	done
 
 # CHECKS
 # The placed database that the checks read: 3_place.odb after detailed placement, or

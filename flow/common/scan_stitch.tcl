@@ -1,10 +1,15 @@
 source $::env(ROB_COMMON_DIR)/scan_flops.tcl
 
 # CHAIN ORDER
-# SCAN_CHAINS lists each scan clock followed by the indexes of its chains. A clock's flops
-# are cut into vertical bands of equal count, one band a chain, and each chain runs up the
-# west half of its band and down the east half, row by row, so that it starts and ends near
-# the south edge where the scan ports are.
+# SCAN_CHAINS lists each scan clock followed by the indexes of its chains. Flops that share a
+# clock net, the output of one clock gate or the ungated net within one tile of the core,
+# form a cluster that a chain takes in one run: the tree builder gives such flops nearly the
+# same clock, while a gated and an ungated flop can differ by 30 ps, which a scan input
+# would otherwise pay for in hold buffers. The clusters are cut into vertical bands of about
+# equal count, one band a chain, and each chain runs up the west half of its band and down
+# the east half, so that it starts and ends near the south edge where the scan ports are.
+set SCAN_TILE_UM 20
+
 proc center_of {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -33,6 +38,28 @@ proc serpentine {flops direction row_height} {
   return $ordered
 }
 
+# {x y flops} for each cluster of the flops, by clock net and tile
+proc clusters_of {flops tile} {
+  set members {}
+  foreach inst $flops {
+    lassign [center_of $inst] x y
+    set key [list [[[$inst findITerm CLK] getNet] getName] [expr {$x / $tile}] [expr {$y / $tile}]]
+    dict lappend members $key $inst
+  }
+  set clusters {}
+  dict for {key insts} $members {
+    set sum_x 0
+    set sum_y 0
+    foreach inst $insts {
+      lassign [center_of $inst] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    lappend clusters [list [expr {$sum_x / [llength $insts]}] [expr {$sum_y / [llength $insts]}] $insts]
+  }
+  return $clusters
+}
+
 proc driven_nets {inst} {
   set nets {}
   foreach iterm [$inst getITerms] {
@@ -59,21 +86,32 @@ foreach word $::env(SCAN_CHAINS) {
 
 set report [open $::env(RESULTS_DIR)/scan_chains.txt w]
 dict for {clock_name indexes} $groups {
-  set flops {}
-  foreach inst [scan_flops_of $clock_name] {
-    lappend flops [list [lindex [center_of $inst] 0] $inst]
-  }
-  set flops [lmap entry [lsort -integer -index 0 $flops] {lindex $entry 1}]
+  set flops [scan_flops_of $clock_name]
+  set clusters [lsort -integer -index 0 [clusters_of $flops [expr {$SCAN_TILE_UM * [$block getDbUnitsPerMicron]}]]]
   set count [llength $indexes]
   set total [llength $flops]
 
+  set bands {}
+  set taken 0
+  set band 0
+  foreach cluster $clusters {
+    dict lappend bands $band $cluster
+    incr taken [llength [lindex $cluster 2]]
+    if {$taken >= ($band + 1) * $total / $count && $band < $count - 1} {
+      incr band
+    }
+  }
+
   for {set band 0} {$band < $count} {incr band} {
-    set first [expr {$band * $total / $count}]
-    set last [expr {($band + 1) * $total / $count - 1}]
-    set members [lrange $flops $first $last]
+    set members [dict get $bands $band]
     set middle [expr {[llength $members] / 2}]
-    set chain [concat [serpentine [lrange $members 0 [expr {$middle - 1}]] up $row_height] \
-                      [serpentine [lrange $members $middle end] down $row_height]]
+    set chain {}
+    foreach cluster [lsort -integer -index 1 [lrange $members 0 [expr {$middle - 1}]]] {
+      lappend chain {*}[serpentine [lindex $cluster 2] up $row_height]
+    }
+    foreach cluster [lsort -integer -decreasing -index 1 [lrange $members $middle end]] {
+      lappend chain {*}[serpentine [lindex $cluster 2] down $row_height]
+    }
 
     # No chain may end on a synchronizer's first stage: move such a flop ahead of the rest
     set tries 0

@@ -71,7 +71,8 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export PRE_CTS_TCL = $(ROB_COMMON)/macro_clock_detach.tcl
 export POST_CTS_TCL = $(ROB_COMMON)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN = 15
+# The top's flat timing reads hold inside the slice 4 to 6 ps worse than the slice alone
+export HOLD_SLACK_MARGIN = 8
 export SETUP_SLACK_MARGIN = 0
 
 # ROUTING

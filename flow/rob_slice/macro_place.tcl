@@ -1,20 +1,9 @@
 # MACRO PLACEMENT
-# The four color banks line the north edge side by side, turned so that their pin edge faces
-# south into the head logic. The two field macros stand on the short edges below the bank row,
-# pin edge inward. Every macro sits on the core's row grid, so the keep-outs cut whole rows.
+# The SRAMs stand upright in two columns on the short edges, each a stack of two color banks
+# and one field macro, with their pin edges facing the logic between the columns. A macro's
+# pins are all on one side, on M4 under an M4 obstruction, so a bank turned to face south
+# has pins that the router cannot reach: each stays upright and is only mirrored.
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set core [$block getCoreArea]
-foreach lib [[ord::get_db] getLibs] {
-  set site [$lib findSite $::env(PLACE_SITE)]
-  if {$site ne "NULL"} {
-    break
-  }
-}
-set site_width [$site getWidth]
-set row_height [$site getHeight]
-set keepout [expr {round($::env(MACRO_KEEPOUT) * $dbu)}]
-
 set macros {}
 foreach inst [$block getInsts] {
   dict set macros [[$inst getMaster] getName] [$inst getName] $inst
@@ -31,32 +20,81 @@ if {[llength $banks] != 4 || [llength $fields] != 2} {
   utl::error FLW 931 "macros: expected 4 color banks and 2 field macros, found [llength $banks] and [llength $fields]"
 }
 
-# Puts the lower left corner of the turned outline at x, y
+# Puts the lower left corner of the outline at x, y, then moves it down and left by less than
+# a track, so that the pins sit on the tracks of their layer and of the layer above, where the
+# router looks for access points
 proc place_at {inst x y orientation} {
   $inst setOrient $orientation
   $inst setLocation 0 0
   set box [$inst getBBox]
   $inst setLocation [expr {$x - [$box xMin]}] [expr {$y - [$box yMin]}]
+
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+      break
+    }
+  }
+  set pin [$iterm getBBox]
+  set layer [[lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0] getTechLayer]
+  set above [$tech findRoutingLayer [expr {[$layer getRoutingLevel] + 1}]]
+  set shift {}
+  set pitches {}
+  foreach grid_layer [list $layer $above] {
+    set grid [$block findTrackGrid $grid_layer]
+    if {[$grid_layer getDirection] eq "HORIZONTAL"} {
+      set tracks [$grid getGridY]
+      set center [expr {([$pin yMin] + [$pin yMax]) / 2}]
+      set axis y
+    } else {
+      set tracks [$grid getGridX]
+      set center [expr {([$pin xMin] + [$pin xMax]) / 2}]
+      set axis x
+    }
+    set pitch [expr {[lindex $tracks 1] - [lindex $tracks 0]}]
+    dict set shift $axis [expr {-(($center - [lindex $tracks 0]) % $pitch)}]
+    dict set pitches $axis $pitch
+  }
+  lassign [$inst getLocation] location_x location_y
+  $inst setLocation [expr {$location_x + [dict get $shift x]}] [expr {$location_y + [dict get $shift y]}]
+
+  # A macro on the core's west or south edge moves one track the other way instead
+  set core [$block getCoreArea]
+  set box [$inst getBBox]
+  lassign [$inst getLocation] location_x location_y
+  if {[$box xMin] < [$core xMin]} {
+    set location_x [expr {$location_x + [dict get $pitches x]}]
+  }
+  if {[$box yMin] < [$core yMin]} {
+    set location_y [expr {$location_y + [dict get $pitches y]}]
+  }
+  $inst setLocation $location_x $location_y
   $inst setPlacementStatus FIRM
 }
 
-# COLOR BANKS
-set bank_master [[lindex $banks 0] getMaster]
-set bank_width [$bank_master getHeight]
-set bank_height [$bank_master getWidth]
-set x [expr {[$core xMin] + (([$core dx] - [llength $banks] * $bank_width) / 2 / $site_width) * $site_width}]
-set y [expr {[$core yMin] + (([$core dy] - $bank_height) / $row_height) * $row_height}]
-foreach bank $banks {
-  place_at $bank $x $y R90
-  incr x $bank_width
+# COLUMNS
+# Each column is centered on the core's height, so the gaps above and below it stay inside
+# the keep-out and no short rows are left beside a macro
+proc place_column {macros side} {
+  set core [[ord::get_db_block] getCoreArea]
+  set height 0
+  foreach macro $macros {
+    incr height [[$macro getMaster] getHeight]
+  }
+  if {$height > [$core dy]} {
+    utl::error FLW 932 "macros: a column of [expr {$height / 1000.0}] um does not fit the core's height"
+  }
+  set y [expr {[$core yMin] + ([$core dy] - $height) / 2}]
+  foreach macro $macros {
+    if {$side eq "west"} {
+      place_at $macro [$core xMin] $y MY
+    } else {
+      place_at $macro [expr {[$core xMax] - [[$macro getMaster] getWidth]}] $y R0
+    }
+    set y [expr {[lindex [$macro getLocation] 1] + [[$macro getMaster] getHeight]}]
+  }
 }
-set bank_row_bottom $y
 
-# FIELD MACROS
-set field_master [[lindex $fields 0] getMaster]
-set field_width [$field_master getWidth]
-set field_height [$field_master getHeight]
-set y [expr {[$core yMin] + (($bank_row_bottom - [$core yMin] - 2 * $keepout - $field_height) / $row_height) * $row_height}]
-place_at [lindex $fields 0] [$core xMin] $y MY
-set x [expr {[$core xMin] + (([$core dx] - $field_width) / $site_width) * $site_width}]
-place_at [lindex $fields 1] $x $y R0
+place_column [list [lindex $banks 0] [lindex $banks 1] [lindex $fields 0]] west
+place_column [list [lindex $banks 2] [lindex $banks 3] [lindex $fields 1]] east
