@@ -1,6 +1,6 @@
 // Pixel-conflict scoreboard: compare, issue and insert in one cycle.
 module rob_scoreboard #(
-  parameter int SB_DEPTH = 56
+  parameter int SB_DEPTH = 51
 ) (
   input  logic        clk,
   input  logic        reset_n,

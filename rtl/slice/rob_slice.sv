@@ -1,6 +1,6 @@
 // One view's slice: the 512-slot reorder store, its pixel scoreboard and the issue buffer.
 module rob_slice #(
-  parameter int SB_DEPTH = 56
+  parameter int SB_DEPTH = 51
 ) (
   input  logic         clk,
   input  logic         rst_n,
