@@ -110,7 +110,7 @@ reason = "held in clk while the synchronized request is high, captured in rp_clk
 # MBIST
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_tap.run_q"]
+from = ["u_tap.run_level"]
 reason = "MBIST run level from tck into clk"
 
 [[crossing]]
