@@ -246,6 +246,7 @@ module rob_top_tb;
   localparam bit [3:0] BYPASS_CODES [6] = '{4'b0000, 4'b0100, 4'b0111, 4'b1000, 4'b1010, 4'b1110};
   bit polling;
   bit stray_completions;
+  bit writes_unlogged;
 
   // MEASUREMENT
   longint transfers_bo;
@@ -880,7 +881,7 @@ module rob_top_tb;
     rp_req <= 1'b1;
     low = cycle;
     start = $realtime;
-    if (write)
+    if (write && !writes_unlogged)
       model.register_write(address, data, low);
     waited = 0;
     forever begin
@@ -888,7 +889,7 @@ module rob_top_tb;
       waited++;
       if (rp_rst_n !== 1'b1) begin
         rp_req <= 1'b0;
-        if (write)
+        if (write && !writes_unlogged)
           model.register_write_done(cycle + 200, 0);
         rp_release();
         return;
@@ -915,7 +916,7 @@ module rob_top_tb;
                        $realtime - from, bound));
     end
     rp_req <= 1'b0;
-    if (write)
+    if (write && !writes_unlogged)
       model.register_write_done(high, 1);
     waited = 0;
     forever begin
@@ -1766,6 +1767,19 @@ module rob_top_tb;
     reg_check(attr_address(3, 255, 1));
     reg_check(attr_address(0, 5, 0));
 
+    // In scan test every chip enable is low, so a table write is lost
+    for (int view = 0; view < 4; view++)
+      attr_write(view, 6, 64'h0F1E_2D3C_4B5A_6978 + 64'(view));
+    test_mode = 1'b1;
+    writes_unlogged = 1;
+    for (int view = 0; view < 4; view++)
+      attr_write(view, 6, 64'hFFFF_0000_FFFF_0000);
+    writes_unlogged = 0;
+    test_mode = 1'b0;
+    for (int view = 0; view < 4; view++)
+      reg_check(attr_address(view, 6, 1));
+    reg_check(attr_address(2, 6, 0));
+
     // Rewrites that follow REL_PRIM during release, with reads of the window and blend backpressure
     primitive_mode = 1;
     primitive_run_max = 5;
@@ -2317,6 +2331,7 @@ module rob_top_tb;
     key_pool = 12;
     stray_completions = 0;
     polling = 0;
+    writes_unlogged = 0;
     primitive_mode = 0;
     primitive_count = 4;
     primitive_run_max = 4;
