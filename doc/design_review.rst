@@ -45,7 +45,7 @@ now carries and the testbench run or flow run that shows it. Runs are named as t
        3.92 fragments a cycle.
      - medium
      - ``SB_DEPTH`` at least 51; the blend model completes exactly 40 cycles after each transfer.
-     - ``workload`` (rate and ``sb_occupancy``)
+     - ``workload`` (rate and ``sb_occupancy``), ``full_store`` (depth)
    * - DR-6
      - A 32-bit port writes half of a 64-bit attribute word, and a release in between reads a
        mixed word; software cannot tell when a word is free.
@@ -57,13 +57,13 @@ now carries and the testbench run or flow run that shows it. Runs are named as t
        survives ``rst_n`` restarts it.
      - high
      - The run holds the core in reset; a run starts only on a rise seen after ``rst_n``.
-     - ``tap_mbist``
+     - ``tap_mbist``, ``crossings``
    * - DR-8
      - ``trst_n`` at power-up with ``tck`` parked does nothing to synchronous TAP flops.
      - high
      - Asynchronous-reset TAP flops, off the scan chains. ``trst_n`` now reaches them directly
        (R2-6).
-     - ``tap_mbist``, four-state reset simulation
+     - ``tap_mbist``, ``resets``, four-state reset simulation
    * - DR-9
      - After ``rst_n`` alone, stale returns and completions land on reused slots and tags.
      - high
@@ -81,7 +81,7 @@ now carries and the testbench run or flow run that shows it. Runs are named as t
        or repeated depending on phase.
      - high
      - The core side of the handshake is not cleared while its synchronized request is high.
-     - ``resets``
+     - ``crossings`` (``rst_n`` in each cycle of a register read and write)
    * - DR-12
      - With point sources at 48 um bumps the top drops about 2.7% against a 1.6% share.
      - high (estimated)
@@ -127,14 +127,14 @@ now carries and the testbench run or flow run that shows it. Runs are named as t
      - A view at full rate reads its table every cycle, so an attribute access never completes.
      - medium
      - After 16 cycles of waiting, the view's release stops for one cycle; the wait is bounded.
-     - ``regs``
+     - ``regs``, ``workload``
    * - R2-4
      - After ``rp_rst_n``, an old access still waiting for its table raises the acknowledge that
        the register side takes for a new request.
      - high
      - A busy level from the core side, crossed back; after ``rp_rst_n`` no request is taken
        until it is low.
-     - ``resets``
+     - ``crossings``, ``resets``
    * - R2-5
      - After MBIST, old completions and the rasterizer's slot count no longer match the emptied
        core.
@@ -147,4 +147,4 @@ now carries and the testbench run or flow run that shows it. Runs are named as t
      - medium
      - ``trst_n`` goes directly to the TAP flops, released with ``tms`` high, so each flop's next
        value equals its reset value.
-     - ``tap_mbist``
+     - ``tap_mbist``, ``resets``
