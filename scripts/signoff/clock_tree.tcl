@@ -18,6 +18,8 @@ if {$corner ni {SS FF}} {
   puts "$label: FAIL cannot run: corner $corner is neither SS nor FF"
   exit 2
 }
+# The kit's Liberty files time some pins from an output port, which OpenSTA warns about each time
+suppress_msg 1212
 foreach threshold {LVT RVT SLVT} {
   foreach group {AO INVBUF OA SIMPLE SEQ} {
     set found [lsort [glob -nocomplain $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_${group}_${threshold}_${corner}_nldm_2*.lib*]]
