@@ -125,6 +125,9 @@ def matching_record(flops, chains):
 
 
 # TESTBENCH
+# Every flop starts unknown, so a chain's output must stay unknown until the pattern's first
+# bit has passed all its flops, and must then repeat the pattern. The scan inputs change with
+# the clocks low, and the outputs are read just before the rising edge.
 def testbench(args, module, chains):
     clocks = args.clock or [port for port in ("clk", "rp_clk") if port in module["ports"]]
     held = {port: value for port, value in (("scan_en", 1), ("test_mode", 1), ("trst_n", 0)) if port in module["ports"]}
@@ -149,18 +152,17 @@ def testbench(args, module, chains):
         connections.append(f".{name}({name})")
     lines.append(f"  {args.top} dut ({', '.join(connections)});")
 
-    count = len(chains)
     lines += [
-        f"  localparam CHAINS = {count};",
+        f"  localparam CHAINS = {len(chains)};",
         f"  localparam CYCLES = {cycles};",
-        f"  integer chain_index [0:CHAINS-1];",
-        f"  integer chain_length [0:CHAINS-1];",
-        f"  reg chain_invert [0:CHAINS-1];",
-        f"  reg [CYCLES-1:0] pattern [0:CHAINS-1];",
-        f"  integer early [0:CHAINS-1];",
-        f"  integer wrong [0:CHAINS-1];",
-        f"  integer first_wrong [0:CHAINS-1];",
-        f"  integer cycle, k;",
+        "  integer chain_index [0:CHAINS-1];",
+        "  integer chain_length [0:CHAINS-1];",
+        "  reg chain_invert [0:CHAINS-1];",
+        "  reg [CYCLES-1:0] pattern [0:CHAINS-1];",
+        "  integer early [0:CHAINS-1];",
+        "  integer wrong [0:CHAINS-1];",
+        "  integer first_wrong [0:CHAINS-1];",
+        "  integer cycle, k;",
         "  initial begin",
     ]
     generator = random.Random(1)
