@@ -294,8 +294,14 @@ requirements (cells, taps and macros over the core) the core needs
 (3,700 + 2,195) / 0.56 = 10,530 um2, which as a 3:2 rectangle is about 126 x 84 um. This outline
 is planned. It is fixed at RTL freeze from the measured cell area and then joins the limits.
 
+The measured slice is larger than planned. The flow's synthesis gives about 28,500 cells, most of
+them in the return unit's 512-slot flags and mask store, and the placed slice at 56 entries held
+27,573 cells on a core of 11,956 um2 at 55.8% utilization. The planned cell count of the slice is
+therefore corrected to about 28,500, and the block to about 4 x 28,500 + 16,000 = 130,000 cells.
+No function was added or removed to approach the plan.
+
 Among the slice's flops are the 2,048 of the mask array and ``SB_DEPTH`` x 23 in the scoreboard
-(1,288 at the planned depth of 56).
+(1,173 at the chosen depth of 51).
 
 Slice pins
 ~~~~~~~~~~
@@ -392,8 +398,10 @@ An entry is held from the issue cycle until it can be given out again:
 The occupancy is 5 + 40 + 3 = 48 cycles, and 49 with the release at its 6-cycle limit. A view
 sustains min(1, ``SB_DEPTH`` / occupancy) fragments a cycle. We keep two entries of margin over
 49, so ``SB_DEPTH`` is at least 51. After trial synthesis it is set within 51 to 64, nearest to
-the planned slice size, unless the compare path then misses timing. It is planned at 56, which
-gives 56 / 49 > 1 and full rate. The requirements' figure of 0.8 fragments a cycle at 32 entries
+the planned slice size, unless the compare path then misses timing. Trial synthesis in the flow
+gave 28,492 slice cells at 51 entries, 29,025 at 56 and 29,360 at 64, all above the planned
+24,000, so ``SB_DEPTH`` is 51, which gives 51 / 49 > 1 and full rate. The workload measures an
+occupancy of 48 cycles and a peak of 46 entries held at once. The requirements' figure of 0.8 fragments a cycle at 32 entries
 counts only the 40-cycle round trip. With the whole 48-cycle occupancy, 32 entries would give
 32 / 48 = 0.67, so the requirements' range of 32 to 64 is narrowed to 51 to 64. The tag is 6
 bits, so 64 is the largest depth that the ports carry.
