@@ -2,7 +2,7 @@ const
   SLOTS: 4;
   BANKS: 2;                -- slot modulo BANKS picks the color bank and the fields macro
   FIELD_QUEUE: 2;
-  BANK_QUEUE: 1;
+  BANK_QUEUE: 2;
   FIELDS_AHEAD: 2;
   COLOR_AHEAD: 3;
   SB_DEPTH: 2;
@@ -11,8 +11,8 @@ const
   OUTPUT_SKID: 2;
   KEYS: 2;
 
-  RETURN_CHOICES: 3 * SLOTS + 1;
-  BLEND_CHOICES: 2 * SB_DEPTH + 2;
+  RETURN_CHOICES: 2 * SLOTS + 1;
+  BLEND_CHOICES: OUTPUTS + 2 * SB_DEPTH + 1;
 
 type
   slot_t: 0..SLOTS-1;
@@ -47,7 +47,6 @@ type
   return_t: record
     valid: boolean;
     slot: slot_t;
-    zero: boolean;
     color: color_t;
     kind: kind_t;
   end;
@@ -116,7 +115,7 @@ var
   used: used_t;
   pending: array [slot_t] of boolean;
   returned: array [slot_t] of boolean;
-  zero_mask: array [slot_t] of boolean;
+  head_zero: boolean;                        -- sample mask of the release slot is zero
   first_color: array [slot_t] of color_t;     -- first return taken
   fields_row: array [slot_t] of boolean;     -- the row holds the slot's fields
   color_row: array [slot_t] of color_t;
@@ -210,7 +209,7 @@ begin
   return used > 0
        & fields_count > 0
        & returned[release_slot]
-       & zero_mask[release_slot]
+       & head_zero
        & issue_skid.count < ISSUE_SKID;
 end;
 
@@ -219,7 +218,7 @@ begin
   return used > 0
        & fields_count > 0
        & returned[release_slot]
-       & !zero_mask[release_slot]
+       & !head_zero
        & staged_color[0].valid
        & issue_skid.count < ISSUE_SKID
        & !(exists e: tag_t do scoreboard[e].valid & scoreboard[e].key = staged_key[0] end)
@@ -243,6 +242,17 @@ begin
        & !uncommitted((release_slot + fields_count) % SLOTS);
 end;
 
+-- True when the release slot may have its return taken by the end of this cycle without a mask chosen yet
+function mask_due(): boolean;
+var s: slot_t;
+begin
+  s := (release_slot + 1) % SLOTS;
+  return isundefined(head_zero)
+         & (pending[release_slot] | return_in.valid & return_in.slot = release_slot)
+       | used > 1
+         & (pending[s] | return_in.valid & return_in.slot = s);
+end;
+
 function return_allowed(r: return_choice_t): boolean;
 var s: slot_t;
 begin
@@ -252,8 +262,8 @@ begin
   if !return_ready then
     return false;
   end;
-  if r <= 2 * SLOTS then
-    s := (r - 1) / 2;
+  if r <= SLOTS then
+    s := r - 1;
     return outstanding(s)
          & !pending[s]
          & !returned[s]
@@ -262,11 +272,11 @@ begin
   if fault_in_flight() then
     return false;
   end;
-  s := r - 2 * SLOTS - 1;
+  s := r - SLOTS - 1;
   if outstanding(s) then
-    return pending[s] | returned[s] | return_in.valid & return_in.slot = s;
+    return pending[s] & !returned[s] | return_in.valid & return_in.slot = s;
   end;
-  return !(allocation_in & tail() = s);
+  return s = tail() & !allocation_in;
 end;
 
 function blend_allowed(c: blend_choice_t): boolean;
@@ -274,16 +284,16 @@ begin
   if c = 0 then
     return true;
   end;
-  if c = 1 then
-    return held_by_us();
+  if c <= OUTPUTS then
+    return output_skid[c - 1].count > 0;
   end;
-  if c <= SB_DEPTH + 1 then
-    return blending[c - 2].busy;
+  if c <= OUTPUTS + SB_DEPTH then
+    return blending[c - OUTPUTS - 1].busy;
   end;
   return !fault_in_flight()
        & !completion_port.valid
-       & !tag_owned(c - SB_DEPTH - 2)
-       & !(head_issues() & lowest_free() = c - SB_DEPTH - 2);
+       & !tag_owned(c - OUTPUTS - SB_DEPTH - 1)
+       & !(head_issues() & lowest_free() = c - OUTPUTS - SB_DEPTH - 1);
 end;
 
 -- ONE CLOCK CYCLE
@@ -316,7 +326,7 @@ begin
   undefine output_skid[o].entry[output_skid[o].count];
 end;
 
-procedure cycle(allocate: boolean; k: key_t; r: return_choice_t; c: blend_choice_t);
+procedure cycle(allocate: boolean; k: key_t; z: boolean; r: return_choice_t; c: blend_choice_t);
 var
   h: slot_t;
   s: slot_t;
@@ -349,7 +359,9 @@ var
   next_return: return_t;
   next_completion: completion_t;
   y: item_t;
+  choose_mask: boolean;
 begin
+  choose_mask := mask_due();
   start_release_slot := release_slot;
   start_used := used;
   start_skid := issue_skid.count;
@@ -467,7 +479,7 @@ begin
     end;
     pending[h] := false;
     returned[h] := false;
-    undefine zero_mask[h];
+    undefine head_zero;
     undefine first_color[h];
     fields_row[h] := false;
     undefine color_row[h];
@@ -548,7 +560,6 @@ begin
         error "a return of another fragment was taken";
       end;
       pending[s] := true;
-      zero_mask[s] := return_in.zero;
       if isundefined(first_color[s].slot) then
         first_color[s] := return_in.color;
       end;
@@ -581,9 +592,9 @@ begin
   end;
 
   -- BLEND OUTPUTS
-  if c = 1 then
+  if c >= 1 & c <= OUTPUTS then
     for p: output_t do
-      if start_output[p] > 0 then
+      if p = c - 1 then
         y := output_skid[p].entry[0];
         if y.seq != 0 then
           error "a fragment overtook an earlier one of its view";
@@ -620,18 +631,19 @@ begin
   -- BLEND COMPLETION
   undefine next_completion;
   next_completion.valid := false;
-  if c >= 2 & c <= SB_DEPTH + 1 then
-    blending[c - 2].busy := false;
-    undefine blending[c - 2].key;
+  if c > OUTPUTS & c <= OUTPUTS + SB_DEPTH then
+    t := c - OUTPUTS - 1;
+    blending[t].busy := false;
+    undefine blending[t].key;
     next_completion.valid := true;
-    next_completion.tag := c - 2;
+    next_completion.tag := t;
     next_completion.bad := false;
   end;
   completion_in := completion_port;
   completion_port := next_completion;
-  if c > SB_DEPTH + 1 then
+  if c > OUTPUTS + SB_DEPTH then
     completion_in.valid := true;
-    completion_in.tag := c - SB_DEPTH - 2;
+    completion_in.tag := c - OUTPUTS - SB_DEPTH - 1;
     completion_in.bad := true;
   end;
 
@@ -649,14 +661,12 @@ begin
   next_return.valid := false;
   if r >= 1 then
     next_return.valid := true;
-    next_return.color.duplicate := r > 2 * SLOTS;
-    if r <= 2 * SLOTS then
-      next_return.slot := (r - 1) / 2;
-      next_return.zero := (r - 1) % 2 = 1;
+    next_return.color.duplicate := r > SLOTS;
+    if r <= SLOTS then
+      next_return.slot := r - 1;
       next_return.kind := LEGAL;
     else
-      next_return.slot := r - 2 * SLOTS - 1;
-      next_return.zero := false;
+      next_return.slot := r - SLOTS - 1;
       if (next_return.slot + SLOTS - start_release_slot) % SLOTS < start_used then
         next_return.kind := DUPLICATE;
       else
@@ -670,6 +680,13 @@ begin
   end;
   return_in := next_return;
 
+  if used > 0 & pending[release_slot] & isundefined(head_zero) then
+    if !choose_mask then
+      error "a sample mask was needed without a choice";
+    end;
+    head_zero := z;
+  end;
+
   return_ready := forall q: bank_t do
                     bank_queue[q].count + (return_in.valid ? 1 : 0) < BANK_QUEUE
                   end;
@@ -679,7 +696,7 @@ procedure clear_all();
 begin
   undefine allocation_in;
   undefine pending;
-  undefine zero_mask;
+  undefine head_zero;
   undefine first_color;
   undefine color_row;
   undefine field_queue;
@@ -732,54 +749,59 @@ end;
 
 -- CLOCK
 
--- The key of a fragment is chosen when the head reads its fields, since nothing before the compare looks at it.
--- An allocation and a return never transfer in the same cycle, which keeps the run within its time limit.
+-- The key of a fragment is chosen when the head reads its fields and its sample mask when its slot is the release
+-- slot with a return, since only the head looks at either. An allocation and a return never transfer in the same
+-- cycle, which keeps the run within its time limit.
 
-ruleset k: key_t; c: blend_choice_t do
+ruleset k: key_t; z: boolean; c: blend_choice_t do
   rule "allocation and fields read"
-    reads_fields()
+    (!z | mask_due())
+    & reads_fields()
     & credits > 0
     & blend_allowed(c)
   ==>
   begin
-    cycle(true, k, 0, c);
+    cycle(true, k, z, 0, c);
   end;
 end;
 
-ruleset c: blend_choice_t do
+ruleset z: boolean; c: blend_choice_t do
   rule "allocation"
-    !reads_fields()
+    (!z | mask_due())
+    & !reads_fields()
     & credits > 0
     & blend_allowed(c)
   ==>
   var k: key_t;
   begin
     undefine k;
-    cycle(true, k, 0, c);
+    cycle(true, k, z, 0, c);
   end;
 end;
 
-ruleset k: key_t; r: return_choice_t; c: blend_choice_t do
+ruleset k: key_t; z: boolean; r: return_choice_t; c: blend_choice_t do
   rule "return and fields read"
-    reads_fields()
+    (!z | mask_due())
+    & reads_fields()
     & return_allowed(r)
     & blend_allowed(c)
   ==>
   begin
-    cycle(false, k, r, c);
+    cycle(false, k, z, r, c);
   end;
 end;
 
-ruleset r: return_choice_t; c: blend_choice_t do
+ruleset z: boolean; r: return_choice_t; c: blend_choice_t do
   rule "return"
-    !reads_fields()
+    (!z | mask_due())
+    & !reads_fields()
     & return_allowed(r)
     & blend_allowed(c)
   ==>
   var k: key_t;
   begin
     undefine k;
-    cycle(false, k, r, c);
+    cycle(false, k, z, r, c);
   end;
 end;
 
@@ -798,6 +820,11 @@ invariant "a view holds at most one blend output"
     forall p: output_t do
       output_skid[o].count > 0 & output_skid[p].count > 0 -> o = p
     end
+  end;
+
+invariant "every return taken or still to be taken has a queue entry, whatever the head reads"
+  forall q: bank_t do
+    bank_queue[q].count + (return_in.valid ? 1 : 0) + (return_ready ? 1 : 0) <= BANK_QUEUE
   end;
 
 invariant "staged fields belong to outstanding slots"
