@@ -25,13 +25,16 @@ proc m7_track_free {x} {
   return 1
 }
 
-# Free M7 tracks nearest the middle, alternately east and west of it, in order from west to east
+# Free M7 tracks nearest the middle, alternately east and west of it, in order from west to east.
+# The global router holds back about a third of M7, and a run on every free track overflowed over
+# the slices, so the pins take every second track.
+set ::pin_track_step 2
 proc m7_run {count} {
-  set middle [expr {round(($::middle_x - $::m7_first) / $::m7_pitch)}]
+  set middle [expr {round(($::middle_x - $::m7_first) / $::m7_pitch / $::pin_track_step)}]
   set tracks {}
   for {set step 0} {[llength $tracks] < $count} {incr step} {
     foreach k [list [expr {$middle + $step}] [expr {$middle - $step - 1}]] {
-      set x [expr {$::m7_first + $k * $::m7_pitch}]
+      set x [expr {$::m7_first + $k * $::pin_track_step * $::m7_pitch}]
       if {$x < $::slice_width / 2.0 || $x > $::die_width - $::slice_width / 2.0} {
         error "the M7 pin run of $count pins leaves the middle half of the die at x $x"
       }
@@ -48,8 +51,8 @@ proc place_edge_run {names edge} {
     place_pin -pin_name $name -layer M7 -location [list $x $y] -pin_size [list $::m7_width 0.4] -force_to_die_boundary
   }
   set span [expr {[lindex $tracks end] - [lindex $tracks 0]}]
-  set blocked [expr {round($span / $::m7_pitch) + 1 - [llength $names]}]
-  puts [format "rob_top %s edge: %d pins on M7 over %.2f um centred on x %.2f, %d tracks under straps" \
+  set blocked [expr {round($span / $::m7_pitch / $::pin_track_step) + 1 - [llength $names]}]
+  puts [format "rob_top %s edge: %d pins on every second M7 track over %.2f um centred on x %.2f, %d of those tracks under straps" \
     $edge [llength $names] $span $::middle_x $blocked]
   return $span
 }
