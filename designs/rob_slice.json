@@ -31,6 +31,7 @@
     "top": "rob_top_tb",
     "files": [
       "rtl/common/rob_sram_256x64.sv",
+      "tb/models/fakeram_256x64.sv",
       "rtl/top/rob_alloc_in.sv",
       "rtl/top/rob_attr.sv",
       "rtl/top/rob_blend_xbar.sv",
