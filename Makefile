@@ -21,7 +21,7 @@ function:
 	signoff run signoff/rob_top.toml --only lock,design,bench,mutants --out build/function/rob_top
 
 # CONTINUOUS INTEGRATION
-# The top is synthesized on views of the globally placed slice. The fast and typical views are
+# The top is synthesized on views of the placed slice. The fast and typical views are
 # copies of the slow one, which only the synthesis and the early constraint checks read.
 ROB_CI_VIEWS := $(CURDIR)/build/ci_views
 

@@ -1,11 +1,11 @@
-# Slow-corner timing view and abstract of the globally placed slice, with ideal clocks and no
+# Slow-corner timing view and abstract of the placed slice, with ideal clocks and no
 # wire parasitics, so that the landing checks can synthesize and judge the top without a routed slice.
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 define_corners slow
 foreach file $::env(SLOW_LIB_FILES) {
   read_liberty -corner slow $file
 }
-read_db $::env(RESULTS_DIR)/3_3_place_gp.odb
+read_db $::env(RESULTS_DIR)/3_place.odb
 
 # CONSTRAINTS
 source $::env(ROB_SDC_FILE)

@@ -1,4 +1,4 @@
-ROB_SLICE_WORK := $(CURDIR)/build/rob_slice
+ROB_SLICE_WORK ?= $(CURDIR)/build/rob_slice
 ROB_SLICE_RESULTS := $(ROB_SLICE_WORK)/results/asap7/rob_slice/base
 ROB_SLICE_LOGS := $(ROB_SLICE_WORK)/logs/asap7/rob_slice/base
 ROB_SLICE_REPORTS := $(ROB_SLICE_WORK)/reports/asap7/rob_slice/base
@@ -78,8 +78,9 @@ slice-early:
 	signoff run signoff/rob_slice.toml --early $(ROB_SLICE_RESULTS)/$(ROB_SLICE_PLACED) --out build/rob_slice/early
 
 # CONTINUOUS INTEGRATION
-# Synthesis, floorplan and global placement, then the checks on the globally placed database
+# Synthesis, floorplan and placement, then the checks on the placed database. Cells are joined to
+# the rails only once they are legal, so the supply check reads the detailed placement.
 slice-ci: slice-synth
 	$(ROB_SLICE_FLOW) do-floorplan
-	$(ROB_SLICE_FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) slice-check slice-early ROB_SLICE_PLACED=3_3_place_gp.odb
+	$(ROB_SLICE_FLOW) do-place
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) slice-check slice-early ROB_SLICE_PLACED=3_place.odb
