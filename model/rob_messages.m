@@ -286,6 +286,11 @@ procedure release_slot(v: view_t);
 var s: slot_t;
 begin
   s := head[v];
+  if store[v][s].zero != store[v][s].first_zero
+     | store[v][s].color != store[v][s].first_color
+     | store[v][s].color.slot != s then
+    error "a fragment leaves with another return's color or mask";
+  end;
   for p: port_t do
     for i: port_index_t do
       if i < return_port[p].count & return_port[p].entry[i].view = v & return_port[p].entry[i].slot = s then
@@ -483,9 +488,6 @@ ruleset v: view_t do
     t := lowest_free(v);
     if tag_owned(v, t) then
       error "a tag has two owners";
-    end;
-    if store[v][s].color != store[v][s].first_color | store[v][s].color.slot != s then
-      error "a fragment leaves with another return's color";
     end;
     scoreboard[v][t].valid := true;
     scoreboard[v][t].key := store[v][s].key;

@@ -161,11 +161,6 @@ begin
   return exists o: output_t do output_skid[o].count > 0 end;
 end;
 
-function room_in_held(): boolean;
-begin
-  return exists o: output_t do output_skid[o].count > 0 & output_skid[o].count < OUTPUT_SKID end;
-end;
-
 function tag_owned(t: tag_t): boolean;
 begin
   return (exists i: skid_index_t do
