@@ -284,8 +284,13 @@ Returns
 
    A return to a slot that is not outstanding (not allocated, or already released) or that
    already has a return is dropped. It changes nothing else and counts in the view's
-   dropped-return counter and error flag. The first return to an outstanding slot is the one that
-   counts, whichever port carries it.
+   dropped-return counter and error flag. Of two returns to one slot, exactly one counts and the
+   other is dropped. Which one counts is free when both are in the block at once, since the
+   return crossbar may take either first.
+
+   The block checks a return a few cycles after its transfer. A stray return whose slot is
+   allocated within 16 cycles after the stray's transfer may be taken as that slot's return, and
+   the slot's own return is then the one dropped. Exactly one drop is counted either way.
 
 Release order
    The fragments of one view leave in slot order, which is allocation order, over all four blend
@@ -312,6 +317,12 @@ Scoreboard tags
    view and tag transfers. A completion whose entry is not held is dropped and counts in the view's
    dropped-completion counter and error flag. Up to four completions a cycle are taken, for any
    views. ``cpN_ready`` is high whenever the core is out of reset.
+
+   A completion reaches the scoreboard two cycles after its transfer. An erroneous completion
+   for a free tag that is given to a new fragment within those two cycles clears the new
+   fragment's entry, and the new fragment's own completion is then dropped. A completion that
+   reaches the scoreboard in the cycle of the insert is dropped and the insert stands. A blend
+   unit must therefore never send a completion for a tag that it does not hold.
 
    A completion that transfers in cycle t clears its entry, and the entry can be given to a new
    fragment from cycle t+3 on. The first tag after ``rst_n`` is 0.
