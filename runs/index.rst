@@ -1,0 +1,71 @@
+Runs
+====
+
+Each row is a run that decided something. Figures are from the flow's own reports at the stage
+reached, slow corner for setup and both corners for hold, unless the record says otherwise. The
+SRAM timing in every run rests on the platform's typical-only fakeram views, so its slack is an
+estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Area
+   * - :doc:`slice_place`
+     - rob_slice
+     - 57e7de7
+     - detailed placement
+     - +43.2 (ideal clock)
+     - 0
+     - +15.3 slow, +0.4 fast
+     - not routed
+     - not run
+     - core 11,956 um2, 55.8%
+   * - :doc:`slice_route`
+     - rob_slice
+     - 31b9f38
+     - detailed route, first pass of several
+     - met after the tree
+     - 0
+     - met after 3,325 hold buffers
+     - 0 (global route)
+     - 14,606 router markers after pass 1
+     - 32,525 cells
+   * - :doc:`top_place`
+     - rob_top
+     - 6088f4a
+     - detailed placement on a stand-in slice view
+     - -9.3 (ideal clocks)
+     - -14.4
+     - -235 before the tree
+     - not routed
+     - not run
+     - die 262 x 220 um
+   * - :doc:`top_grid_ir`
+     - rob_top
+     - 314fd2d
+     - floorplan with power grid
+     -
+     -
+     -
+     -
+     -
+     - grid-only drop 1.51% VDD, 1.49% VSS
+   * - :doc:`workload`
+     - rob_top RTL
+     - 8489742
+     - testbench
+     -
+     -
+     -
+     -
+     -
+     - 4.000 fragments a cycle
