@@ -19,7 +19,7 @@ estimate.
      - Overflow
      - DRC
      - Area
-   * - :doc:`slice_place`
+   * - ``slice_place.rst``
      - rob_slice
      - 57e7de7
      - detailed placement
@@ -29,7 +29,7 @@ estimate.
      - not routed
      - not run
      - core 11,956 um2, 55.8%
-   * - :doc:`slice_route`
+   * - ``slice_route.rst``
      - rob_slice
      - 31b9f38
      - detailed route, first pass of several
@@ -39,7 +39,7 @@ estimate.
      - 0 (global route)
      - 14,606 router markers after pass 1
      - 32,525 cells
-   * - :doc:`top_place`
+   * - ``top_place.rst``
      - rob_top
      - 6088f4a
      - detailed placement on a stand-in slice view
@@ -49,7 +49,7 @@ estimate.
      - not routed
      - not run
      - die 262 x 220 um
-   * - :doc:`top_grid_ir`
+   * - ``top_grid_ir.rst``
      - rob_top
      - 314fd2d
      - floorplan with power grid
@@ -59,7 +59,7 @@ estimate.
      -
      -
      - grid-only drop 1.51% VDD, 1.49% VSS
-   * - :doc:`workload`
+   * - ``workload.rst``
      - rob_top RTL
      - 8489742
      - testbench
