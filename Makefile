@@ -3,6 +3,7 @@ SHELL := bash
 
 include flow/rob_slice.mk
 include flow/rob_top.mk
+include scripts/signoff.mk
 
 .PHONY: all model bench function top-ci ci signoff views clean
 
@@ -34,6 +35,33 @@ top-ci:
 
 ci:
 	bash .ci/run
+
+# SIGN-OFF
+# Both levels from a clean checkout to GDS, the command at each level, then the own scripts.
+# The own scripts run after the command, since the clock-buffer drop reads its voltage tables.
+signoff:
+	$(MAKE) slice-synth slice-floorplan slice-place slice-cts slice-route slice-final slice-abstract
+	signoff run signoff/rob_slice.toml
+	$(MAKE) top-synth top-floorplan top-place top-cts top-route top-final
+	signoff run signoff/rob_top.toml
+	$(MAKE) own-checks
+
+# HAND-OFF VIEWS
+VIEWS := build/views
+
+views:
+	mkdir -p $(VIEWS)
+	cp $(ROB_TOP_RESULTS)/6_final.gds $(VIEWS)/rob_top.gds
+	cp $(ROB_TOP_RESULTS)/6_final.v $(VIEWS)/rob_top.v
+	cp $(ROB_SLICE_RESULTS)/6_final.gds $(VIEWS)/rob_slice.gds
+	cp $(ROB_SLICE_RESULTS)/6_final.v $(VIEWS)/rob_slice.v
+	cp $(ROB_SLICE_RESULTS)/rob_slice.lef $(VIEWS)/rob_slice.lef
+	cp $(ROB_SLICE_RESULTS)/rob_slice_slow.lib $(ROB_SLICE_RESULTS)/rob_slice_fast.lib $(VIEWS)/
+	for level in rob_top rob_slice; do \
+	  for mode in func shift mbist; do cp constraints/$$level/$$mode.sdc $(VIEWS)/$${level}_$$mode.sdc; done; \
+	done
+	cp build/signoff/rob_top/parasitics/*.spef $(VIEWS)/
+	for corner in $$(ls build/signoff/rob_slice/parasitics); do cp build/signoff/rob_slice/parasitics/$$corner $(VIEWS)/rob_slice_$$corner; done
 
 clean:
 	rm -rf build/*
