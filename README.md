@@ -10,26 +10,40 @@ tables, register port, TAP and MBIST), with 28 SRAMs in all.
 
 ![Placed rob_top](runs/rob_top_place.png)
 
-The design is **not signed off**. Both levels are placed. Routing, GDS and the full `signoff run`
-are open work, and every miss stands in `signoff/pending`.
+The design is **not signed off**. Both levels are placed at 1.0 GHz. The slice has a clock tree
+and global routing, but its first detailed route did not converge (`runs/slice_route.rst`), so
+neither level has a routed database, GDS or a whole `signoff run` yet. Every open item stands in
+`signoff/pending`. The figures below come from the runs and commits named in each row, the latest
+being commit 8489742 for the RTL and testbench.
 
 ## Targets and results
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Throughput, workload | at least 3.99 fragments a cycle | 4.000 | bench `workload`, commit 14aa739 |
-| Scoreboard occupancy, workload | under `SB_DEPTH` (56) | 48 | bench `workload`, commit 14aa739 |
-| Random view mix on the returns | reported | 2.84 returns a cycle | bench `random`, commit 14aa739 |
-| Coverage, lines and branches | at least 90% | passed | `signoff --only coverage`, commit 14aa739 |
-| Mutants | 26 of 30, 14 of 20 | passed, 4 survivors | `signoff --only mutants`, commit 14aa739 |
-| Slice setup at SS, placed | WNS within 50 ps of the period | +43 ps (ideal clock) | slice placement, commit 57e7de7 |
-| Slice utilization | 56% | 55.8% | slice placement, commit 57e7de7 |
-| Slice cells | 24,000 planned | 27,573 placed | slice placement, commit 57e7de7 |
-| SLVT share | at most 25% at each level | 0% (slice) | slice placement, commit 57e7de7 |
-| Top setup at SS, placed | WNS within 50 ps of the period | -9.3 ps (stand-in slice view, ideal clocks) | top placement, commit 6088f4a |
-| Timing closed, both levels, every mode | signed off | open | |
-| Static IR drop | 2.0% top, 0.4% slice at virus power | open | |
-| DRC and LVS | as a stock block | open | |
+| Throughput, workload | at least 3.99 fragments a cycle | 4.000 | bench `workload`, 8489742 |
+| Scoreboard depth and occupancy | 51 to 64 entries, nearest the planned size | 51 entries; occupancy 48 cycles, peak 46 held | bench `workload`, 8489742 |
+| Random view mix on the returns | reported | 2.84 returns a cycle | bench `random`, 8489742 |
+| Testbench, RTL | every run passes | 10 of 10 runs | `signoff --only bench`, 8489742 |
+| Coverage, lines and branches | at least 90% each | passed | `signoff --only coverage`, 14aa739 |
+| Mutants | 26 of 30, 14 of 20 in control | passed, 4 survivors | `signoff --only mutants`, 14aa739 |
+| Protocol models | no error, under 5 minutes each | 732,584 and 475,012 states, no error | `make model`, 9d40d27 |
+| Slice cells | 24,000 planned | 28,492 synthesized at 51 entries | slice synthesis, 8489742 |
+| Slice setup at SS, placed | within 50 ps of the period | +43 ps WNS, ideal clock | `runs/slice_place.rst`, 57e7de7 |
+| Slice hold after the clock tree | met | met, 3,325 hold buffers | `runs/slice_route.rst`, 31b9f38 |
+| Slice utilization, outline | 56%, 3:2 | 55.8% | `runs/slice_place.rst`, 57e7de7 |
+| SLVT share | at most 25% at each level | 0% in the placed slice | `runs/slice_place.rst`, 57e7de7 |
+| Top cells of its own | 16,000 planned | 15,949 (trial synthesis) | top RTL, 11d8df5 |
+| Top setup at SS, placed | within 50 ps of the period | -9.3 ps WNS, stand-in slice view, ideal clocks | `runs/top_place.rst`, 6088f4a |
+| Top static IR drop | 2.0% at virus power | 1.51% grid-only estimate | `runs/top_grid_ir.rst`, 314fd2d |
+| Slice static IR drop | 0.4% at virus power | not measured | |
+| Timing closed at SS and FF, every mode | signed off | open | |
+| DRC, LVS, antennas | no class of error beyond a stock block | open | |
+| MBIST on all 28 SRAMs, gate level | shown by simulation | synthesized netlists and RTL only | own script `mbist_gatesim` |
+
+The survivors of the mutant run are a March engine held inactive, one stuck fail bit, the fail
+vector's qualification, and the test-mode chip-enable gate of an attribute table. The last has a
+test since. The other three show only with a faulty SRAM, which the testbench cannot plant, and
+stay open. The gate-level MBIST script plants one such fault.
 
 ## Layout
 
