@@ -41,11 +41,11 @@ estimate.
      - 32,525 cells
    * - ``top_place.rst``
      - rob_top
-     - 6088f4a
-     - detailed placement on a stand-in slice view
-     - -9.3 (ideal clocks)
-     - -14.4
-     - -235 before the tree
+     - eb96355
+     - detailed placement on the placed slice's view
+     - 0 (met, ideal clocks)
+     - 0
+     - -27.7 at FF before the tree
      - not routed
      - not run
      - die 262 x 220 um

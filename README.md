@@ -33,7 +33,7 @@ being commit 8489742 for the RTL and testbench.
 | Slice utilization, outline | 56%, 3:2 | 55.8% | `runs/slice_place.rst`, 57e7de7 |
 | SLVT share | at most 25% at each level | 0% in the placed slice | `runs/slice_place.rst`, 57e7de7 |
 | Top cells of its own | 16,000 planned | 15,949 (trial synthesis) | top RTL, 11d8df5 |
-| Top setup at SS, placed | within 50 ps of the period | -9.3 ps WNS, stand-in slice view, ideal clocks | `runs/top_place.rst`, 6088f4a |
+| Top setup at SS, placed | within 50 ps of the period | met (WNS 0), on the placed slice's view, ideal clocks | `runs/top_place.rst`, eb96355 |
 | Top static IR drop | 2.0% at virus power | 1.51% grid-only estimate | `runs/top_grid_ir.rst`, 314fd2d |
 | Slice static IR drop | 0.4% at virus power | not measured | |
 | Timing closed at SS and FF, every mode | signed off | open | |
