@@ -1,9 +1,15 @@
-# Slow-corner timing view and abstract of the placed slice, with ideal clocks and no
-# wire parasitics, so that the landing checks can synthesize and judge the top without a routed slice.
+# Timing view of the placed slice at one corner, with ideal clocks and no wire parasitics, and its
+# abstract, so that the landing checks can synthesize and judge the top without a routed slice.
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
-define_corners slow
-foreach file $::env(SLOW_LIB_FILES) {
-  read_liberty -corner slow $file
+set corner $::env(ROB_CI_CORNER)
+set libraries [dict get [dict create \
+  slow $::env(SLOW_LIB_FILES) \
+  typ "$::env(TC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)" \
+  fast $::env(FAST_LIB_FILES)] $corner]
+
+define_corners $corner
+foreach file $libraries {
+  read_liberty -corner $corner $file
 }
 read_db $::env(RESULTS_DIR)/3_place.odb
 
@@ -14,7 +20,5 @@ set_drive 0 [all_inputs]
 # VIEWS
 set views $::env(ROB_CI_VIEWS)
 file mkdir $views
-write_timing_model -scene slow $views/$::env(DESIGN_NAME)_slow.lib
-file copy -force $views/$::env(DESIGN_NAME)_slow.lib $views/$::env(DESIGN_NAME)_fast.lib
-file copy -force $views/$::env(DESIGN_NAME)_slow.lib $views/$::env(DESIGN_NAME)_typ.lib
+write_timing_model -scene $corner $views/$::env(DESIGN_NAME)_$corner.lib
 write_abstract_lef -bloat_occupied_layers $views/$::env(DESIGN_NAME).lef
