@@ -157,6 +157,12 @@ package rob_ref_pkg;
     longint complete_cycle;
     longint passed_by;
     int primitive_seq;
+    bit alias_open;
+    bit alias_taken;
+    bit own_dropped;
+    longint alias_cycle;
+    bit [3:0] alias_mask;
+    bit [63:0] alias_color;
 
     function new(int view_index, int sequence_number, bit [39:0] data, longint cycle);
       view = view_index;
@@ -181,6 +187,30 @@ package rob_ref_pkg;
       complete_cycle = -1;
       passed_by = 64'h7FFF_FFFF_FFFF_FFFF;
       primitive_seq = -1;
+      alias_open = 0;
+      alias_taken = 0;
+      own_dropped = 0;
+      alias_cycle = -1;
+      alias_mask = '0;
+      alias_color = '0;
+    endfunction
+
+    // A stray return that the block may take as this fragment's own
+    function void take_alias();
+      bit returned_before;
+      returned_before = returned;
+      returned = 1;
+      return_cycle = alias_cycle;
+      mask = alias_mask;
+      color = alias_color;
+      alias_open = 0;
+      alias_taken = 1;
+      own_dropped = returned_before;
+    endfunction
+
+    function bit carries(bit [165:0] data, bit [3:0] sample_mask, bit [63:0] sample_color);
+      return data[17:8] == fields[9:0] && data[27:18] == fields[19:10] && data[29:28] == fields[25:24]
+             && data[33:30] == fields[23:20] && data[37:34] == sample_mask && data[101:38] == sample_color;
     endfunction
 
     function bit [21:0] key();
@@ -214,6 +244,9 @@ package rob_ref_pkg;
     int ret_drop;
     int cmp_drop;
     longint held_release_due[$];
+    longint stray_cycle[SLOTS];
+    bit [3:0] stray_mask[SLOTS];
+    bit [63:0] stray_color[SLOTS];
 
     function new();
       shown_next = 0;
@@ -227,6 +260,20 @@ package rob_ref_pkg;
       cmp_drop = 0;
       foreach (holder[tag])
         holder[tag] = null;
+      foreach (stray_cycle[slot])
+        stray_cycle[slot] = -1;
+    endfunction
+
+    // Stray returns within 16 cycles before an allocation
+    localparam int STRAY_WINDOW = 16;
+
+    function void apply_stray(rob_fragment fragment, longint now);
+      if (stray_cycle[fragment.slot] < 0 || now - stray_cycle[fragment.slot] > STRAY_WINDOW)
+        return;
+      fragment.alias_open = 1;
+      fragment.alias_cycle = stray_cycle[fragment.slot];
+      fragment.alias_mask = stray_mask[fragment.slot];
+      fragment.alias_color = stray_color[fragment.slot];
     endfunction
 
     function int allocated();
@@ -295,6 +342,7 @@ package rob_ref_pkg;
     int core_state;
     int depth;
     bit lowest_free_check;
+    bit cmp_drop_unchecked;
     int unchecked_attributes;
     bit [31:0] staging;
     bit staging_maybe_zero;
@@ -308,6 +356,7 @@ package rob_ref_pkg;
       core_state = 1;
       depth = 0;
       lowest_free_check = 0;
+      cmp_drop_unchecked = 0;
       unchecked_attributes = 0;
       staging = '0;
       staging_maybe_zero = 1;
@@ -349,6 +398,7 @@ package rob_ref_pkg;
       rob_fragment fragment;
       fragment = new(view, views[view].frag.size(), word, cycle);
       views[view].frag.push_back(fragment);
+      views[view].apply_stray(fragment, cycle);
       if (fragment.corrected) begin
         views[view].sec_count++;
         error_event(8 + view);
@@ -360,9 +410,19 @@ package rob_ref_pkg;
     function bit accept_return(int view, int slot, bit [3:0] mask, bit [63:0] color, string where);
       rob_fragment fragment;
       fragment = views[view].occupant(slot);
-      if (fragment == null || fragment.returned) begin
+      // The stray already counted the one drop of the pair
+      if (fragment != null && fragment.alias_taken && !fragment.own_dropped) begin
+        fragment.own_dropped = 1;
+        return 0;
+      end
+      if (fragment == null || fragment.returned || fragment.alloc_cycle == cycle) begin
         views[view].ret_drop++;
         error_event(view);
+        views[view].stray_cycle[slot] = cycle;
+        views[view].stray_mask[slot] = mask;
+        views[view].stray_color[slot] = color;
+        if (fragment != null && fragment.alloc_cycle == cycle)
+          views[view].apply_stray(fragment, cycle);
         return 0;
       end
       if (cycle < fragment.alloc_cycle + 8)
@@ -480,8 +540,14 @@ package rob_ref_pkg;
       tag = data[7:2];
       state = views[view];
       index = state.shown_next;
-      while (index < state.frag.size() && state.frag[index].returned && state.frag[index].mask == 0
-             && state.frag[index].return_cycle < cycle) begin
+      while (index < state.frag.size()) begin
+        rob_fragment head;
+        head = state.frag[index];
+        if (head.alias_open && head.alias_mask == 0
+            && !(head.returned && head.carries(data, head.mask, head.color)))
+          head.take_alias();
+        if (!(head.returned && head.mask == 0 && head.return_cycle < cycle))
+          break;
         retire_zero(state, index);
         index++;
       end
@@ -491,6 +557,13 @@ package rob_ref_pkg;
         return null;
       end
       fragment = state.frag[index];
+      if (fragment.alias_open) begin
+        if (fragment.carries(data, fragment.alias_mask, fragment.alias_color)
+            && !(fragment.returned && fragment.carries(data, fragment.mask, fragment.color)))
+          fragment.take_alias();
+        else
+          fragment.alias_open = 0;
+      end
       if (!fragment.returned || fragment.return_cycle + 6 > cycle) begin
         fail($sformatf("bo%0d shows %s, next in order, before its return could have reached it (returned %0d, cycle %0d, data %h)",
                        port, fragment.describe(), fragment.returned, fragment.return_cycle, cycle, data));
@@ -839,6 +912,10 @@ package rob_ref_pkg;
           if (count > most)
             most = count;
         end
+        if (address[11:2] == ADDR_CMP_DROP[11:2] && cmp_drop_unchecked)
+          least = 0;
+        if (address[11:2] == ADDR_CMP_DROP[11:2] && cmp_drop_unchecked)
+          most = 16'hFFFF;
         if (int'(value) > most || int'(value) < least || value[31:16] != 0)
           fail($sformatf("%s: counter %h reads %0d, expected %0d..%0d", where, address, value, least, most));
       end else if (address[11:2] == ADDR_REL_PRIM[11:2]) begin

@@ -153,6 +153,7 @@ module rob_top_tb;
 
   // RASTERIZER
   bit raster_on [4];
+  longint raster_from [4];
   int raster_rate [4];
   int raster_limit [4];
   int raster_count [4];
@@ -199,6 +200,7 @@ module rob_top_tb;
   directed_return_t directed_returns [$];
   int directed_accepted;
   int directed_dropped;
+  longint directed_return_cycle [4];
 
   // BLEND UNITS
   int bo_ready_rate [4];
@@ -231,6 +233,7 @@ module rob_top_tb;
   bit [7:0] cp_word [4];
   int directed_cp_legal;
   int directed_cp_dropped;
+  longint directed_cp_cycle [4];
 
   // Blend output tracking
   bit bo_last_valid [4];
@@ -244,6 +247,10 @@ module rob_top_tb;
   localparam bit [11:0] UNUSED_ADDRESSES [9] = '{12'h003, 12'h01C, 12'h01D, 12'h01F, 12'h020, 12'h0FF, 12'h100,
                                                  12'h400, 12'h7FF};
   localparam bit [3:0] BYPASS_CODES [6] = '{4'b0000, 4'b0100, 4'b0111, 4'b1000, 4'b1010, 4'b1110};
+  // Leads of a stray return before its slot's allocation inside the window where either return may count
+  localparam int STRAY_LEADS [5] = '{16, 8, 2, 1, 0};
+  // March C- on a 256-word macro: ten passes of one access a word
+  localparam int MARCH_CYCLES = 10 * 256;
   bit polling;
   bit stray_completions;
   bit writes_unlogged;
@@ -400,6 +407,7 @@ module rob_top_tb;
         word = sr_data[port];
         accepted = model.accept_return(word[1:0], word[10:2], word[14:11], word[78:15], $sformatf("sr%0d", port));
         if (sr_directed[port]) begin
+          directed_return_cycle[port] = cycle;
           if (accepted)
             directed_accepted++;
           else
@@ -421,6 +429,7 @@ module rob_top_tb;
         bit legal;
         legal = model.complete(cp_data[port][1:0], cp_data[port][7:2]);
         if (cp_directed[port]) begin
+          directed_cp_cycle[port] = cycle;
           if (legal)
             directed_cp_legal++;
           else
@@ -599,7 +608,7 @@ module rob_top_tb;
     // Rasterizer lanes
     for (int view = 0; view < 4; view++) begin
       if (!offer_valid[view] && raster_on[view] && raster_count[view] != raster_limit[view]
-          && random.chance(raster_rate[view]) && primitive_available(view)) begin
+          && cycle + 1 >= raster_from[view] && random.chance(raster_rate[view]) && primitive_available(view)) begin
         next_primitive(view);
         offer_word[view] = inject_errors(sec_encode(make_fields(view)));
         offer_valid[view] = 1;
@@ -984,6 +993,7 @@ module rob_top_tb;
 
   // Mirror of the model's run level, since a wait cannot watch a class member
   bit run_level_seen;
+  longint status_capture_cycle;
 
   always @(negedge trst_n) begin
     tap.reset();
@@ -991,6 +1001,8 @@ module rob_top_tb;
   end
 
   always @(posedge tck) begin
+    if (trst_n === 1'b1 && tap.state == TAP_CAPTURE_DR && tap.instruction == IR_MBIST_STATUS)
+      status_capture_cycle = cycle;
     if (tap_checking) begin
       if (tap.tdo_known && tdo !== tap.tdo_expected)
         fail($sformatf("tdo is %b in TAP state %s, expected %b", tdo, tap.state.name(), tap.tdo_expected));
@@ -1556,6 +1568,15 @@ module rob_top_tb;
     primitive_count = 4;
     load_tables(4);
 
+    // Stray return to slot 0 before the first allocation of view 0, then nearer ones
+    traffic_full_rate();
+    for (int view = 0; view < 4; view++)
+      raster_on[view] = 0;
+    stray_before_allocation(17, 1);
+    foreach (STRAY_LEADS[index])
+      stray_before_allocation(STRAY_LEADS[index], 0);
+    drain(2000);
+
     // Single flipped bits on every lane
     traffic_random(0);
     sec_single_rate = 50;
@@ -1633,6 +1654,200 @@ module rob_top_tb;
     insert_cycle_sweep();
     drain(10000);
     check_all_registers();
+    completion_insert_sweep();
+    drain(2000);
+    check_all_registers();
+
+    // Duplicate zero-mask returns to the head of a full store, whose slot is then reused
+    duplicate_zero_reuse(1, 0, 1);
+    duplicate_zero_reuse(2, 3, 2);
+    check_all_registers();
+  endtask
+
+  // A stray return lead cycles before the allocation of its slot; the slot's own return follows
+  task automatic stray_before_allocation(int lead, bit exact);
+    rob_fragment fragment;
+    bit [31:0] drops_before;
+    bit [31:0] drops_after;
+    bit [31:0] errors;
+    bit [63:0] stray_color;
+    bit [63:0] own_color;
+    longint allocate_at;
+    int slot;
+    int transferred;
+
+    reg_read(ADDR_RET_DROP, drops_before);
+    slot = model.views[0].allocated() % SLOTS;
+    transferred = directed_accepted + directed_dropped;
+    stray_color = random.word64();
+    own_color = ~stray_color;
+    port_enable[0] = 0;
+    allocate_at = cycle + 6 + lead;
+    directed_return(allocate_at - lead, 0, 0, slot, 4'h9, stray_color);
+    raster_from[0] = allocate_at;
+    allocate_one(0, fragment);
+    raster_from[0] = 0;
+    if (fragment.alloc_cycle != allocate_at || directed_return_cycle[0] != allocate_at - lead)
+      fail($sformatf("bench: stray return at %0d and allocation at %0d, planned %0d and %0d",
+                     directed_return_cycle[0], fragment.alloc_cycle, allocate_at - lead, allocate_at));
+    wait_cycles(10);
+    directed_return(cycle + 2, 0, 0, slot, 4'h6, own_color);
+    wait_cycles(40);
+    port_enable[0] = 1;
+
+    if (directed_accepted + directed_dropped != transferred + 2)
+      fail($sformatf("stray return %0d cycles before the allocation of slot %0d: %0d of 2 returns transferred", lead,
+                     slot, directed_accepted + directed_dropped - transferred));
+    if (!fragment.shown)
+      fail($sformatf("fragment of slot %0d not released after a stray return %0d cycles before its allocation",
+                     slot, lead));
+    else if (exact && fragment.color != own_color)
+      fail($sformatf("fragment of slot %0d left with color %h, not its own return's %h", slot, fragment.color,
+                     own_color));
+    $display("stray return %0d cycles before the allocation of slot %0d: the %s return counted", lead, slot,
+             fragment.alias_taken ? "stray" : "own");
+    wait_cycles(10);
+    reg_read(ADDR_RET_DROP, drops_after);
+    if (drops_after != drops_before + 1)
+      fail($sformatf("RET_DROP 0 went from %0d to %0d over a stray return and its slot's own, expected one drop",
+                     drops_before, drops_after));
+    reg_read(ADDR_ERR, errors);
+    if (!errors[0])
+      fail($sformatf("ERR %h after a stray return of view 0, bit 0 clear", errors));
+  endtask
+
+  // An erroneous completion for tag 0 while the only fragment of view 0 takes tag 0
+  task automatic completion_insert_sweep();
+    int release_delay;
+    traffic_off();
+    traffic_full_rate();
+    for (int view = 0; view < 4; view++)
+      raster_on[view] = 0;
+    complete_delay_min = 12;
+    complete_delay_max = 12;
+    stray_completions = 1;
+    model.cmp_drop_unchecked = 1;
+    release_delay = -1;
+    for (int offset = -9; offset <= 7; offset++) begin
+      rob_fragment fragment;
+      bit [31:0] drops_before;
+      bit [31:0] drops_middle;
+      bit [31:0] drops_after;
+      longint returned_at;
+      longint insert;
+      longint reach;
+      string outcome;
+
+      reg_read(ADDR_CMP_DROP, drops_before);
+      allocate_one(0, fragment);
+      wait_cycles(10);
+      port_enable[0] = 0;
+      complete_hold[0] = 1;
+      returned_at = cycle + 3;
+      directed_return(returned_at, 0, 0, fragment.slot, 4'hF, random.word64());
+      if (release_delay >= 0)
+        directed_completion(returned_at + release_delay + offset, 1, 0, 0);
+      wait_cycles(40);
+      port_enable[0] = 1;
+      if (!fragment.sent) begin
+        fail($sformatf("fragment of slot %0d not released with an erroneous completion near its insert",
+                       fragment.slot));
+        complete_hold[0] = 0;
+        drain(2000);
+        continue;
+      end
+      if (fragment.tag != 0)
+        fail($sformatf("the only fragment of view 0 got tag %0d", fragment.tag));
+      insert = fragment.sent_cycle - 5;
+
+      // The first pass only measures the delay from return to insert
+      if (release_delay < 0) begin
+        release_delay = int'(insert - fragment.return_cycle);
+        complete_hold[0] = 0;
+        drain(2000);
+        continue;
+      end
+
+      reach = directed_cp_cycle[1] + 2;
+      reg_read(ADDR_CMP_DROP, drops_middle);
+      complete_hold[0] = 0;
+      drain(2000);
+      wait_cycles(10);
+      reg_read(ADDR_CMP_DROP, drops_after);
+      outcome = drops_middle == drops_before + 1 ? "was dropped" : "cleared the entry";
+      $display("erroneous completion reaching the scoreboard %0d cycles after the insert %s", reach - insert, outcome);
+      if (drops_after != drops_before + 1)
+        fail($sformatf("erroneous completion reaching the scoreboard %0d cycles after the insert: CMP_DROP 0 went from %0d to %0d, expected one drop",
+                       reach - insert, drops_before, drops_after));
+      if (reach <= insert && drops_middle != drops_before + 1)
+        fail($sformatf("erroneous completion reaching the scoreboard %0d cycles after the insert was not dropped (CMP_DROP 0 %0d then %0d)",
+                       reach - insert, drops_before, drops_middle));
+      if (reach > insert + 2 && drops_middle != drops_before)
+        fail($sformatf("completion reaching the scoreboard %0d cycles after the insert did not clear the held entry (CMP_DROP 0 %0d then %0d)",
+                       reach - insert, drops_before, drops_middle));
+    end
+    model.cmp_drop_unchecked = 0;
+    stray_completions = 0;
+  endtask
+
+  // Two zero-mask returns in consecutive cycles to the head of a full store
+  task automatic duplicate_zero_reuse(int view, int first_port, int second_port);
+    rob_fragment head;
+    rob_fragment reuse;
+    bit [31:0] drops_before;
+    bit [31:0] drops_after;
+    int start;
+    int transferred;
+    longint waited;
+
+    reg_read(ADDR_RET_DROP + 12'(view), drops_before);
+    start = model.views[view].allocated();
+    transferred = directed_accepted + directed_dropped;
+    shader_mode = 0;
+    shade_window = 64;
+    shader_pause[view] = 1;
+    raster_on[view] = 1;
+    raster_limit[view] = raster_count[view] + SLOTS + 4;
+    while (model.views[view].allocated() < start + SLOTS)
+      @(posedge clk);
+    head = model.views[view].frag[start];
+    withhold(view, head.seq);
+    wait_cycles(12);
+    port_enable[first_port] = 0;
+    port_enable[second_port] = 0;
+    directed_return(cycle + 3, first_port, view, head.slot, 4'h0, 64'h0F0F_1E1E_2D2D_3C3C);
+    directed_return(cycle + 4, second_port, view, head.slot, 4'h0, 64'hC3C3_D2D2_E1E1_F0F0);
+    waited = 0;
+    while (model.views[view].allocated() == start + SLOTS && waited < 200) begin
+      @(posedge clk);
+      waited++;
+    end
+    port_enable[first_port] = 1;
+    port_enable[second_port] = 1;
+    if (model.views[view].allocated() == start + SLOTS) begin
+      fail($sformatf("slot %0d of view %0d not allocated again after its zero-mask returns", head.slot, view));
+    end else begin
+      reuse = model.views[view].frag[start + SLOTS];
+      $display("slot %0d of view %0d allocated again %0d cycles after the second of two zero-mask returns",
+               head.slot, view, reuse.alloc_cycle - directed_return_cycle[second_port]);
+    end
+    shader_pause[view] = 0;
+
+    // Later fragments settle whether the reused slot took the dropped return
+    waited = 0;
+    while ((model.views[view].allocated() < start + SLOTS + 4 || offer_valid[view]) && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    drain(10000);
+    if (directed_accepted + directed_dropped != transferred + 2)
+      fail($sformatf("duplicate zero-mask returns to view %0d: %0d of 2 transferred", view,
+                     directed_accepted + directed_dropped - transferred));
+    reg_read(ADDR_RET_DROP + 12'(view), drops_after);
+    if (drops_after != drops_before + 1)
+      fail($sformatf("RET_DROP %0d went from %0d to %0d over two zero-mask returns to one slot, expected one drop",
+                     view, drops_before, drops_after));
+    shader_mode = 1;
   endtask
 
   task automatic directed_return(longint at, int port, int view, int slot, bit [3:0] mask, bit [63:0] color);
@@ -1884,6 +2099,7 @@ module rob_top_tb;
 
   // Every other bank first, then one color bank at full rate while the head reads it
   task automatic test_bank();
+    longint start_returns;
     power_up();
     primitive_count = 4;
     load_tables(4);
@@ -1901,11 +2117,25 @@ module rob_top_tb;
              || raster_count[2] != raster_limit[2] || raster_count[3] != raster_limit[3])
         @(posedge clk);
       wait_cycles(10);
+      start_returns = transfers_sr;
+      sr_stall_cycles = 0;
+      sr_must_stay_ready = 1;
       shader_mode = 2;
       for (int view = 0; view < 4; view++)
         shader_pause[view] = 0;
       drain(10000);
+      sr_must_stay_ready = 0;
       shader_mode = 1;
+      $display("FIGURE bank_return_stalls_%0d %0d", round, sr_stall_cycles);
+      if (transfers_sr - start_returns != 4 * 480)
+        fail($sformatf("bank round %0d: %0d returns transferred for %0d fragments", round, transfers_sr - start_returns,
+                       4 * 480));
+      for (int view = 0; view < 4; view++) begin
+        bit [31:0] value;
+        reg_read(ADDR_RET_DROP + 12'(view), value);
+        if (value != 0)
+          fail($sformatf("RET_DROP %0d reads %0d after returns concentrated on one color bank", view, value));
+      end
     end
     check_all_registers();
   endtask
@@ -1990,14 +2220,18 @@ module rob_top_tb;
   // Raises the run level and checks done and fail; the core is then held until rst_n
   task automatic mbist_run(bit check_early, output longint update);
     bit [28:0] status;
+    bit [31:0] value;
     hold_armed = 1;
     tap_level(1, update);
     if (check_early) begin
-      wait_until(update + 900);
-      tap_status(status);
-      if (status[0])
+      tap_instruction(IR_MBIST_STATUS);
+      wait_until(update + MARCH_CYCLES - 100);
+      tap_dr(29, 0, value);
+      if (status_capture_cycle >= update + MARCH_CYCLES)
+        fail($sformatf("bench: MBIST_STATUS captured %0d cycles after the start", status_capture_cycle - update));
+      if (value[0])
         fail($sformatf("MBIST done %0d cycles after the start, shorter than a March C- on 256 words",
-                       cycle - update));
+                       status_capture_cycle - update));
     end
     wait_until(update + 3000 + 40);
     tap_status(status);
@@ -2319,6 +2553,7 @@ module rob_top_tb;
     tap_abort = 0;
     tap_abort_count = 0;
     run_level_seen = 0;
+    status_capture_cycle = 0;
     transfers_bo = 0;
     transfers_sr = 0;
     transfers_al = 0;
@@ -2353,6 +2588,9 @@ module rob_top_tb;
     directed_cp_dropped = 0;
     for (int index = 0; index < 4; index++) begin
       raster_on[index] = 0;
+      raster_from[index] = 0;
+      directed_return_cycle[index] = -1;
+      directed_cp_cycle[index] = -1;
       raster_rate[index] = 100;
       raster_limit[index] = -1;
       raster_count[index] = 0;
