@@ -280,7 +280,9 @@ Returns
    earlier than 8 cycles after the allocation transfer of its slot. ``srN_ready`` is high while
    the port's two-entry buffer has room. Every view takes one return a cycle. Returns of four
    different views, spread over the four ports in any arrangement, are taken at four a cycle. A
-   cycle whose returns repeat a view is taken at a lower rate.
+   cycle whose returns repeat a view is taken at a lower rate. A view's returns that fall on one
+   color bank (slots equal modulo 4) in consecutive cycles share that bank with the head's reads,
+   so ``srN_ready`` then drops at times, and no return is lost.
 
    A return to a slot that is not outstanding (not allocated, or already released) or that
    already has a return is dropped. It changes nothing else and counts in the view's
