@@ -1,7 +1,4 @@
-# usage: CHECK_CONFIG=flow/NAME/config.mk CHECK_FLOORPLAN=2_floorplan.odb CHECK_PLACED=3_place.odb \
-#        CHECK_TOP_LAYER=M6 openroad -no_init -exit scripts/check_floorplan.tcl
-# Holds a floorplanned and a placed database to the flow's floorplan and scan settings.
-# Utilization must be within UTILIZATION_TOLERANCE points of the target at the floorplan.
+# Utilization must be within this many points of the target at the floorplan
 set UTILIZATION_TOLERANCE 1.0
 set SLVT_SHARE_LIMIT 25.0
 

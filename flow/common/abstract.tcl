@@ -1,5 +1,4 @@
-# usage: make ... run RUN_SCRIPT=abstract.tcl ABSTRACT_CORNER=slow (then fast, each in a session of its own)
-# With several corners loaded, every view would get the slow corner's clock-to-output.
+# One corner a session: with several loaded, every view would get the slow clock-to-output
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 set corner $::env(ABSTRACT_CORNER)
 define_corners $corner

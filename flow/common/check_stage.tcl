@@ -1,6 +1,3 @@
-# usage: make ... run RUN_SCRIPT=check_stage.tcl with CHECK_DB and CHECK_SDC in the environment
-# Fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an
-# unconnected supply in one placed database under one mode's SDC.
 set failures 0
 proc fail {message} {
   incr ::failures

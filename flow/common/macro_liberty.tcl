@@ -1,6 +1,4 @@
 #!/usr/bin/env tclsh
-# usage: macro_liberty.tcl OUTPUT_DIR MACRO...
-
 # The platform's fakeram views carry a placeholder clock energy of 1.345 pJ per edge and a
 # leakage of 129 uW at every size. The specification gives each macro's whole power instead,
 # so the copies keep timing and pins and drop every internal_power group and the leakage.

@@ -1,6 +1,3 @@
-# usage: SUMMARY_DB=X.odb SUMMARY_SDC=X.sdc [SUMMARY_PNG=X.png] openroad [-gui] -exit stage_summary.tcl
-# Prints slack, utilization and cell counts of one stage's database with both corners loaded,
-# and writes a picture of the layout when a PNG path is given (needs -gui).
 set database $::env(SUMMARY_DB)
 set sdc $::env(SUMMARY_SDC)
 set picture [expr {[info exists ::env(SUMMARY_PNG)] ? $::env(SUMMARY_PNG) : ""}]
