@@ -70,6 +70,8 @@ export SETUP_SLACK_MARGIN = 0
 # Top signals reach M7 and cross the slices on it; M8 and M9 carry only supply
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = $(ROB_TOP)/global_route_layers.tcl
+export PRE_DETAIL_ROUTE_TCL = $(ROB_TOP)/detail_route_layers.tcl
 
 # REPORTS
 export PRE_FINAL_REPORT_TCL = $(ROB_TOP)/final_report_rc.tcl

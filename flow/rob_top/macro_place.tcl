@@ -53,10 +53,11 @@ foreach name $tables place $places {
   [$block findInst $name] setPlacementStatus FIRM
 }
 
-# EDGE ROWS
-# The outer rail of a row on the die edge gets no vias, so the channel rows there are removed
-set die [$block getDieArea]
+# PLAIN CHANNELS
+# Only the spine keeps rows. A cell in a channel between two slices would leave its nets to turn
+# over a slice, where only M7 runs north and south.
+set dbu [$block getDbUnitsPerMicron]
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box yMin] == [$die yMin] || [$box yMax] == [$die yMax]} { odb::dbRow_destroy $row }
+  if {[$box yMax] <= round($::spine_bottom * $dbu) || [$box yMin] >= round($::spine_top * $dbu)} { odb::dbRow_destroy $row }
 }
