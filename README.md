@@ -23,9 +23,10 @@ being commit 8489742 for the RTL and testbench.
 | Throughput, workload | at least 3.99 fragments a cycle | 4.000 | bench `workload`, 8489742 |
 | Scoreboard depth and occupancy | 51 to 64 entries, nearest the planned size | 51 entries; occupancy 48 cycles, peak 46 held | bench `workload`, 8489742 |
 | Random view mix on the returns | reported | 2.84 returns a cycle | bench `random`, 8489742 |
-| Testbench, RTL | every run passes | 10 of 10 runs | `signoff --only bench`, 8489742 |
-| Coverage, lines and branches | at least 90% each | passed | `signoff --only coverage`, 14aa739 |
-| Mutants | 26 of 30, 14 of 20 in control | passed, 4 survivors | `signoff --only mutants`, 14aa739 |
+| Testbench, RTL | every run passes | 10 of 10 runs, at both levels | `bash .ci/run`, 9283727 |
+| Landing checks | about 20 minutes | passed in 22 minutes in a clean clone | `bash .ci/run`, 9283727 |
+| Coverage, lines and branches | at least 90% each | passed at both levels | `bash .ci/run`, 9283727 |
+| Mutants | 26 of 30, 14 of 20 in control | passed at both levels | `bash .ci/run`, 9283727 |
 | Protocol models | no error, under 5 minutes each | 732,584 and 475,012 states, no error | `make model`, 9d40d27 |
 | Slice cells | 24,000 planned | 28,492 synthesized at 51 entries | slice synthesis, 8489742 |
 | Slice setup at SS, placed | within 50 ps of the period | +43 ps WNS, ideal clock | `runs/slice_place.rst`, 57e7de7 |
@@ -40,8 +41,8 @@ being commit 8489742 for the RTL and testbench.
 | DRC, LVS, antennas | no class of error beyond a stock block | open | |
 | MBIST on all 28 SRAMs, gate level | shown by simulation | synthesized netlists and RTL only | own script `mbist_gatesim` |
 
-The survivors of the mutant run are a March engine held inactive, one stuck fail bit, the fail
-vector's qualification, and the test-mode chip-enable gate of an attribute table. The last has a
+The survivors of the first mutant run at the top (commit 14aa739) were a March engine held inactive, one stuck fail bit, the fail
+vector's qualification, and the test-mode chip-enable gate of an attribute table. The last has had a
 test since. The other three show only with a faulty SRAM, which the testbench cannot plant, and
 stay open. The gate-level MBIST script plants one such fault.
 
