@@ -574,10 +574,13 @@ Slice
              south edge, 283 pins on M5, centered on the scoreboard
 
 ``::`` marks the macros' pin edges. The fakeram pins all lie on one side of the macro, on M4.
-The four color banks line the north edge side by side, turned a quarter (R90) so that their pin
-edges face south into the head logic, and take 4 x 21.6 = 86.4 um of the edge. The field macros
-F0 (MY) and F1 (R0) stand on the short edges below the bank row with their pin edges facing
-inwards. The scoreboard and issue logic sit in the middle of the south half, the mask array and
+The macros stand upright in two columns on the short edges, each column holding two color
+banks and one field macro: banks 0 and 1 with F0 on the west side, mirrored (MY), and banks 2
+and 3 with F1 on the east side (R0). Every pin edge faces the logic, and each macro is snapped
+so that its pins sit on tracks. A first layout turned the banks a quarter (R90) along the north
+edge, but the router found no access point to their M4 pins under the macro's M4 obstruction.
+The measured outline is 136.08 x 90.72 um, with the core inset 0.54 um on every side. The
+scoreboard and issue logic sit in the middle of the south half, the mask array and
 head logic between them and the SRAMs. Every macro keeps a 3 um keep-out. Signals route on M1
 to M6, and the supply pins are on M6. The copies in the bottom row are mirrored about x (MX), so
 their port edge faces north, towards the spine.
