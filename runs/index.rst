@@ -49,6 +49,16 @@ estimate.
      - not routed
      - not run
      - die 262 x 220 um
+   * - ``top_route.rst``
+     - rob_top
+     - 194cbaf
+     - global route, not converged
+     - -3.6 after the tree (placement parasitics)
+     - -4.3
+     - met after 3,039 hold buffers
+     - 7,449 and falling slowly
+     - not run
+     - 27,765 cells
    * - ``top_grid_ir.rst``
      - rob_top
      - 314fd2d
