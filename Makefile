@@ -35,13 +35,6 @@ top-ci:
 	  -D slice_views=build/ci_views --out build/rob_top/early_ci
 
 ci:
-	$(ROB_SLICE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/ci_abstract.tcl RUN_LOG_NAME_STEM=ci_abstract \
-	  ROB_CI_VIEWS=$(ROB_CI_VIEWS)
-	$(MAKE) --no-print-directory top-synth ROB_TOP_FLOW_ARGS='ROB_SLICE_VIEWS=$(ROB_CI_VIEWS)'
-	signoff run signoff/rob_top.toml --early $(ROB_TOP_RESULTS)/1_2_yosys.v \
-	  -D slice_views=build/ci_views --out build/rob_top/early_ci
-
-ci:
 	bash .ci/run
 
 # SIGN-OFF
