@@ -17,21 +17,7 @@ if {$corner ni {SS FF}} {
   puts "$label: FAIL cannot run: corner $corner is neither SS nor FF"
   exit 2
 }
-# The kit's Liberty files time some pins from an output port, which OpenSTA warns about each time
-suppress_msg 1212
-foreach threshold {LVT RVT SLVT} {
-  foreach group {AO INVBUF OA SIMPLE SEQ} {
-    set found [lsort [glob -nocomplain $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_${group}_${threshold}_${corner}_nldm_2*.lib*]]
-    if {![llength $found]} {
-      puts "$label: FAIL cannot run: no $group $threshold Liberty at $corner"
-      exit 2
-    }
-    read_liberty [lindex $found 0]
-  }
-}
-foreach path [dict get $arguments -macro_libs] {
-  read_liberty [need_file $label $path]
-}
+read_corner_libraries $label $corner [dict get $arguments -macro_libs]
 
 # NETLISTS
 read_verilog [need_file $label [dict get $arguments -top_netlist]]
