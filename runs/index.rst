@@ -21,14 +21,14 @@ estimate.
      - Area
    * - ``slice_place.rst``
      - rob_slice
-     - 57e7de7
+     - 97a9fb8
      - detailed placement
-     - +43.2 (ideal clock)
+     - +42.5 (ideal clock)
      - 0
-     - +15.3 slow, +0.4 fast
+     - +16.3 slow, +1.0 fast
      - not routed
      - not run
-     - core 11,956 um2, 55.8%
+     - core 12,101 um2, 55.9%
    * - ``slice_route.rst``
      - rob_slice
      - 31b9f38

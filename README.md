@@ -29,10 +29,10 @@ being commit 8489742 for the RTL and testbench.
 | Mutants | 26 of 30, 14 of 20 in control | passed at both levels | `bash .ci/run`, 9283727 |
 | Protocol models | no error, under 5 minutes each | 732,584 and 475,012 states, no error | `make model`, 9d40d27 |
 | Slice cells | 24,000 planned | 28,492 synthesized at 51 entries | slice synthesis, 8489742 |
-| Slice setup at SS, placed | within 50 ps of the period | +43 ps WNS, ideal clock | `runs/slice_place.rst`, 57e7de7 |
+| Slice setup at SS, placed | within 50 ps of the period | +42.5 ps WNS, ideal clock | `runs/slice_place.rst`, 97a9fb8 |
 | Slice hold after the clock tree | met | met, 3,325 hold buffers | `runs/slice_route.rst`, 31b9f38 |
-| Slice utilization, outline | 56%, 3:2 | 55.8% | `runs/slice_place.rst`, 57e7de7 |
-| SLVT share | at most 25% at each level | 0% in the placed slice | `runs/slice_place.rst`, 57e7de7 |
+| Slice utilization, outline | 56%, 3:2 | 55.9%, 136.08 x 90.72 um | `runs/slice_place.rst`, 97a9fb8 |
+| SLVT share | at most 25% at each level | 0% in the placed slice | `runs/slice_place.rst`, 97a9fb8 |
 | Top cells of its own | 16,000 planned | 15,949 (trial synthesis) | top RTL, 11d8df5 |
 | Top setup at SS, placed | within 50 ps of the period | met (WNS 0), on the placed slice's view, ideal clocks | `runs/top_place.rst`, eb96355 |
 | Top static IR drop | 2.0% at virus power | 1.51% grid-only estimate | `runs/top_grid_ir.rst`, 314fd2d |
