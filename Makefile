@@ -26,10 +26,8 @@ function:
 ROB_CI_VIEWS := $(CURDIR)/build/ci_views
 
 top-ci:
-	for corner in slow typ fast; do \
-	  $(ROB_SLICE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/ci_abstract.tcl RUN_LOG_NAME_STEM=ci_abstract_$$corner \
-	    ROB_CI_VIEWS=$(ROB_CI_VIEWS) ROB_CI_CORNER=$$corner || exit 1; \
-	done
+	$(MAKE) --no-print-directory slice-abstract \
+	  ROB_SLICE_ABSTRACT_ARGS='ABSTRACT_STAGE=3_place ABSTRACT_VIEWS=$(ROB_CI_VIEWS)'
 	$(MAKE) --no-print-directory top-synth ROB_TOP_FLOW_ARGS='ROB_SLICE_VIEWS=$(ROB_CI_VIEWS)'
 	signoff run signoff/rob_top.toml --early $(ROB_TOP_RESULTS)/1_2_yosys.v \
 	  -D slice_views=build/ci_views --out build/rob_top/early_ci

@@ -50,9 +50,9 @@ slice-final: $(ROB_SLICE_LIBS)
 
 # Timing views and abstract from the final database, one session a corner
 slice-abstract: $(ROB_SLICE_LIBS)
-	for corner in slow fast; do \
+	for corner in slow typ fast; do \
 	  $(ROB_SLICE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
-	    ABSTRACT_CORNER=$$corner || exit 1; \
+	    ABSTRACT_CORNER=$$corner $(ROB_SLICE_ABSTRACT_ARGS) || exit 1; \
 	done
 
 # CHECKS

@@ -1,15 +1,25 @@
 # One corner a session: with several loaded, every view would get the slow clock-to-output
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 set corner $::env(ABSTRACT_CORNER)
+set libraries [dict get [dict create \
+  slow $::env(SLOW_LIB_FILES) \
+  typ "$::env(TC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)" \
+  fast $::env(FAST_LIB_FILES)] $corner]
+
 define_corners $corner
-foreach file $::env([string toupper $corner]_LIB_FILES) {
+foreach file $libraries {
   read_liberty -corner $corner $file
 }
-read_db $::env(RESULTS_DIR)/6_final.odb
-read_spef $::env(RESULTS_DIR)/6_final.spef
+
+# The final database with its parasitics, or for the landing checks a placed one with ideal clocks
+set stage [expr {[info exists ::env(ABSTRACT_STAGE)] ? $::env(ABSTRACT_STAGE) : "6_final"}]
+read_db $::env(RESULTS_DIR)/$stage.odb
+if {$stage eq "6_final"} {
+  read_spef $::env(RESULTS_DIR)/6_final.spef
+  set ::clock_tree_built 1
+}
 
 # CONSTRAINTS
-set ::clock_tree_built 1
 source $::env(ROB_SDC_FILE)
 
 # The top drives the slice's ports with its own cells. A driving cell here would count its
@@ -18,5 +28,7 @@ set_drive 0 [all_inputs]
 set_clock_latency -source 0 [all_clocks]
 
 # VIEWS
-write_timing_model -scene $corner $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
-write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
+set views [expr {[info exists ::env(ABSTRACT_VIEWS)] ? $::env(ABSTRACT_VIEWS) : $::env(RESULTS_DIR)}]
+file mkdir $views
+write_timing_model -scene $corner $views/$::env(DESIGN_NAME)_$corner.lib
+write_abstract_lef -bloat_occupied_layers $views/$::env(DESIGN_NAME).lef
