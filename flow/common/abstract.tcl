@@ -11,11 +11,15 @@ foreach file $libraries {
   read_liberty -corner $corner $file
 }
 
-# The final database with its parasitics, or for the landing checks a placed one with ideal clocks
+# The final database with its parasitics, a tree-stage one for an early start of the top, or for
+# the landing checks a placed one with ideal clocks
 set stage [expr {[info exists ::env(ABSTRACT_STAGE)] ? $::env(ABSTRACT_STAGE) : "6_final"}]
 read_db $::env(RESULTS_DIR)/$stage.odb
 if {$stage eq "6_final"} {
   read_spef $::env(RESULTS_DIR)/6_final.spef
+  set ::clock_tree_built 1
+} elseif {$stage eq "4_cts"} {
+  source $::env(LAYER_PARASITICS_FILE)
   set ::clock_tree_built 1
 }
 
@@ -26,6 +30,9 @@ source $::env(ROB_SDC_FILE)
 # delay into every arc of the model, the clock port's too, and hide hold at the top.
 set_drive 0 [all_inputs]
 set_clock_latency -source 0 [all_clocks]
+if {$stage eq "4_cts"} {
+  estimate_parasitics -placement
+}
 
 # VIEWS
 set views [expr {[info exists ::env(ABSTRACT_VIEWS)] ? $::env(ABSTRACT_VIEWS) : $::env(RESULTS_DIR)}]

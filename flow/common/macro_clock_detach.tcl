@@ -20,3 +20,14 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 utl::info FLW 951 "clock: [llength $::macro_clock_pins] SRAM clock pins taken off the tree"
+
+# HOLD BUFFER BANDS
+# The soft blockages in front of the SRAM pins were for placement only
+set bands 0
+foreach blockage [[ord::get_db_block] getBlockages] {
+  if {[$blockage isSoft]} {
+    odb::dbBlockage_destroy $blockage
+    incr bands
+  }
+}
+utl::info FLW 954 "clock: $bands hold buffer bands opened"

@@ -64,7 +64,15 @@ source $::env(ROB_SDC_FILE)
 estimate_parasitics -placement
 
 # TIMING REPAIR
+# The platform bars the HB delay cells together with its weak multi-input cells, which crowd the
+# lower layers. A delay cell has two pins and gives an SRAM input its hold in fewer cells.
+set delay_cells [get_lib_cells HB*xp67_ASAP7_75t_*]
+if {[llength $delay_cells] == 0} {
+  utl::error FLW 955 "repair: no HB delay cells in the libraries"
+}
+unset_dont_use $delay_cells
 repair_timing_helper
+set_dont_use $delay_cells
 detailed_placement
 check_placement -verbose
 global_connect

@@ -76,6 +76,7 @@ export HOLD_SLACK_MARGIN = 8
 export SETUP_SLACK_MARGIN = 0
 
 # ROUTING
+export PRE_GLOBAL_ROUTE_TCL = $(ROB_SLICE)/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(ROB_COMMON)/supply_connect.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6

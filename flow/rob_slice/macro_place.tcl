@@ -98,3 +98,31 @@ proc place_column {macros side} {
 
 place_column [list [lindex $banks 0] [lindex $banks 1] [lindex $fields 0]] west
 place_column [list [lindex $banks 2] [lindex $banks 3] [lindex $fields 1]] east
+
+# HOLD BUFFER BANDS
+# Every SRAM input needs about 50 ps of hold at each corner, and the repair puts its buffers
+# next to the pins. Placed logic filled that space to 97%, and the detailed router could not
+# finish there. A soft blockage in front of each pin edge keeps the logic out during
+# placement, and the tree step removes it so that the hold buffers can take the band.
+proc hold_band {macro depth} {
+  set block [ord::get_db_block]
+  set keepout [expr {round($::env(MACRO_KEEPOUT) * [$block getDbUnitsPerMicron])}]
+  set width [expr {round($depth * [$block getDbUnitsPerMicron])}]
+  set box [$macro getBBox]
+  if {[$macro getOrient] eq "MY"} {
+    set x1 [expr {[$box xMax] + $keepout}]
+    set x2 [expr {$x1 + $width}]
+  } else {
+    set x2 [expr {[$box xMin] - $keepout}]
+    set x1 [expr {$x2 - $width}]
+  }
+  set blockage [odb::dbBlockage_create $block $x1 [$box yMin] $x2 [$box yMax]]
+  $blockage setSoft
+}
+
+foreach bank $banks {
+  hold_band $bank 4.0
+}
+foreach field $fields {
+  hold_band $field 2.5
+}

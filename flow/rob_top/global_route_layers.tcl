@@ -7,22 +7,23 @@ set_routing_layers -signal M2-M8
 set_global_routing_layer_adjustment M2-M6 0.25
 set_global_routing_layer_adjustment M8 1.0
 
-# Over the slices M7 holds only the straight runs of the north and south pins, one on every second
+# Over the slices M7 holds only the straight runs of the north and south pins, one on every third
 # track, which need no room for vias or pin access; with the usual quarter held back the gcells
 # beside the straps could not take them and the runs were turned sideways over the slices
 set_global_routing_layer_adjustment M7 0.0
 
-# PLAIN CHANNELS
-# Below M7 the channels between the slices stay empty. Routes that came down a channel on the lower
-# layers had to run sideways over the slices to reach their pins.
+# PLAIN CHANNELS AND EDGES
+# Below M7 only the spine is open. Routes that came down a channel on the lower layers had to run
+# sideways over the slices to reach their pins, and the half-micrometre strip that the slices'
+# obstructions leave along the north and south edges served the global router as a sideways lane
+# for whole pin runs, far over its capacity.
 source [file join [file dirname [info script]] geometry.tcl]
 set block [ord::get_db_block]
-set channel_left [expr {round($::slice_width * $dbu)}]
-set channel_right [expr {round($::east_x * $dbu)}]
+set die_right [[$block getDieArea] xMax]
 foreach span [list [list 0 [expr {round($::spine_bottom * $dbu)}]] \
-                   [list [expr {round($::spine_top * $dbu)}] [expr {round($::die_height * $dbu)}]]] {
+                   [list [expr {round($::spine_top * $dbu)}] [[$block getDieArea] yMax]]] {
   lassign $span low high
   foreach layer {M2 M3 M4 M5 M6} {
-    odb::dbObstruction_create $block [[[ord::get_db] getTech] findLayer $layer] $channel_left $low $channel_right $high
+    odb::dbObstruction_create $block [[[ord::get_db] getTech] findLayer $layer] 0 $low $die_right $high
   }
 }

@@ -10,33 +10,39 @@ proc port_bits {pattern} {
 }
 
 # M7 TRACK SUPPLY
-# A pin track is free if a minimum-width wire on it keeps 72 nm, the spacing to a wide M7 shape, from both straps
+# The global router counts M7 in tiles of 0.57 um, giving each tile about four tracks and a tile
+# that a strap touches two or fewer. A pin track is used only in a tile clear of both straps,
+# where a minimum-width wire also keeps 72 nm, the spacing to a wide M7 shape, from them.
 set m7 [$tech findLayer M7]
 set ::m7_pitch [expr {[$m7 getPitchX] / double($dbu)}]
 set ::m7_width [expr {[$m7 getWidth] / double($dbu)}]
 set ::m7_first 0.016
+set ::route_tile 0.57
 proc m7_track_free {x} {
-  set keep [expr {$::m7_strap_width / 2.0 + 0.072 + $::m7_width / 2.0}]
-  foreach first [list $::m7_strap_offset [expr {$::m7_strap_offset + $::m7_strap_width + $::m7_strap_spacing}]] {
-    set center [expr {$first + $::m7_strap_width / 2.0}]
-    set k [expr {round(($x - $center) / $::m7_strap_pitch)}]
-    if {abs($x - ($center + $k * $::m7_strap_pitch)) < $keep - 1e-6} { return 0 }
+  set tile_left [expr {floor($x / $::route_tile) * $::route_tile}]
+  set tile_right [expr {$tile_left + $::route_tile}]
+  set pair [expr {2 * $::m7_strap_width + $::m7_strap_spacing}]
+  set k [expr {floor(($x - $::m7_strap_offset) / $::m7_strap_pitch)}]
+  foreach index [list [expr {$k - 1}] $k [expr {$k + 1}]] {
+    set left [expr {$::m7_strap_offset + $index * $::m7_strap_pitch - 0.072}]
+    set right [expr {$left + $pair + 0.144}]
+    if {$tile_right > $left && $tile_left < $right} { return 0 }
   }
   return 1
 }
 
 # Free M7 tracks nearest the middle, alternately east and west of it, in order from west to east.
-# The global router holds back about a third of M7, and a run on every free track overflowed over
-# the slices, so the pins take every second track.
-set ::pin_track_step 2
+# With pins on every third track a tile column over a slice still carried more runs than the router
+# gave it, so the pins take every fourth track.
+set ::pin_track_step 4
 proc m7_run {count} {
   set middle [expr {round(($::middle_x - $::m7_first) / $::m7_pitch / $::pin_track_step)}]
   set tracks {}
   for {set step 0} {[llength $tracks] < $count} {incr step} {
     foreach k [list [expr {$middle + $step}] [expr {$middle - $step - 1}]] {
       set x [expr {$::m7_first + $k * $::pin_track_step * $::m7_pitch}]
-      if {$x < $::slice_width / 2.0 || $x > $::die_width - $::slice_width / 2.0} {
-        error "the M7 pin run of $count pins leaves the middle half of the die at x $x"
+      if {$x < $::channel || $x > $::die_width - $::channel} {
+        error "the M7 pin run of $count pins comes within $::channel um of the die's corner at x $x"
       }
       if {[m7_track_free $x] && [llength $tracks] < $count} { lappend tracks $x }
     }
@@ -52,7 +58,7 @@ proc place_edge_run {names edge} {
   }
   set span [expr {[lindex $tracks end] - [lindex $tracks 0]}]
   set blocked [expr {round($span / $::m7_pitch / $::pin_track_step) + 1 - [llength $names]}]
-  puts [format "rob_top %s edge: %d pins on every second M7 track over %.2f um centred on x %.2f, %d of those tracks under straps" \
+  puts [format "rob_top %s edge: %d pins on every fourth M7 track over %.2f um centred on x %.2f, %d of those tracks beside straps" \
     $edge [llength $names] $span $::middle_x $blocked]
   return $span
 }
