@@ -1,9 +1,13 @@
-Slice detailed routing, first attempt
-=====================================
+Slice detailed routing
+======================
+
+First attempt
+-------------
 
 The slice from commit 31b9f38 (SRAMs upright in two edge columns, M5 straps at half pitch, scan
 stitched by clock-gate cluster, ``SB_DEPTH`` 56) went through the clock tree and global routing
-cleanly and then stalled in detailed routing.
+cleanly and then stalled in detailed routing. The same happened at ``SB_DEPTH`` 51 (commit
+97a9fb8).
 
 After the tree, setup was met and hold repair inserted 3,325 buffers (+3.5% area)::
 
@@ -14,23 +18,65 @@ Global routing found no overflow at 27% use of the resources::
 
    Total          1275873        345587           27.09%             0 /  0 /  0
 
-The first pass of the detailed router took 49 minutes on 6 threads and left 14,606 markers, most
-of them end-of-line keep-out, spacing and shorts on M2 and M3::
+The first pass of the detailed router took 40 to 49 minutes on 6 or 7 threads and left 14,606
+markers at ``SB_DEPTH`` 56 and 15,362 at 51, most of them end-of-line keep-out, spacing and
+shorts on M2 and M3. The second pass was not faster, and the runs were stopped::
 
    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6
-   Metal Spacing        5    347      0   1438      0    424      0     70      0     38
-   Short                0   1221     48    404     20    267     17     27      0      8
-   eolKeepOut           0   3513      0    526      0    533      0     33      0     15
+   Metal Spacing       10    347      0   1427      0    480      0     69      0      6
+   Short                0   1399     52    413     17    307      2     29      0      6
+   eolKeepOut           0   3603      0    535      0    604      0     33      0      0
 
-The first optimization pass brought them down to 10,783 in 35 minutes, too slowly to converge
-within the session. The run had not finished when this record was written, and no routed slice,
-GDS or sign-off run exists yet.
+Diagnosis
+---------
 
-Diagnosis. Global routing reads 27% use while the detailed router cannot find room on M2 and
-M3, so the global router's view of the lower layers is far too optimistic for these cells. The
-markers sit over the return unit's mask and flag arrays, where flops and their enable muxes are
-packed at the highest pin density, and around the hold buffers that the tree step added there.
+``scripts/density_map.tcl`` prints the cell area in 5 um bins (``rob_slice_density.txt``). After
+the tree, the bins in front of the four bank SRAMs' pin edges held 89% to 97% of their area in
+cells, with up to 106 hold buffers in one bin. Every SRAM input needs about 50 ps of hold at each
+corner, and the repair puts its buffers next to the pins, in space that placement had already
+filled with the logic that drives them. Global routing counted only the tracks, so it read 27%
+use where the detailed router found no room for pin access.
 
-Next fix. Set global-route layer adjustments on M2 and M3 in a PRE_GLOBAL_ROUTE hook so that
-congestion is seen before placement is final, pad the mask-array flops, and judge the result at
-global routing before detailed routing starts again. The outline stays at 56% utilization.
+Second attempt
+--------------
+
+Commit 5c00e27 made three changes, each aimed at one of those findings.
+
+* A soft blockage of 4 um in front of each bank's pin edge and 2.5 um in front of each field
+  macro's keeps the logic out during placement. The tree step removes the blockages before the
+  hold repair.
+* The hold repair may use the HB delay cells, which the platform bars together with its weak
+  multi-input cells. A delay cell has two pins and gives an SRAM input its hold in fewer cells.
+* The global router keeps 60% of M2 and 45% of M3 back, and 20% of M4 to M6, so that fewer
+  guides sit on the layers that pin access needs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First attempt, 97a9fb8
+     - Second attempt, 5c00e27
+   * - hold buffers after the tree
+     - 3,143
+     - 1,731
+   * - area added by hold repair
+     - +3.3%
+     - +2.5%
+   * - densest 5 um bin after the tree
+     - 97%
+     - 101%
+   * - global route demand on M2, of resource
+     - 45.3%
+     - 54.0% of the reduced resource
+   * - markers after pass 1
+     - 15,362
+     - 11,868
+   * - markers after pass 2
+     - not reached (stopped at 11,425 and 40%)
+     - 1,691
+
+The blockages moved the logic away from the SRAM pins, but the hold buffers followed their
+drivers and the densest bins moved with them (``rob_slice_density.txt``). The first pass changed
+little. The gain came in the second pass, which the first attempt never finished at this speed.
+A third run with a lower placement density (``PLACE_DENSITY_LB_ADDON`` 0.10 instead of 0.20) left
+11,576 markers after pass 1 and was slower in pass 2, so it was stopped.
