@@ -29,7 +29,7 @@ estimate.
      - not routed
      - not run
      - core 12,101 um2, 55.9%
-   * - ``slice_route.rst``
+   * - ``slice_route.rst``, first attempt
      - rob_slice
      - 31b9f38
      - detailed route, first pass of several
@@ -39,6 +39,16 @@ estimate.
      - 0 (global route)
      - 14,606 router markers after pass 1
      - 32,525 cells
+   * - ``slice_route.rst``, second attempt
+     - rob_slice
+     - 5c00e27
+     - detailed route, third pass, stopped
+     - +0.001 after the tree (placement parasitics)
+     - 0
+     - met after 1,731 hold buffers
+     - 0 (global route)
+     - 11,868, 1,691 and 1,292 router markers after passes 1 to 3
+     - +2.5% from hold repair
    * - ``top_place.rst``
      - rob_top
      - eb96355
@@ -49,7 +59,7 @@ estimate.
      - not routed
      - not run
      - die 262 x 220 um
-   * - ``top_route.rst``
+   * - ``top_route.rst``, first attempt
      - rob_top
      - 194cbaf
      - global route, not converged
@@ -59,6 +69,16 @@ estimate.
      - 7,449 and falling slowly
      - not run
      - 27,765 cells
+   * - ``top_route.rst``, second attempt
+     - rob_top
+     - 5c00e27
+     - global route, not converged, stopped
+     - -122 after the tree, ``test_mode`` only
+     - -428
+     - met after 2,692 hold buffers
+     - 3,302, in tiles at the north and south edges
+     - not run
+     - not counted
    * - ``top_grid_ir.rst``
      - rob_top
      - 314fd2d

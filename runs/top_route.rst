@@ -22,3 +22,35 @@ track. Not yet tried: pins on every third track, which widens the south run to a
 breaks the middle-half rule of the pin script, or no M7 straps inside the pin bands. The clock
 latency spread at the port registers has not been held to the sign-off rule yet. No routed
 database or GDS exists.
+
+Second attempt
+--------------
+
+The top was placed again (commit 5c00e27) on views that the slice's second run wrote at its
+tree stage (``ABSTRACT_STAGE=4_cts``, 320.7 ps of clock latency into the slice at SS). Two
+changes went into the pin and routing scripts.
+
+* The first attempt's congestion report showed columns over the slices with capacity 2 where a
+  strap touches a 0.57 um routing tile, carrying three pin runs. The pins now sit only in tiles
+  clear of the straps, on every fourth free M7 track: 712 south pins over 239.6 um and 324 north
+  pins over 110.9 um.
+* The slices' obstructions leave a strip of about 0.5 um along the north and south edges, which
+  the global router used as a sideways lane for whole pin runs (capacity 12, usage up to 17). The
+  lower layers outside the spine are now closed to it.
+
+After the tree, setup at SS was -122 ps on ``u_slice0/test_mode`` alone, a path that every
+sign-off mode holds constant, and hold was met after 2,692 hold buffers. Global routing then left
+no vertical overflow, but 3,302 units of horizontal overflow in tiles of zero capacity, 2,839 of
+2,890 of them within 20 um of the north and south edges::
+
+   violation type: Horizontal congestion
+       srcs: net:sr1_data[38] net:sr1_data[31]
+       comment: capacity:0 usage:2 overflow:2
+       bbox = (126.5400, 226.2900) - (127.1100, 226.8600) on Layer -
+
+The pin runs are still turned sideways in the tiles next to their pins. The router then spent its
+extra iterations taking the non-default rule off one clock net after another
+(``GRT-0273 Disabled NDR (to reduce congestion)``), and the run was stopped. Not yet known: why a
+run leaves the tile of its own pin sideways when the column above it has room. The next step is
+to read the router's capacity map in the edge tiles before another run. No detailed route,
+GDS or sign-off run of the top exists.
