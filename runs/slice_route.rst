@@ -74,9 +74,22 @@ Commit 5c00e27 made three changes, each aimed at one of those findings.
    * - markers after pass 2
      - not reached (stopped at 11,425 and 40%)
      - 1,691
+   * - markers after pass 3
+     - not reached
+     - 1,292
+   * - time per pass, 7 threads
+     - 40 minutes
+     - 35 to 40 minutes
 
 The blockages moved the logic away from the SRAM pins, but the hold buffers followed their
 drivers and the densest bins moved with them (``rob_slice_density.txt``). The first pass changed
 little. The gain came in the second pass, which the first attempt never finished at this speed.
 A third run with a lower placement density (``PLACE_DENSITY_LB_ADDON`` 0.10 instead of 0.20) left
 11,576 markers after pass 1 and was slower in pass 2, so it was stopped.
+
+Each pass still takes as long as the first, since the markers are spread over the whole core, so
+the run was stopped in its fourth pass to leave time for a sign-off run. That run reads a database
+routed again from the same global route on 10 threads and cut off after two passes
+(``DETAILED_ROUTE_ARGS='-droute_end_iter 1'``, no antenna repair). It is not what ``make
+slice-route`` builds, which runs the router to the end.
+

@@ -10,11 +10,12 @@ tables, register port, TAP and MBIST), with 28 SRAMs in all.
 
 ![Placed rob_top](runs/rob_top_place.png)
 
-The design is **not signed off**. Both levels are placed at 1.0 GHz. The slice has a clock tree
-and global routing, but its first detailed route did not converge (`runs/slice_route.rst`), so
-neither level has a routed database, GDS or a whole `signoff run` yet. Every open item stands in
-`signoff/pending`. The figures below come from the runs and commits named in each row, the latest
-being commit 8489742 for the RTL and testbench.
+The design is **not signed off**. The RTL is not frozen. Both levels are placed at 1.0 GHz and
+have clock trees. The slice's detailed route now converges but slowly (11,868, 1,691 and 1,292
+router markers after its first three passes, `runs/slice_route.rst`), and the top's global route
+still overflows in the tiles along its north and south edges (`runs/top_route.rst`). Neither level
+has a clean routed database. Every open item stands in `signoff/pending`. The figures below come
+from the runs and commits named in each row.
 
 ## Targets and results
 
@@ -23,18 +24,20 @@ being commit 8489742 for the RTL and testbench.
 | Throughput, workload | at least 3.99 fragments a cycle | 4.000 | bench `workload`, 8489742 |
 | Scoreboard depth and occupancy | 51 to 64 entries, nearest the planned size | 51 entries; occupancy 48 cycles, peak 46 held | bench `workload`, 8489742 |
 | Random view mix on the returns | reported | 2.84 returns a cycle | bench `random`, 8489742 |
-| Testbench, RTL | every run passes | 10 of 10 runs, at both levels | `bash .ci/run`, 9283727 |
-| Landing checks | about 20 minutes | passed in 22 minutes in a clean clone | `bash .ci/run`, 9283727 |
-| Coverage, lines and branches | at least 90% each | passed at both levels | `bash .ci/run`, 9283727 |
-| Mutants | 26 of 30, 14 of 20 in control | passed at both levels | `bash .ci/run`, 9283727 |
+| Testbench, RTL | every run passes | 10 of 10 runs, at both levels | `bash .ci/run`, 5c00e27 |
+| Landing checks | about 20 minutes | passed in 22 minutes in a clean clone | `bash .ci/run`, 5c00e27 |
+| Coverage, lines and branches | at least 90% each | passed at both levels | `bash .ci/run`, 5c00e27 |
+| Mutants | 26 of 30, 14 of 20 in control | passed at both levels | `bash .ci/run`, 5c00e27 |
 | Protocol models | no error, under 5 minutes each | 732,584 and 475,012 states, no error | `make model`, 9d40d27 |
 | Slice cells | 24,000 planned | 28,492 synthesized at 51 entries | slice synthesis, 8489742 |
 | Slice setup at SS, placed | within 50 ps of the period | +42.5 ps WNS, ideal clock | `runs/slice_place.rst`, 97a9fb8 |
-| Slice hold after the clock tree | met | met, 3,325 hold buffers | `runs/slice_route.rst`, 31b9f38 |
+| Slice setup and hold after the clock tree | met, placement parasitics | +0.001 ps setup at SS, hold met with 1,731 hold buffers | `runs/slice_route.rst`, 5c00e27 |
+| Slice detailed route | no marker | 1,292 markers after the third pass, not converged | `runs/slice_route.rst`, 5c00e27 |
 | Slice utilization, outline | 56%, 3:2 | 55.9%, 136.08 x 90.72 um | `runs/slice_place.rst`, 97a9fb8 |
 | SLVT share | at most 25% at each level | 0% in the placed slice | `runs/slice_place.rst`, 97a9fb8 |
 | Top cells of its own | 16,000 planned | 15,949 (trial synthesis) | top RTL, 11d8df5 |
 | Top setup at SS, placed | within 50 ps of the period | met (WNS 0), on the placed slice's view, ideal clocks | `runs/top_place.rst`, eb96355 |
+| Top global route | no overflow | 3,302 in the tiles along the north and south edges | `runs/top_route.rst`, 5c00e27 |
 | Top static IR drop | 2.0% at virus power | 1.51% grid-only estimate | `runs/top_grid_ir.rst`, 314fd2d |
 | Slice static IR drop | 0.4% at virus power | not measured | |
 | Timing closed at SS and FF, every mode | signed off | open | |
