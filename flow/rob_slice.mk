@@ -47,6 +47,7 @@ slice-route: $(ROB_SLICE_LIBS)
 
 slice-final: $(ROB_SLICE_LIBS)
 	$(ROB_SLICE_FLOW) do-finish
+	$(ROB_SLICE_FLOW) do-gds
 
 # Timing views and abstract from the final database, one session a corner
 slice-abstract: $(ROB_SLICE_LIBS)

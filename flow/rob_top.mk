@@ -44,6 +44,7 @@ top-route: $(ROB_TOP_LIBS)
 
 top-final: $(ROB_TOP_LIBS)
 	$(ROB_TOP_FLOW) do-finish
+	$(ROB_TOP_FLOW) do-gds
 
 # POWER GRID
 # The grid-only drop at the floorplan, from an estimated current map and the bumps
