@@ -49,6 +49,16 @@ estimate.
      - 0 (global route)
      - 11,868, 1,691 and 1,292 router markers after passes 1 to 3
      - +2.5% from hold repair
+   * - ``slice_signoff.rst``
+     - rob_slice
+     - b0e29af
+     - GDS and whole sign-off run, route cut off after two passes
+     - -13.3 (extracted, SS)
+     - -95.5
+     - +3.6 at FF
+     - 1,315 router markers
+     - 89 DRC, 45 LVS shorts
+     - 32,239 cells, 59.4%
    * - ``top_place.rst``
      - rob_top
      - eb96355

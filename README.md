@@ -11,11 +11,13 @@ tables, register port, TAP and MBIST), with 28 SRAMs in all.
 ![Placed rob_top](runs/rob_top_place.png)
 
 The design is **not signed off**. The RTL is not frozen. Both levels are placed at 1.0 GHz and
-have clock trees. The slice's detailed route now converges but slowly (11,868, 1,691 and 1,292
-router markers after its first three passes, `runs/slice_route.rst`), and the top's global route
-still overflows in the tiles along its north and south edges (`runs/top_route.rst`). Neither level
-has a clean routed database. Every open item stands in `signoff/pending`. The figures below come
-from the runs and commits named in each row.
+have clock trees. The slice's detailed route converges but slowly (11,868, 1,691 and 1,292 router
+markers after its first three passes, `runs/slice_route.rst`). A whole `signoff run` of the slice
+on a route cut off after two passes passes function, equivalence, clocks, grid and IR drop, and
+leaves slack, slew, routing, DRC and LVS open (`runs/slice_signoff.rst`). The top's global route
+still overflows in the tiles along its north and south edges (`runs/top_route.rst`), so the top
+has no routed database, GDS or sign-off run. Every open item stands in `signoff/pending`. The
+figures below come from the runs and commits named in each row.
 
 ## Targets and results
 
@@ -39,9 +41,11 @@ from the runs and commits named in each row.
 | Top setup at SS, placed | within 50 ps of the period | met (WNS 0), on the placed slice's view, ideal clocks | `runs/top_place.rst`, eb96355 |
 | Top global route | no overflow | 3,302 in the tiles along the north and south edges | `runs/top_route.rst`, 5c00e27 |
 | Top static IR drop | 2.0% at virus power | 1.51% grid-only estimate | `runs/top_grid_ir.rst`, 314fd2d |
-| Slice static IR drop | 0.4% at virus power | not measured | |
-| Timing closed at SS and FF, every mode | signed off | open | |
-| DRC, LVS, antennas | no class of error beyond a stock block | open | |
+| Slice static IR drop | 0.4% at virus power | 0.132% VDD, 0.131% VSS (estimate, cut-off route) | `runs/slice_signoff.rst`, b0e29af |
+| Slice timing, extracted, every mode | setup and hold met at SS and FF | setup -13.3 ps at SS (13 endpoints), hold +3.6 ps at FF, on a cut-off route | `runs/slice_signoff.rst`, b0e29af |
+| Slice clock tree | skew and port skew within sign-off | skew 45.0 ps, port skew 20.1 ps, slew 49.7 ps | `runs/slice_signoff.rst`, b0e29af |
+| Top timing closed at SS and FF, every mode | signed off | open, not routed | |
+| DRC, LVS, antennas | no class of error beyond a stock block | slice: 89 DRC markers in 5 rules, 45 LVS shorts, antennas pass, on a cut-off route; top not run | `runs/slice_signoff.rst`, b0e29af |
 | MBIST on all 28 SRAMs, gate level | shown by simulation | synthesized netlists and RTL only | own script `mbist_gatesim` |
 
 The survivors of the first mutant run at the top (commit 14aa739) were a March engine held inactive, one stuck fail bit, the fail
