@@ -20,6 +20,7 @@ if {$stage eq "6_final"} {
   set ::clock_tree_built 1
 } elseif {$stage eq "4_cts"} {
   source $::env(LAYER_PARASITICS_FILE)
+  estimate_parasitics -placement
   set ::clock_tree_built 1
 }
 
@@ -30,9 +31,6 @@ source $::env(ROB_SDC_FILE)
 # delay into every arc of the model, the clock port's too, and hide hold at the top.
 set_drive 0 [all_inputs]
 set_clock_latency -source 0 [all_clocks]
-if {$stage eq "4_cts"} {
-  estimate_parasitics -placement
-}
 
 # VIEWS
 set views [expr {[info exists ::env(ABSTRACT_VIEWS)] ? $::env(ABSTRACT_VIEWS) : $::env(RESULTS_DIR)}]

@@ -4,4 +4,3 @@
 set_global_routing_layer_adjustment M2 0.60
 set_global_routing_layer_adjustment M3 0.45
 set_global_routing_layer_adjustment M4-M6 0.20
-

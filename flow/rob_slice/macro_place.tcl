@@ -103,7 +103,8 @@ place_column [list [lindex $banks 2] [lindex $banks 3] [lindex $fields 1]] east
 # Every SRAM input needs about 50 ps of hold at each corner, and the repair puts its buffers
 # next to the pins. Placed logic filled that space to 97%, and the detailed router could not
 # finish there. A soft blockage in front of each pin edge keeps the logic out during
-# placement, and the tree step removes it so that the hold buffers can take the band.
+# placement, and the tree step removes it. The hold buffers still land beside their drivers,
+# so the band mainly moves the densest bins away from the pin edges.
 proc hold_band {macro depth} {
   set block [ord::get_db_block]
   set keepout [expr {round($::env(MACRO_KEEPOUT) * [$block getDbUnitsPerMicron])}]

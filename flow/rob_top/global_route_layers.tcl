@@ -7,7 +7,7 @@ set_routing_layers -signal M2-M8
 set_global_routing_layer_adjustment M2-M6 0.25
 set_global_routing_layer_adjustment M8 1.0
 
-# Over the slices M7 holds only the straight runs of the north and south pins, one on every third
+# Over the slices M7 holds only the straight runs of the north and south pins, one on every fourth
 # track, which need no room for vias or pin access; with the usual quarter held back the gcells
 # beside the straps could not take them and the runs were turned sideways over the slices
 set_global_routing_layer_adjustment M7 0.0
