@@ -61,7 +61,7 @@ export PLACE_DENSITY = 0.55
 # CLOCK TREE
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export PRE_CTS_TCL = $(ROB_TOP)/sram_clock_detach.tcl
-export POST_CTS_TCL = $(ROB_COMMON)/post_cts.tcl
+export POST_CTS_TCL = $(ROB_TOP)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
@@ -71,6 +71,9 @@ export SETUP_SLACK_MARGIN = 0
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(ROB_TOP)/global_route_layers.tcl
+export POST_GLOBAL_ROUTE_TCL = $(ROB_TOP)/pin_guides.tcl
+# The incremental repair that would route again is left to the post-route ECO
+export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_DETAIL_ROUTE_TCL = $(ROB_TOP)/detail_route_layers.tcl
 
 # REPORTS

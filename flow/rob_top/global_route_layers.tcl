@@ -27,3 +27,21 @@ foreach span [list [list 0 [expr {round($::spine_bottom * $dbu)}]] \
     odb::dbObstruction_create $block [[[ord::get_db] getTech] findLayer $layer] 0 $low $die_right $high
   }
 }
+
+# PIN RUNS
+# The router holds back more than half of the M7 tracks over a slice and turned the north and south
+# pin runs sideways into tiles with no east-west layer at all. Their nets are left out of global
+# routing as special nets, and pin_guides.tcl gives them straight guides after it.
+set die [$block getDieArea]
+foreach bterm [$block getBTerms] {
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  if {[$box yMax] < [$die yMax] && [$box yMin] > 0} continue
+  [$bterm getNet] setSpecial
+}
+
+# CLOCK RULES
+# Under congestion the router takes the tree's double-spacing rule off one clock net at a time and
+# starts its iterations again, which did not end. The top's clock nets are routed on plain rules.
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} { $net setNonDefaultRule NULL }
+}

@@ -1,0 +1,56 @@
+set block [ord::get_db_block]
+
+# STRAIGHT GUIDES FOR THE NORTH AND SOUTH PIN RUNS
+# Each pin net joins one cell that stands under its pin in the spine. Its guide is one M7 column
+# from the pin down to that cell's tile, a short east-west step inside the spine where the cell
+# stands aside, and the via stack. The nets were special during global routing and become signal
+# nets again here.
+set grid [$block getGCellGrid]
+set tile [expr {[lindex [$grid getGridX] 1] - [lindex [$grid getGridX] 0]}]
+set columns [llength [$grid getGridX]]
+set rows [llength [$grid getGridY]]
+set die [$block getDieArea]
+proc tile_box {left bottom right top} {
+  upvar tile tile die die columns columns rows rows
+  set x_max [expr {$right == $columns - 1 ? [$die xMax] : ($right + 1) * $tile}]
+  set y_max [expr {$top == $rows - 1 ? [$die yMax] : ($top + 1) * $tile}]
+  return [list [expr {$left * $tile}] [expr {$bottom * $tile}] $x_max $y_max]
+}
+
+set guides [dict create]
+foreach bterm [$block getBTerms] {
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  if {[$box yMax] < [$die yMax] && [$box yMin] > 0} continue
+  set net [$bterm getNet]
+  set iterms [$net getITerms]
+  if {[llength $iterms] != 1} {
+    utl::error FLW 964 "guides: pin net [$net getName] has [llength $iterms] cell pins, not one"
+  }
+  set pin_column [expr {min(([$box xMin] + [$box xMax]) / 2 / $tile, $columns - 1)}]
+  set pin_row [expr {[$box yMin] > 0 ? $rows - 1 : 0}]
+  set cell_box [[lindex $iterms 0] getBBox]
+  set cell_column [expr {([$cell_box xMin] + [$cell_box xMax]) / 2 / $tile}]
+  set cell_row [expr {([$cell_box yMin] + [$cell_box yMax]) / 2 / $tile}]
+
+  set lines {}
+  lappend lines [list {*}[tile_box $pin_column [expr {min($pin_row, $cell_row)}] $pin_column [expr {max($pin_row, $cell_row)}]] M7]
+  set step [tile_box [expr {min($pin_column, $cell_column)}] $cell_row [expr {max($pin_column, $cell_column)}] $cell_row]
+  foreach layer {M6 M5 M4 M3 M2 M1} {
+    lappend lines [list {*}$step $layer]
+  }
+  dict set guides [$net getName] $lines
+}
+
+# Add those nets to the router's guide file and read it back
+file copy -force $::env(RESULTS_DIR)/route.guide $::env(RESULTS_DIR)/route_pins.guide
+set target [open $::env(RESULTS_DIR)/route_pins.guide a]
+dict for {name lines} $guides {
+  puts $target $name
+  puts $target "("
+  foreach guide $lines { puts $target [join $guide " "] }
+  puts $target ")"
+  [$block findNet $name] clearSpecial
+}
+close $target
+read_guides $::env(RESULTS_DIR)/route_pins.guide
+utl::info FLW 966 "guides: [dict size $guides] north and south pin nets on straight M7 runs"
