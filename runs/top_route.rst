@@ -54,3 +54,56 @@ extra iterations taking the non-default rule off one clock net after another
 run leaves the tile of its own pin sideways when the column above it has room. The next step is
 to read the router's capacity map in the edge tiles before another run. No detailed route,
 GDS or sign-off run of the top exists.
+
+Third attempt
+-------------
+
+We read the router's capacity map (``getCapacity`` and ``getUsage`` of the block's gcell grid
+after a short global route on the second attempt's tree-stage database) before changing anything.
+
+.. list-table::
+   :header-rows: 1
+
+   * - M7 tile, 0.57 um
+     - Tracks
+     - Counted as used
+     - Guides through it
+   * - over a north slice, x 57 um, clear of the pin run
+     - 9
+     - 5
+     - 0
+   * - over the channel between the slices
+     - 9
+     - 5
+     - 5
+   * - in the spine
+     - 9
+     - 0 or 1
+     - 0 or 1
+
+Over a slice the router counts five of the nine M7 tracks of every tile as taken before any net
+is routed, so a pin tile with two or three runs is near its limit. The guides show the runs
+turning toward the channel and the ends of the runs, where M7 is free, and crossing the band on
+M6 in tiles of zero capacity (``sr1_data[38]`` from x 126.8 um to the channel at 136.2 um and
+back in the spine). The cause of the held-back tracks is inside the router and was not found.
+
+Two changes were tried in turn.
+
+* Pin landing (``flow/rob_top/pin_landing.tcl``, after the tree). The one cell on each north or
+  south pin net is moved into the spine's outer rows under its pin, fixed while the others are
+  legalized. 1,036 cells moved, 29 on each edge by more than 1 um (at most 8.9 um, where an
+  attribute SRAM lies under the run). Alone it left 2,832 units of overflow after ten
+  iterations, against 3,148 after two without it, so the runs were still turned.
+* Straight guides (``flow/rob_top/pin_guides.tcl``). The pin nets are made special for global
+  routing, which then leaves them out, and are given one M7 column from the pin down to their
+  landed cell's tile, a short step inside the spine where the cell stands aside, and the via
+  stack. The router's guide file is read back with them.
+
+With both, global routing of the other 27,920 nets ended with no overflow after 11 iterations::
+
+   M7              860284          6216            0.72%             0 /  0 /  0
+   Total          2445196        649557           26.56%             0 /  0 /  0
+
+The clock nets' double-spacing rules are taken off before global routing, since under congestion
+the router removed them one net at a time and started its iterations again without end. The
+incremental repair after global routing is skipped, and slack is mended by the post-route ECO.
