@@ -18,7 +18,7 @@ ROB_SLICE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 ROB_SLICE_MACROS := fakeram7_128x64 fakeram7_256x34
 ROB_SLICE_LIBS := $(foreach m,$(ROB_SLICE_MACROS),$(ROB_SLICE_WORK)/lib/$(m).lib)
 
-.PHONY: slice-libs slice-synth slice-floorplan slice-place slice-cts slice-route slice-final \
+.PHONY: slice-libs slice-synth slice-floorplan slice-place slice-cts slice-route slice-eco slice-final \
         slice-abstract slice-check slice-early slice-ci
 
 # MACRO VIEWS
@@ -44,6 +44,14 @@ slice-cts: $(ROB_SLICE_LIBS)
 
 slice-route: $(ROB_SLICE_LIBS)
 	$(ROB_SLICE_FLOW) do-route
+
+# Repair on the routed database, which it replaces as 5_route.odb. The pre-ECO parasitics are
+# extracted in a session of their own.
+slice-eco: $(ROB_SLICE_LIBS)
+	$(ROB_SLICE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_extract \
+	  ECO_STEP=extract $(ROB_SLICE_ECO_ARGS)
+	$(ROB_SLICE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	  ECO_STEP=repair $(ROB_SLICE_ECO_ARGS)
 
 slice-final: $(ROB_SLICE_LIBS)
 	$(ROB_SLICE_FLOW) do-finish

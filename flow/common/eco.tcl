@@ -1,0 +1,225 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+
+set results $::env(RESULTS_DIR)
+set pre_eco $results/5_4_route_pre_eco
+
+# PARASITICS OF THE ROUTED DATABASE
+# extract_parasitics rewrites the wires it reads and drops the router's patches, so the
+# pre-ECO parasitics come from a session of their own that writes no database.
+if {$::env(ECO_STEP) eq "extract"} {
+  foreach file {5_route.odb 5_route.sdc 5_3_fillcell.odb} {
+    if {![file exists $results/$file]} {
+      utl::error FLW 961 "eco: $results/$file not found"
+    }
+  }
+
+  # A 5_route.odb equal to 5_3_fillcell.odb comes from the router and becomes the pre-ECO copy.
+  # Any other 5_route.odb is an earlier ECO result, so the stage starts again from that copy.
+  set fresh [expr {[file size $results/5_route.odb] == [file size $results/5_3_fillcell.odb]
+                   && ![catch {exec cmp -s $results/5_route.odb $results/5_3_fillcell.odb}]}]
+  if {$fresh} {
+    file copy -force $results/5_route.odb $pre_eco.odb
+    file copy -force $results/5_route.sdc $pre_eco.sdc
+    utl::info FLW 962 "eco: 5_route.odb is a fresh route, kept as [file tail $pre_eco].odb"
+  } elseif {[file exists $pre_eco.odb] && [file exists $pre_eco.sdc]} {
+    utl::info FLW 963 "eco: 5_route.odb is an earlier ECO result, starting from [file tail $pre_eco].odb"
+  } else {
+    utl::error FLW 964 "eco: 5_route.odb differs from 5_3_fillcell.odb and there is no [file tail $pre_eco].odb"
+  }
+
+  read_db $pre_eco.odb
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $pre_eco.spef
+  file delete $::env(DESIGN_NAME).totCap
+  exit
+}
+
+# DATABASE, CONSTRAINTS AND PARASITICS
+load_design [file tail $pre_eco].odb [file tail $pre_eco].sdc
+set ::clock_tree_built 1
+source $::env(ROB_SDC_FILE)
+set_propagated_clock [all_clocks]
+foreach corner {slow fast} {
+  read_spef -corner $corner $pre_eco.spef
+}
+set block [ord::get_db_block]
+
+# Setup at SS, hold at FF and the pins over their slew limit at SS
+proc eco_figures {} {
+  set slow [sta::find_scene slow]
+  set fast [sta::find_scene fast]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -scenes slow
+  set slews [sta::redirect_string_end]
+  puts -nonewline $slews
+  set worst_slew -
+  regexp {\S+\s+[0-9.]+\s+([0-9.]+)\s+-[0-9.]+ \(VIOLATED\)} $slews -> worst_slew
+  return [dict create \
+    setup_wns [sta::time_sta_ui [sta::worst_slack_scene $slow max]] \
+    setup_tns [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $slow max]] \
+    hold_wns [sta::time_sta_ui [sta::worst_slack_scene $fast min]] \
+    hold_tns [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $fast min]] \
+    slew_pins [regexp -all {\(VIOLATED\)} $slews] \
+    worst_slew $worst_slew]
+}
+
+proc router_markers {block} {
+  set category [$block findMarkerCategory DRC]
+  return [expr {$category eq "NULL" ? 0 : [$category getMarkerCount]}]
+}
+
+# Pins of every signal net with their cells' masters and places
+proc net_pins {block} {
+  set pins {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set entries [lmap bterm [$net getBTerms] {$bterm getName}]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend entries [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+        [$inst getLocation] [$inst getOrient]]
+    }
+    dict set pins [$net getName] [lsort $entries]
+  }
+  return $pins
+}
+
+utl::info FLW 965 "eco: before the ECO"
+set before [eco_figures]
+dict set before markers [router_markers $block]
+
+# REPAIR
+remove_fillers
+set_dont_use $::env(DONT_USE_CELLS)
+source $::env(FASTROUTE_TCL)
+source_env_var_if_exists PRE_GLOBAL_ROUTE_TCL
+global_route -start_incremental
+
+set pins_before [net_pins $block]
+set cells_before {}
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# The margin covers the new nets, which are only estimated until they are routed and extracted
+repair_design -slew_margin 10 -verbose
+repair_timing_helper -setup
+
+# Delay cells for hold only, as after the tree
+set delay_cells [get_lib_cells HB*xp67_ASAP7_75t_*]
+if {[llength $delay_cells] == 0} {
+  utl::error FLW 966 "eco: no HB delay cells in the libraries"
+}
+unset_dont_use $delay_cells
+repair_timing_helper -hold
+set_dont_use $delay_cells
+
+# LEGALIZATION OF NEW AND RESIZED CELLS
+set locked {}
+set placed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED"} {
+    continue
+  }
+  if {[dict exists $cells_before $name]
+      && [dict get $cells_before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  } else {
+    incr placed
+  }
+}
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# REROUTE OF CHANGED NETS
+set rerouted 0
+dict for {name entries} [net_pins $block] {
+  if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $entries} {
+    continue
+  }
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr rerouted
+  }
+}
+utl::info FLW 967 "eco: $placed new or resized cells legalized, wires of $rerouted nets removed"
+
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+set route_args ""
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+append route_args " -verbose 1"
+if {[env_var_exists_and_non_empty DETAILED_ROUTE_ARGS]} {
+  set route_args $::env(DETAILED_ROUTE_ARGS)
+}
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt {*}$route_args
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+if {![design_is_routed]} {
+  utl::error FLW 968 "eco: the design has unrouted nets"
+}
+
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+# The database is written ahead of the extraction, which would drop the router's patches
+write_db $results/5_4_route_eco.odb
+write_sdc -no_timestamp $results/5_4_route_eco.sdc
+
+# FIGURES AFTER THE ECO
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $results/5_4_route_eco.spef
+file delete $::env(DESIGN_NAME).totCap
+foreach corner {slow fast} {
+  read_spef -corner $corner $results/5_4_route_eco.spef
+}
+
+utl::info FLW 969 "eco: after the ECO"
+set after [eco_figures]
+dict set after markers [router_markers $block]
+
+puts [format "%-12s %12s %12s" figure before after]
+foreach key {setup_wns setup_tns hold_wns hold_tns slew_pins worst_slew markers} {
+  puts [format "%-12s %12s %12s" $key [dict get $before $key] [dict get $after $key]]
+}
+
+# CHECKS
+set failures {}
+if {[dict get $after markers] > 0} {
+  lappend failures "[dict get $after markers] router markers"
+}
+foreach key {setup_wns setup_tns hold_wns hold_tns} {
+  if {[dict get $after $key] < [dict get $before $key]} {
+    lappend failures "$key fell from [dict get $before $key] to [dict get $after $key] ps"
+  }
+}
+if {[dict get $after slew_pins] > [dict get $before slew_pins]} {
+  lappend failures "slew misses rose from [dict get $before slew_pins] to [dict get $after slew_pins]"
+}
+if {[llength $failures]} {
+  utl::error FLW 970 "eco: [join $failures {, }]; the result stays in 5_4_route_eco.odb"
+}
+
+file copy -force $results/5_4_route_eco.odb $results/5_route.odb
+file copy -force $results/5_4_route_eco.sdc $results/5_route.sdc
+utl::info FLW 971 "eco: 5_route.odb replaced by the ECO result"
