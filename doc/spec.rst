@@ -347,6 +347,32 @@ wiring. The slices abut the spine and reach the die edges, so the die is planned
 262 x (2 x 84 + 52) = 262 x 220 um, about 57,600 um2. The plan's first estimate of
 266 x 240 um held margins that this floorplan does not need.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 8489742, the last change to ``rtl/`` (``SB_DEPTH`` of 51). The routes
+and sign-off runs since then called for no RTL change, and slack and slew misses are mended by
+the flow and the post-route ECO. The measured outlines below are fixed from now on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Measured area
+     - Outline
+   * - ``rob_slice``
+     - 4,136 um2 of cells, 467 um2 more for scan, 2,195 um2 of SRAMs and 32 um2 of taps after
+       synthesis, 56.4% of the core at the 56% target; 56.2% after global placement
+     - die 136.08 x 90.72 um, core 12,101 um2
+   * - ``rob_top``
+     - four slices, a spine of 52.11 um between them and a 10 um channel between the slices of
+       a row
+     - die 282.15 x 233.55 um, spine from y 90.72 um
+
+The die of the top is larger than the 262 x 220 um of the plan above, since the measured slice
+is larger than planned. The slice figures are from the flow at commit 5c00e27, the top's from
+its floorplan on the routed slice's views at commit c7b42bd.
+
 Pin edges
 ~~~~~~~~~
 

@@ -59,6 +59,16 @@ estimate.
      - 1,315 router markers
      - 89 DRC, 45 LVS shorts
      - 32,239 cells, 59.4%
+   * - ``slice_route.rst``, full route, and ``slice_signoff.rst``
+     - rob_slice
+     - 5c00e27 (flow), c7b42bd (run)
+     - GDS and whole sign-off run
+     - -17.7 (extracted, SS)
+     - -137
+     - +4.4 at FF
+     - 4 router markers after 64 passes
+     - none beyond a stock block; LVS passes
+     - 32,239 cells, 59.4%
    * - ``top_place.rst``
      - rob_top
      - eb96355

@@ -93,3 +93,33 @@ routed again from the same global route on 10 threads and cut off after two pass
 (``DETAILED_ROUTE_ARGS='-droute_end_iter 1'``, no antenna repair). It is not what ``make
 slice-route`` builds, which runs the router to the end.
 
+
+Full route
+----------
+
+The second attempt's global route (commit 5c00e27, unchanged in later commits) was routed again
+to the end on 10 threads, which gives the same markers as 7 after each pass. The stock
+schedule rips up everything in the first three passes and then only around markers, and those
+later passes ran much faster::
+
+   pass           1       2       3      4     5     6     7     8    9 to 22
+   markers   11,868   1,691   1,292     49    18    16    16     4    4
+   minutes       23      30      31     18    15    10    14    37    0.5 to 3 each
+
+The times are from a machine shared with two other routing jobs. The eighth pass is one of the
+router's passes over stubborn tiles, with larger search windows, and took the markers from 16 to
+four.
+
+The four markers left from pass 8 on are the same in every later pass::
+
+   Metal Spacing  inst:g_bank[0].u_sram.u_macro  net:g_bank[1].u_sram.read_data[0]   M4
+   Metal Spacing  inst:g_bank[2].u_sram.u_macro  net:g_bank[3].u_sram.read_data[0]   M4
+   Metal Spacing  inst:g_bank[3].u_sram.u_macro  net:g_field[1].u_sram.read_data[0]  M4
+   Metal Spacing  inst:g_bank[1].u_sram.u_macro  net:g_field[0].u_sram.read_data[0]  M4
+
+Each is the lowest pin of an SRAM whose neighbour below it in the column abuts it
+(``flow/rob_slice/macro_place.tcl`` stacks the macros with no gap), so the wire leaving that pin
+on M4 comes within spacing of the neighbour's outline. The router cannot move either shape, and
+it runs all 64 passes on them. The fix for the next floorplan is a gap of a few M4 tracks
+between the stacked macros, which the core's height allows. It was not made in this run, since it
+changes every stage.

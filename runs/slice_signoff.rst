@@ -40,3 +40,59 @@ Every failure of slack, slew, routing, DRC and LVS belongs to a database whose r
 and stands in ``signoff/pending``. The IR drop is an estimate, since the SRAMs' power is only the
 specification's figure and their views are typical only. This database is not what ``make
 slice-route`` builds, which runs the router to the end.
+
+Sign-off run on the full route
+------------------------------
+
+The route of commit 5c00e27 that ``make slice-route`` builds ran to the end (``slice_route.rst``,
+full route) and went through ``make slice-final slice-abstract``. ``signoff run
+signoff/rob_slice.toml`` then ran every check in every mode on it (run at commit c7b42bd, whose
+slice flow is that of 5c00e27). The verdict lines are in ``rob_slice_signoff.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Cut-off route
+     - Full route
+   * - slack, setup at SS
+     - -13.3 ps, 13 endpoints
+     - -17.7 ps, 18 of 13,333 endpoints, -137 ps in all
+   * - slack, hold at FF
+     - +3.6 ps
+     - +4.4 ps
+   * - slew at SS
+     - 28 pins, worst 0.340 ns
+     - 19 pins, worst 0.3295 ns
+   * - routing
+     - 1,315 router markers
+     - 4 markers, M4 spacing at four SRAM pins
+   * - DRC beyond a stock block
+     - 89 markers
+     - none (36 of 140 windows, as the command draws them)
+   * - LVS
+     - 45 shorts
+     - pass, metal and vias traced to the cells' pins
+   * - clocks
+     - skew 45.0 ps, port skew 20.1 ps
+     - skew 44.6 ps, port skew 20.1 ps, slew 44.0 ps, latency 243 ps at SS
+   * - IR drop
+     - 0.132%
+     - 0.132%
+   * - power on the workload at TT
+     - 11.13 mW
+     - 11.13 mW
+
+Bench, coverage (98.6% of lines and of branches), mutants (90%), gate-level simulation of the
+synthesized and final netlists, equivalence, crossings, structure, placement, macros, grid,
+parasitics, corners, SDC, constraints and exceptions pass. The verdict is SIGNOFF FAIL only
+because the DRC and LVS rows in ``signoff/pending`` no longer fail and must go. Open: setup
+-17.7 ps on the path from ``u_return.slot[1]`` into the enable of flag group 56's clock gate,
+19 slew misses on one net, and the four router markers, whose cause and fix are in
+``slice_route.rst``.
+
+The post-route ECO (``make slice-eco``) was not run on this database. Its repair session, tried on
+the cut-off route, took setup to +0.9 ps and the slew misses to none by the repair tool's own
+estimate before routing (2 buffers on the slow net, 8 cells resized, 34 hold buffers). Its check
+wants a route with no marker, which the four SRAM markers prevent, and its incremental route was
+not finished on any database, so those figures are unconfirmed.
