@@ -26,6 +26,7 @@ ROB_SLICE_VIEWS ?= $(ROB_ROOT)/build/rob_slice/results/asap7/rob_slice/base
 ROB_MACRO_LIB_DIR ?= $(WORK_HOME)/lib
 export ADDITIONAL_LEFS = $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef $(ROB_SLICE_VIEWS)/rob_slice.lef
 export ADDITIONAL_LIBS = $(ROB_MACRO_LIB_DIR)/fakeram_256x64.lib $(ROB_SLICE_VIEWS)/rob_slice_slow.lib
+export ADDITIONAL_GDS = $(ROB_SLICE_VIEWS)/6_final.gds
 
 # CORNERS
 export ASAP7_USE_VT = LVT RVT
