@@ -99,6 +99,26 @@ estimate.
      - 3,302, in tiles at the north and south edges
      - not run
      - not counted
+   * - ``top_route.rst``, third attempt
+     - rob_top
+     - 61efd54
+     - global route
+     - -90 after the tree, ``test_mode`` only
+     -
+     - met after 2,851 hold buffers
+     - 0 after 11 iterations
+     - not run
+     - 1,036 pin cells landed
+   * - ``top_route.rst``, sign-off run
+     - rob_top, stale slice abstract
+     - e75cb3b
+     - GDS and whole sign-off run
+     - -88.7 (extracted, SS)
+     - -5,292
+     - -35.2 at SS, -30.4 at FF
+     - 304 router markers
+     - LVS and macros fail on the stale slice master
+     - 28,049 cells, die 280.53 x 232.47 um
    * - ``top_grid_ir.rst``
      - rob_top
      - 314fd2d

@@ -107,3 +107,61 @@ With both, global routing of the other 27,920 nets ended with no overflow after 
 The clock nets' double-spacing rules are taken off before global routing, since under congestion
 the router removed them one net at a time and started its iterations again without end. The
 incremental repair after global routing is skipped, and slack is mended by the post-route ECO.
+
+Detailed route, GDS and sign-off run
+------------------------------------
+
+The third attempt's global route was routed on 12 threads (the router gives the same markers at
+any thread count). A first run on 4 threads was ended by the machine's out-of-memory killer while
+three routing jobs shared it::
+
+   pass        1        2      3    4 to 64
+   markers  16,146   3,858    351   317 to 304
+   minutes      18       25     22   under 1 each, mostly
+
+The 304 markers left are 271 M6 shorts and 32 V6 cut-spacing markers beside the north and south
+edges, and one M7 short. The routed wire of ``sr3_data[8]`` shows the pattern: it runs down its M7
+track from the pin only to y 230.22 um, steps to M6, moves 0.51 um east and returns to M7, and
+the M6 step lands on the slice's VDD pin and on the band's M6 obstruction. Most runs go straight
+down. What blocks those tracks just below the pins was not found; the M7 straps end at
+y 230.27 um (VDD) and 230.90 um (VSS), next to where the runs step aside.
+
+The GDS merge stopped on an empty ``rob_slice`` until the routed slice's GDS was named in
+``ADDITIONAL_GDS`` (commit d829113).
+
+``signoff run signoff/rob_top.toml`` then ran every check on this database, with the routed
+slice's views. It showed that the top was built on a stale slice abstract: the ``rob_slice``
+master in the top's database is 135.27 x 90.18 um, from the views read at the top's synthesis,
+while the routed slice is 136.08 x 90.72 um. The floorplan reads the masters from
+``1_synth.odb``, and the top was taken from floorplan to route without synthesizing it again on
+the new views. The macro check counts 296 differences from the slice's LEF, LVS finds the two
+mirrored slices off their places, and every figure of this run is provisional.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Provisional top
+   * - bench, coverage, design, size
+     - pass
+   * - equivalence, structure, crossings, SDC, constraints, exceptions, gate-level simulation,
+       placement, grid, antennas, parasitics, corners
+     - pass (shown as FAIL only because their pending rows must go)
+   * - slack
+     - setup -88.7 ps at SS, 184 endpoints (``u_attr`` read pointer to ``u_blend_xbar``);
+       hold -35.2 ps at SS and -30.4 ps at FF on the shader-return inputs
+   * - clocks
+     - port skew 50.9 ps against 50 ps; clock slew 231 ps at TT on 56 pins of the MBIST tables
+   * - electrical
+     - 51 slew misses at SS, worst 0.4995 ns on an output buffer; one capacitance miss
+   * - routing
+     - 304 router markers
+   * - macros, LVS
+     - fail on the stale slice master
+   * - power, IR
+     - not run: the locked ``[power]`` table names the slices' SRAMs, which are not macros of
+       the top's layout, and the command stops on it
+
+The top was synthesized and placed again on the routed slice's views (``make top-synth``
+through ``top-route``), which gives a die of 282.15 x 233.55 um. Its global route ended with no
+overflow, and its detailed route had not finished when this record was written.

@@ -10,14 +10,17 @@ tables, register port, TAP and MBIST), with 28 SRAMs in all.
 
 ![Placed rob_top](runs/rob_top_place.png)
 
-The design is **not signed off**. The RTL is not frozen. Both levels are placed at 1.0 GHz and
-have clock trees. The slice's detailed route converges but slowly (11,868, 1,691 and 1,292 router
-markers after its first three passes, `runs/slice_route.rst`). A whole `signoff run` of the slice
-on a route cut off after two passes passes function, equivalence, clocks, grid and IR drop, and
-leaves slack, slew, routing, DRC and LVS open (`runs/slice_signoff.rst`). The top's global route
-still overflows in the tiles along its north and south edges (`runs/top_route.rst`), so the top
-has no routed database, GDS or sign-off run. Every open item stands in `signoff/pending`. The
-figures below come from the runs and commits named in each row.
+The design is **not signed off**. The RTL is frozen at commit 8489742 (`doc/spec.rst`, RTL freeze).
+The slice is routed to the end, streamed to GDS and has a whole `signoff run` in every mode
+(`runs/slice_signoff.rst`): DRC, LVS, function, equivalence, clocks, grid and IR drop pass, and
+setup (-17.7 ps at SS), 19 slew misses and four router markers at SRAM pins stay open. The top
+has a detailed route, GDS and a whole `signoff run` too (`runs/top_route.rst`), but that database
+was built on a slice abstract from synthesis time (135.27 x 90.18 um) rather than the routed
+slice's (136.08 x 90.72 um), so its LVS and macro checks fail and its figures are provisional.
+`make signoff` synthesizes the top on the routed slice's views, which gives a die of
+282.15 x 233.55 um, and that build had no finished route at the commit of this README. Every open
+item stands in `signoff/pending`.
+The figures below come from the runs and commits named in each row.
 
 ## Targets and results
 
@@ -26,27 +29,28 @@ figures below come from the runs and commits named in each row.
 | Throughput, workload | at least 3.99 fragments a cycle | 4.000 | bench `workload`, 8489742 |
 | Scoreboard depth and occupancy | 51 to 64 entries, nearest the planned size | 51 entries; occupancy 48 cycles, peak 46 held | bench `workload`, 8489742 |
 | Random view mix on the returns | reported | 2.84 returns a cycle | bench `random`, 8489742 |
-| Testbench, RTL | every run passes | 10 of 10 runs, at both levels | `bash .ci/run`, 5c00e27 |
-| Landing checks | about 20 minutes | passed in 22 minutes in a clean clone | `bash .ci/run`, 5c00e27 |
-| Coverage, lines and branches | at least 90% each | passed at both levels | `bash .ci/run`, 5c00e27 |
-| Mutants | 26 of 30, 14 of 20 in control | passed at both levels | `bash .ci/run`, 5c00e27 |
+| Testbench, RTL | every run passes | passes at both levels (13 and 15 items) | `bash .ci/run`, 961ab9e |
+| Landing checks | about 20 minutes | passed in 30 minutes in a clean clone, on a machine shared with two routing runs | `bash .ci/run`, 961ab9e |
+| Coverage, lines and branches | at least 90% each | 98.6% and 98.6% in the slice | `runs/slice_signoff.rst`, e75cb3b |
+| Mutants | 26 of 30, 14 of 20 in control | 90% in the slice, passed at both levels | `runs/slice_signoff.rst`, e75cb3b |
 | Protocol models | no error, under 5 minutes each | 732,584 and 475,012 states, no error | `make model`, 9d40d27 |
-| Slice cells | 24,000 planned | 28,492 synthesized at 51 entries | slice synthesis, 8489742 |
-| Slice setup at SS, placed | within 50 ps of the period | +42.5 ps WNS, ideal clock | `runs/slice_place.rst`, 97a9fb8 |
-| Slice setup and hold after the clock tree | met, placement parasitics | +0.001 ps setup at SS, hold met with 1,731 hold buffers | `runs/slice_route.rst`, 5c00e27 |
-| Slice detailed route | no marker | 1,292 markers after the third pass, not converged | `runs/slice_route.rst`, 5c00e27 |
-| Slice utilization, outline | 56%, 3:2 | 55.9%, 136.08 x 90.72 um | `runs/slice_place.rst`, 97a9fb8 |
-| SLVT share | at most 25% at each level | 0% in the placed slice | `runs/slice_place.rst`, 97a9fb8 |
+| Slice cells | 24,000 planned | 28,492 synthesized, 32,239 placed after the tree and routing | `runs/slice_signoff.rst`, e75cb3b |
+| Slice detailed route | no marker | 4 markers after 64 passes, at SRAM pins beside abutting SRAMs | `runs/slice_route.rst`, 5c00e27 |
+| Slice timing, extracted, every mode | setup and hold met at SS and FF | setup -17.7 ps at SS (18 endpoints), hold +4.4 ps at FF | `runs/slice_signoff.rst`, e75cb3b |
+| Slice slew | at most 0.32 ns | 19 pins over, worst 0.3295 ns at SS | `runs/slice_signoff.rst`, e75cb3b |
+| Slice clock tree | skew and port skew within sign-off | skew 44.6 ps, port skew 20.1 ps, slew 44.0 ps, 243 ps insertion at SS | `runs/slice_signoff.rst`, e75cb3b |
+| Slice DRC, LVS | no class of error beyond a stock block | none, LVS passes | `runs/slice_signoff.rst`, e75cb3b |
+| Slice static IR drop | 0.4% at virus power | 0.132% | `runs/slice_signoff.rst`, e75cb3b |
+| Slice power, workload at TT | reported | 11.13 mW, 7.07 mW of it in the SRAMs | `runs/slice_signoff.rst`, e75cb3b |
+| Slice utilization, outline | 56% +- 2, 3:2 | 59.4% after routing, 136.08 x 90.72 um | own script `outline`, e75cb3b |
+| SLVT share | at most 25% at each level | 0% in both final netlists | own script `slvt_share`, e75cb3b |
+| Scan shift, final netlists | every chain flushes | 4 of 4 slice chains and 20 of 20 top chains | own script `scan_shift`, e75cb3b |
+| MBIST on all 28 SRAMs, gate level | shown by simulation | final netlists pass; the planted fault sets fail bit 13 alone | own script `mbist_gatesim`, e75cb3b |
 | Top cells of its own | 16,000 planned | 15,949 (trial synthesis) | top RTL, 11d8df5 |
-| Top setup at SS, placed | within 50 ps of the period | met (WNS 0), on the placed slice's view, ideal clocks | `runs/top_place.rst`, eb96355 |
-| Top global route | no overflow | 3,302 in the tiles along the north and south edges | `runs/top_route.rst`, 5c00e27 |
-| Top static IR drop | 2.0% at virus power | 1.51% grid-only estimate | `runs/top_grid_ir.rst`, 314fd2d |
-| Slice static IR drop | 0.4% at virus power | 0.132% VDD, 0.131% VSS (estimate, cut-off route) | `runs/slice_signoff.rst`, b0e29af |
-| Slice timing, extracted, every mode | setup and hold met at SS and FF | setup -13.3 ps at SS (13 endpoints), hold +3.6 ps at FF, on a cut-off route | `runs/slice_signoff.rst`, b0e29af |
-| Slice clock tree | skew and port skew within sign-off | skew 45.0 ps, port skew 20.1 ps, slew 49.7 ps | `runs/slice_signoff.rst`, b0e29af |
-| Top timing closed at SS and FF, every mode | signed off | open, not routed | |
-| DRC, LVS, antennas | no class of error beyond a stock block | slice: 89 DRC markers in 5 rules, 45 LVS shorts, antennas pass, on a cut-off route; top not run | `runs/slice_signoff.rst`, b0e29af |
-| MBIST on all 28 SRAMs, gate level | shown by simulation | synthesized netlists and RTL only | own script `mbist_gatesim` |
+| Top global route | no overflow | 0 after 11 iterations, the pin runs on straight M7 guides | `runs/top_route.rst`, 61efd54 |
+| Top detailed route | no marker | 304 markers, M6 steps of north pin runs near the die's edge (provisional top) | `runs/top_route.rst`, e75cb3b |
+| Top timing, every mode | setup and hold met at SS and FF | provisional top: setup -88.7 ps at SS, hold -35.2 ps | `runs/top_route.rst`, e75cb3b |
+| Top static IR drop | 2.0% at virus power | 1.51% grid-only estimate; the whole run stops on the locked macro power table | `runs/top_grid_ir.rst`, 314fd2d |
 
 The survivors of the first mutant run at the top (commit 14aa739) were a March engine held inactive, one stuck fail bit, the fail
 vector's qualification, and the test-mode chip-enable gate of an attribute table. The last has had a
@@ -74,6 +78,9 @@ needs the Debian package `rumur`.
     ln -s /var/cache/SOMEWHERE build     # optional: keep build output outside the checkout
     make bench                           # testbench on the RTL through signoff
     make slice-place top-place           # flow stages, each from the stage before
+    make slice-eco                       # post-route repair of the slice, not yet in make signoff
+    make signoff                         # both levels to GDS, the command at each, own scripts
+    make own-checks                      # the own sign-off scripts on the final databases
     make model                           # Murphi models of the ordering rules
     bash .ci/run                         # the landing checks
 
