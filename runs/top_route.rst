@@ -158,6 +158,9 @@ mirrored slices off their places, and every figure of this run is provisional.
      - 304 router markers
    * - macros, LVS
      - fail on the stale slice master
+   * - DRC
+     - 1,072 markers in 14 rules beyond a stock block, most of them along y 90.2 to 90.6 um,
+       where the routed slice's GDS reaches 0.54 um past the stale master into the spine
    * - power, IR
      - not run: the locked ``[power]`` table names the slices' SRAMs, which are not macros of
        the top's layout, and the command stops on it

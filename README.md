@@ -49,6 +49,7 @@ The figures below come from the runs and commits named in each row.
 | Top cells of its own | 16,000 planned | 15,949 (trial synthesis) | top RTL, 11d8df5 |
 | Top global route | no overflow | 0 after 11 iterations, the pin runs on straight M7 guides | `runs/top_route.rst`, 61efd54 |
 | Top detailed route | no marker | 304 markers, M6 steps of north pin runs near the die's edge (provisional top) | `runs/top_route.rst`, e75cb3b |
+| Top DRC, LVS | no class of error beyond a stock block | provisional top: 1,072 DRC markers along the stale slice edge, LVS not traced | `runs/top_route.rst`, c4c77c1 |
 | Top timing, every mode | setup and hold met at SS and FF | provisional top: setup -88.7 ps at SS, hold -35.2 ps | `runs/top_route.rst`, e75cb3b |
 | Top static IR drop | 2.0% at virus power | 1.51% grid-only estimate; the whole run stops on the locked macro power table | `runs/top_grid_ir.rst`, 314fd2d |
 
