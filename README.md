@@ -46,6 +46,8 @@ The figures below come from the runs and commits named in each row.
 | SLVT share | at most 25% at each level | 0% in both final netlists | own script `slvt_share`, e75cb3b |
 | Scan shift, final netlists | every chain flushes | 4 of 4 slice chains and 20 of 20 top chains | own script `scan_shift`, e75cb3b |
 | MBIST on all 28 SRAMs, gate level | shown by simulation | final netlists pass; the planted fault sets fail bit 13 alone | own script `mbist_gatesim`, e75cb3b |
+| Four-state reset simulation | no control output unknown | RTL clean; on the final netlists 18 scan_out bits stay unknown, every control output of the specification is known | own script `reset_x`, e75cb3b |
+| Flat timing, both levels | met in every mode at SS and FF | provisional top: func setup -118.8 ps at SS, hold -97.0 ps | own script `flat_timing`, c4c77c1 |
 | Top cells of its own | 16,000 planned | 15,949 (trial synthesis) | top RTL, 11d8df5 |
 | Top global route | no overflow | 0 after 11 iterations, the pin runs on straight M7 guides | `runs/top_route.rst`, 61efd54 |
 | Top detailed route | no marker | 304 markers, M6 steps of north pin runs near the die's edge (provisional top) | `runs/top_route.rst`, e75cb3b |
