@@ -29,8 +29,8 @@ The figures below come from the runs and commits named in each row.
 | Throughput, workload | at least 3.99 fragments a cycle | 4.000 | bench `workload`, 8489742 |
 | Scoreboard depth and occupancy | 51 to 64 entries, nearest the planned size | 51 entries; occupancy 48 cycles, peak 46 held | bench `workload`, 8489742 |
 | Random view mix on the returns | reported | 2.84 returns a cycle | bench `random`, 8489742 |
-| Testbench, RTL | every run passes | passes at both levels (13 and 15 items) | `bash .ci/run`, 961ab9e |
-| Landing checks | about 20 minutes | passed in 30 minutes in a clean clone, on a machine shared with two routing runs | `bash .ci/run`, 961ab9e |
+| Testbench, RTL | every run passes | passes at both levels (13 and 15 items) | `bash .ci/run`, 286722b |
+| Landing checks | about 20 minutes | passed in 28 minutes in a clean clone, on a machine shared with a routing run | `bash .ci/run`, 286722b |
 | Coverage, lines and branches | at least 90% each | 98.6% and 98.6% in the slice | `runs/slice_signoff.rst`, e75cb3b |
 | Mutants | 26 of 30, 14 of 20 in control | 90% in the slice, passed at both levels | `runs/slice_signoff.rst`, e75cb3b |
 | Protocol models | no error, under 5 minutes each | 732,584 and 475,012 states, no error | `make model`, 9d40d27 |
