@@ -9,7 +9,7 @@ set pre_eco $results/5_4_route_pre_eco
 if {$::env(ECO_STEP) eq "extract"} {
   foreach file {5_route.odb 5_route.sdc 5_3_fillcell.odb} {
     if {![file exists $results/$file]} {
-      utl::error FLW 961 "eco: $results/$file not found"
+      utl::error FLW 981 "eco: $results/$file not found"
     }
   }
 
@@ -20,11 +20,11 @@ if {$::env(ECO_STEP) eq "extract"} {
   if {$fresh} {
     file copy -force $results/5_route.odb $pre_eco.odb
     file copy -force $results/5_route.sdc $pre_eco.sdc
-    utl::info FLW 962 "eco: 5_route.odb is a fresh route, kept as [file tail $pre_eco].odb"
+    utl::info FLW 982 "eco: 5_route.odb is a fresh route, kept as [file tail $pre_eco].odb"
   } elseif {[file exists $pre_eco.odb] && [file exists $pre_eco.sdc]} {
-    utl::info FLW 963 "eco: 5_route.odb is an earlier ECO result, starting from [file tail $pre_eco].odb"
+    utl::info FLW 983 "eco: 5_route.odb is an earlier ECO result, starting from [file tail $pre_eco].odb"
   } else {
-    utl::error FLW 964 "eco: 5_route.odb differs from 5_3_fillcell.odb and there is no [file tail $pre_eco].odb"
+    utl::error FLW 984 "eco: 5_route.odb differs from 5_3_fillcell.odb and there is no [file tail $pre_eco].odb"
   }
 
   read_db $pre_eco.odb
@@ -87,7 +87,7 @@ proc net_pins {block} {
   return $pins
 }
 
-utl::info FLW 965 "eco: before the ECO"
+utl::info FLW 985 "eco: before the ECO"
 set before [eco_figures]
 dict set before markers [router_markers $block]
 
@@ -111,7 +111,7 @@ repair_timing_helper -setup
 # Delay cells for hold only, as after the tree
 set delay_cells [get_lib_cells HB*xp67_ASAP7_75t_*]
 if {[llength $delay_cells] == 0} {
-  utl::error FLW 966 "eco: no HB delay cells in the libraries"
+  utl::error FLW 986 "eco: no HB delay cells in the libraries"
 }
 unset_dont_use $delay_cells
 repair_timing_helper -hold
@@ -154,7 +154,7 @@ dict for {name entries} [net_pins $block] {
     incr rerouted
   }
 }
-utl::info FLW 967 "eco: $placed new or resized cells legalized, wires of $rerouted nets removed"
+utl::info FLW 987 "eco: $placed new or resized cells legalized, wires of $rerouted nets removed"
 
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
@@ -174,7 +174,7 @@ if {[env_var_exists_and_non_empty DETAILED_ROUTE_ARGS]} {
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt {*}$route_args
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 if {![design_is_routed]} {
-  utl::error FLW 968 "eco: the design has unrouted nets"
+  utl::error FLW 988 "eco: the design has unrouted nets"
 }
 
 filler_placement $::env(FILL_CELLS)
@@ -194,7 +194,7 @@ foreach corner {slow fast} {
   read_spef -corner $corner $results/5_4_route_eco.spef
 }
 
-utl::info FLW 969 "eco: after the ECO"
+utl::info FLW 989 "eco: after the ECO"
 set after [eco_figures]
 dict set after markers [router_markers $block]
 
@@ -217,9 +217,9 @@ if {[dict get $after slew_pins] > [dict get $before slew_pins]} {
   lappend failures "slew misses rose from [dict get $before slew_pins] to [dict get $after slew_pins]"
 }
 if {[llength $failures]} {
-  utl::error FLW 970 "eco: [join $failures {, }]; the result stays in 5_4_route_eco.odb"
+  utl::error FLW 990 "eco: [join $failures {, }]; the result stays in 5_4_route_eco.odb"
 }
 
 file copy -force $results/5_4_route_eco.odb $results/5_route.odb
 file copy -force $results/5_4_route_eco.sdc $results/5_route.sdc
-utl::info FLW 971 "eco: 5_route.odb replaced by the ECO result"
+utl::info FLW 991 "eco: 5_route.odb replaced by the ECO result"

@@ -24,7 +24,7 @@ foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   set iterms [$net getITerms]
   if {[llength $iterms] != 1} {
-    utl::error FLW 964 "guides: pin net [$net getName] has [llength $iterms] cell pins, not one"
+    utl::error FLW 974 "guides: pin net [$net getName] has [llength $iterms] cell pins, not one"
   }
   set pin_column [expr {min(([$box xMin] + [$box xMax]) / 2 / $tile, $columns - 1)}]
   set pin_row [expr {[$box yMin] > 0 ? $rows - 1 : 0}]
@@ -53,4 +53,4 @@ dict for {name lines} $guides {
 }
 close $target
 read_guides $::env(RESULTS_DIR)/route_pins.guide
-utl::info FLW 966 "guides: [dict size $guides] north and south pin nets on straight M7 runs"
+utl::info FLW 976 "guides: [dict size $guides] north and south pin nets on straight M7 runs"

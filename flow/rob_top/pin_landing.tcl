@@ -41,7 +41,7 @@ foreach edge {north south} {
     if {$edge eq "south" && [$box yMin] > 0} continue
     set iterms [[$bterm getNet] getITerms]
     if {[llength $iterms] != 1} {
-      utl::error FLW 960 "landing: [$bterm getName] drives or is driven by [llength $iterms] cells, not one"
+      utl::error FLW 970 "landing: [$bterm getName] drives or is driven by [llength $iterms] cells, not one"
     }
     set inst [[lindex $iterms 0] getInst]
     set center [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -76,7 +76,7 @@ foreach edge {north south} {
       if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $index $x $y $orientation] }
     }
     if {$best eq ""} {
-      utl::error FLW 961 "landing: no room within 12 um of the spine's $edge edge for [$inst getName]"
+      utl::error FLW 971 "landing: no room within 12 um of the spine's $edge edge for [$inst getName]"
     }
     lassign $best cost index x y orientation
     $inst setOrient $orientation
@@ -86,10 +86,10 @@ foreach edge {north south} {
     lappend landed $inst
     lappend shifts [expr {abs($x - $wanted) / double($dbu)}]
   }
-  utl::info FLW 963 [format "landing: %s edge, %d cells, largest shift %.2f um, %d shifted over 1 um" $edge \
+  utl::info FLW 973 [format "landing: %s edge, %d cells, largest shift %.2f um, %d shifted over 1 um" $edge \
     [llength $shifts] [tcl::mathfunc::max {*}$shifts] [llength [lmap shift $shifts { expr {$shift > 1.0 ? $shift : [continue]} }]]]
 }
-utl::info FLW 962 "landing: [llength $landed] pin cells under their north and south pins"
+utl::info FLW 972 "landing: [llength $landed] pin cells under their north and south pins"
 
 # The other cells make way
 detailed_placement
