@@ -371,7 +371,7 @@ the flow and the post-route ECO. The measured outlines below are fixed from now 
 
 The die of the top is larger than the 262 x 220 um of the plan above, since the measured slice
 is larger than planned. The slice figures are from the flow at commit 5c00e27, the top's from
-its floorplan on the routed slice's views at commit c7b42bd.
+its floorplan on the routed slice's views at commit d829113.
 
 Pin edges
 ~~~~~~~~~

@@ -111,7 +111,7 @@ estimate.
      - 1,036 pin cells landed
    * - ``top_route.rst``, sign-off run
      - rob_top, stale slice abstract
-     - e75cb3b
+     - d829113
      - GDS and whole sign-off run
      - -88.7 (extracted, SS)
      - -5,292

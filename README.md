@@ -31,28 +31,28 @@ The figures below come from the runs and commits named in each row.
 | Random view mix on the returns | reported | 2.84 returns a cycle | bench `random`, 8489742 |
 | Testbench, RTL | every run passes | passes at both levels (13 and 15 items) | `bash .ci/run`, 286722b |
 | Landing checks | about 20 minutes | passed in 28 minutes in a clean clone, on a machine shared with a routing run | `bash .ci/run`, 286722b |
-| Coverage, lines and branches | at least 90% each | 98.6% and 98.6% in the slice | `runs/slice_signoff.rst`, e75cb3b |
-| Mutants | 26 of 30, 14 of 20 in control | 90% in the slice, passed at both levels | `runs/slice_signoff.rst`, e75cb3b |
+| Coverage, lines and branches | at least 90% each | 98.6% and 98.6% in the slice; passes at the top | `runs/slice_signoff.rst`, c7b42bd |
+| Mutants | 26 of 30, 14 of 20 in control | 90% in the slice; passed at both levels | `runs/slice_signoff.rst`, c7b42bd; `bash .ci/run`, 286722b |
 | Protocol models | no error, under 5 minutes each | 732,584 and 475,012 states, no error | `make model`, 9d40d27 |
-| Slice cells | 24,000 planned | 28,492 synthesized, 32,239 placed after the tree and routing | `runs/slice_signoff.rst`, e75cb3b |
+| Slice cells | 24,000 planned | 28,492 synthesized at 51 entries; 32,239 in the routed database | slice synthesis, 8489742; `runs/slice_signoff.rst`, c7b42bd |
 | Slice detailed route | no marker | 4 markers after 64 passes, at SRAM pins beside abutting SRAMs | `runs/slice_route.rst`, 5c00e27 |
-| Slice timing, extracted, every mode | setup and hold met at SS and FF | setup -17.7 ps at SS (18 endpoints), hold +4.4 ps at FF | `runs/slice_signoff.rst`, e75cb3b |
-| Slice slew | at most 0.32 ns | 19 pins over, worst 0.3295 ns at SS | `runs/slice_signoff.rst`, e75cb3b |
-| Slice clock tree | skew and port skew within sign-off | skew 44.6 ps, port skew 20.1 ps, slew 44.0 ps, 243 ps insertion at SS | `runs/slice_signoff.rst`, e75cb3b |
-| Slice DRC, LVS | no class of error beyond a stock block | none, LVS passes | `runs/slice_signoff.rst`, e75cb3b |
-| Slice static IR drop | 0.4% at virus power | 0.132% | `runs/slice_signoff.rst`, e75cb3b |
-| Slice power, workload at TT | reported | 11.13 mW, 7.07 mW of it in the SRAMs | `runs/slice_signoff.rst`, e75cb3b |
-| Slice utilization, outline | 56% +- 2, 3:2 | 59.4% after routing, 136.08 x 90.72 um | own script `outline`, e75cb3b |
-| SLVT share | at most 25% at each level | 0% in both final netlists | own script `slvt_share`, e75cb3b |
-| Scan shift, final netlists | every chain flushes | 4 of 4 slice chains and 20 of 20 top chains | own script `scan_shift`, e75cb3b |
-| MBIST on all 28 SRAMs, gate level | shown by simulation | final netlists pass; the planted fault sets fail bit 13 alone | own script `mbist_gatesim`, e75cb3b |
-| Four-state reset simulation | no control output unknown | RTL clean; on the final netlists 18 scan_out bits stay unknown, every control output of the specification is known | own script `reset_x`, e75cb3b |
-| Flat timing, both levels | met in every mode at SS and FF | provisional top: func setup -118.8 ps at SS, hold -97.0 ps | own script `flat_timing`, c4c77c1 |
+| Slice timing, extracted, every mode | setup and hold met at SS and FF | setup -17.7 ps at SS (18 endpoints), hold +4.4 ps at FF | `runs/slice_signoff.rst`, c7b42bd |
+| Slice slew | at most 0.32 ns | 19 pins over, worst 0.3295 ns at SS | `runs/slice_signoff.rst`, c7b42bd |
+| Slice clock tree | skew and port skew within sign-off | skew 44.6 ps, port skew 20.1 ps, slew 44.0 ps, 243 ps insertion at SS | `runs/slice_signoff.rst`, c7b42bd |
+| Slice DRC, LVS | no class of error beyond a stock block | none, LVS passes | `runs/slice_signoff.rst`, c7b42bd |
+| Slice static IR drop | 0.4% at virus power | 0.132% | `runs/slice_signoff.rst`, c7b42bd |
+| Slice power, workload at TT | reported | 11.13 mW, 7.07 mW of it in the SRAMs | `runs/slice_signoff.rst`, c7b42bd |
+| Slice utilization, outline | 56% +- 2, 3:2 | 59.4% after routing, 136.08 x 90.72 um | own script `outline`, d829113 |
+| SLVT share | at most 25% at each level | 0% in both final netlists | own script `slvt_share`, d829113 |
+| Scan shift, final netlists | every chain flushes | 4 of 4 slice chains and 20 of 20 top chains | own script `scan_shift`, d829113 |
+| MBIST on all 28 SRAMs, gate level | shown by simulation | final netlists pass; the planted fault sets fail bit 13 alone | own script `mbist_gatesim`, d829113 |
+| Four-state reset simulation | no control output unknown | RTL clean; on the final netlists 18 scan_out bits stay unknown, every control output of the specification is known | own script `reset_x`, d829113 |
+| Flat timing, both levels | met in every mode at SS and FF | provisional top: func setup -118.8 ps at SS, hold -97.0 ps | own script `flat_timing`, d829113 |
 | Top cells of its own | 16,000 planned | 15,949 (trial synthesis) | top RTL, 11d8df5 |
 | Top global route | no overflow | 0 after 11 iterations, the pin runs on straight M7 guides | `runs/top_route.rst`, 61efd54 |
-| Top detailed route | no marker | 304 markers, M6 steps of north pin runs near the die's edge (provisional top) | `runs/top_route.rst`, e75cb3b |
-| Top DRC, LVS | no class of error beyond a stock block | provisional top: 1,072 DRC markers along the stale slice edge, LVS not traced | `runs/top_route.rst`, c4c77c1 |
-| Top timing, every mode | setup and hold met at SS and FF | provisional top: setup -88.7 ps at SS, hold -35.2 ps | `runs/top_route.rst`, e75cb3b |
+| Top detailed route | no marker | 304 markers, M6 steps of north pin runs near the die's edge (provisional top) | `runs/top_route.rst`, d829113 |
+| Top DRC, LVS | no class of error beyond a stock block | provisional top: 1,072 DRC markers along the stale slice edge, LVS not traced | `runs/top_route.rst`, d829113 |
+| Top timing, every mode | setup and hold met at SS and FF | provisional top: setup -88.7 ps at SS, hold -35.2 ps | `runs/top_route.rst`, d829113 |
 | Top static IR drop | 2.0% at virus power | 1.51% grid-only estimate; the whole run stops on the locked macro power table | `runs/top_grid_ir.rst`, 314fd2d |
 
 The survivors of the first mutant run at the top (commit 14aa739) were a March engine held inactive, one stuck fail bit, the fail
