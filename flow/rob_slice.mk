@@ -19,7 +19,7 @@ ROB_SLICE_MACROS := fakeram7_128x64 fakeram7_256x34
 ROB_SLICE_LIBS := $(foreach m,$(ROB_SLICE_MACROS),$(ROB_SLICE_WORK)/lib/$(m).lib)
 
 .PHONY: slice-libs slice-synth slice-floorplan slice-place slice-cts slice-route slice-eco slice-final \
-        slice-abstract slice-check slice-early slice-ci
+        slice-abstract slice-check slice-early slice-ci slice-picture
 
 # MACRO VIEWS
 $(ROB_SLICE_LIBS) &: flow/common/macro_liberty.tcl
@@ -93,3 +93,11 @@ slice-ci: slice-synth
 	$(ROB_SLICE_FLOW) do-floorplan
 	$(ROB_SLICE_FLOW) do-place
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) slice-check slice-early ROB_SLICE_PLACED=3_place.odb
+
+# A picture of the routed slice for the run records
+ROB_SLICE_PICTURE_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/, asap7_tech_1x_201209.lef \
+  asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef $(addsuffix .lef,$(ROB_SLICE_MACROS)))
+
+slice-picture:
+	$(PYTHON_EXE) flow/common/route_picture.py $(ROB_SLICE_RESULTS)/6_final.def runs/rob_slice_route.png \
+	  $(ROB_SLICE_PICTURE_LEFS)

@@ -16,7 +16,7 @@ ROB_TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 ROB_TOP_LIBS := $(ROB_TOP_WORK)/lib/fakeram_256x64.lib
 
 .PHONY: top-libs top-synth top-floorplan top-place top-cts top-route top-final \
-        top-grid-ir top-sources top-timing top-early top-picture
+        top-grid-ir top-final-ir top-sources top-timing top-early top-picture top-route-picture
 
 # MACRO VIEWS
 $(ROB_TOP_LIBS): flow/common/macro_liberty.tcl
@@ -52,6 +52,14 @@ top-grid-ir: $(ROB_TOP_LIBS)
 	$(ROB_TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/rob_top/grid_ir.tcl RUN_LOG_NAME_STEM=grid_ir \
 	  GRID_IR_DB=$(ROB_TOP_RESULTS)/2_floorplan.odb GRID_IR_DIR=$(ROB_TOP_WORK)/grid_ir
 
+# The same estimate on the routed top, with the top's current on its placed cells. The voltage
+# tables stand in for sign-off's until its ir check runs on the top.
+ROB_TOP_FINAL_IR_DB ?= $(ROB_TOP_RESULTS)/6_final.odb
+
+top-final-ir: $(ROB_TOP_LIBS)
+	$(ROB_TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/rob_top/final_ir.tcl RUN_LOG_NAME_STEM=final_ir \
+	  FINAL_IR_DB=$(abspath $(ROB_TOP_FINAL_IR_DB)) FINAL_IR_DIR=$(ROB_TOP_WORK)/final_ir
+
 # The bumps as sign-off's supply sources, rewritten into the sign-off configuration
 top-sources:
 	$(ROB_TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/rob_top/sources.tcl RUN_LOG_NAME_STEM=sources \
@@ -83,3 +91,7 @@ top-picture:
 	echo "write_def $(ROB_TOP_WORK)/picture.def" >> $(ROB_TOP_WORK)/picture_def.tcl
 	openroad -no_init -no_splash -exit $(ROB_TOP_WORK)/picture_def.tcl > /dev/null
 	$(PYTHON_EXE) flow/rob_top/picture.py $(ROB_TOP_WORK)/picture.def runs/rob_top_place.png $(ROB_TOP_PICTURE_LEFS)
+
+top-route-picture:
+	$(PYTHON_EXE) flow/common/route_picture.py $(ROB_TOP_RESULTS)/6_final.def runs/rob_top_route.png \
+	  $(ROB_TOP_PICTURE_LEFS)

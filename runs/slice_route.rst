@@ -123,3 +123,41 @@ on M4 comes within spacing of the neighbour's outline. The router cannot move ei
 it runs all 64 passes on them. The fix for the next floorplan is a gap of a few M4 tracks
 between the stacked macros, which the core's height allows. It was not made in this run, since it
 changes every stage.
+
+
+Gap between stacked SRAMs
+-------------------------
+
+``flow/rob_slice/macro_place.tcl`` now leaves four M4 tracks (0.192 um) between the macros of a
+column, and the repair steps overfix slew by 10% (``SLEW_MARGIN``), since the 19 slew misses at
+sign-off were 3% over the limit on nets that the flow's estimate passed. The slice was run again
+from the synthesized netlist of the full route to global routing (work folder ``rob_slice_g``, 3
+threads)::
+
+   g_bank\[1\].u_sram.u_macro MY 584 24336 17304 45936     (was 24144)
+   g_field\[0\].u_sram.u_macro MY 550 46128 9480 88128     (was 45936)
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, global route
+     - full route (5c00e27)
+     - gap (this run)
+   * - hold buffers after the tree
+     - 1,731
+     - 876
+   * - setup after the post-route repair (estimate)
+     - -12.3 ps, repair stuck on flag-group clock-gate enables
+     - +0.3 ps
+   * - overflow
+     - 0
+     - 0
+   * - design area
+     - 7,191 um2, 59%
+     - 7,167 um2, 59%
+
+The lower hold count and the met setup come from a different placement (the macro rows moved by
+0.19 um, so every later step differs), not from the gap itself. The detailed route of this
+floorplan was not run in this session: at about four hours on 10 threads it did not fit beside
+the top's route. So the router markers at the SRAM pins are expected to go, but that is not shown
+yet.

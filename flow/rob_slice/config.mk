@@ -75,6 +75,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 8
 export SETUP_SLACK_MARGIN = 0
 
+# Extracted slew came out up to 3% over the 320 ps limit on nets that the estimate passed
+export SLEW_MARGIN = 10
+
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(ROB_SLICE)/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(ROB_COMMON)/supply_connect.tcl

@@ -75,10 +75,15 @@ proc place_at {inst x y orientation} {
 
 # COLUMNS
 # Each column is centered on the core's height, so the gaps above and below it stay inside
-# the keep-out and no short rows are left beside a macro
+# the keep-out and no short rows are left beside a macro. Stacked macros stand four M4 tracks
+# apart: abutted, the wire leaving the lowest pin of the upper one broke M4 spacing to the
+# lower one's obstruction, which no router pass could mend.
 proc place_column {macros side} {
-  set core [[ord::get_db_block] getCoreArea]
-  set height 0
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set m4_tracks [[$block findTrackGrid [[[ord::get_db] getTech] findLayer M4]] getGridY]
+  set gap [expr {4 * ([lindex $m4_tracks 1] - [lindex $m4_tracks 0])}]
+  set height [expr {([llength $macros] - 1) * $gap}]
   foreach macro $macros {
     incr height [[$macro getMaster] getHeight]
   }
@@ -92,7 +97,7 @@ proc place_column {macros side} {
     } else {
       place_at $macro [expr {[$core xMax] - [[$macro getMaster] getWidth]}] $y R0
     }
-    set y [expr {[lindex [$macro getLocation] 1] + [[$macro getMaster] getHeight]}]
+    set y [expr {[lindex [$macro getLocation] 1] + [[$macro getMaster] getHeight] + $gap}]
   }
 }
 
