@@ -40,7 +40,7 @@ OWN_IDEAL_CLOCKS ?= $(if $(filter 1_% 2_% 3_%,$(OWN_STAGE)),1,0)
 OWN_CHECKS := own-outline own-slvt-share own-scan-shift own-reset-x own-mbist own-flat-timing own-clock-tree \
               own-ir-clock-buffers
 
-.PHONY: own-checks own-estimate $(OWN_CHECKS)
+.PHONY: own-checks own-estimate own-ir-clock-buffers-estimate $(OWN_CHECKS)
 
 # Every check runs, and the target fails when any of them failed
 own-checks:
@@ -136,3 +136,11 @@ own-ir-clock-buffers:
 	$(OWN_PYTHON) scripts/signoff/ir_clock_buffers.py --db $(OWN_TOP_DB) --voltages $(OWN_TOP_SIGNOFF)/ir \
 	  --limit 1.3 --label rob_top || status=1; \
 	exit $$status
+
+# The top's drop at clock cells from the voltage tables of make top-final-ir, an estimated current
+# map, while sign-off's ir check cannot run on the top
+OWN_TOP_IR_ESTIMATE ?= build/rob_top/final_ir
+
+own-ir-clock-buffers-estimate:
+	$(OWN_PYTHON) scripts/signoff/ir_clock_buffers.py --db $(OWN_TOP_DB) --voltages $(OWN_TOP_IR_ESTIMATE) \
+	  --limit 1.3 --label "rob_top (estimated current map)"
