@@ -167,4 +167,102 @@ mirrored slices off their places, and every figure of this run is provisional.
 
 The top was synthesized and placed again on the routed slice's views (``make top-synth``
 through ``top-route``), which gives a die of 282.15 x 233.55 um. Its global route ended with no
-overflow, and its detailed route had not finished when this record was written.
+overflow.
+
+
+Top on the routed slice's views
+-------------------------------
+
+That global route (flow at commit d829113) was routed on 12 threads, finished, streamed to GDS
+and taken through a whole ``signoff run`` (command 1.6d)::
+
+   pass        1       2      3     4    5 to 20   21 to 64
+   markers  16,043   3,524  3,217   592  460 to 411  408 to 394
+   minutes      23      23      8     4   1 to 2 each
+
+With the right slice master, macros, DRC (no class beyond a stock block, on the deck's 140
+sampled windows) and most of LVS now pass. The router leaves the same pattern as before. Of the
+394 markers, 365 lie within 3.5 um of the north edge: M6 shorts where a north pin run steps one
+or two M7 tracks sideways at y 229.6 to 230.8 um, on M6 that belongs to the slice below. The
+routed ``sr0_data[0]`` shows it::
+
+   NEW M7 ( 86032 230800 ) ( * 233236 0 )      pin track, from the pin down to y 230.80
+   NEW M6 ( 85968 230800 ) ( 86032 * )          one track west, over the slice
+   NEW M7 ( 85968 140560 ) ( * 230800 )         down to the pin cell in the spine
+
+The pin cell's input sits 64 nm west of the pin's track. The run takes the cell's track for its
+whole length and makes up the difference next to the pin, where only M7 is free. Of the 324 north
+pin nets, 132 have markers. Alignment alone does not decide it: 4 of 23 nets whose cell pin lies
+within 27 nm of the pin's centre have markers too, against 70 of 108 between 27 and 200 nm and 45
+of 193 beyond. At the south edge the router reports 23 markers and sign-off's run of its checker
+39 V6 cut-spacing markers, all at y 0.4 um under the south pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Top on the routed slice (d829113 flow)
+   * - bench, coverage (98.9% lines, 95.3% branches), mutants (93.3%, 95.0% in control), design,
+       size, structure, equivalence, RTL, crossings, SDC, constraints, exceptions, gate-level
+       simulation, placement, grid, parasitics, corners, goals
+     - pass
+   * - macros, DRC
+     - pass; their pending rows are removed
+   * - routing
+     - 394 router markers: 351 M6 shorts, 39 V6 cut spacing, 4 others; 108 shorts in the trace
+   * - LVS
+     - 2 shorts, VDD and VSS to pin nets through the M6 steps
+   * - slack
+     - setup -136.8 ps at SS in func and mbist (158 endpoints, an INVx1 on 31 fF from a
+       ``u_attr`` waiting flag to a ``u_blend_xbar`` head clock-gate enable); hold -44.9 ps at SS
+       and -39.7 ps at FF on the shader-return inputs; shift setup +698 ps
+   * - clocks
+     - port skew 51.4 ps against 50 ps (9 of 1,566 port registers); clock slew 196.7 ps at TT on
+       5 MBIST march pins
+   * - electrical
+     - 25 slew misses at SS, worst 0.5008 ns; 5 scan ports meet logic with no buffer
+   * - power, IR
+     - stop on the locked macro power table (tool: row)
+
+Setup and slew misses are on nets that the tree-stage repair sized with placement parasitics.
+The top skips the incremental repair after global routing, since it would route the pin runs
+again without their guides, so nothing repaired them afterwards. The hold misses are input paths
+of one buffer from a shader-return pin to its ``u_return_xbar`` register: the input budget refers
+to a register whose clock arrives 119 ps before the capturing register's.
+
+Stand-in IR drop. ``make top-final-ir`` runs the grid-only analysis on this routed top, with the
+same 130 mW current map spread over the placed cells by area, and writes voltage tables for the
+clock-cell check::
+
+   VDD worst drop 10.52 mV (1.50% of 0.7 V) at u_slice2/VDD M1 68.0400 46.0830
+   VSS worst drop 10.56 mV (1.51% of 0.7 V) at u_slice1/VSS M1 214.1040 187.0830
+   ir_clock_buffers rob_top (estimated current map): PASS worst drop at a clock cell 0.512% of 0.7 V, limit 1.3%
+
+The solver leaves an offset with no current as well, so the drop is the difference of a loaded
+and an idle solution. The current map is the estimate, not the workload's.
+
+
+Pin cells under their pin tracks
+--------------------------------
+
+``flow/rob_top/pin_landing.tcl`` now places each pin cell so that its own pin, not its middle,
+stands under the pin's M7 track, and a row further from the spine's edge costs as much as 50 nm
+of sideways shift. In the same top (from the tree stage on, work folder ``rob_top_h``, 8
+threads) 1,025 of the 1,036 pin cells land within 27 nm of their pin's centre, against 23 of the
+324 north ones before::
+
+   pass        1       2      3     4    5 to 20    21 to 64
+   markers  15,606   3,486  2,850   508  400 to 346  350 to 324
+
+Global routing again ended with no overflow (12 iterations). The route leaves 324 markers
+against 394: 305 within 3.5 um of the north edge, 16 at the south edge and 3 elsewhere. The
+stepping runs are now mostly aligned ones (80 of the 94 north nets with markers), and every
+one of them steps exactly one track east beside its pin, then runs down to the spine on that
+track::
+
+   NEW M7 ( 91408 230800 ) ( * 233236 0 )      sr0_data[12], pin track
+   NEW M6 ( 91408 230800 ) ( 91472 * )          one track east, over the slice
+   NEW M7 ( 91472 140624 ) ( * 230800 )         down to the pin cell
+
+So the cell's offset was only part of the cause. Why the long run takes the track east of an
+aligned pin cell was not found. This top was routed and streamed, but not signed off.

@@ -43,9 +43,15 @@ foreach edge {north south} {
     if {[llength $iterms] != 1} {
       utl::error FLW 970 "landing: [$bterm getName] drives or is driven by [llength $iterms] cells, not one"
     }
-    set inst [[lindex $iterms 0] getInst]
+    set iterm [lindex $iterms 0]
+    set inst [$iterm getInst]
     set center [expr {([$box xMin] + [$box xMax]) / 2}]
-    lappend cells [list $center $inst]
+
+    # The cell's own pin, not its middle, goes under the pin's M7 track
+    $inst setOrient R0
+    set cell_pin [$iterm getBBox]
+    set offset [expr {([$cell_pin xMin] + [$cell_pin xMax]) / 2 - [lindex [$inst getLocation] 0]}]
+    lappend cells [list $center $inst $offset]
   }
 
   # Row segments within the landing depth, nearest the spine's edge first
@@ -60,19 +66,21 @@ foreach edge {north south} {
   }
   set ends [lrepeat [llength $rows] -1]
 
-  # Each cell takes the nearest free place, a row further in counting as one more micrometre
+  # Each cell takes the nearest free place, where a row further in costs as much as 50 nm of
+  # sideways shift. A cell beside its pin's track made the router step the run sideways on M6
+  # just inside the die's edge, over the slice, where M6 is the slice's own.
   set shifts {}
   foreach entry [lsort -integer -index 0 $cells] {
-    lassign $entry center inst
+    lassign $entry center inst offset
     set width [[$inst getMaster] getWidth]
-    set wanted [expr {round(($center - $width / 2.0) / $site) * $site}]
+    set wanted [expr {round(($center - $offset) / double($site)) * $site}]
     set best {}
     foreach segment $rows index [lsearch -all $rows *] {
       lassign $segment y left right orientation
       set low [expr {max($left, [lindex $ends $index])}]
       if {$low + $width > $right} continue
       set x [expr {min(max($wanted, $low), $right - $width)}]
-      set cost [expr {abs($x - $wanted) + abs($y - [lindex $rows 0 0]) / $row * $dbu}]
+      set cost [expr {20 * abs($x - $wanted) + abs($y - [lindex $rows 0 0]) / $row * $dbu}]
       if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $index $x $y $orientation] }
     }
     if {$best eq ""} {
