@@ -15,7 +15,7 @@ ROB_TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 ROB_TOP_LIBS := $(ROB_TOP_WORK)/lib/fakeram_256x64.lib
 
-.PHONY: top-libs top-synth top-floorplan top-place top-cts top-route top-final \
+.PHONY: top-libs top-synth top-floorplan top-place top-cts top-route top-eco top-final \
         top-grid-ir top-final-ir top-sources top-timing top-early top-picture top-route-picture
 
 # MACRO VIEWS
@@ -41,6 +41,16 @@ top-cts: $(ROB_TOP_LIBS)
 
 top-route: $(ROB_TOP_LIBS)
 	$(ROB_TOP_FLOW) do-route
+
+# Repair on the routed database, which it replaces as 5_route.odb. The pin runs keep their wires,
+# and the router stops after ten passes, since the markers that the top's route leaves do not
+# clear in later passes.
+top-eco: $(ROB_TOP_LIBS)
+	$(ROB_TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_extract \
+	  ECO_STEP=extract
+	$(ROB_TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	  ECO_STEP=repair PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/rob_top/eco_global_route.tcl \
+	  DETAILED_ROUTE_END_ITERATION=10
 
 top-final: $(ROB_TOP_LIBS)
 	$(ROB_TOP_FLOW) do-finish

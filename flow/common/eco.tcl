@@ -119,7 +119,7 @@ set_dont_use $delay_cells
 
 # LEGALIZATION OF NEW AND RESIZED CELLS
 set locked {}
-set placed 0
+set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] ne "PLACED"} {
@@ -130,7 +130,7 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   } else {
-    incr placed
+    lappend changed $inst
   }
 }
 set_placement_padding -global \
@@ -142,10 +142,53 @@ foreach inst $locked {
 }
 check_placement -verbose
 
+# NEIGHBOURS OF NEW AND MOVED CELLS
+# A new cell can take the access points of an old neighbour's pins, and the router then stops with
+# DRT-1231 on a net that the ECO did not touch. Every net on a cell within a micrometre of a new or
+# moved cell, in its row or the rows beside it, is routed again.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set bin [expr {5 * [$block getDbUnitsPerMicron]}]
+set margin [$block getDbUnitsPerMicron]
+set bins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  dict lappend bins [list [expr {[$box yMin] / $row_height}] [expr {[$box xMin] / $bin}]] $inst
+}
+set neighbour_nets {}
+foreach inst $changed {
+  set box [$inst getBBox]
+  set row [expr {[$box yMin] / $row_height}]
+  set column [expr {[$box xMin] / $bin}]
+  foreach near_row [list [expr {$row - 1}] $row [expr {$row + 1}]] {
+    foreach near_column [list [expr {$column - 1}] $column [expr {$column + 1}]] {
+      if {![dict exists $bins [list $near_row $near_column]]} {
+        continue
+      }
+      foreach other [dict get $bins [list $near_row $near_column]] {
+        set other_box [$other getBBox]
+        if {[$other_box xMax] < [$box xMin] - $margin || [$other_box xMin] > [$box xMax] + $margin} {
+          continue
+        }
+        foreach iterm [$other getITerms] {
+          set net [$iterm getNet]
+          if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net isDoNotTouch]} {
+            continue
+          }
+          dict set neighbour_nets [$net getName] 1
+        }
+      }
+    }
+  }
+}
+
 # REROUTE OF CHANGED NETS
 set rerouted 0
 dict for {name entries} [net_pins $block] {
-  if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $entries} {
+  if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $entries
+      && ![dict exists $neighbour_nets $name]} {
     continue
   }
   set wire [[$block findNet $name] getWire]
@@ -154,7 +197,7 @@ dict for {name entries} [net_pins $block] {
     incr rerouted
   }
 }
-utl::info FLW 987 "eco: $placed new or resized cells legalized, wires of $rerouted nets removed"
+utl::info FLW 987 "eco: [llength $changed] new or resized cells legalized, wires of $rerouted nets removed"
 
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
@@ -204,9 +247,11 @@ foreach key {setup_wns setup_tns hold_wns hold_tns slew_pins worst_slew markers}
 }
 
 # CHECKS
+# The stage must leave every figure as it found it or better. A routed database that still has
+# router markers keeps them open at sign-off, and the ECO may not add any.
 set failures {}
-if {[dict get $after markers] > 0} {
-  lappend failures "[dict get $after markers] router markers"
+if {[dict get $after markers] > [dict get $before markers]} {
+  lappend failures "router markers rose from [dict get $before markers] to [dict get $after markers]"
 }
 foreach key {setup_wns setup_tns hold_wns hold_tns} {
   if {[dict get $after $key] < [dict get $before $key]} {
