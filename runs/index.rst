@@ -119,6 +119,46 @@ estimate.
      - 304 router markers
      - LVS and macros fail on the stale slice master
      - 28,049 cells, die 280.53 x 232.47 um
+   * - ``top_route.rst``, top on the routed slice's views
+     - rob_top
+     - d829113
+     - GDS and whole sign-off run
+     - -136.8 (extracted, SS)
+     - -3,938
+     - -44.9 at SS, -39.7 at FF
+     - 394 router markers
+     - DRC passes; LVS 2 shorts
+     - 27,026 cells, die 282.15 x 233.55 um
+   * - ``top_route.rst``, pin cells under their pin tracks
+     - rob_top
+     - 8f785c2
+     - GDS, sign-off not recorded
+     - not extracted
+     -
+     -
+     - 324 router markers
+     - not run
+     - 1,025 of 1,036 pin cells within 27 nm of their pin
+   * - ``top_route.rst``, post-route ECO
+     - rob_top
+     - 935a963
+     - repair done, detailed route stopped (DRT-1231)
+     - repaired but for ``test_mode`` (flow constraints)
+     -
+     - 602 hold buffers added
+     -
+     -
+     - no database written
+   * - ``slice_route.rst``, gap between stacked SRAMs
+     - rob_slice
+     - 2d30353
+     - global route
+     - +0.3 after the post-route repair (estimate)
+     - 0
+     - met after 876 hold buffers
+     - 0
+     - not run
+     - 7,167 um2, 59%
    * - ``top_grid_ir.rst``
      - rob_top
      - 314fd2d

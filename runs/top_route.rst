@@ -266,3 +266,35 @@ track::
 
 So the cell's offset was only part of the cause. Why the long run takes the track east of an
 aligned pin cell was not found. This top was routed and streamed, but not signed off.
+
+
+Post-route ECO on the top
+-------------------------
+
+``make top-eco`` runs ``flow/common/eco.tcl`` on the routed top with the top's own global-route
+settings (``flow/rob_top/eco_global_route.tcl``), which hold the north and south pin nets and
+their cells as routed. It was tried on a copy of the signed-off top (work folder ``rob_top_e``,
+6 threads). The repair, with the parasitics extracted from the routed database, went as
+follows::
+
+   [INFO RSZ-0034] Found 39 slew violations.
+   [INFO RSZ-0038] Inserted 28 buffers in 38 nets.
+   [INFO RSZ-0094] Found 81 endpoints with setup violations.
+   final | ... | -131.804 | ... | 5 | u_slice0/test_mode
+   [INFO RSZ-0046] Found 844 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 602 hold buffers.
+
+Setup was repaired on every endpoint but the five behind ``test_mode``, which the flow leaves
+free and every sign-off mode holds constant. The incremental detailed route then stopped
+twice::
+
+   [ERROR DRT-1231] Pin u_return_xbar.g_port\[1\].g_entry\[0\].stored\[74\]$_DFF_P_/SI does not have access point
+   [ERROR DRT-1231] Pin u_return_xbar.g_slice\[3\].output_data\[46\]$_DFF_P_/SE does not have access point
+
+Both pins belong to cells that the ECO did not change. After the first stop the stage was
+changed to remove the wires of every net on a cell within 1 um of a new or moved cell (8,147
+nets instead of 769), and the router then stopped on another pin. The next step is to remove
+the wires of the nets that the router names and run it again, or to route every signal net
+again on the existing guides. The stage also no longer requires a database without router
+markers, only no more markers than it was given. No ECO result was written, so the top's
+figures above are from the routed database without it.
