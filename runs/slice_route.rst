@@ -161,3 +161,25 @@ The lower hold count and the met setup come from a different placement (the macr
 floorplan was not run in this session: at about four hours on 10 threads it did not fit beside
 the top's route. So the router markers at the SRAM pins are expected to go, but that is not shown
 yet.
+
+
+Post-route ECO
+--------------
+
+``flow/common/eco.tcl`` (commit 935a963) was run on a copy of the full route (work folder
+``rob_slice_x``, 6 threads, router stopped after ten passes). With the parasitics extracted from
+the routed database the repair reached::
+
+   [INFO RSZ-0094] Found 18 endpoints with setup violations.
+   final | 0 | 10 | 0 | 0 | 0 | +0.0% | 1.624 | 0.0 | 0.0 | 0 | u_return.g_flag_group\[36\].u_flag_gate.u_icg/ENA
+   [INFO RSZ-0032] Inserted 33 hold buffers.
+   [INFO FLW-0987] eco: 45 new or resized cells legalized, wires of 1164 nets removed
+
+The 19 slew misses were not seen by ``repair_design``, which found one, since it estimates its
+own parasitics (EST-0027) instead of reading the extracted ones. The incremental route then
+stopped as the top's did::
+
+   [ERROR DRT-1231] Pin u_head.g_bank\[0\].color\[60\]$_DFF_P_/SE does not have access point
+
+So the ECO stage has not completed on either level, and the slice's figures stay those of the
+routed database without it.
