@@ -132,13 +132,13 @@ estimate.
    * - ``top_route.rst``, pin cells under their pin tracks
      - rob_top
      - 8f785c2
-     - GDS, sign-off not recorded
-     - not extracted
-     -
-     -
+     - GDS and whole sign-off run
+     - -136.9 (extracted, SS)
+     - -2,076
+     - -26.9 at SS, -29.4 at FF
      - 324 router markers
-     - not run
-     - 1,025 of 1,036 pin cells within 27 nm of their pin
+     - DRC passes; LVS 2 shorts
+     - 27,026 cells; 1,025 of 1,036 pin cells within 27 nm of their pin
    * - ``top_route.rst``, post-route ECO
      - rob_top
      - 935a963

@@ -265,7 +265,47 @@ track::
    NEW M7 ( 91472 140624 ) ( * 230800 )         down to the pin cell
 
 So the cell's offset was only part of the cause. Why the long run takes the track east of an
-aligned pin cell was not found. This top was routed and streamed, but not signed off.
+aligned pin cell was not found.
+
+This top was finished, streamed and taken through a whole ``signoff run`` as well (verdict
+SIGNOFF OPEN, 21 checks passed, every failure under a pending row). Against the top before it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - d829113 flow
+     - pin cells under their tracks (8f785c2)
+   * - routing
+     - 394 markers: 351 M6 shorts, 39 V6
+     - 324 markers: 241 M6 shorts, 82 V6, 1 M7
+   * - LVS
+     - 2 shorts
+     - 2 shorts
+   * - setup at SS
+     - -136.8 ps, 158 endpoints
+     - -136.9 ps, 75 endpoints (``u_attr`` read pointer to ``u_blend_xbar`` output data)
+   * - hold
+     - -44.9 ps at SS, -39.7 ps at FF
+     - -26.9 ps at SS (shader-return inputs), -29.4 ps at FF (MBIST writes into the attribute
+       SRAMs)
+   * - port skew
+     - 51.4 ps, 9 port registers over
+     - passes
+   * - clock slew at TT
+     - 196.7 ps on 5 MBIST march pins
+     - 284.4 ps on 6 MBIST march pins
+   * - slew at SS
+     - 25 pins, worst 0.5008 ns
+     - 89 pins, worst 0.5103 ns
+   * - macros, DRC, function, equivalence, crossings, grid, coverage, mutants
+     - pass
+     - pass
+
+The south V6 markers doubled while the north shorts fell by a third. Both tops share their
+placement and tree and differ only in where the pin cells stand, so the changes in slack and slew
+come from that and from the routes. Neither
+top got any repair after the tree.
 
 
 Post-route ECO on the top

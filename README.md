@@ -14,18 +14,18 @@ The design is **not signed off**. The RTL is frozen at commit 8489742 (`doc/spec
 Both levels are routed, streamed to GDS and have a whole `signoff run` in every mode. In the
 slice (`runs/slice_signoff.rst`), DRC, LVS, function, equivalence, clocks, grid and IR drop
 pass, and setup (-17.7 ps at SS), 19 slew misses and four router markers at SRAM pins stay open.
-The top was built on the routed slice's views (flow at d829113, `runs/top_route.rst`). Its
-macros, DRC, function, equivalence, crossings and grid pass, and its open items are 394 router
-markers (north pin runs stepping one M7 track sideways just inside the die's edge), two LVS
-shorts from those steps, setup -136.8 ps and hold -44.9 ps at SS, port skew, clock slew at the
-MBIST tables and 25 slew misses. The command cannot give the top a power or IR figure (its run
-stops on the locked macro power table, a `tool:` row in `signoff/pending`), so a stand-in IR
-run on the routed top gives 1.51% against the 2.0% share.
+The top is built on the routed slice's views (flow at 8f785c2, `runs/top_route.rst`). Its
+macros, DRC, function, equivalence, crossings, grid and port skew pass. Open are 324 router
+markers (north pin runs stepping one M7 track sideways just inside the die's edge, and V6
+spacing under the south pins), two LVS shorts from those steps, setup -136.9 ps and hold
+-29.4 ps, clock slew at the MBIST tables and 89 slew misses. No repair has run on the top
+after its clock tree: the post-route ECO stage stops on a router error (DRT-1231) at both
+levels. The command cannot give the top a power or IR figure (its run stops on the locked
+macro power table, a `tool:` row in `signoff/pending`), so a stand-in IR run on the routed top
+gives 1.51% against the 2.0% share.
 
-Two flow changes are newer than those runs. A four-track gap between stacked slice SRAMs
-(commit 2d30353) is shown only up to global routing. Pin cells placed under their pin tracks
-(commit 8f785c2) took the top's router markers from 394 to 324 on a top that was routed but not
-signed off. Every open item stands in `signoff/pending`.
+A four-track gap between stacked slice SRAMs (commit 2d30353) is newer than the slice's route
+and is shown only up to global routing. Every open item stands in `signoff/pending`.
 The figures below come from the runs and commits named in each row.
 
 ## Targets and results
@@ -37,8 +37,8 @@ The figures below come from the runs and commits named in each row.
 | Random view mix on the returns | reported | 2.84 returns a cycle | bench `random`, 8489742 |
 | Testbench, RTL | every run passes | passes at both levels (13 and 15 items) | `bash .ci/run`, 286722b |
 | Landing checks | about 20 minutes | passed in 28 minutes in a clean clone, on a machine shared with a routing run | `bash .ci/run`, 286722b |
-| Coverage, lines and branches | at least 90% each | 98.6% and 98.6% in the slice; 98.9% and 95.3% at the top | `runs/slice_signoff.rst`, c7b42bd; `runs/top_route.rst`, d829113 |
-| Mutants | 26 of 30, 14 of 20 in control | 90% in the slice; 93.3% at the top, 95.0% in control | `runs/slice_signoff.rst`, c7b42bd; `runs/top_route.rst`, d829113 |
+| Coverage, lines and branches | at least 90% each | 98.6% and 98.6% in the slice; 98.9% and 95.3% at the top | `runs/slice_signoff.rst`, c7b42bd; `runs/top_route.rst`, 8f785c2 |
+| Mutants | 26 of 30, 14 of 20 in control | 90% in the slice; 93.3% at the top, 95.0% in control | `runs/slice_signoff.rst`, c7b42bd; `runs/top_route.rst`, 8f785c2 |
 | Protocol models | no error, under 5 minutes each | 732,584 and 475,012 states, no error | `make model`, 9d40d27 |
 | Slice cells | 24,000 planned | 28,492 synthesized at 51 entries; 32,239 in the routed database | slice synthesis, 8489742; `runs/slice_signoff.rst`, c7b42bd |
 | Slice detailed route | no marker | 4 markers after 64 passes, at SRAM pins beside abutting SRAMs | `runs/slice_route.rst`, 5c00e27 |
@@ -56,12 +56,12 @@ The figures below come from the runs and commits named in each row.
 | Flat timing, both levels | met in every mode at SS and FF | func setup -137.8 ps at SS; hold -136.6 ps at SS and -89.1 ps at FF, on input budgets that name a register inside a slice | own script `flat_timing`, top flow d829113 |
 | Top cells of its own | 16,000 planned | 15,949 (trial synthesis) | top RTL, 11d8df5 |
 | Top global route | no overflow | 0 after 11 iterations, the pin runs on straight M7 guides | `runs/top_route.rst`, 61efd54 |
-| Top detailed route | no marker | 394 markers, M6 steps of north pin runs beside the die's edge; 324 with pin cells under their tracks (not signed off) | `runs/top_route.rst`, d829113 and 8f785c2 |
-| Top DRC, LVS | no class of error beyond a stock block | DRC passes; LVS finds 2 shorts, VDD and VSS to pin nets through the M6 steps | `runs/top_route.rst`, d829113 |
-| Top timing, every mode | setup and hold met at SS and FF | setup -136.8 ps at SS (158 endpoints), hold -44.9 ps at SS and -39.7 ps at FF on the shader-return inputs | `runs/top_route.rst`, d829113 |
+| Top detailed route | no marker | 324 markers, M6 steps of north pin runs beside the die's edge and V6 spacing under the south pins (394 before the pin cells stood under their tracks) | `runs/top_route.rst`, 8f785c2 |
+| Top DRC, LVS | no class of error beyond a stock block | DRC passes; LVS finds 2 shorts, VDD and VSS to pin nets through the M6 steps | `runs/top_route.rst`, 8f785c2 |
+| Top timing, every mode | setup and hold met at SS and FF | setup -136.9 ps at SS (75 endpoints); hold -26.9 ps at SS on the shader-return inputs and -29.4 ps at FF on MBIST writes | `runs/top_route.rst`, 8f785c2 |
 | Top static IR drop | 2.0% at virus power | 1.51% in the stand-in run on the routed top (estimated 130 mW current map); the command stops on the locked macro power table | `runs/top_route.rst`, d829113 |
-| Top clock tree | skew and port skew within sign-off | port skew 51.4 ps against 50 ps; clock slew 196.7 ps at TT on 5 MBIST march pins | `runs/top_route.rst`, d829113 |
-| Top slew | at most 0.32 ns | 25 pins over, worst 0.5008 ns at SS | `runs/top_route.rst`, d829113 |
+| Top clock tree | skew and port skew within sign-off | skew and port skew pass; clock slew 284.4 ps at TT on 6 MBIST march pins against 60 ps | `runs/top_route.rst`, 8f785c2 |
+| Top slew | at most 0.32 ns | 89 pins over, worst 0.5103 ns at SS | `runs/top_route.rst`, 8f785c2 |
 | IR drop at clock cells | 1.3% top, 0.3% slice | slice 0.132%; top 0.512% in the stand-in run | own scripts `ir_clock_buffers`, c7b42bd and d829113 |
 | Flat clock tree | skew 50 ps, insertion 450 ps | slice alone 44.6 ps and 283.2 ps; flat 180.7 ps and 696.8 ps at SS | own script `clock_tree`, top flow d829113 |
 
