@@ -49,21 +49,21 @@ The figures below come from the runs and commits named in each row.
 | Slice static IR drop | 0.4% at virus power | 0.132% | `runs/slice_signoff.rst`, c7b42bd |
 | Slice power, workload at TT | reported | 11.13 mW, 7.07 mW of it in the SRAMs | `runs/slice_signoff.rst`, c7b42bd |
 | Slice utilization, outline | 56% +- 2, 3:2 | 59.4% after routing, 136.08 x 90.72 um | own script `outline`, d829113 |
-| SLVT share | at most 25% at each level | 0% in both final netlists | own script `slvt_share`, d829113 |
-| Scan shift, final netlists | every chain flushes | 4 of 4 slice chains and 20 of 20 top chains | own script `scan_shift`, d829113 |
-| MBIST on all 28 SRAMs, gate level | shown by simulation | final netlists pass; the planted fault sets fail bit 13 alone | own script `mbist_gatesim`, d829113 |
-| Four-state reset simulation | no control output unknown | RTL clean; on the final netlists 18 scan_out bits stay unknown, every control output of the specification is known | own script `reset_x`, d829113 |
-| Flat timing, both levels | met in every mode at SS and FF | func setup -137.8 ps at SS; hold -136.6 ps at SS and -89.1 ps at FF, on input budgets that name a register inside a slice | own script `flat_timing`, top flow d829113 |
+| SLVT share | at most 25% at each level | 0% in both final netlists | own script `slvt_share`, top flow 8f785c2 |
+| Scan shift, final netlists | every chain flushes | 4 of 4 slice chains and 20 of 20 top chains | own script `scan_shift`, top flow 8f785c2 |
+| MBIST on all 28 SRAMs, gate level | shown by simulation | final netlists pass; the planted fault sets fail bit 13 alone | own script `mbist_gatesim`, top flow 8f785c2 |
+| Four-state reset simulation | no control output unknown | RTL clean; on the final netlists 18 scan_out bits stay unknown, every control output of the specification is known | own script `reset_x`, top flow 8f785c2 |
+| Flat timing, both levels | met in every mode at SS and FF | func setup -137.8 ps at SS; hold -109.9 ps at SS and -65.8 ps at FF, on input budgets that name a register inside a slice | own script `flat_timing`, top flow 8f785c2 |
 | Top cells of its own | 16,000 planned | 15,949 (trial synthesis) | top RTL, 11d8df5 |
 | Top global route | no overflow | 0 after 11 iterations, the pin runs on straight M7 guides | `runs/top_route.rst`, 61efd54 |
 | Top detailed route | no marker | 324 markers, M6 steps of north pin runs beside the die's edge and V6 spacing under the south pins (394 before the pin cells stood under their tracks) | `runs/top_route.rst`, 8f785c2 |
 | Top DRC, LVS | no class of error beyond a stock block | DRC passes; LVS finds 2 shorts, VDD and VSS to pin nets through the M6 steps | `runs/top_route.rst`, 8f785c2 |
 | Top timing, every mode | setup and hold met at SS and FF | setup -136.9 ps at SS (75 endpoints); hold -26.9 ps at SS on the shader-return inputs and -29.4 ps at FF on MBIST writes | `runs/top_route.rst`, 8f785c2 |
-| Top static IR drop | 2.0% at virus power | 1.51% in the stand-in run on the routed top (estimated 130 mW current map); the command stops on the locked macro power table | `runs/top_route.rst`, d829113 |
+| Top static IR drop | 2.0% at virus power | 1.51% in the stand-in run on the routed top (estimated 130 mW current map); the command stops on the locked macro power table | `runs/top_route.rst`, d829113 and 8f785c2 (same figures) |
 | Top clock tree | skew and port skew within sign-off | skew and port skew pass; clock slew 284.4 ps at TT on 6 MBIST march pins against 60 ps | `runs/top_route.rst`, 8f785c2 |
 | Top slew | at most 0.32 ns | 89 pins over, worst 0.5103 ns at SS | `runs/top_route.rst`, 8f785c2 |
-| IR drop at clock cells | 1.3% top, 0.3% slice | slice 0.132%; top 0.512% in the stand-in run | own scripts `ir_clock_buffers`, c7b42bd and d829113 |
-| Flat clock tree | skew 50 ps, insertion 450 ps | slice alone 44.6 ps and 283.2 ps; flat 180.7 ps and 696.8 ps at SS | own script `clock_tree`, top flow d829113 |
+| IR drop at clock cells | 1.3% top, 0.3% slice | slice 0.132%; top 0.512% in the stand-in run | own scripts `ir_clock_buffers`, c7b42bd and 8f785c2 |
+| Flat clock tree | skew 50 ps, insertion 450 ps | slice alone 44.6 ps and 283.2 ps; flat 213.5 ps and 724.1 ps at SS, worst at the MBIST march tables | own script `clock_tree`, top flow 8f785c2 |
 
 The survivors of the first mutant run at the top (commit 14aa739) were a March engine held inactive, one stuck fail bit, the fail
 vector's qualification, and the test-mode chip-enable gate of an attribute table. The last has had a
