@@ -228,7 +228,8 @@ Setup and slew misses are on nets that the tree-stage repair sized with placemen
 The top skips the incremental repair after global routing, since it would route the pin runs
 again without their guides, so nothing repaired them afterwards. The hold misses are input paths
 of one buffer from a shader-return pin to its ``u_return_xbar`` register: the input budget refers
-to a register whose clock arrives 119 ps before the capturing register's.
+to a register whose clock arrives earlier than the capturing register's (0.566 against 0.691 ns
+for ``sr2_data[31]`` at SS).
 
 Stand-in IR drop. ``make top-final-ir`` runs the grid-only analysis on this routed top, with the
 same 130 mW current map spread over the placed cells by area, and writes voltage tables for the
