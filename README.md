@@ -35,8 +35,8 @@ The figures below come from the runs and commits named in each row.
 | Throughput, workload | at least 3.99 fragments a cycle | 4.000 | bench `workload`, 8489742 |
 | Scoreboard depth and occupancy | 51 to 64 entries, nearest the planned size | 51 entries; occupancy 48 cycles, peak 46 held | bench `workload`, 8489742 |
 | Random view mix on the returns | reported | 2.84 returns a cycle | bench `random`, 8489742 |
-| Testbench, RTL | every run passes | passes at both levels (13 and 15 items) | `bash .ci/run`, 286722b |
-| Landing checks | about 20 minutes | passed in 28 minutes in a clean clone, on a machine shared with a routing run | `bash .ci/run`, 286722b |
+| Testbench, RTL | every run passes | passes at both levels (13 and 15 items) | `bash .ci/run`, d5f6ac5 |
+| Landing checks | about 20 minutes | passed in 19 minutes in a clean clone with an empty HOME | `bash .ci/run`, d5f6ac5 |
 | Coverage, lines and branches | at least 90% each | 98.6% and 98.6% in the slice; 98.9% and 95.3% at the top | `runs/slice_signoff.rst`, c7b42bd; `runs/top_route.rst`, 8f785c2 |
 | Mutants | 26 of 30, 14 of 20 in control | 90% in the slice; 93.3% at the top, 95.0% in control | `runs/slice_signoff.rst`, c7b42bd; `runs/top_route.rst`, 8f785c2 |
 | Protocol models | no error, under 5 minutes each | 732,584 and 475,012 states, no error | `make model`, 9d40d27 |
