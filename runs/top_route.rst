@@ -336,6 +336,7 @@ Both pins belong to cells that the ECO did not change. After the first stop the 
 changed to remove the wires of every net on a cell within 1 um of a new or moved cell (8,147
 nets instead of 769), and the router then stopped on another pin. The next step is to remove
 the wires of the nets that the router names and run it again, or to route every signal net
-again on the existing guides. The stage also no longer requires a database without router
-markers, only no more markers than it was given. No ECO result was written, so the top's
+again on the existing guides. Its own check still requires a database without router markers,
+so on today's routes it can write its result but not replace ``5_route.odb``. No ECO result was
+written, so the top's
 figures above are from the routed database without it.

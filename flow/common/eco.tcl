@@ -247,11 +247,9 @@ foreach key {setup_wns setup_tns hold_wns hold_tns slew_pins worst_slew markers}
 }
 
 # CHECKS
-# The stage must leave every figure as it found it or better. A routed database that still has
-# router markers keeps them open at sign-off, and the ECO may not add any.
 set failures {}
-if {[dict get $after markers] > [dict get $before markers]} {
-  lappend failures "router markers rose from [dict get $before markers] to [dict get $after markers]"
+if {[dict get $after markers] > 0} {
+  lappend failures "[dict get $after markers] router markers"
 }
 foreach key {setup_wns setup_tns hold_wns hold_tns} {
   if {[dict get $after $key] < [dict get $before $key]} {

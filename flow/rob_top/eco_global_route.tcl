@@ -1,9 +1,5 @@
-# ROUTING LAYERS
-# As for global routing. The routed database already holds the obstructions over the slices.
-set_routing_layers -signal M2-M8
-set_global_routing_layer_adjustment M2-M6 0.25
-set_global_routing_layer_adjustment M8 1.0
-set_global_routing_layer_adjustment M7 0.0
+# The routed database already holds the obstructions over the slices
+source [file join [file dirname [info script]] routing_layers.tcl]
 
 # PIN RUNS
 # The north and south pin nets and their cells keep their wires and places. Rerouted, a run would
