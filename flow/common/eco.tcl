@@ -117,6 +117,52 @@ unset_dont_use $delay_cells
 repair_timing_helper -hold
 set_dont_use $delay_cells
 
+# DRIVERS OF EXTRACTED SLEW MISSES
+# repair_design reads estimated wires here (EST-0027) and passes nets whose extracted slew is over
+# the limit, such as a placement buffer on 69 loads at 328 ps. A buffer or inverter that drives a
+# pin over the limit is replaced by one of at least twice its strength.
+set strengths {2 3 4 5 6 8 10 12 16 24}
+sta::redirect_string_begin
+report_check_types -max_slew -violators -scenes slow
+set slew_report [sta::redirect_string_end]
+set upsized {}
+foreach line [split $slew_report "\n"] {
+  if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
+    continue
+  }
+  set driver [lindex [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $pin_name]] -filter "direction==output"] 0]
+  if {$driver eq ""} {
+    continue
+  }
+  set cell [get_cells -of_objects $driver]
+  set cell_name [get_full_name $cell]
+  if {[dict exists $upsized $cell_name]} {
+    continue
+  }
+  set master [get_property $cell ref_name]
+  if {![regexp {^(BUF|INV)x(\d+)[a-z]*_ASAP7_75t_(.)$} $master -> kind strength vt]} {
+    utl::warn FLW 996 "eco: slew miss at $pin_name behind $master, not a buffer or inverter"
+    continue
+  }
+  set stronger ""
+  foreach candidate $strengths {
+    if {$candidate < 2 * $strength} continue
+    foreach suffix {"" f} {
+      set name ${kind}x${candidate}${suffix}_ASAP7_75t_$vt
+      if {$stronger eq "" && [[ord::get_db] findMaster $name] ne "NULL"} {
+        set stronger $name
+      }
+    }
+  }
+  if {$stronger eq ""} {
+    utl::warn FLW 997 "eco: no cell stronger than $master for the slew miss at $pin_name"
+    continue
+  }
+  replace_cell $cell $stronger
+  dict set upsized $cell_name $stronger
+  utl::info FLW 998 "eco: $cell_name $master -> $stronger for the slew at $pin_name"
+}
+
 # LEGALIZATION OF NEW AND RESIZED CELLS
 set locked {}
 set changed {}
@@ -214,7 +260,41 @@ append route_args " -verbose 1"
 if {[env_var_exists_and_non_empty DETAILED_ROUTE_ARGS]} {
   set route_args $::env(DETAILED_ROUTE_ARGS)
 }
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt {*}$route_args
+# The router can stop in pin access with DRT-1231 on a pin of a cell that the ECO left alone. The
+# wires of every net on that cell are then removed and the router runs again, at most eight times.
+set route_tries 0
+while 1 {
+  utl::teeStringBegin
+  set route_failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt {*}$route_args} route_error]
+  set route_log [utl::teeStringEnd]
+  if {!$route_failed} {
+    break
+  }
+  incr route_tries
+  if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log -> access_pin]} {
+    utl::error FLW 992 "eco: detailed route stopped with $route_error"
+  }
+  if {$route_tries >= 8} {
+    utl::error FLW 993 "eco: detailed route stopped $route_tries times on pins without access point, last $access_pin"
+  }
+  set access_inst [$block findInst [string range $access_pin 0 [expr {[string last / $access_pin] - 1}]]]
+  if {$access_inst eq "NULL"} {
+    utl::error FLW 994 "eco: no cell for pin $access_pin named by the router"
+  }
+  set cleared 0
+  foreach iterm [$access_inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr cleared
+    }
+  }
+  utl::info FLW 995 "eco: router stop $route_tries on $access_pin, wires of $cleared nets on its cell removed"
+}
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 if {![design_is_routed]} {
   utl::error FLW 988 "eco: the design has unrouted nets"
