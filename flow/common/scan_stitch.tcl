@@ -70,6 +70,50 @@ proc driven_nets {inst} {
   return $nets
 }
 
+# A buffer between a port and its net, placed at the port for legalization
+proc port_buffer {block bterm master_name direction} {
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    utl::error FLW 943 "scan: no cell $master_name for the port buffers"
+  }
+  set name [regsub -all {[][]} [$bterm getName] _]
+  set net [$bterm getNet]
+  set others [lmap iterm [$net getITerms] {expr {[regexp {^BUF} [[[$iterm getInst] getMaster] getName]] ? [continue] : $iterm}}]
+  if {[llength $others] == 0 && ($direction eq "input" || [llength [$net getITerms]] == 1)} {
+    return
+  }
+  set buffered [odb::dbNet_create $block "${name}buffer_net"]
+  set inst [odb::dbInst_create $block $master "${name}buffer"]
+  set input [lindex [lmap mterm [$master getMTerms] {expr {[$mterm getIoType] eq "INPUT" ? [$mterm getName] : [continue]}}] 0]
+  set output [lindex [lmap mterm [$master getMTerms] {expr {[$mterm getIoType] eq "OUTPUT" ? [$mterm getName] : [continue]}}] 0]
+  if {$direction eq "input"} {
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $buffered
+    }
+    [$inst findITerm $input] connect $net
+    [$inst findITerm $output] connect $buffered
+  } else {
+    $bterm disconnect
+    $bterm connect $buffered
+    [$inst findITerm $input] connect $net
+    [$inst findITerm $output] connect $buffered
+  }
+  set die [$block getCoreArea]
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {min(max([$box xMin], [$die xMin]), [$die xMax] - [$master getWidth])}]
+  set y [expr {min(max([$box yMin], [$die yMin]), [$die yMax] - [$master getHeight])}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  foreach supply {VDD VSS} {
+    set supply_net [$block findNet $supply]
+    if {$supply_net ne "NULL"} {
+      [$inst findITerm $supply] connect $supply_net
+    }
+  }
+  utl::info FLW 944 "scan: [$bterm getName] buffered by [$inst getName]"
+}
+
 set block [ord::get_db_block]
 set site_row [lindex [$block getRows] 0]
 set row_height [[$site_row getSite] getHeight]
@@ -153,6 +197,14 @@ dict for {clock_name indexes} $groups {
     $scan_out connect $previous
     if {[llength [$tied getITerms]] == 0 && [llength [$tied getBTerms]] == 0} {
       odb::dbNet_destroy $tied
+    }
+
+    # PORT BUFFERS
+    # Where the chains are stitched after the flow has buffered its ports, the chain's ends get
+    # their own port buffers
+    if {[info exists ::env(SCAN_PORT_BUFFER)]} {
+      port_buffer $block $scan_in $::env(SCAN_PORT_BUFFER) input
+      port_buffer $block $scan_out $::env(SCAN_PORT_BUFFER) output
     }
 
     puts $report "chain $index clock $clock_name in [$scan_in getName] out [$scan_out getName] length [llength $chain]"

@@ -57,6 +57,8 @@ export PDN_TCL = $(ROB_TOP)/pdn.tcl
 # PLACEMENT
 # Pins are placed before global placement, so the chains are stitched after it
 export POST_GLOBAL_PLACE_TCL = $(ROB_COMMON)/scan_stitch.tcl
+# The chains are stitched after the flow has buffered the ports, so their ends get buffers here
+export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_R
 export PLACE_DENSITY = 0.55
 
 # CLOCK TREE
@@ -76,6 +78,7 @@ export POST_GLOBAL_ROUTE_TCL = $(ROB_TOP)/pin_guides.tcl
 # The incremental repair that would route again is left to the post-route ECO
 export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_DETAIL_ROUTE_TCL = $(ROB_TOP)/detail_route_layers.tcl
+export POST_DETAIL_ROUTE_TCL = $(ROB_TOP)/pin_tracks_release.tcl
 
 # REPORTS
 export PRE_FINAL_REPORT_TCL = $(ROB_TOP)/final_report_rc.tcl
