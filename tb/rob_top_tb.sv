@@ -159,6 +159,7 @@ module rob_top_tb;
   int raster_count [4];
   int key_mode_view [4];
   int key_pool;
+  bit [21:0] key_script [4][$];
   int primitive_mode;
   int primitive_count;
   int primitive_run_max;
@@ -550,6 +551,10 @@ module rob_top_tb;
       x = 10'(seq % 1024);
       y = 10'((seq / 1024) * 16 + view);
       target = 2'(random.below(4));
+    end else if (key_mode_view[view] == 2) begin
+      bit [21:0] key;
+      key = key_script[view].size() > 0 ? key_script[view].pop_front() : 22'(random.word64());
+      {target, y, x} = key;
     end else begin
       int key;
       key = random.below(key_pool);
@@ -1555,7 +1560,139 @@ module rob_top_tb;
     reg_read(ADDR_CREDITS, value);
     complete_hold[0] = 0;
     drain(10000);
+    scoreboard_sweep(depth);
     check_all_registers();
+  endtask
+
+  // SCOREBOARD SWEEP
+  // A pass fills every entry with a pixel of its own while the completions are held, frees one
+  // spare entry, and then brings a head of each tested entry's pixel. The head must wait for that
+  // entry's completion even though it could take the spare. The first two passes test all but
+  // their spare, with the keys and then their complements, and the third tests both spares again.
+  bit [21:0] sweep_keys [4][64];
+  int sweep_order [$];
+  int sweep_spare;
+
+  task automatic scoreboard_sweep(int depth);
+    bit [21:0] base [4][64];
+    int spares [3];
+
+    for (int view = 0; view < 4; view++) begin
+      bit used [bit [21:0]];
+      used.delete();
+      for (int entry = 0; entry < depth; entry++) begin
+        bit [21:0] key;
+        do
+          key = 22'(random.word64());
+        while (used.exists(key) || used.exists(~key));
+        used[key] = 1;
+        base[view][entry] = key;
+      end
+    end
+    spares[0] = random.below(depth);
+    spares[1] = (spares[0] + 1 + random.below(depth - 1)) % depth;
+    do
+      spares[2] = random.below(depth);
+    while (spares[2] == spares[0] || spares[2] == spares[1]);
+
+    for (int pass = 0; pass < 3; pass++) begin
+      for (int view = 0; view < 4; view++)
+        for (int entry = 0; entry < depth; entry++)
+          sweep_keys[view][entry] = (pass == 1 || (pass == 2 && entry == spares[1])) ? ~base[view][entry]
+                                                                                     : base[view][entry];
+      sweep_order.delete();
+      if (pass < 2) begin
+        sweep_spare = spares[pass];
+        for (int entry = 0; entry < depth; entry++)
+          if (entry != sweep_spare)
+            sweep_order.push_back(entry);
+        for (int index = sweep_order.size() - 1; index > 0; index--) begin
+          int other;
+          int keep;
+          other = random.below(index + 1);
+          keep = sweep_order[index];
+          sweep_order[index] = sweep_order[other];
+          sweep_order[other] = keep;
+        end
+      end else begin
+        sweep_spare = spares[2];
+        sweep_order.push_back(spares[0]);
+        sweep_order.push_back(spares[1]);
+      end
+      sweep_pass(depth);
+      drain(10000);
+    end
+  endtask
+
+  task automatic sweep_pass(int depth);
+    int first [4];
+
+    traffic_full_rate();
+    for (int view = 0; view < 4; view++) begin
+      first[view] = model.views[view].allocated();
+      key_script[view].delete();
+      for (int entry = 0; entry < depth; entry++)
+        key_script[view].push_back(sweep_keys[view][entry]);
+      foreach (sweep_order[step])
+        key_script[view].push_back(sweep_keys[view][sweep_order[step]]);
+      key_mode_view[view] = 2;
+      hold_tags[view] = (64'h1 << depth) - 1;
+      raster_limit[view] = raster_count[view] + depth + sweep_order.size();
+    end
+
+    // Every entry held, then the spare freed
+    sweep_wait(first, depth - 1);
+    for (int view = 0; view < 4; view++)
+      hold_tags[view][sweep_spare] = 1'b0;
+
+    // Each tested entry's pixel waits at the head until that entry completes
+    foreach (sweep_order[step]) begin
+      sweep_wait(first, depth + step - 1);
+      for (int view = 0; view < 4; view++) begin
+        rob_fragment head;
+        head = model.views[view].frag[first[view] + depth + step];
+        if (head.shown)
+          fail($sformatf("scoreboard sweep: view %0d released %s while entry %0d held its pixel", view,
+                         head.describe(), sweep_order[step]));
+        hold_tags[view][sweep_order[step]] = 1'b0;
+      end
+    end
+    sweep_wait(first, depth + sweep_order.size() - 1);
+    for (int view = 0; view < 4; view++) begin
+      hold_tags[view] = 0;
+      key_mode_view[view] = 0;
+    end
+  endtask
+
+  // Waits until fragment first + offset of every view has been released, and then until the next
+  // one has stood at the head, returned, for 16 cycles
+  task automatic sweep_wait(int first [4], int offset);
+    longint limit;
+    bit ready;
+    limit = cycle + 3000;
+    do begin
+      @(posedge clk);
+      ready = 1;
+      for (int view = 0; view < 4; view++) begin
+        rob_view state;
+        state = model.views[view];
+        if (state.allocated() <= first[view] + offset || !state.frag[first[view] + offset].shown)
+          ready = 0;
+        else if (cycle < state.frag[first[view] + offset].shown_cycle + 16)
+          ready = 0;
+        else if (state.allocated() > first[view] + offset + 1) begin
+          rob_fragment next;
+          next = state.frag[first[view] + offset + 1];
+          if (!next.shown && (!next.returned || cycle < next.return_cycle + 16))
+            ready = 0;
+        end
+      end
+    end while (!ready && cycle < limit);
+    if (!ready) begin
+      fail($sformatf("scoreboard sweep: fragment %0d of the pass not released within 3000 cycles", offset));
+      report_outstanding();
+      finish_fail();
+    end
   endtask
 
   // ERROR INJECTION
@@ -2137,7 +2274,36 @@ module rob_top_tb;
           fail($sformatf("RET_DROP %0d reads %0d after returns concentrated on one color bank", view, value));
       end
     end
+    returned_flag_laps();
     check_all_registers();
+  endtask
+
+  // RETURNED FLAGS
+  // A lap of in-order returns, each released before its bank is written twice more, and then a
+  // lap in which every fragment reaches the head well before its return. A slot whose returned
+  // flag was set again after its release would leave early in the second lap.
+  task automatic returned_flag_laps();
+    traffic_full_rate();
+    shader_mode = 0;
+    shade_window = 1;
+    shade_delay_min = 20;
+    shade_delay_max = 20;
+    for (int view = 0; view < 4; view++) begin
+      raster_rate[view] = 50;
+      raster_limit[view] = raster_count[view] + SLOTS;
+    end
+    while (offer_valid[0] || offer_valid[1] || offer_valid[2] || offer_valid[3]
+           || raster_count[0] != raster_limit[0] || raster_count[1] != raster_limit[1]
+           || raster_count[2] != raster_limit[2] || raster_count[3] != raster_limit[3])
+      @(posedge clk);
+    for (int view = 0; view < 4; view++)
+      raster_rate[view] = 100;
+    for (int index = 0; index < SLOTS; index++) begin
+      for (int view = 0; view < 4; view++)
+        raster_limit[view] = raster_count[view] + 1;
+      wait_cycles(16);
+    end
+    drain(2000);
   endtask
 
   // TAP AND MBIST
@@ -2189,7 +2355,7 @@ module rob_top_tb;
       fail($sformatf("MBIST_STATUS %h before any run", status));
 
     // A short MBIST run on an idle core
-    mbist_run(1, update);
+    mbist_run(1, '0, update);
     reg_read(ADDR_STATUS, value);
     if (value != 32'h10)
       fail($sformatf("STATUS %h after MBIST, expected only bit 4", value));
@@ -2218,7 +2384,7 @@ module rob_top_tb;
   endtask
 
   // Raises the run level and checks done and fail; the core is then held until rst_n
-  task automatic mbist_run(bit check_early, output longint update);
+  task automatic mbist_run(bit check_early, bit [27:0] expected_fail, output longint update);
     bit [28:0] status;
     bit [31:0] value;
     hold_armed = 1;
@@ -2235,8 +2401,9 @@ module rob_top_tb;
     end
     wait_until(update + 3000 + 40);
     tap_status(status);
-    if (status != 29'h1)
-      fail($sformatf("MBIST_STATUS %h 3000 cycles after the start, expected done and no fail bit", status));
+    if (status != {expected_fail, 1'b1})
+      fail($sformatf("MBIST_STATUS %h 3000 cycles after the start, expected done and fail %h (%s), seen fail %s",
+                     status, expected_fail, sram_names(expected_fail), sram_names(status[28:1])));
   endtask
 
   task automatic wait_until(longint target);
@@ -2261,7 +2428,7 @@ module rob_top_tb;
       end
     join_none
     rp_bound_extra = 8;
-    mbist_run(0, update);
+    mbist_run(0, '0, update);
     reg_read(ADDR_STATUS, value);
     if (value[4] != 1)
       fail($sformatf("STATUS %h while the core is held after MBIST", value));
@@ -2326,6 +2493,97 @@ module rob_top_tb;
     wait_cycles(300);
     drain(10000);
     check_all_registers();
+  endtask
+
+  // MBIST WITH PLANTED FAULTS
+  // SRAM behind each fail bit, named from below dut as the SRAM models match their paths
+  function automatic string sram_path(int index);
+    if (index >= 24)
+      return $sformatf("u_attr.g_view[%0d].u_table.u_macro", index - 24);
+    if (index % 6 < 4)
+      return $sformatf("u_slice%0d.g_bank[%0d].u_sram.u_macro", index / 6, index % 6);
+    return $sformatf("u_slice%0d.g_field[%0d].u_sram.u_macro", index / 6, index % 6 - 4);
+  endfunction
+
+  function automatic string sram_names(bit [27:0] fail_bits);
+    string text;
+    text = "";
+    for (int index = 0; index < 28; index++)
+      if (fail_bits[index])
+        text = {text, text.len() > 0 ? " " : "", sram_path(index)};
+    return text.len() > 0 ? text : "none";
+  endfunction
+
+  // Fail bits of the SRAMs that a comma-separated list of path ends names
+  function automatic bit [27:0] named_srams(string list);
+    bit [27:0] selected;
+    string name;
+    selected = '0;
+    name = "";
+    for (int position = 0; position <= list.len(); position++) begin
+      if (position == list.len() || list[position] == ",") begin
+        bit [27:0] matched;
+        matched = '0;
+        for (int index = 0; index < 28; index++) begin
+          string path;
+          path = sram_path(index);
+          if (name.len() > 0 && name.len() <= path.len()
+              && path.substr(path.len() - name.len(), path.len() - 1) == name)
+            matched[index] = 1'b1;
+        end
+        if (matched == 0)
+          fail($sformatf("bench: planted fault %s names no SRAM below dut", name));
+        selected |= matched;
+        name = "";
+      end else
+        name = {name, list.substr(position, position)};
+    end
+    return selected;
+  endfunction
+
+  // One run through the TAP with the faults that the plusargs plant; the fail vector must name
+  // exactly the faulty SRAMs
+  task automatic test_mbist_fault();
+    bit [27:0] expected;
+    bit [28:0] status;
+    bit [31:0] value;
+    longint update;
+    string names;
+    int aggressor;
+    int victim;
+
+    expected = '0;
+    if ($value$plusargs("stuck_macro=%s", names))
+      expected |= named_srams(names);
+    if ($value$plusargs("coupled_macro=%s", names)) begin
+      expected |= named_srams(names);
+      if (!$value$plusargs("aggressor_row=%d", aggressor) || !$value$plusargs("victim_row=%d", victim)
+          || aggressor <= victim)
+        fail("bench: a coupled fault needs +aggressor_row above +victim_row, so that only a descending element finds it");
+    end
+    if (expected == 0)
+      fail("bench: no fault planted, +stuck_macro or +coupled_macro is needed");
+    $display("expected MBIST fail %h: %s", expected, sram_names(expected));
+
+    power_up();
+    tap_idcode();
+    tap_status(status);
+    if (status != 0)
+      fail($sformatf("MBIST_STATUS %h before any run", status));
+    mbist_run(1, expected, update);
+
+    // Stable until the run level falls
+    wait_cycles(500);
+    tap_status(status);
+    if (status != {expected, 1'b1})
+      fail($sformatf("MBIST_STATUS %h 500 cycles after the first read, expected it unchanged", status));
+    tap_level(0, update);
+    tap_status(status);
+    if (status != 0)
+      fail($sformatf("MBIST_STATUS %h after the run level fell", status));
+    reg_read(ADDR_STATUS, value);
+    if (value != 32'h10)
+      fail($sformatf("STATUS %h after MBIST, expected only bit 4", value));
   endtask
 
   // RESETS
@@ -2628,6 +2886,7 @@ module rob_top_tb;
       "blend_order": test_blend_order();
       "bank":        test_bank();
       "tap_mbist":   test_tap_mbist();
+      "mbist_fault": test_mbist_fault();
       "resets":      test_resets();
       "crossings":   test_crossings();
       default: begin
