@@ -47,12 +47,14 @@ slice-route: $(ROB_SLICE_LIBS)
 
 # Repair on the routed database, which it replaces as 5_route.odb. The pre-ECO parasitics are
 # extracted in a session of their own. The router stops after ten passes, as at the top: the
-# four SRAM markers of the full route held from pass 8 to pass 64.
+# four SRAM markers of the full route held from pass 8 to pass 64. The routed slice meets hold at
+# sign-off, and the flow's 8 ps margin made the ECO add 77 buffers, whose incremental route
+# stopped twice on DRT-1231, so the ECO repairs hold misses only.
 slice-eco: $(ROB_SLICE_LIBS)
 	$(ROB_SLICE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_extract \
 	  ECO_STEP=extract $(ROB_SLICE_ECO_ARGS)
 	$(ROB_SLICE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-	  ECO_STEP=repair DETAILED_ROUTE_END_ITERATION=10 $(ROB_SLICE_ECO_ARGS)
+	  ECO_STEP=repair DETAILED_ROUTE_END_ITERATION=10 HOLD_SLACK_MARGIN=0 $(ROB_SLICE_ECO_ARGS)
 
 slice-final: $(ROB_SLICE_LIBS)
 	$(ROB_SLICE_FLOW) do-finish
