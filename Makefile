@@ -39,7 +39,7 @@ ci:
 # Both levels from a clean checkout to GDS, the command at each level, then the own scripts.
 # The own scripts run after the command, since the clock-buffer drop reads its voltage tables.
 signoff:
-	$(MAKE) slice-synth slice-floorplan slice-place slice-cts slice-route slice-final slice-abstract
+	$(MAKE) slice-synth slice-floorplan slice-place slice-cts slice-route slice-eco slice-final slice-abstract
 	signoff run signoff/rob_slice.toml
 	$(MAKE) top-synth top-floorplan top-place top-cts top-route top-final
 	signoff run signoff/rob_top.toml

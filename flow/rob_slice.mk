@@ -46,15 +46,14 @@ slice-route: $(ROB_SLICE_LIBS)
 	$(ROB_SLICE_FLOW) do-route
 
 # Repair on the routed database, which it replaces as 5_route.odb. The pre-ECO parasitics are
-# extracted in a session of their own. The router stops after ten passes, as at the top: the
-# four SRAM markers of the full route held from pass 8 to pass 64. The routed slice meets hold at
-# sign-off, and the flow's 8 ps margin made the ECO add 77 buffers, whose incremental route
-# stopped twice on DRT-1231, so the ECO repairs hold misses only.
+# extracted in a session of their own. The routed slice meets setup and hold at sign-off, and its
+# slew misses sit on one net, so the ECO swaps thresholds only and changes no wire. The repair and
+# incremental route of flow/common/eco.tcl stopped on DRT-1231 here, even for one new buffer.
 slice-eco: $(ROB_SLICE_LIBS)
 	$(ROB_SLICE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_extract \
 	  ECO_STEP=extract $(ROB_SLICE_ECO_ARGS)
-	$(ROB_SLICE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-	  ECO_STEP=repair DETAILED_ROUTE_END_ITERATION=10 HOLD_SLACK_MARGIN=0 $(ROB_SLICE_ECO_ARGS)
+	$(ROB_SLICE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_vt.tcl RUN_LOG_NAME_STEM=5_4_eco_vt \
+	  $(ROB_SLICE_ECO_ARGS)
 
 slice-final: $(ROB_SLICE_LIBS)
 	$(ROB_SLICE_FLOW) do-finish

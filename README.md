@@ -38,7 +38,7 @@ The figures below come from the runs and commits named in each row.
 | Testbench, RTL | every run passes | passes at both levels (13 and 15 items) | `bash .ci/run`, d5f6ac5 |
 | Landing checks | about 20 minutes | passed in 19 minutes in a clean clone with an empty HOME | `bash .ci/run`, d5f6ac5 |
 | Coverage, lines and branches | at least 90% each | 98.6% and 98.6% in the slice; 98.9% and 95.3% at the top | `runs/slice_signoff.rst`, c7b42bd; `runs/top_route.rst`, 8f785c2 |
-| Mutants | 26 of 30, 14 of 20 in control | 90% in the slice; 93.3% at the top, 95.0% in control | `runs/slice_signoff.rst`, c7b42bd; `runs/top_route.rst`, 8f785c2 |
+| Mutants | 26 of 30, 14 of 20 in control | 50 of 50 in the slice; 30 of 30 and 20 of 20 in control at the top | `signoff run --only lock,design,bench,coverage,mutants` at each level, 91624c9 |
 | Protocol models | no error, under 5 minutes each | 732,584 and 475,012 states, no error | `make model`, 9d40d27 |
 | Slice cells | 24,000 planned | 28,492 synthesized at 51 entries; 32,239 in the routed database | slice synthesis, 8489742; `runs/slice_signoff.rst`, c7b42bd |
 | Slice detailed route | no marker | 4 markers after 64 passes, at SRAM pins beside abutting SRAMs | `runs/slice_route.rst`, 5c00e27 |
@@ -65,10 +65,10 @@ The figures below come from the runs and commits named in each row.
 | IR drop at clock cells | 1.3% top, 0.3% slice | slice 0.132%; top 0.512% in the stand-in run | own scripts `ir_clock_buffers`, c7b42bd and 8f785c2 |
 | Flat clock tree | skew 50 ps, insertion 450 ps | slice alone 44.6 ps and 283.2 ps; flat 213.5 ps and 724.1 ps at SS, worst at the MBIST march tables | own script `clock_tree`, top flow 8f785c2 |
 
-The survivors of the first mutant run at the top (commit 14aa739) were a March engine held inactive, one stuck fail bit, the fail
-vector's qualification, and the test-mode chip-enable gate of an attribute table. The last has had a
-test since. The other three show only with a faulty SRAM, which the testbench cannot plant, and
-stay open. The gate-level MBIST script plants one such fault.
+The last survivors, a March engine held inactive, a stuck fail bit, the fail vector's
+qualification, a descending March step and four slice faults (an entry's clock, a key bit and two
+returned flags), are caught since commit 91624c9. The testbench's SRAM models plant a stuck bit or
+a coupling fault by plusarg, and the `mbist_fault` run reads the fail vector through the TAP.
 
 ## Layout
 
