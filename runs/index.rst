@@ -159,6 +159,26 @@ estimate.
      - 0
      - not run
      - 7,167 um2, 59%
+   * - ``slice_route.rst``, full route with the gap
+     - rob_slice
+     - 87d5e63
+     - sign-off run after the threshold ECO
+     - +1.8 (sign-off, SS)
+     - 0
+     - +3.3 at FF (sign-off)
+     - 0
+     - 0 router markers after 7 passes; DRC and LVS pass
+     - 59.2% (sign-off)
+   * - ``top_route.rst``, pin tracks closed for the router
+     - rob_top
+     - 5161baa
+     - detailed route, pass 8 not finished
+     - -134.3 after the tree (``test_mode``, free in the flow)
+     -
+     - met after 2,395 hold buffers
+     - 0
+     - 67 router markers after pass 7
+     -
    * - ``top_grid_ir.rst``
      - rob_top
      - 314fd2d

@@ -183,3 +183,47 @@ stopped as the top's did::
 
 So the ECO stage has not completed on either level, and the slice's figures stay those of the
 routed database without it.
+
+
+Full route with the gap
+-----------------------
+
+The gap floorplan (flow at commit 2d30353, unchanged since for the slice) was built again from a
+clean checkout on a new machine and routed to the end on 12 threads. Synthesis, placement and the
+tree gave the same netlist as the work folder ``rob_slice_g`` (876 hold buffers after the tree,
+no global-route overflow, setup +0.3 ps after the post-route repair). The detailed router then
+cleared every marker in seven passes, 59 minutes in all::
+
+   pass           1       2       3     4    5    6    7
+   markers   11,624   1,811   1,322    54    2    2    0
+
+So the four M4 markers beside abutting SRAMs are gone with the gap. Sign-off's timing checks on
+this route (its own work folder, ``--only slack,electrical,clocks``) passed setup and hold in every
+mode. The only miss was one placement buffer (``place2354``, BUFx5) driving 69 loads, which put 16
+pins at 0.3278 ns against 0.32 ns.
+
+Post-route ECO
+~~~~~~~~~~~~~~
+
+The route-based ECO (``flow/common/eco.tcl``, now with a retry that removes the wires of the cell
+that the router names) was tried twice on this route. With the flow's 8 ps hold margin it added 77
+hold buffers and the router stopped on DRT-1231 in its first and third passes. Without the margin
+it changed one net, and the router still stopped, on the same SE pin as before and then on
+another::
+
+   [ERROR DRT-1231] Pin u_return.g_flag_group\[32\].g_slot\[3\].slot_returned$_SDFFE_PN0P_/SE does not have access point
+   [ERROR DRT-1231] Pin u_issue.iss_data\[13\]$_DFF_P_/SE does not have access point
+
+Each stop costs a new first pass over the whole slice (about 15 minutes), so the route-based ECO
+was stopped. Since slack was met, the slice's ECO is now a threshold swap
+(``flow/common/eco_vt.tcl``): a buffer or inverter that drives a slew miss in the extracted
+parasitics takes its LVT twin, whose layout and pins are the same, so no wire changes::
+
+   [INFO FLW-0962] eco: place2354 BUFx5_ASAP7_75t_R -> BUFx5_ASAP7_75t_L for the slew at _36571_/A2
+   figure             before        after
+   slew_pins              16            0
+   setup_wns            1.85         1.85
+   hold_wns             3.23         3.23
+
+The stage was seen to stop on a missing parasitics file. Why the incremental router loses access
+points on cells that no ECO touched was not found.

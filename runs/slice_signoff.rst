@@ -96,3 +96,42 @@ the cut-off route, took setup to +0.9 ps and the slew misses to none by the repa
 estimate before routing (2 buffers on the slow net, 8 cells resized, 34 hold buffers). Its check
 wants a route with no marker, which the four SRAM markers prevent, and its incremental route was
 not finished on any database, so those figures are unconfirmed.
+
+
+Sign-off run on the full route with the gap
+-------------------------------------------
+
+The slice was built from a clean checkout to GDS with ``make slice-synth slice-floorplan
+slice-place slice-cts slice-route slice-eco slice-final slice-abstract`` (commit 87d5e63, 12
+threads to the route, 4 after it), and ``signoff run signoff/rob_slice.toml`` ran every check in
+every mode. The verdict lines are in ``rob_slice_signoff.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - routing, DRC, LVS
+     - pass; no router marker, no DRC class beyond a stock block
+   * - slack
+     - pass; setup +1.8 ps at SS, hold +3.3 ps at FF, every mode
+   * - electrical
+     - pass; no slew miss after the threshold ECO
+   * - clocks
+     - pass; skew 45.7 ps, port skew 15.0 ps, slew 44.5 ps, insertion 240 ps at SS
+   * - IR drop, power
+     - pass; 0.148% (1.04 mV); 11.06 mW on the workload at TT, 7.07 mW of it in the SRAMs
+   * - bench, coverage, mutants
+     - pass; lines 99.3%, branches 99.3%, mutants 100%
+   * - gate-level simulation
+     - fails in one run: ``mbist_fault`` on the synthesized and final netlists
+   * - slack, electrical, routing (pending rows)
+     - reported as failures only because their pending rows had to go, which they now have
+
+The gate-level failure is the testbench's, not the netlist's. The check passes the SRAM paths of
+the run's fault plusargs with their brackets turned to underscores
+(``stuck_macro=u_slice0.g_bank_0_.u_sram.u_macro``), and the SRAM models match paths with
+brackets, so the planted faults land elsewhere or nowhere and the fail vector reads 0x4000001
+against the expected 0x2008011. The verdict is SIGNOFF FAIL with 23 checks passed. Utilization is
+59.2% against the 54 to 58% band (the ``outline`` row), since the hold buffers and the gap went in
+after the core was sized.

@@ -340,3 +340,39 @@ again on the existing guides. Its own check still requires a database without ro
 so on today's routes it can write its result but not replace ``5_route.odb``. No ECO result was
 written, so the top's
 figures above are from the routed database without it.
+
+
+Pin tracks closed for the router
+--------------------------------
+
+The top was built again (flow at commit 5161baa, work folder ``rob_top``, 8 threads) on views of
+the routed slice with the SRAM gap, written before its threshold ECO. Two changes went in.
+
+* ``flow/rob_top/detail_route_layers.tcl`` closes every M7 track of the north and south pin bands
+  that carries no pin and lies clear of the straps, from the spine to the die's edge, for the
+  detailed router only (3,735 obstructions, removed by ``pin_tracks_release.tcl`` after the
+  route). A run can then keep only its own pin's track.
+* The top's own scan chains are stitched after the flow buffers its ports, so the stitch script
+  now gives all eight chain ports a BUFx2 at the pin (``SCAN_PORT_BUFFER``).
+
+After the tree, setup at SS was -134.3 ps on ``u_slice0/test_mode`` alone (free in the flow,
+constant in every sign-off mode) and hold was met after 2,395 hold buffers. Global routing ended
+with no overflow. The detailed router gave::
+
+   pass        1       2      3     4    5    6    7
+   markers  18,080   3,148   2,643  236   81   67   67
+
+against 324 markers after 64 passes before. Of the 67 markers after pass 5, 8 lie at the north
+edge (305 before), 30 at the south edge, 26 at the west edge and 3 elsewhere. The west ones were
+not among the earlier top's final markers: allocation pins (``al*_data``) on M4 and M6 meet the spine's first M5 VDD strap, whose via
+stacks stand 0.44 to 0.55 um from the edge, and its M6 straps, which begin at x 0.47 um::
+
+   Short srcs: net:al0_data[10] net:VDD bbox = (0.4400, 102.8640) - (0.5440, 102.8820) on Layer M4
+   Metal Spacing srcs: net:al3_data[25] net:VDD bbox = (0.4720, 130.3360) - (0.6190, 130.3530) on Layer M6
+
+The south ones gather where a south pin's run meets the slice's outline at y 0.48 to 0.52 um
+(``cp2_data[6]`` beside ``u_slice3`` and VSS). The eighth pass was still running when this record
+was written, an hour and a half in on a machine shared with the slice's runs, so this top has no
+finished route, GDS or sign-off run, and the figures of the earlier top stand in the README. The
+west pins need the spine's first M5 straps moved away from the edge, or the pins kept off the
+strap rows, in the next run.

@@ -11,22 +11,29 @@ tables, register port, TAP and MBIST), with 28 SRAMs in all.
 ![Routed rob_top](runs/rob_top_route.png)
 
 The design is **not signed off**. The RTL is frozen at commit 8489742 (`doc/spec.rst`, RTL freeze).
-Both levels are routed, streamed to GDS and have a whole `signoff run` in every mode. In the
-slice (`runs/slice_signoff.rst`), DRC, LVS, function, equivalence, clocks, grid and IR drop
-pass, and setup (-17.7 ps at SS), 19 slew misses and four router markers at SRAM pins stay open.
-The top is built on the routed slice's views (flow at 8f785c2, `runs/top_route.rst`). Its
-macros, DRC, function, equivalence, crossings, grid and port skew pass. Open are 324 router
-markers (north pin runs stepping one M7 track sideways just inside the die's edge, and V6
-spacing under the south pins), two LVS shorts from those steps, setup -136.9 ps and hold
--29.4 ps, clock slew at the MBIST tables and 89 slew misses. No repair has run on the top
-after its clock tree: the post-route ECO stage stops on a router error (DRT-1231) at both
-levels. The command cannot give the top a power or IR figure (its run stops on the locked
-macro power table, a `tool:` row in `signoff/pending`), so a stand-in IR run on the routed top
-gives 1.51% against the 2.0% share.
+Both levels are routed, streamed to GDS and have a whole `signoff run` in every mode.
 
-A four-track gap between stacked slice SRAMs (commit 2d30353) is newer than the slice's route
-and is shown only up to global routing. Every open item stands in `signoff/pending`.
-The figures below come from the runs and commits named in each row.
+The slice, with a four-track gap between stacked SRAMs and a threshold-swap ECO, was built from a
+clean checkout and signed off at commit 87d5e63 (`runs/slice_signoff.rst`). Routing, DRC, LVS,
+slack in every mode, slew, clocks, IR drop, power, function, coverage and mutants pass. Its one
+failing check is gate-level simulation, where the testbench's new `mbist_fault` run does not
+plant its faults in the netlists, since the command passes the SRAM paths with brackets turned
+to underscores.
+
+The top's figures are from the top built on the earlier slice (flow at 8f785c2,
+`runs/top_route.rst`). Its macros, DRC, function, equivalence, crossings, grid and port skew
+pass. Open are 324 router markers (north pin runs stepping one M7 track sideways just inside the
+die's edge, and V6 spacing under the south pins), two LVS shorts from those steps, setup
+-136.9 ps and hold -29.4 ps, clock slew at the MBIST tables and 89 slew misses. No repair has run
+on the top after its clock tree, since the route-based post-route ECO stops on a router error
+(DRT-1231). A new top on the gap slice, with the pin bands' spare M7 tracks closed to the router
+(commit 5161baa), had 67 markers after seven passes (8 at the north edge instead of 305) but no
+finished route yet. The command cannot give the top a power or IR figure (its run stops on the
+locked macro power table, a `tool:` row in `signoff/pending`), so a stand-in IR run on the routed
+top gives 1.51% against the 2.0% share.
+
+Every open item stands in `signoff/pending`. The figures below come from the runs and commits
+named in each row. The own scripts have not been run on the gap slice yet.
 
 ## Targets and results
 
@@ -35,20 +42,20 @@ The figures below come from the runs and commits named in each row.
 | Throughput, workload | at least 3.99 fragments a cycle | 4.000 | bench `workload`, 8489742 |
 | Scoreboard depth and occupancy | 51 to 64 entries, nearest the planned size | 51 entries; occupancy 48 cycles, peak 46 held | bench `workload`, 8489742 |
 | Random view mix on the returns | reported | 2.84 returns a cycle | bench `random`, 8489742 |
-| Testbench, RTL | every run passes | passes at both levels (13 and 15 items) | `bash .ci/run`, d5f6ac5 |
-| Landing checks | about 20 minutes | passed in 19 minutes in a clean clone with an empty HOME | `bash .ci/run`, d5f6ac5 |
-| Coverage, lines and branches | at least 90% each | 98.6% and 98.6% in the slice; 98.9% and 95.3% at the top | `runs/slice_signoff.rst`, c7b42bd; `runs/top_route.rst`, 8f785c2 |
+| Testbench, RTL | every run passes | passes at both levels (14 and 16 items) | `bash .ci/run`, 87d5e63 |
+| Landing checks | about 20 minutes | passed in 13 minutes in a clean clone with an empty HOME | `bash .ci/run`, 87d5e63 |
+| Coverage, lines and branches | at least 90% each | 99.3% and 99.3% in the slice; 98.9% and 95.3% at the top | `runs/slice_signoff.rst`, 87d5e63; `runs/top_route.rst`, 8f785c2 |
 | Mutants | 26 of 30, 14 of 20 in control | 50 of 50 in the slice; 30 of 30 and 20 of 20 in control at the top | `signoff run --only lock,design,bench,coverage,mutants` at each level, 91624c9 |
 | Protocol models | no error, under 5 minutes each | 732,584 and 475,012 states, no error | `make model`, 9d40d27 |
-| Slice cells | 24,000 planned | 28,492 synthesized at 51 entries; 32,239 in the routed database | slice synthesis, 8489742; `runs/slice_signoff.rst`, c7b42bd |
-| Slice detailed route | no marker | 4 markers after 64 passes, at SRAM pins beside abutting SRAMs | `runs/slice_route.rst`, 5c00e27 |
-| Slice timing, extracted, every mode | setup and hold met at SS and FF | setup -17.7 ps at SS (18 endpoints), hold +4.4 ps at FF | `runs/slice_signoff.rst`, c7b42bd |
-| Slice slew | at most 0.32 ns | 19 pins over, worst 0.3295 ns at SS | `runs/slice_signoff.rst`, c7b42bd |
-| Slice clock tree | skew and port skew within sign-off | skew 44.6 ps, port skew 20.1 ps, slew 44.0 ps, 243 ps insertion at SS | `runs/slice_signoff.rst`, c7b42bd |
-| Slice DRC, LVS | no class of error beyond a stock block | none, LVS passes | `runs/slice_signoff.rst`, c7b42bd |
-| Slice static IR drop | 0.4% at virus power | 0.132% | `runs/slice_signoff.rst`, c7b42bd |
-| Slice power, workload at TT | reported | 11.13 mW, 7.07 mW of it in the SRAMs | `runs/slice_signoff.rst`, c7b42bd |
-| Slice utilization, outline | 56% +- 2, 3:2 | 59.4% after routing, 136.08 x 90.72 um | own script `outline`, d829113 |
+| Slice cells | 24,000 planned | 28,492 synthesized at 51 entries; 32,028 in the routed database | slice synthesis, 8489742; `runs/slice_signoff.rst`, 87d5e63 |
+| Slice detailed route | no marker | none after 7 passes (59 minutes on 12 threads) | `runs/slice_route.rst`, 87d5e63 |
+| Slice timing, extracted, every mode | setup and hold met at SS and FF | setup +1.8 ps at SS, hold +3.3 ps at FF | `runs/slice_signoff.rst`, 87d5e63 |
+| Slice slew | at most 0.32 ns | none over after one buffer went to LVT (16 pins at 0.3278 ns before) | `runs/slice_signoff.rst`, 87d5e63 |
+| Slice clock tree | skew and port skew within sign-off | skew 45.7 ps, port skew 15.0 ps, slew 44.5 ps, 240 ps insertion at SS | `runs/slice_signoff.rst`, 87d5e63 |
+| Slice DRC, LVS | no class of error beyond a stock block | none, LVS passes | `runs/slice_signoff.rst`, 87d5e63 |
+| Slice static IR drop | 0.4% at virus power | 0.148% | `runs/slice_signoff.rst`, 87d5e63 |
+| Slice power, workload at TT | reported | 11.06 mW, 7.07 mW of it in the SRAMs | `runs/slice_signoff.rst`, 87d5e63 |
+| Slice utilization, outline | 56% +- 2, 3:2 | 59.4% after routing, 136.08 x 90.72 um (the command reads 59.2% on the gap slice, whose outline script has not run) | own script `outline`, d829113; `runs/slice_signoff.rst`, 87d5e63 |
 | SLVT share | at most 25% at each level | 0% in both final netlists | own script `slvt_share`, top flow 8f785c2 |
 | Scan shift, final netlists | every chain flushes | 4 of 4 slice chains and 20 of 20 top chains | own script `scan_shift`, top flow 8f785c2 |
 | MBIST on all 28 SRAMs, gate level | shown by simulation | final netlists pass; the planted fault sets fail bit 13 alone | own script `mbist_gatesim`, top flow 8f785c2 |
@@ -91,7 +98,7 @@ needs the Debian package `rumur`.
     ln -s /var/cache/SOMEWHERE build     # optional: keep build output outside the checkout
     make bench                           # testbench on the RTL through signoff
     make slice-place top-place           # flow stages, each from the stage before
-    make slice-eco top-eco               # post-route repair, not yet in make signoff (see runs/)
+    make slice-eco top-eco               # post-route ECOs: slice threshold swap (in make signoff), top repair and route
     make top-final-ir                    # stand-in IR drop of the routed top, estimated current map
     make own-ir-clock-buffers-estimate   # clock-cell drop on the stand-in tables
     make slice-picture top-route-picture # layout pictures for runs/
