@@ -172,7 +172,7 @@ estimate.
    * - ``top_route.rst``, pin tracks closed for the router
      - rob_top
      - 5161baa
-     - detailed route, pass 8 not finished
+     - detailed route, stopped in pass 8
      - -134.3 after the tree (``test_mode``, free in the flow)
      -
      - met after 2,395 hold buffers

@@ -371,8 +371,9 @@ stacks stand 0.44 to 0.55 um from the edge, and its M6 straps, which begin at x 
    Metal Spacing srcs: net:al3_data[25] net:VDD bbox = (0.4720, 130.3360) - (0.6190, 130.3530) on Layer M6
 
 The south ones gather where a south pin's run meets the slice's outline at y 0.48 to 0.52 um
-(``cp2_data[6]`` beside ``u_slice3`` and VSS). The eighth pass was still running when this record
-was written, an hour and a half in on a machine shared with the slice's runs, so this top has no
-finished route, GDS or sign-off run, and the figures of the earlier top stand in the README. The
+(``cp2_data[6]`` beside ``u_slice3`` and VSS). The eighth pass, one of the router's passes with larger
+search windows, had reached 30% after about 85 minutes on a machine shared with the slice's runs
+and was stopped to leave time for the records. So this top has no finished route, GDS or
+sign-off run, and the figures of the earlier top stand in the README. The
 west pins need the spine's first M5 straps moved away from the edge, or the pins kept off the
 strap rows, in the next run.

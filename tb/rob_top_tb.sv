@@ -2514,6 +2514,29 @@ module rob_top_tb;
     return text.len() > 0 ? text : "none";
   endfunction
 
+  // Path as the SRAM models compare it: no backslashes or blanks, no leading u_ on a level, and
+  // brackets as underscores, because a gate-level netlist names its macros u_ and an escaped name
+  function automatic string plain_path(string path);
+    string result;
+    bit level_start;
+    result = "";
+    level_start = 1'b1;
+    for (int position = 0; position < path.len(); position++) begin
+      if (path[position] == "\\" || path[position] == " ")
+        continue;
+      if (level_start && position + 1 < path.len() && path[position] == "u" && path[position + 1] == "_") begin
+        position++;
+        continue;
+      end
+      level_start = path[position] == ".";
+      if (path[position] == "[" || path[position] == "]")
+        result = {result, "_"};
+      else
+        result = {result, path.substr(position, position)};
+    end
+    return result;
+  endfunction
+
   // Fail bits of the SRAMs that a comma-separated list of path ends names
   function automatic bit [27:0] named_srams(string list);
     bit [27:0] selected;
@@ -2523,12 +2546,14 @@ module rob_top_tb;
     for (int position = 0; position <= list.len(); position++) begin
       if (position == list.len() || list[position] == ",") begin
         bit [27:0] matched;
+        string end_name;
         matched = '0;
+        end_name = plain_path(name);
         for (int index = 0; index < 28; index++) begin
           string path;
-          path = sram_path(index);
-          if (name.len() > 0 && name.len() <= path.len()
-              && path.substr(path.len() - name.len(), path.len() - 1) == name)
+          path = plain_path(sram_path(index));
+          if (end_name.len() > 0 && (path == end_name || end_name.len() < path.len()
+              && path.substr(path.len() - end_name.len() - 1, path.len() - 1) == {".", end_name}))
             matched[index] = 1'b1;
         end
         if (matched == 0)

@@ -12,8 +12,10 @@ module fakeram_256x64 (
 
   // PLANTED FAULTS
   // +stuck_macro and +coupled_macro list instance paths, with commas between them. An instance
-  // takes the fault when its %m ends in one of them, after the backslashes and blanks of escaped
-  // netlist names are dropped.
+  // takes the fault when its %m ends in whole levels of one of them. Both sides are compared
+  // without backslashes, blanks and the leading u_ of each level, and with brackets read as
+  // underscores. A flattened gate-level netlist names a macro u_ followed by its escaped netlist
+  // name (u_g_bank[0].u_sram.u_macro), and run names spell brackets as underscores.
   // Stuck: bit +stuck_bit of row +stuck_row holds +stuck_value.
   // Coupled: a write that raises bit +coupled_bit of row +aggressor_row also sets that bit of row
   // +victim_row. With the aggressor above the victim, only the first descending element of March C-
@@ -30,13 +32,35 @@ module fakeram_256x64 (
   string plain_path;
   string names;
 
+  function automatic string plain(string path);
+    string result;
+    bit level_start;
+    result = "";
+    level_start = 1'b1;
+    for (int i = 0; i < path.len(); i++) begin
+      if (path[i] == "\\" || path[i] == " ")
+        continue;
+      if (level_start && i + 1 < path.len() && path[i] == "u" && path[i + 1] == "_") begin
+        i++;
+        continue;
+      end
+      level_start = path[i] == ".";
+      if (path[i] == "[" || path[i] == "]")
+        result = {result, "_"};
+      else
+        result = {result, path.substr(i, i)};
+    end
+    return result;
+  endfunction
+
   function automatic bit listed(string list, string path);
     string name;
     name = "";
     for (int i = 0; i <= list.len(); i++) begin
       if (i == list.len() || list[i] == ",") begin
-        if (name.len() > 0 && name.len() <= path.len()
-            && path.substr(path.len() - name.len(), path.len() - 1) == name)
+        name = plain(name);
+        if (name.len() > 0 && (path == name || name.len() < path.len()
+            && path.substr(path.len() - name.len() - 1, path.len() - 1) == {".", name}))
           return 1'b1;
         name = "";
       end else begin
@@ -48,11 +72,7 @@ module fakeram_256x64 (
 
   initial begin
     own_path = $sformatf("%m");
-    plain_path = "";
-    for (int i = 0; i < own_path.len(); i++) begin
-      if (own_path[i] != "\\" && own_path[i] != " ")
-        plain_path = {plain_path, own_path.substr(i, i)};
-    end
+    plain_path = plain(own_path);
     stuck_row = 5;
     stuck_bit = 17;
     stuck_value = 1;
@@ -72,9 +92,9 @@ module fakeram_256x64 (
     if ($value$plusargs("coupled_macro=%s", names))
       coupled = listed(names, plain_path);
     if (stuck)
-      $display("FAULT %s row %0d bit %0d stuck at %0d", plain_path, stuck_row, stuck_bit, stuck_value);
+      $display("FAULT %s row %0d bit %0d stuck at %0d", own_path, stuck_row, stuck_bit, stuck_value);
     if (coupled)
-      $display("FAULT %s row %0d bit %0d set when row %0d bit %0d rises", plain_path, victim_row, coupled_bit,
+      $display("FAULT %s row %0d bit %0d set when row %0d bit %0d rises", own_path, victim_row, coupled_bit,
                aggressor_row, coupled_bit);
   end
 
