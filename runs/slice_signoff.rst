@@ -128,10 +128,13 @@ every mode. The verdict lines are in ``rob_slice_signoff.txt``.
    * - slack, electrical, routing (pending rows)
      - reported as failures only because their pending rows had to go, which they now have
 
-The gate-level failure is the testbench's, not the netlist's. The check passes the SRAM paths of
-the run's fault plusargs with their brackets turned to underscores
-(``stuck_macro=u_slice0.g_bank_0_.u_sram.u_macro``), and the SRAM models match paths with
-brackets, so the planted faults land elsewhere or nowhere and the fail vector reads 0x4000001
-against the expected 0x2008011. The verdict is SIGNOFF FAIL with 23 checks passed. Utilization is
+The gate-level failure was the testbench's, not the netlist's. The check flattens the slice
+netlist and names each macro instance with a ``u_`` in front (``\u_g_bank[0].u_sram.u_macro``),
+so the SRAM models did not recognise the paths that the run's fault plusargs name and planted
+nothing in the slice. The fail vector read 0x4000001 (done and the attribute table's bit 25,
+whose RTL model did match) against the expected 0x2008011. The models and the testbench now
+compare paths with backslashes, blanks and each level's leading ``u_`` dropped and brackets read
+as underscores, and the run passes on both netlists (``signoff run --only gatesim``: 22 of 23
+items, the last being this pending row). The verdict is SIGNOFF FAIL with 23 checks passed. Utilization is
 59.2% against the 54 to 58% band (the ``outline`` row), since the hold buffers and the gap went in
 after the core was sized.

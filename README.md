@@ -16,9 +16,9 @@ Both levels are routed, streamed to GDS and have a whole `signoff run` in every 
 The slice, with a four-track gap between stacked SRAMs and a threshold-swap ECO, was built from a
 clean checkout and signed off at commit 87d5e63 (`runs/slice_signoff.rst`). Routing, DRC, LVS,
 slack in every mode, slew, clocks, IR drop, power, function, coverage and mutants pass. Its one
-failing check is gate-level simulation, where the testbench's new `mbist_fault` run does not
-plant its faults in the netlists, since the command passes the SRAM paths with brackets turned
-to underscores.
+failing check was gate-level simulation of the testbench's new `mbist_fault` run, whose SRAM
+models did not recognise the instance names of the flattened netlists. That is mended in the
+testbench, and the run passes on both netlists.
 
 The top's figures are from the top built on the earlier slice (flow at 8f785c2,
 `runs/top_route.rst`). Its macros, DRC, function, equivalence, crossings, grid and port skew
