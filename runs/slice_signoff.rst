@@ -138,3 +138,11 @@ as underscores, and the run passes on both netlists (``signoff run --only gatesi
 items, the last being this pending row). The verdict is SIGNOFF FAIL with 23 checks passed. Utilization is
 59.2% against the 54 to 58% band (the ``outline`` row), since the hold buffers and the gap went in
 after the core was sized.
+
+The whole run was made again on the same database at commit 203ae25, with the gate-level fix:
+SIGNOFF OPEN, 27 checks passed, with only ``record`` open, since ``runs/signoff.csv`` did not exist.
+A third whole run with ``--record`` wrote the 23 main figures to ``runs/signoff.csv`` and ended::
+
+   SIGNOFF PASS rob_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+The own scripts were not run on this slice, since they need a top built on it.

@@ -1,0 +1,24 @@
+name,figure,value
+rob_slice,bench_bank_return_stalls_0,181
+rob_slice,bench_bank_return_stalls_1,241
+rob_slice,bench_cycles,7686
+rob_slice,bench_fragments_per_cycle,4
+rob_slice,bench_random_returns_per_cycle,2.838
+rob_slice,bench_sb_depth,51
+rob_slice,bench_sb_occupancy,48
+rob_slice,bench_sb_used_max,46
+rob_slice,bench_sb_used_peak,46
+rob_slice,bench_virus_end_ns,6303
+rob_slice,bench_virus_start_ns,4291
+rob_slice,cell_area_um2,4936.35
+rob_slice,core_area_um2,12101.4
+rob_slice,die_area_um2,12345.2
+rob_slice,excepted_endpoints,0
+rob_slice,exceptions,6
+rob_slice,hold_slack_ns,0.003341
+rob_slice,period_ns,1
+rob_slice,power_mw,11.0624
+rob_slice,setup_slack_ns,0.001847
+rob_slice,synth_cells,30524
+rob_slice,timed_endpoints,40389
+rob_slice,wire_length_um,202310

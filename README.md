@@ -10,15 +10,15 @@ tables, register port, TAP and MBIST), with 28 SRAMs in all.
 
 ![Routed rob_top](runs/rob_top_route.png)
 
-The design is **not signed off**. The RTL is frozen at commit 8489742 (`doc/spec.rst`, RTL freeze).
+The design is **not signed off** at the top level. The RTL is frozen at commit 8489742 (`doc/spec.rst`, RTL freeze).
 Both levels are routed, streamed to GDS and have a whole `signoff run` in every mode.
 
 The slice, with a four-track gap between stacked SRAMs and a threshold-swap ECO, was built from a
-clean checkout and signed off at commit 87d5e63 (`runs/slice_signoff.rst`). Routing, DRC, LVS,
-slack in every mode, slew, clocks, IR drop, power, function, coverage and mutants pass. Its one
-failing check was gate-level simulation of the testbench's new `mbist_fault` run, whose SRAM
-models did not recognise the instance names of the flattened netlists. That is mended in the
-testbench, and the run passes on both netlists.
+clean checkout and is **signed off**: `signoff run signoff/rob_slice.toml` gives SIGNOFF PASS
+(27 checks passed, six not applicable) on the database built at commit 87d5e63, with the checks
+at commit 203ae25 (`runs/slice_signoff.rst`, `runs/signoff.csv`). Routing, DRC, LVS, slack in every
+mode, slew, clocks, IR drop, power, function, gate-level simulation, coverage and mutants pass.
+The own scripts have not been run on this slice, since they need a top built on it.
 
 The top's figures are from the top built on the earlier slice (flow at 8f785c2,
 `runs/top_route.rst`). Its macros, DRC, function, equivalence, crossings, grid and port skew
@@ -33,7 +33,7 @@ locked macro power table, a `tool:` row in `signoff/pending`), so a stand-in IR 
 top gives 1.51% against the 2.0% share.
 
 Every open item stands in `signoff/pending`. The figures below come from the runs and commits
-named in each row. The own scripts have not been run on the gap slice yet.
+named in each row.
 
 ## Targets and results
 
