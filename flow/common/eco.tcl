@@ -36,13 +36,8 @@ if {$::env(ECO_STEP) eq "extract"} {
 }
 
 # DATABASE, CONSTRAINTS AND PARASITICS
-load_design [file tail $pre_eco].odb [file tail $pre_eco].sdc
-set ::clock_tree_built 1
-source $::env(ROB_SDC_FILE)
-set_propagated_clock [all_clocks]
-foreach corner {slow fast} {
-  read_spef -corner $corner $pre_eco.spef
-}
+source [file join [file dirname [info script]] eco_common.tcl]
+eco_load_routed $pre_eco
 set block [ord::get_db_block]
 
 # Setup at SS, hold at FF and the pins over their slew limit at SS
@@ -122,23 +117,8 @@ set_dont_use $delay_cells
 # the limit, such as a placement buffer on 69 loads at 328 ps. A buffer or inverter that drives a
 # pin over the limit is replaced by one of at least twice its strength.
 set strengths {2 3 4 5 6 8 10 12 16 24}
-sta::redirect_string_begin
-report_check_types -max_slew -violators -scenes slow
-set slew_report [sta::redirect_string_end]
-set upsized {}
-foreach line [split $slew_report "\n"] {
-  if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
-    continue
-  }
-  set driver [lindex [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $pin_name]] -filter "direction==output"] 0]
-  if {$driver eq ""} {
-    continue
-  }
-  set cell [get_cells -of_objects $driver]
-  set cell_name [get_full_name $cell]
-  if {[dict exists $upsized $cell_name]} {
-    continue
-  }
+dict for {cell_name pin_name} [eco_slew_drivers] {
+  set cell [get_cells $cell_name]
   set master [get_property $cell ref_name]
   if {![regexp {^(BUF|INV)x(\d+)[a-z]*_ASAP7_75t_(.)$} $master -> kind strength vt]} {
     utl::warn FLW 996 "eco: slew miss at $pin_name behind $master, not a buffer or inverter"
@@ -159,7 +139,6 @@ foreach line [split $slew_report "\n"] {
     continue
   }
   replace_cell $cell $stronger
-  dict set upsized $cell_name $stronger
   utl::info FLW 998 "eco: $cell_name $master -> $stronger for the slew at $pin_name"
 }
 

@@ -10,26 +10,8 @@ foreach suffix {odb sdc spef} {
     utl::error FLW 960 "eco: $pre_eco.$suffix not found, run the extraction step first"
   }
 }
-load_design [file tail $pre_eco].odb [file tail $pre_eco].sdc
-set ::clock_tree_built 1
-source $::env(ROB_SDC_FILE)
-set_propagated_clock [all_clocks]
-foreach corner {slow fast} {
-  read_spef -corner $corner $pre_eco.spef
-}
-
-proc slew_misses {} {
-  sta::redirect_string_begin
-  report_check_types -max_slew -violators -scenes slow
-  set report [sta::redirect_string_end]
-  set pins {}
-  foreach line [split $report "\n"] {
-    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} {
-      lappend pins $pin
-    }
-  }
-  return $pins
-}
+source [file join [file dirname [info script]] eco_common.tcl]
+eco_load_routed $pre_eco
 
 proc slack_figures {} {
   return [list \
@@ -37,27 +19,22 @@ proc slack_figures {} {
     [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]]
 }
 
-set misses_before [slew_misses]
+set misses_before [eco_slew_pins]
 lassign [slack_figures] setup_before hold_before
 
 # SWAP
-set swapped {}
-foreach pin $misses_before {
-  set driver [lindex [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction==output"] 0]
-  if {$driver eq ""} {
+set swapped 0
+dict for {cell_name pin} [eco_slew_drivers] {
+  set master [get_property [get_cells $cell_name] ref_name]
+  if {![regexp {^((BUF|INV)x\d+[a-z]*_ASAP7_75t_)R$} $master -> stem]} {
     continue
   }
-  set cell [get_cells -of_objects $driver]
-  set master [get_property $cell ref_name]
-  if {[dict exists $swapped [get_full_name $cell]] || ![regexp {^((BUF|INV)x\d+[a-z]*_ASAP7_75t_)R$} $master -> stem]} {
-    continue
-  }
-  replace_cell $cell ${stem}L
-  dict set swapped [get_full_name $cell] ${stem}L
-  utl::info FLW 962 "eco: [get_full_name $cell] $master -> ${stem}L for the slew at $pin"
+  replace_cell [get_cells $cell_name] ${stem}L
+  incr swapped
+  utl::info FLW 962 "eco: $cell_name $master -> ${stem}L for the slew at $pin"
 }
 
-set misses_after [slew_misses]
+set misses_after [eco_slew_pins]
 lassign [slack_figures] setup_after hold_after
 puts [format "%-12s %12s %12s" figure before after]
 puts [format "%-12s %12d %12d" slew_pins [llength $misses_before] [llength $misses_after]]
@@ -79,4 +56,4 @@ if {[llength $failures]} {
 write_db $results/5_4_route_vt.odb
 file copy -force $results/5_4_route_vt.odb $results/5_route.odb
 file copy -force $pre_eco.sdc $results/5_route.sdc
-utl::info FLW 964 "eco: [dict size $swapped] cells swapped, 5_route.odb replaced"
+utl::info FLW 964 "eco: $swapped cells swapped, 5_route.odb replaced"

@@ -1,0 +1,40 @@
+# ROUTED DATABASE WITH ITS EXTRACTED PARASITICS
+proc eco_load_routed {pre_eco} {
+  load_design [file tail $pre_eco].odb [file tail $pre_eco].sdc
+  set ::clock_tree_built 1
+  source $::env(ROB_SDC_FILE)
+  set_propagated_clock [all_clocks]
+  foreach corner {slow fast} {
+    read_spef -corner $corner $pre_eco.spef
+  }
+}
+
+# SLEW MISSES AT SS
+proc eco_slew_pins {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -scenes slow
+  set report [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $report "\n"] {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+# Each cell that drives a pin over its slew limit, once, with the first such pin
+proc eco_slew_drivers {} {
+  set drivers {}
+  foreach pin [eco_slew_pins] {
+    set driver [lindex [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction==output"] 0]
+    if {$driver eq ""} {
+      continue
+    }
+    set cell [get_full_name [get_cells -of_objects $driver]]
+    if {![dict exists $drivers $cell]} {
+      dict set drivers $cell $pin
+    }
+  }
+  return $drivers
+}
