@@ -43,7 +43,7 @@ named in each row.
 | Scoreboard depth and occupancy | 51 to 64 entries, nearest the planned size | 51 entries; occupancy 48 cycles, peak 46 held | bench `workload`, 8489742 |
 | Random view mix on the returns | reported | 2.84 returns a cycle | bench `random`, 8489742 |
 | Testbench, RTL | every run passes | passes at both levels (14 and 16 items) | `bash .ci/run`, 9b5080e |
-| Landing checks | about 20 minutes | passed in 9 minutes in a clean clone with an empty HOME | `bash .ci/run`, 9b5080e |
+| Landing checks | about 20 minutes | passed in 9 minutes in a clean clone with an empty HOME | `bash .ci/run`, be4172c |
 | Coverage, lines and branches | at least 90% each | 99.3% and 99.3% in the slice; 98.9% and 95.3% at the top | `runs/slice_signoff.rst`, 87d5e63; `runs/top_route.rst`, 8f785c2 |
 | Mutants | 26 of 30, 14 of 20 in control | 50 of 50 in the slice; 30 of 30 and 20 of 20 in control at the top | `signoff run --only lock,design,bench,coverage,mutants` at each level, 91624c9 |
 | Protocol models | no error, under 5 minutes each | 732,584 and 475,012 states, no error | `make model`, 9d40d27 |
