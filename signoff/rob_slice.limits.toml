@@ -40,3 +40,9 @@ top_supply_layer = "M6"
 # MACRO POWER
 [power]
 macro_mw = { fakeram7_128x64 = 1.0, fakeram7_256x34 = 1.5 }
+
+# OUTLINE
+# Fixed at RTL freeze: the 3:2 outline at 56% utilization, 136.08 x 90.72 um
+[[goal]]
+figure = "die_area_um2"
+max = 12346.0

@@ -42,6 +42,13 @@ name = "fakeram7_256x34"
 lib = { slow = "build/rob_slice/lib/fakeram7_256x34.lib", typical = "build/rob_slice/lib/fakeram7_256x34.lib", fast = "build/rob_slice/lib/fakeram7_256x34.lib" }
 model = ["tb/models/fakeram7_256x34.sv"]
 
+# POWER
+# The workload's steady window, which the run prints as virus_start_ns and virus_end_ns: every
+# view issues each cycle and every SRAM is at its full access rate
+[power]
+from_ns = 4291.0
+to_ns = 6303.0
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

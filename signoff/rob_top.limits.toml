@@ -101,11 +101,21 @@ top_layer = "M7"
 top_supply_layer = "M9"
 
 # MACRO POWER
+# The attribute tables are the top's own macros. The slices' SRAMs are counted inside each
+# slice's own run, which the top takes as that hardened block's power.
 [power]
-macro_mw = { fakeram_256x64 = 1.5, fakeram7_128x64 = 1.0, fakeram7_256x34 = 1.5 }
+macro_mw = { fakeram_256x64 = 1.5 }
 
 # THROUGHPUT
 # Four fragments a cycle, one per view, over the workload's steady window
 [[goal]]
 figure = "bench_fragments_per_cycle"
 min = 3.99
+
+# OUTLINE
+# Fixed at RTL freeze: two slices and the 10 um channel wide, two slices and the 52.11 um spine
+# high (282.15 x 233.55 um = 65,896 um2), with room for a pin-access margin of up to 2 um along
+# the north and south edges
+[[goal]]
+figure = "die_area_um2"
+max = 66500.0

@@ -130,10 +130,16 @@ ports = ["scan_in[16]", "scan_in[17]", "scan_in[18]", "scan_in[19]", "scan_out[1
 stage = "layout"
 reason = "the top's own flops are swapped to scan flops after floorplan and stitched into chains 16 to 19 after global placement, and the RTL leaves those chain ports open or tied low"
 
-# BUMPS
-# Written by flow/rob_top/sources.tcl (make top-sources) from the die size and the M9 straps of the floorplan.
-# Do not edit below this line by hand.
+# POWER
+# The workload's steady window, which the run prints as virus_start_ns and virus_end_ns: every
+# view issues each cycle and every SRAM is at its full access rate
 [power]
+from_ns = 4291.0
+to_ns = 6303.0
+
+# Bumps, written by flow/rob_top/sources.tcl (make top-sources) from the die size and the M9
+# straps of the floorplan
+# Do not edit below this line by hand.
 sources.VDD = [
   ["M9", 24.700, 13.235],
   ["M9", 24.700, 15.235],

@@ -71,8 +71,10 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export PRE_CTS_TCL = $(ROB_COMMON)/macro_clock_detach.tcl
 export POST_CTS_TCL = $(ROB_COMMON)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-# The top's flat timing reads hold inside the slice 4 to 6 ps worse than the slice alone
-export HOLD_SLACK_MARGIN = 8
+# The specification closes the slice with 10 ps of hold, since flat timing at the top reads hold
+# inside the slice 4 to 6 ps worse than the slice alone. Routing took about 5 ps from the margin
+# that the estimate showed, so the repairs before detailed routing aim 5 ps higher.
+export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
 
 # Extracted slew came out up to 3% over the 320 ps limit on nets that the estimate passed

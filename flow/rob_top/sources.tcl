@@ -27,7 +27,7 @@ foreach bump [bumps] {
 }
 
 # SIGN-OFF CONFIGURATION
-# Everything after the marker is replaced
+# Everything after the marker, which stands inside the [power] table, is replaced
 set marker "# Do not edit below this line by hand."
 set handle [open $::env(SOURCES_CONFIG)]
 set text [read $handle]
@@ -35,7 +35,6 @@ close $handle
 set cut [string first $marker $text]
 if {$cut < 0} { error "$::env(SOURCES_CONFIG) has no line '$marker'" }
 set text [string range $text 0 [expr {$cut + [string length $marker]}]]
-append text "\[power\]\n"
 foreach net {VDD VSS} {
   append text "sources.$net = \[\n  [join [dict get $points $net] ",\n  "]\n\]\n"
 }
