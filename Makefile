@@ -5,7 +5,7 @@ include flow/rob_slice.mk
 include flow/rob_top.mk
 include scripts/signoff.mk
 
-.PHONY: all model bench function top-ci ci signoff views clean
+.PHONY: all model bench function top-ci ci signoff clean
 
 all: slice-final top-final
 
@@ -44,23 +44,11 @@ signoff:
 	$(MAKE) top-synth top-floorplan top-place top-cts top-route top-final
 	signoff run signoff/rob_top.toml
 	$(MAKE) own-checks
+	$(MAKE) handoff
 
 # HAND-OFF VIEWS
-VIEWS := build/views
-
-views:
-	mkdir -p $(VIEWS)
-	cp $(ROB_TOP_RESULTS)/6_final.gds $(VIEWS)/rob_top.gds
-	cp $(ROB_TOP_RESULTS)/6_final.v $(VIEWS)/rob_top.v
-	cp $(ROB_SLICE_RESULTS)/6_final.gds $(VIEWS)/rob_slice.gds
-	cp $(ROB_SLICE_RESULTS)/6_final.v $(VIEWS)/rob_slice.v
-	cp $(ROB_SLICE_RESULTS)/rob_slice.lef $(VIEWS)/rob_slice.lef
-	cp $(ROB_SLICE_RESULTS)/rob_slice_slow.lib $(ROB_SLICE_RESULTS)/rob_slice_fast.lib $(VIEWS)/
-	for level in rob_top rob_slice; do \
-	  for mode in func shift mbist; do cp constraints/$$level/$$mode.sdc $(VIEWS)/$${level}_$$mode.sdc; done; \
-	done
-	cp build/signoff/rob_top/parasitics/*.spef $(VIEWS)/
-	for corner in $$(ls build/signoff/rob_slice/parasitics); do cp build/signoff/rob_slice/parasitics/$$corner $(VIEWS)/rob_slice_$$corner; done
+# Both levels' views for chip integration, from the final databases, with a manifest
+include flow/handoff.mk
 
 clean:
 	rm -rf build/*

@@ -6,6 +6,17 @@ synth = "build/rob_slice/results/asap7/rob_slice/base/1_2_yosys.v"
 odb = "build/rob_slice/results/asap7/rob_slice/base/6_final.odb"
 gds = "build/rob_slice/results/asap7/rob_slice/base/6_final.gds"
 
+# COMMITTED VIEWS
+# The abstract and timing views that the top is built on, copied into views/rob_slice by
+# make slice-views-commit and compared with the ones that make slice-abstract writes
+[[rebuilt]]
+committed = "views/rob_slice/rob_slice.lef"
+built = "build/rob_slice/results/asap7/rob_slice/base/rob_slice.lef"
+
+[[rebuilt]]
+committed = "views/rob_slice/rob_slice_*.lib"
+built = "build/rob_slice/results/asap7/rob_slice/base/rob_slice_*.lib"
+
 # MODES
 [[mode]]
 name = "func"

@@ -13,6 +13,11 @@ except ImportError:
 
 NAME = "ir_clock_buffers"
 CLOCK_CELL = re.compile(r"^(BUF|INV|CKINV|HB\d|ICG)")
+COLUMNS = ("Instance", "X location", "Y location", "Voltage")
+
+
+class TableError(Exception):
+    pass
 
 
 def arguments():
@@ -30,13 +35,20 @@ def plain(name):
     return name.replace("\\", "")
 
 
+def open_block(path):
+    database = odb.dbDatabase.create()
+    odb.read_db(database, str(path))
+    return database.getChip().getBlock()
+
+
+def supply_kinds(block):
+    return {net.getName(): net.getSigType() for net in block.getNets() if net.getSigType() in ("POWER", "GROUND")}
+
+
 # CLOCK CELLS
 # Buffers, inverters and gates with a pin on a net that the tree builder marked as a clock;
 # the registers and SRAMs that the tree ends on are not clock cells.
-def clock_cells(path):
-    database = odb.dbDatabase.create()
-    odb.read_db(database, str(path))
-    block = database.getChip().getBlock()
+def clock_cells(block):
     cells = {}
     for net in block.getNets():
         if net.getSigType() != "CLOCK":
@@ -46,21 +58,38 @@ def clock_cells(path):
             master = inst.getMaster()
             if not master.isBlock() and CLOCK_CELL.match(master.getName()):
                 cells[plain(inst.getName())] = master.getName()
-    kinds = {net.getName(): net.getSigType() for net in block.getNets() if net.getSigType() in ("POWER", "GROUND")}
-    return cells, kinds
+    return cells
 
 
-def worst_drops(table, ground, supply, cells):
+# VOLTAGE TABLES
+# One row per supply pin: instance, drop from the ideal rail in volts, and the pin's place in um
+def read_drops(table, ground, supply):
+    rows = []
+    with open(table, newline="") as stream:
+        reader = csv.DictReader(stream)
+        missing = [column for column in COLUMNS if column not in (reader.fieldnames or [])]
+        if missing:
+            raise TableError(f"{table} has no column {', '.join(missing)}")
+        for row in reader:
+            try:
+                voltage = float(row["Voltage"])
+                x = float(row["X location"])
+                y = float(row["Y location"])
+            except (TypeError, ValueError):
+                voltage = None
+            if voltage is None or None in row or not row["Instance"]:
+                raise TableError(f"{table} line {reader.line_num} cannot be read: {row}")
+            rows.append((plain(row["Instance"]), voltage if ground else supply - voltage, x, y))
+    if not rows:
+        raise TableError(f"{table} has no rows")
+    return rows
+
+
+def worst_drops(rows, cells):
     worst = {}
-    with open(table) as stream:
-        for row in csv.DictReader(stream):
-            name = plain(row["Instance"])
-            if name not in cells:
-                continue
-            voltage = float(row["Voltage"])
-            drop = voltage if ground else supply - voltage
-            if drop > worst.get(name, (-1.0,))[0]:
-                worst[name] = (drop, row["X location"], row["Y location"])
+    for name, drop, x, y in rows:
+        if name in cells and drop > worst.get(name, (-1.0,))[0]:
+            worst[name] = (drop, x, y)
     return worst
 
 
@@ -76,7 +105,9 @@ def check(args):
         print(f"{label}: FAIL cannot run: no voltage table {', '.join(missing)} (run signoff's ir check first)")
         return 2
 
-    cells, kinds = clock_cells(database)
+    block = open_block(database)
+    cells = clock_cells(block)
+    kinds = supply_kinds(block)
     if not cells:
         print(f"{label}: FAIL cannot run: {database} has no cell on a clock net")
         return 2
@@ -87,7 +118,11 @@ def check(args):
         if net not in kinds:
             print(f"{label}: FAIL cannot run: {net} is no supply net of {database}")
             return 2
-        drops = worst_drops(table, kinds[net] == "GROUND", args.supply, cells)
+        try:
+            drops = worst_drops(read_drops(table, kinds[net] == "GROUND", args.supply), cells)
+        except TableError as error:
+            print(f"{label}: FAIL cannot run: {error}")
+            return 2
         unread = sorted(set(cells) - set(drops))
         if unread:
             print(f"  {net}: {len(unread)} clock cells have no voltage in {table}, such as {unread[0]}")
@@ -99,7 +134,7 @@ def check(args):
         over = [cell for cell, (value, _, _) in drops.items() if 100.0 * value / args.supply > args.limit]
         worst_overall = max(worst_overall, share)
         failed |= bool(over)
-        print(f"  {net}: worst {share:.3f}% ({1e3 * drop:.2f} mV) at {name} ({cells[name]}, {x}, {y}), "
+        print(f"  {net}: worst {share:.3f}% ({1e3 * drop:.2f} mV) at {name} ({cells[name]}, {x:.4f}, {y:.4f}), "
               f"{len(over)} of {len(drops)} clock cells over {args.limit}%")
     print(f"{label}: {'FAIL' if failed else 'PASS'} worst drop at a clock cell {worst_overall:.3f}% of "
           f"{args.supply} V, limit {args.limit}%")
