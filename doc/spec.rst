@@ -780,7 +780,8 @@ flops and stitches the chains on the database.
      - the top's ``rp_clk`` flops
      - ``rp_clk``
 
-The chains of a level are balanced in length. Scan exceptions:
+The chains of one clock are balanced in length: at each level the longest holds at most 5% more
+flops than the shortest. Chain 19 is the only chain on ``rp_clk``. Scan exceptions:
 
 - No chain runs on ``tck``, so the TAP flops and the MBIST sequencer's ``tck``-side flops (its
   done synchronizer) are on no chain. The TAP is the test controller and must keep its state
@@ -788,6 +789,10 @@ The chains of a level are balanced in length. Scan exceptions:
   scan version.
 - The SRAMs are not scanned. ``test_mode`` holds every chip enable low through shift and capture,
   and MBIST covers the arrays.
+
+``scan_out`` carries the last flop of each chain and is defined only while shifting. It is not a
+control output. Some chains end on a flop without a reset, so its bits may stay unknown after
+reset. The RTL ties ``scan_out`` low, since the chains are stitched on the database.
 
 MBIST runs March C- on all 28 SRAMs at the ``clk`` rate, in parallel, behind the TAP. A
 256-word macro takes 10 x 256 = 2,560 accesses and a 128-word macro 1,280, so a run ends within
@@ -893,7 +898,8 @@ Our own scripts in ``make signoff`` cover what the command does not measure:
      - on the final netlists, from every flop unknown and with ``tck`` stopped, the three resets
        at their minimum lengths (``trst_n`` low by the time ``rst_n`` falls) leave no control
        output (``alN_ready``, ``srN_ready``, ``cpN_ready``, ``boN_valid``, ``rp_ack``, ``tdo``)
-       unknown
+       unknown. ``scan_out`` is reported and not judged, since it is not a control output (see
+       Test).
    * - MBIST gate-level simulation
      - on the final netlists, a run through the TAP reports done with no fail bit within 3,000
        ``clk`` cycles, and a run with one bit planted stuck in slice 2's color bank 1 reports fail
@@ -909,5 +915,7 @@ Our own scripts in ``make signoff`` cover what the command does not measure:
    * - SLVT share
      - at most 25% of the standard cells of each final netlist, taps, fillers and decaps aside
    * - utilization and outline
-     - slice a 3:2 rectangle, placed and final utilization within 54% to 58%, top channel at
-       most 10 um
+     - slice a 3:2 rectangle whose utilization after detailed placement is within 54% to 58%, top
+       channel at most 10 um. The outline is fixed from the placed netlist, so the routed
+       utilization, which also counts the clock tree and the repairs after placement, is
+       reported and not judged.

@@ -81,7 +81,7 @@ slice-check:
 	    ROB_SCAN_PINS_FREE=0 CHECK_DB=$(ROB_SLICE_RESULTS)/$(ROB_SLICE_PLACED) \
 	    CHECK_SDC=$(CURDIR)/constraints/rob_slice/$$mode.sdc CHECK_UNCONSTRAINED=$${entry##*:} || exit 1; \
 	done
-	CHECK_CONFIG=flow/rob_slice/config.mk CHECK_TOP_LAYER=M6 \
+	CHECK_CONFIG=flow/rob_slice/config.mk CHECK_TOP_LAYER=M6 CHECK_CHAINS=$(ROB_SLICE_RESULTS)/scan_chains.txt \
 	CHECK_FLOORPLAN=$(ROB_SLICE_RESULTS)/2_floorplan.odb CHECK_PLACED=$(ROB_SLICE_RESULTS)/$(ROB_SLICE_PLACED) \
 	  openroad -no_init -no_splash -exit -threads $(ROB_SLICE_CORES) scripts/check_floorplan.tcl
 

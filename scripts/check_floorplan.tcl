@@ -1,5 +1,9 @@
-# Utilization must be within this many points of the target at the floorplan
+# Utilization must be within this many points of the target at the floorplan, and within the
+# specification's band once placed
 set UTILIZATION_TOLERANCE 1.0
+set PLACED_UTILIZATION_TOLERANCE 2.0
+# The longest chain of a clock may hold this many percent more flops than the shortest
+set CHAIN_BALANCE_LIMIT 5.0
 set SLVT_SHARE_LIMIT 25.0
 
 source [file dirname [info script]]/../flow/common/scan_flops.tcl
@@ -85,7 +89,13 @@ set tech [[ord::get_db] getTech]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set core [$block getCoreArea]
-pass [format "placed utilization %.2f%%" [utilization $block]]
+set measured [utilization $block]
+set message [format "placed utilization %.2f%%, target %.1f%% +- %.1f" $measured $target $PLACED_UTILIZATION_TOLERANCE]
+if {abs($measured - $target) > $PLACED_UTILIZATION_TOLERANCE} {
+  fail $message
+} else {
+  pass $message
+}
 
 set macros {}
 set cells {}
@@ -341,6 +351,7 @@ if {[llength $plain_flops]} {
 }
 
 set indexes [lsearch -all -inline -regexp [dict get $settings SCAN_CHAINS] {^[0-9]+$}]
+set traced {}
 foreach index $indexes {
   set scan_in [$block findBTerm "[dict get $settings SCAN_IN_PORT]\[$index\]"]
   set scan_out [$block findBTerm "[dict get $settings SCAN_OUT_PORT]\[$index\]"]
@@ -377,6 +388,7 @@ foreach index $indexes {
     fail "chain $index ends on [$last getName], which feeds only one flop's data input"
   } else {
     pass "chain $index: [$scan_in getName] to [$scan_out getName], $length flops"
+    dict set traced $index $length
   }
 }
 set off_chain [llength [lsearch -all [dict values $scan_flops] 0]]
@@ -384,6 +396,72 @@ if {$off_chain} {
   fail "$off_chain scan flops are on no chain"
 } else {
   pass "every scan flop is on one of [llength $indexes] chains"
+}
+
+# CHAIN BALANCE
+# The stitching writes each chain as a line 'chain N clock C in PORT out PORT length L' followed
+# by its flops, one an indented line
+set chain_list [expr {[info exists ::env(CHECK_CHAINS)] ? $::env(CHECK_CHAINS) : ""}]
+if {![file isfile $chain_list]} {
+  puts "FAIL cannot run: no chain list '$chain_list' (CHECK_CHAINS)"
+  exit 2
+}
+set recorded {}
+set members {}
+set chain ""
+set number 0
+set listing [open $chain_list]
+foreach line [split [read $listing] \n] {
+  incr number
+  if {[regexp {^chain ([0-9]+) clock (\S+) in \S+ out \S+ length ([0-9]+)$} $line -> chain clock length]} {
+    dict set recorded $chain [list $clock $length]
+    dict set members $chain 0
+  } elseif {$chain ne "" && [regexp {^  \S} $line]} {
+    dict incr members $chain
+  } elseif {$line ne ""} {
+    puts "FAIL cannot run: $chain_list line $number is not a chain or a flop: $line"
+    exit 2
+  }
+}
+close $listing
+
+set clock ""
+set by_clock {}
+foreach word [dict get $settings SCAN_CHAINS] {
+  if {![string is integer -strict $word]} {
+    set clock $word
+    continue
+  }
+  if {![dict exists $recorded $word]} {
+    fail "chain $word is not in $chain_list"
+    continue
+  }
+  lassign [dict get $recorded $word] listed_clock length
+  if {$listed_clock ne $clock || $length != [dict get $members $word]} {
+    fail "chain $word listed on $listed_clock with length $length and [dict get $members $word] flops, expected on $clock"
+    continue
+  }
+  if {[dict exists $traced $word] && [dict get $traced $word] != $length} {
+    fail "chain $word listed with $length flops, $::env(CHECK_PLACED) holds [dict get $traced $word]"
+    continue
+  }
+  dict lappend by_clock $clock $length
+}
+dict for {clock lengths} $by_clock {
+  if {[llength $lengths] == 1} {
+    pass "one chain on $clock, $lengths flops"
+    continue
+  }
+  set shortest [tcl::mathfunc::min {*}$lengths]
+  set longest [tcl::mathfunc::max {*}$lengths]
+  set excess [expr {$shortest ? 100.0 * ($longest - $shortest) / $shortest : 100.0}]
+  set message [format "%d chains on %s hold %d to %d flops, the longest %.1f%% over the shortest, limit %.0f%%" \
+    [llength $lengths] $clock $shortest $longest $excess $CHAIN_BALANCE_LIMIT]
+  if {$excess > $CHAIN_BALANCE_LIMIT} {
+    fail $message
+  } else {
+    pass $message
+  }
 }
 
 # THRESHOLD VOLTAGE SHARE

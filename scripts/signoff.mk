@@ -70,8 +70,11 @@ own-estimate:
 endif
 
 # FLOORPLAN TARGETS
+# Utilization is judged on the placed slice, after detailed placement
+OWN_SLICE_PLACED ?= $(OWN_SLICE_RESULTS)/3_place.odb
+
 own-outline:
-	tclsh scripts/signoff/outline.tcl -slice $(OWN_SLICE_DB) -top $(OWN_TOP_DB)
+	tclsh scripts/signoff/outline.tcl -placed $(OWN_SLICE_PLACED) -slice $(OWN_SLICE_DB) -top $(OWN_TOP_DB)
 
 own-slvt-share:
 	status=0; \
@@ -144,3 +147,38 @@ OWN_TOP_IR_ESTIMATE ?= build/rob_top/final_ir
 own-ir-clock-buffers-estimate:
 	$(OWN_PYTHON) scripts/signoff/ir_clock_buffers.py --db $(OWN_TOP_DB) --voltages $(OWN_TOP_IR_ESTIMATE) \
 	  --limit 1.3 --label "rob_top (estimated current map)"
+
+# IR MAPS AND REPORTS
+# Each level's drop map, hot spots and worst clock cells from its sign-off run, and its IR report
+# in runs/. OWN_*_IR_ORIGIN names the database and checks of the run, OWN_*_IR_ADDED what was
+# added at the hot spots.
+OWN_SLICE_CONFIG ?= signoff/rob_slice.toml
+OWN_TOP_CONFIG ?= signoff/rob_top.toml
+OWN_SLICE_IR_ORIGIN ?=
+OWN_TOP_IR_ORIGIN ?=
+OWN_SLICE_IR_ADDED ?=
+OWN_TOP_IR_ADDED ?=
+
+# Level, database, sign-off folder, configuration, clock-cell limit
+own_ir_map = $(OWN_PYTHON) scripts/signoff/ir_map.py --label $(1) --db $(2) --run $(3) --config $(4) \
+             --clock-limit $(5) --out $(OWN_DIR)/ir_map/$(1)
+
+.PHONY: own-ir-map ir-reports
+
+own-ir-map:
+	status=0; \
+	$(call own_ir_map,rob_slice,$(OWN_SLICE_DB),$(OWN_SLICE_SIGNOFF),$(OWN_SLICE_CONFIG),0.3) || status=1; \
+	$(call own_ir_map,rob_top,$(OWN_TOP_DB),$(OWN_TOP_SIGNOFF),$(OWN_TOP_CONFIG),1.3) || status=1; \
+	exit $$status
+
+ir-reports:
+	status=0; \
+	{ $(call own_ir_map,rob_slice,$(OWN_SLICE_DB),$(OWN_SLICE_SIGNOFF),$(OWN_SLICE_CONFIG),0.3) && \
+	  $(OWN_PYTHON) scripts/signoff/ir_report.py --label rob_slice --run $(OWN_SLICE_SIGNOFF) --config $(OWN_SLICE_CONFIG) \
+	    --map $(OWN_DIR)/ir_map/rob_slice --clock-limit 0.3 --origin "$(OWN_SLICE_IR_ORIGIN)" \
+	    --added "$(OWN_SLICE_IR_ADDED)" --out runs/ir_rob_slice.rst; } || status=1; \
+	{ $(call own_ir_map,rob_top,$(OWN_TOP_DB),$(OWN_TOP_SIGNOFF),$(OWN_TOP_CONFIG),1.3) && \
+	  $(OWN_PYTHON) scripts/signoff/ir_report.py --label rob_top --run $(OWN_TOP_SIGNOFF) --config $(OWN_TOP_CONFIG) \
+	    --map $(OWN_DIR)/ir_map/rob_top --clock-limit 1.3 --origin "$(OWN_TOP_IR_ORIGIN)" \
+	    --added "$(OWN_TOP_IR_ADDED)" --out runs/ir_rob_top.rst; } || status=1; \
+	exit $$status

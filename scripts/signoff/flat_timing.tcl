@@ -1,12 +1,15 @@
 source [file dirname [info script]]/launch.tcl
-launch sta [info script]
+# The top's constraints are first read by openroad (-write_sdc), the flat design then by sta
+launch [expr {"-write_sdc" in $::argv ? "openroad" : "sta"}] [info script]
 set root [file normalize [file dirname [info script]]/../..]
 set arguments [options "flat_timing.tcl -mode NAME -sdc TOP.sdc -corner SS|FF -top_netlist TOP.v -slice_netlist SLICE.v\
- -top_spef TOP.spef -slice_spef SLICE.spef \[-instances {u_slice0 ...}\] \[-estimate 0|1\] \[-ideal_clocks 0|1\] \[-report FILE\]" \
+ -top_spef TOP.spef -slice_spef SLICE.spef \[-instances {u_slice0 ...}\] \[-estimate 0|1\] \[-ideal_clocks 0|1\] \[-report FILE\]\
+ \[-slice_views DIR\]" \
   [list -mode - -sdc - -corner - -top_netlist - -slice_netlist - -top_spef - -slice_spef - \
      -instances {u_slice0 u_slice1 u_slice2 u_slice3} -estimate 0 -ideal_clocks 0 -report "" \
      -macro_libs [list $root/build/rob_slice/lib/fakeram7_128x64.lib $root/build/rob_slice/lib/fakeram7_256x34.lib \
-                    $root/build/rob_top/lib/fakeram_256x64.lib]]]
+                    $root/build/rob_top/lib/fakeram_256x64.lib] \
+     -slice_views $root/build/rob_slice/results/asap7/rob_slice/base -write_sdc ""]]
 set mode [dict get $arguments -mode]
 set corner [dict get $arguments -corner]
 set label "flat_timing $mode $corner"
@@ -19,18 +22,53 @@ if {$corner ni {SS FF}} {
 }
 read_corner_libraries $label $corner [dict get $arguments -macro_libs]
 
+# TOP CONSTRAINTS
+# The top's own run times the slices and the attribute SRAMs as macros, and the mean clock
+# arrival that its port budgets count from leaves macros out, so each budget refers to one of
+# the top's own registers. On the flat design the mean would take in every slice register.
+# The top is therefore read here as in its own run, with the slice's abstract, and its
+# constraints are written out as read for the flat session.
+if {[dict get $arguments -write_sdc] ne ""} {
+  set views [dict get $arguments -slice_views]
+  set lef $::env(FLOW_HOME)/platforms/asap7/lef
+  read_lef $lef/asap7_tech_1x_201209.lef
+  foreach threshold {R L SL} {
+    read_lef $lef/asap7sc7p5t_28_${threshold}_1x_220121a.lef
+  }
+  read_lef $lef/fakeram_256x64.lef
+  read_lef [need_file $label $views/rob_slice.lef]
+  read_liberty [need_file $label $views/rob_slice_[dict get {SS slow FF fast} $corner].lib]
+  read_verilog [need_file $label [dict get $arguments -top_netlist]]
+  link_design rob_top
+  read_spef [need_file $label [dict get $arguments -top_spef]]
+  if {![dict get $arguments -ideal_clocks]} {
+    set ::clock_tree_built 1
+  }
+  read_sdc [need_file $label [dict get $arguments -sdc]]
+  write_sdc [dict get $arguments -write_sdc]
+  exit 0
+}
+
+set work [expr {[dict get $arguments -report] ne "" ? [file dirname [dict get $arguments -report]] : "$root/build/own/flat_timing"}]
+file mkdir $work
+set top_sdc $work/top_${mode}_$corner.sdc
+set top_log $work/top_${mode}_$corner.log
+file delete $top_sdc
+if {[catch {exec tclsh [info script] {*}$::argv -write_sdc $top_sdc > $top_log 2>@1}] || ![file isfile $top_sdc]} {
+  puts "$label: FAIL cannot run: the top's constraints were not written (see $top_log)"
+  exit 2
+}
+
 # NETLISTS
 read_verilog [need_file $label [dict get $arguments -top_netlist]]
 read_verilog [need_file $label [dict get $arguments -slice_netlist]]
 link_design rob_top
 
 # CONSTRAINTS
-# The top's constraints of the mode cover the whole hierarchy. The slice's SRAM views take
-# the same doubled derate as in the slice's own constraints, since they are typical only.
-if {![dict get $arguments -ideal_clocks]} {
-  set ::clock_tree_built 1
-}
-read_sdc [need_file $label [dict get $arguments -sdc]]
+# The top's constraints of the mode, as written above, cover the whole hierarchy. The slice's
+# SRAM views take the same doubled derate as in the slice's own constraints, since they are
+# typical only.
+read_sdc $top_sdc
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram7_128x64 */fakeram7_256x34}]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_128x64 */fakeram7_256x34}]
 if {![dict get $arguments -ideal_clocks]} {

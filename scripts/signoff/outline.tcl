@@ -1,8 +1,8 @@
 source [file dirname [info script]]/launch.tcl
 launch openroad [info script]
-set arguments [options "outline.tcl -slice SLICE.odb -top TOP.odb \[-block rob_slice\] \[-utilization 56\]\
- \[-tolerance 2\] \[-aspect 1.5\] \[-channel 10\]" \
-  {-slice - -top - -block rob_slice -utilization 56.0 -tolerance 2.0 -aspect 1.5 -channel 10.0}]
+set arguments [options "outline.tcl -placed SLICE_PLACED.odb -slice SLICE_FINAL.odb -top TOP.odb \[-block rob_slice\]\
+ \[-utilization 56\] \[-tolerance 2\] \[-aspect 1.5\] \[-channel 10\]" \
+  {-placed - -slice - -top - -block rob_slice -utilization 56.0 -tolerance 2.0 -aspect 1.5 -channel 10.0}]
 
 set failed 0
 proc verdict {passed message} {
@@ -22,26 +22,39 @@ proc um {block value} {
   return [expr {$value / double([$block getDbUnitsPerMicron])}]
 }
 
-# SLICE
-# Utilization counts cells, taps and macros over the core, as the plan defines it; fillers and decaps stay out
-set block [load [dict get $arguments -slice]]
-set core [$block getCoreArea]
-set die [$block getDieArea]
-set used 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {![regexp {^(FILLER|DECAP)} [$master getName]]} {
-    set used [expr {$used + [um $block [$master getWidth]] * [um $block [$master getHeight]]}]
+# Cells, taps and macros over the core; fillers and decaps stay out
+proc utilization {block} {
+  set used 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![regexp {^(FILLER|DECAP)} [$master getName]]} {
+      set used [expr {$used + [um $block [$master getWidth]] * [um $block [$master getHeight]]}]
+    }
   }
+  set core [$block getCoreArea]
+  set core_area [expr {[um $block [$core dx]] * [um $block [$core dy]]}]
+  return [list [expr {100.0 * $used / $core_area}] $used $core_area]
 }
-set core_area [expr {[um $block [$core dx]] * [um $block [$core dy]]}]
-set utilization [expr {100.0 * $used / $core_area}]
+
+# SLICE UTILIZATION
+# The outline is fixed from the placed netlist, so only the placed figure is judged. The routed
+# figure also counts the clock tree and the repairs after placement, and is reported beside it.
+set placed [dict get $arguments -placed]
+lassign [utilization [load $placed]] utilization used core_area
 set target [dict get $arguments -utilization]
 set tolerance [dict get $arguments -tolerance]
 verdict [expr {abs($utilization - $target) <= $tolerance}] \
-  [format "slice utilization %.2f%% (%.0f of %.0f um2 of core), target %.1f%% +- %.1f" \
-    $utilization $used $core_area $target $tolerance]
+  [format "slice utilization %.2f%% placed (%.0f of %.0f um2 of core in %s), target %.1f%% +- %.1f" \
+    $utilization $used $core_area [file tail $placed] $target $tolerance]
 
+set final [dict get $arguments -slice]
+set block [load $final]
+lassign [utilization $block] routed used core_area
+puts [format "outline INFO slice utilization %.2f%% in %s (%.0f of %.0f um2 of core), not judged" \
+  $routed [file tail $final] $used $core_area]
+
+# SLICE OUTLINE
+set die [$block getDieArea]
 set aspect [expr {double([$die dx]) / [$die dy]}]
 verdict [expr {abs($aspect - [dict get $arguments -aspect]) <= 0.005}] \
   [format "slice outline %.3f x %.3f um, aspect %.4f, target %s" \
@@ -86,6 +99,6 @@ foreach inst $copies {
     [format "channel %.3f um between %s and %s, limit %.1f um" $gap [$inst getName] $neighbour $limit]
 }
 
-puts [format "outline: %s slice utilization %.2f%%, aspect %.4f, widest channel %.3f um" \
-  [expr {$failed ? "FAIL" : "PASS"}] $utilization $aspect $widest]
+puts [format "outline: %s slice utilization %.2f%% placed (%.2f%% in %s, not judged), aspect %.4f, widest channel %.3f um" \
+  [expr {$failed ? "FAIL" : "PASS"}] $utilization $routed [file tail $final] $aspect $widest]
 exit $failed

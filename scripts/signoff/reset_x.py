@@ -8,6 +8,8 @@ from simulation import CannotRun, ROOT
 
 NAME = "reset_x"
 TESTBENCH = Path(__file__).resolve().parent / "reset_x_tb.sv"
+SCAN_OUT_REASON = ("it carries the last flop of each chain, is defined only while shifting and is not a "
+                   "control output")
 
 
 def arguments():
@@ -26,8 +28,12 @@ def simulate(label, design_files, folder):
     result = re.search(r"RESULT checked (\d+) cycles, (\d+) with an unknown control output", output)
     if result is None:
         raise CannotRun(f"the {label} simulation printed no result (see {folder}/simulation.log)")
+    scan = re.search(r"SCAN_OUT unknown bits at the end: (.*)", output)
+    if scan is None:
+        raise CannotRun(f"the {label} simulation printed no scan_out line (see {folder}/simulation.log)")
     for line in re.findall(r"UNKNOWN at .*", output):
         print(f"  {label}: {line}")
+    print(f"  {label}: scan_out not judged, since {SCAN_OUT_REASON}; bits unknown after the resets: {scan[1]}")
     checked, failed = int(result[1]), int(result[2])
     print(f"  {label}: {failed} of {checked} cycles after the resets with an unknown control output")
     return failed == 0 and checked > 0

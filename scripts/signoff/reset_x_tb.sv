@@ -70,10 +70,18 @@ module reset_x_tb;
     end
     if ($isunknown(rp_ack)) names = {names, " rp_ack"};
     if ($isunknown(tdo)) names = {names, " tdo"};
-    for (int chain = 0; chain < 20; chain++) begin
-      if ($isunknown(scan_out[chain])) names = {names, $sformatf(" scan_out[%0d]", chain)};
-    end
     return names;
+  endfunction
+
+  // SCAN OUTPUTS
+  // Reported, not judged: each bit is the last flop of a chain, which may have no reset
+  function automatic string unknown_scan_bits();
+    string bits = "";
+    for (int chain = 0; chain < 20; chain++) begin
+      if ($isunknown(scan_out[chain])) bits = {bits, $sformatf(" %0d", chain)};
+    end
+    if (bits == "") bits = " none";
+    return bits;
   endfunction
 
   // SEQUENCE
@@ -98,6 +106,7 @@ module reset_x_tb;
         if (failed <= 5) $display("UNKNOWN at %0.2f ns:%s", $realtime, unknown);
       end
     end
+    $display("SCAN_OUT unknown bits at the end:%s", unknown_scan_bits());
     $display("RESULT checked %0d cycles, %0d with an unknown control output", checked, failed);
     $finish;
   end
