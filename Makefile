@@ -41,7 +41,7 @@ ci:
 signoff:
 	$(MAKE) slice-synth slice-floorplan slice-place slice-cts slice-route slice-eco slice-final slice-abstract
 	signoff run signoff/rob_slice.toml
-	$(MAKE) top-synth top-floorplan top-place top-cts top-route top-final
+	$(MAKE) top-synth top-floorplan top-place top-cts top-route top-eco top-final
 	signoff run signoff/rob_top.toml
 	$(MAKE) own-checks
 	$(MAKE) handoff

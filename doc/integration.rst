@@ -100,8 +100,8 @@ drives 10 fF. These are the budgets that sign-off holds the top to in every mode
      - inputs 10 to 12 ns after the rise, ``tdo`` 5 ns
    * - ``scan_in``, ``scan_out``
      - ``clk`` (chains 0 to 18), ``rp_clk`` (chain 19)
-     - half the period of the mode: 500 ps (``clk``) and 2.0 ns (``rp_clk``) in ``func`` and
-       ``mbist``, 5.0 ns in ``shift``
+     - 5.0 ns, half the period, in ``shift``; 40% of the period in ``func`` and ``mbist``,
+       400 ps (``clk``) and 1.6 ns (``rp_clk``)
    * - ``rst_n``, ``rp_rst_n``, ``trst_n``
      - none
      - at most 1.0 ns from the pin to the first flop, no hold check

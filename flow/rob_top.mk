@@ -15,7 +15,7 @@ ROB_TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 ROB_TOP_LIBS := $(ROB_TOP_WORK)/lib/fakeram_256x64.lib
 
-.PHONY: top-libs top-synth top-floorplan top-place top-cts top-route top-eco top-final \
+.PHONY: top-libs top-synth top-floorplan top-place top-cts top-route top-eco top-eco-route top-final \
         top-grid-ir top-final-ir top-sources top-timing top-early top-picture top-route-picture
 
 # MACRO VIEWS
@@ -42,12 +42,17 @@ top-cts: $(ROB_TOP_LIBS)
 top-route: $(ROB_TOP_LIBS)
 	$(ROB_TOP_FLOW) do-route
 
-# Repair on the routed database, which it replaces as 5_route.odb. The pin runs keep their wires,
-# and the router stops after ten passes, since the markers that the top's route leaves do not
-# clear in later passes.
+# Repair on the routed database, which it replaces as 5_route.odb. The pre-ECO parasitics are
+# extracted in a session of their own. Timing is repaired on the global routes, so the ECO swaps
+# thresholds only and changes no wire: the incremental router that a buffering ECO needs stopped
+# on DRT-1231 at pins of cells that the ECO had not touched, a full first pass for each stop.
 top-eco: $(ROB_TOP_LIBS)
 	$(ROB_TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_extract \
 	  ECO_STEP=extract
+	$(ROB_TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_vt.tcl RUN_LOG_NAME_STEM=5_4_eco_vt
+
+# The buffering ECO with an incremental route, kept for misses that a threshold swap cannot mend
+top-eco-route: $(ROB_TOP_LIBS)
 	$(ROB_TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	  ECO_STEP=repair PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/rob_top/eco_global_route.tcl \
 	  DETAILED_ROUTE_END_ITERATION=10

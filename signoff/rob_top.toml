@@ -23,20 +23,30 @@ name = "mbist"
 sdc = ["constraints/rob_top/mbist.sdc"]
 
 # DERIVED PORT BUDGETS
-# The tester changes TMS and TDI at the falling edge of TCK and samples TDO at the rise, each
-# behind 2 ns of cable and probe
+# The tester changes TMS and TDI at the falling edge of TCK behind 2 ns of cable and probe, and
+# takes 5 ns before the rise to sample TDO
 [[timing.port]]
 name = ["tms", "tdi", "tdo"]
 modes = ["func", "shift", "mbist"]
 input_ns = [10.0, 12.0]
-output_ns = [0.0, 2.0]
+output_ns = [0.0, 5.0]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10.0
 
-# The tester drives and strobes the chains at 40% of the period of their clock in each mode
+# The tester drives and strobes the chains at half the shift period. In the other modes the
+# chains take 40% of the period, as the core ports do, since the slices' timing views time their
+# scan inputs whatever scan_en holds.
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
-modes = ["func", "shift", "mbist"]
+modes = ["shift"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func", "mbist"]
 input_pct = [0.0, 40.0]
 output_pct = [0.0, 40.0]
 driver = "BUFx2_ASAP7_75t_L"

@@ -61,17 +61,17 @@ set_output_delay {*}$port -min 0 [get_ports {rp_ack rp_rdata[*]}]
 
 # TAP
 # The tester changes TMS and TDI at the falling edge of TCK, half a period after the rise, and
-# their cable and probe add up to 2 ns. TDO leaves at the falling edge and the tester samples it at
-# the next rise behind the same 2 ns.
+# their cable and probe add up to 2 ns. TDO leaves at the falling edge and the tester takes 5 ns of
+# the half period before the next rise, cable and probe included.
 set tap [at_mean_arrival tck]
 set_input_delay {*}$tap -max 12000 [get_ports {tms tdi}]
 set_input_delay {*}$tap -min 10000 [get_ports {tms tdi}]
-set_output_delay {*}$tap -max 2000 [get_ports tdo]
+set_output_delay {*}$tap -max 5000 [get_ports tdo]
 set_output_delay {*}$tap -min 0 [get_ports tdo]
 
 # SCAN PORTS
-# The tester drives and strobes the chains at 40% of the clock period of the mode, as the blend
-# units do the functional ports. Chains 0 to 18 shift on clk and chain 19 on rp_clk.
+# The tester drives and strobes the chains at half the shift period, 5 ns. Chains 0 to 18 shift
+# on clk and chain 19 on rp_clk.
 set scan_core_in {}
 set scan_core_out {}
 for {set chain 0} {$chain < 19} {incr chain} {
@@ -82,13 +82,13 @@ set scan_core_in [get_ports $scan_core_in]
 set scan_core_out [get_ports $scan_core_out]
 set scan_port_in [get_ports {scan_in[19]}]
 set scan_port_out [get_ports {scan_out[19]}]
-set_input_delay {*}$core -max 4000 $scan_core_in
+set_input_delay {*}$core -max 5000 $scan_core_in
 set_input_delay {*}$core -min 0 $scan_core_in
-set_output_delay {*}$core -max 4000 $scan_core_out
+set_output_delay {*}$core -max 5000 $scan_core_out
 set_output_delay {*}$core -min 0 $scan_core_out
-set_input_delay {*}$port -max 4000 $scan_port_in
+set_input_delay {*}$port -max 5000 $scan_port_in
 set_input_delay {*}$port -min 0 $scan_port_in
-set_output_delay {*}$port -max 4000 $scan_port_out
+set_output_delay {*}$port -max 5000 $scan_port_out
 set_output_delay {*}$port -min 0 $scan_port_out
 
 # RESETS

@@ -2,7 +2,8 @@ source $::env(SCRIPTS_DIR)/load.tcl
 
 # A threshold swap on the routed database. Each buffer or inverter that drives a pin over its slew
 # limit in the extracted parasitics takes the same cell in the faster threshold, whose layout and
-# pins are the same, so no wire changes and the parasitics stay valid.
+# pins are the same, so no wire changes and the parasitics stay valid. Setup and hold misses that
+# remain are mended the same way, in both directions.
 set results $::env(RESULTS_DIR)
 set pre_eco $results/5_4_route_pre_eco
 foreach suffix {odb sdc spef} {
@@ -13,10 +14,13 @@ foreach suffix {odb sdc spef} {
 source [file join [file dirname [info script]] eco_common.tcl]
 eco_load_routed $pre_eco
 
+# Setup with the scan pins held low, as every mode but shift holds them, and hold with them free
+set held [get_ports -quiet {scan_en test_mode}]
 proc slack_figures {} {
-  return [list \
-    [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]] \
-    [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]]
+  if {[llength $::held]} { set_case_analysis 0 $::held }
+  set setup [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
+  if {[llength $::held]} { unset_case_analysis $::held }
+  return [list $setup [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]]
 }
 
 set misses_before [eco_slew_pins]
@@ -33,6 +37,77 @@ dict for {cell_name pin} [eco_slew_drivers] {
   incr swapped
   utl::info FLW 962 "eco: $cell_name $master -> ${stem}L for the slew at $pin"
 }
+
+# SETUP
+# Cells on each failing path at SS take the faster threshold, a round at a time, with the scan pins
+# held low as the functional and MBIST modes hold them
+proc path_cells {path} {
+  set cells {}
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin is_port]} {
+      continue
+    }
+    set cell [get_cells -of_objects $pin]
+    if {[lsearch -exact $cells $cell] < 0} {
+      lappend cells $cell
+    }
+  }
+  return $cells
+}
+
+proc swap_to {cell from to} {
+  set master [get_property $cell ref_name]
+  if {![regexp "^(.*_ASAP7_75t_)$from\$" $master -> stem]
+      || [[ord::get_db] findMaster ${stem}$to] eq "NULL" || [[sta::sta_to_db_inst $cell] isDoNotTouch]} {
+    return 0
+  }
+  replace_cell $cell ${stem}$to
+  return 1
+}
+
+set setup_swaps 0
+if {[llength $held]} { set_case_analysis 0 $held }
+for {set round 0} {$round < 6} {incr round} {
+  # The paths are read in full before any swap, which invalidates them
+  set cells {}
+  foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 2000 -endpoint_path_count 1 -slack_max 0] {
+    lappend cells {*}[path_cells $path]
+  }
+  set count 0
+  foreach cell [lsort -unique $cells] {
+    incr count [swap_to $cell R L]
+  }
+  incr setup_swaps $count
+  if {$count == 0} break
+}
+if {[llength $held]} { unset_case_analysis $held }
+
+# HOLD
+# Data cells on each failing path at FF take the slower threshold where the cell has 20 ps of
+# setup slack at SS and keeps some after the swap
+set hold_swaps 0
+for {set round 0} {$round < 6} {incr round} {
+  set cells {}
+  foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 5000 -endpoint_path_count 1 -slack_max 0] {
+    lappend cells {*}[lrange [path_cells $path] 1 end]
+  }
+  set count 0
+  foreach cell [lsort -unique $cells] {
+    set output [lindex [get_pins -of_objects $cell -filter "direction==output"] 0]
+    if {$output eq "" || [get_property $output slack_max] < 20} continue
+    if {[swap_to $cell L R]} {
+      if {[get_property $output slack_max] < 0} {
+        swap_to $cell R L
+      } else {
+        incr count
+      }
+    }
+  }
+  incr hold_swaps $count
+  if {$count == 0} break
+}
+utl::info FLW 965 "eco: $setup_swaps cells to LVT for setup, $hold_swaps cells to RVT for hold"
 
 set misses_after [eco_slew_pins]
 lassign [slack_figures] setup_after hold_after
@@ -56,4 +131,4 @@ if {[llength $failures]} {
 write_db $results/5_4_route_vt.odb
 file copy -force $results/5_4_route_vt.odb $results/5_route.odb
 file copy -force $pre_eco.sdc $results/5_route.sdc
-utl::info FLW 964 "eco: $swapped cells swapped, 5_route.odb replaced"
+utl::info FLW 964 "eco: [expr {$swapped + $setup_swaps + $hold_swaps}] cells swapped, 5_route.odb replaced"

@@ -40,11 +40,20 @@ proc net_driver_location {net} {
   return [list [$box xMin] [$box yMin]]
 }
 
+# Where ::macro_clock_own_leaf is set, each macro takes a leaf of its own, the nearest to its clock
+# pin. Two SRAMs whose pins face each other across one channel otherwise share a leaf.
+set taken {}
 foreach entry $::macro_clock_pins {
   lassign $entry iterm root
   set box [[$iterm getInst] getBBox]
+  if {[info exists ::macro_clock_own_leaf]} {
+    set box [$iterm getBBox]
+  }
   set best ""
   foreach leaf [leaf_nets_below $root] {
+    if {[info exists ::macro_clock_own_leaf] && $leaf in $taken} {
+      continue
+    }
     lassign [net_driver_location $leaf] x y
     set distance [expr {abs($x - ([$box xMin] + [$box xMax]) / 2) + abs($y - ([$box yMin] + [$box yMax]) / 2)}]
     if {$best eq "" || $distance < [lindex $best 0]} {
@@ -55,6 +64,7 @@ foreach entry $::macro_clock_pins {
     utl::error FLW 952 "clock: no register leaf below [$root getName] for [[$iterm getInst] getName]"
   }
   $iterm connect [lindex $best 1]
+  lappend taken [lindex $best 1]
   utl::info FLW 953 "clock: [[$iterm getInst] getName] on [[lindex $best 1] getName]"
 }
 
@@ -71,7 +81,11 @@ if {[llength $delay_cells] == 0} {
   utl::error FLW 955 "repair: no HB delay cells in the libraries"
 }
 unset_dont_use $delay_cells
-repair_timing_helper
+if {[info exists ::repair_by_mode]} {
+  repair_by_mode
+} else {
+  repair_timing_helper
+}
 set_dont_use $delay_cells
 detailed_placement
 check_placement -verbose

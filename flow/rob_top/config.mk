@@ -74,8 +74,9 @@ export SETUP_SLACK_MARGIN = 0
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(ROB_TOP)/global_route_layers.tcl
-export POST_GLOBAL_ROUTE_TCL = $(ROB_TOP)/pin_guides.tcl
-# The incremental repair that would route again is left to the post-route ECO
+export POST_GLOBAL_ROUTE_TCL = $(ROB_TOP)/global_route_repair.tcl
+# The flow's own repair after global routing would route the pin runs without their guides, so
+# global_route_repair.tcl repairs with the pin nets held
 export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_DETAIL_ROUTE_TCL = $(ROB_TOP)/detail_route_layers.tcl
 export POST_DETAIL_ROUTE_TCL = $(ROB_TOP)/pin_tracks_release.tcl

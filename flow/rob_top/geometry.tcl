@@ -17,7 +17,13 @@ set ::spine_margin 5.0
 set ::channel 10.0
 set spine_rows [expr {int(ceil(($::sram_height + 2 * $::spine_margin) / $row_height))}]
 set ::spine_height [expr {$spine_rows * $row_height}]
-set ::spine_bottom [expr {int(ceil($::slice_height / $row_height)) * $row_height}]
+
+# PIN ACCESS MARGIN
+# Three rows between the die's north and south edges and the slices. The M7 pins there reach
+# their tracks clear of the slices' edge shapes and the vias that drop onto the slices' M6 supply
+# pins. The outline goal allows up to 2 um along each of these edges.
+set ::edge_margin [expr {3 * $row_height}]
+set ::spine_bottom [expr {int(ceil(($::edge_margin + $::slice_height) / $row_height - 1e-6)) * $row_height}]
 set ::spine_top [expr {$::spine_bottom + $::spine_height}]
 
 # DIE

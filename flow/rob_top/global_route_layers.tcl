@@ -19,17 +19,41 @@ foreach span [list [list 0 [expr {round($::spine_bottom * $dbu)}]] \
 # PIN RUNS
 # The router holds back more than half of the M7 tracks over a slice and turned the north and south
 # pin runs sideways into tiles with no east-west layer at all. Their nets are left out of global
-# routing as special nets, and pin_guides.tcl gives them straight guides after it.
+# routing as special nets, and pin_guides.tcl gives them straight guides after it. The nets are
+# kept out of the repair after global routing, which would route a new net of a run without its
+# guide. Their cells may be resized, since the guides follow the cells' final places.
 set die [$block getDieArea]
 foreach bterm [$block getBTerms] {
   set box [[lindex [$bterm getBPins] 0] getBBox]
   if {[$box yMax] < [$die yMax] && [$box yMin] > 0} continue
-  [$bterm getNet] setSpecial
+  set net [$bterm getNet]
+  $net setSpecial
+  $net setDoNotTouch 1
 }
 
 # CLOCK RULES
-# Under congestion the router takes the tree's double-spacing rule off one clock net at a time and
-# starts its iterations again, which did not end. The top's clock nets are routed on plain rules.
+# The tree's double-spacing rule stays on its trunks, the clock nets that span more than 100 um.
+# On the short gated-clock nets the router took the rule off one net at a time under congestion
+# and started its iterations again, which did not end.
+set trunks 0
 foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] ne "NULL"} { $net setNonDefaultRule NULL }
+  if {[$net getNonDefaultRule] eq "NULL"} continue
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {$found} { lappend xs $x; lappend ys $y }
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend xs [$box xMin]
+    lappend ys [$box yMin]
+  }
+  set span [expr {[llength $xs] ? ([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu) : 0}]
+  if {$span > 100} {
+    incr trunks
+  } else {
+    $net setNonDefaultRule NULL
+  }
 }
+utl::info FLW 975 "clock: double-spacing rule kept on $trunks trunk nets"

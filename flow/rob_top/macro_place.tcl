@@ -12,7 +12,7 @@ foreach inst [$block getInsts] {
   if {$view < 2} {
     place_macro -macro_name [$inst getName] -location [list $x $::spine_top] -orientation R0
   } else {
-    place_macro -macro_name [$inst getName] -location [list $x 0] -orientation MX
+    place_macro -macro_name [$inst getName] -location [list $x $::edge_margin] -orientation MX
   }
   $inst setPlacementStatus FIRM
   set box [$inst getBBox]

@@ -7,11 +7,13 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # SPINE AND CHANNELS
-# Rails on M1 and M2, M5 and M6 straps as in the slice, then M7 over the whole die
+# Rails on M1 and M2, M5 and M6 straps as in the slice, then M7 over the whole die. The first M5
+# pair stands half a pitch in from the west edge and the last 3.7 um in from the east edge, so
+# that their via stacks keep clear of the side pins.
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 2.7
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width $::m7_strap_width -spacing $::m7_strap_spacing \
   -pitch $::m7_strap_pitch -offset $::m7_strap_offset

@@ -80,13 +80,20 @@ foreach n {0 1 2 3} {
 set south_span [place_edge_run $south south]
 
 # WEST AND EAST
-# Alternate M4 and M6 within the spine, centred on it, one pin every 0.192 um (four M4 or three M6 tracks)
+# Alternate M4 and M6 within the spine, centred on it, one pin every 0.192 um (four M4 or three M6
+# tracks). The grid's M6 straps reach the side edges, a VSS and a VDD strap from 0.369 to 1.041 um
+# in every 5.4 um (pdn.tcl), so a pin that would sit within 0.1 um of them goes on M4.
+proc on_m6_strap {y} {
+  set phase [expr {fmod($y, 5.4)}]
+  return [expr {$phase > 0.369 - 0.1 - 0.016 && $phase < 1.041 + 0.1 + 0.016}]
+}
+
 proc place_side_run {names edge} {
   set step 0.192
   set x [expr {$edge eq "west" ? 0.2 : $::die_width - 0.2}]
   set first [expr {$::middle_y - $step * ([llength $names] - 1) / 2.0}]
   foreach name $names index [lsearch -all $names *] {
-    set layer [expr {$index % 2 ? "M6" : "M4"}]
+    set layer [expr {$index % 2 && ![on_m6_strap [expr {$first + $index * $step}]] ? "M6" : "M4"}]
     set offset [expr {$layer eq "M4" ? 0.012 : 0.016}]
     set pitch [expr {$layer eq "M4" ? 0.048 : 0.064}]
     set y [expr {$offset + round(($first + $index * $step - $offset) / $pitch) * $pitch}]
