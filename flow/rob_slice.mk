@@ -96,10 +96,14 @@ slice-ci: slice-synth
 	$(ROB_SLICE_FLOW) do-place
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) slice-check slice-early ROB_SLICE_PLACED=3_place.odb
 
-# A picture of the routed slice for the run records
+# PICTURE
+# A picture of the routed slice for the run records, from another build when the DEF is given
 ROB_SLICE_PICTURE_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/, asap7_tech_1x_201209.lef \
   asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef $(addsuffix .lef,$(ROB_SLICE_MACROS)))
+ROB_SLICE_PICTURE_NOTE ?= checkout $(shell git describe --always --dirty --abbrev=7)
+ROB_SLICE_ROUTE_DEF ?= $(ROB_SLICE_RESULTS)/6_final.def
+ROB_SLICE_ROUTE_PICTURE ?= runs/rob_slice_route.png
 
 slice-picture:
-	$(PYTHON_EXE) flow/common/route_picture.py $(ROB_SLICE_RESULTS)/6_final.def runs/rob_slice_route.png \
-	  $(ROB_SLICE_PICTURE_LEFS)
+	$(PYTHON_EXE) flow/common/route_picture.py --wires M2,M3,M4,M5,M6 --note "$(ROB_SLICE_PICTURE_NOTE)" \
+	  $(ROB_SLICE_ROUTE_DEF) $(ROB_SLICE_ROUTE_PICTURE) $(ROB_SLICE_PICTURE_LEFS)

@@ -96,17 +96,26 @@ top-timing:
 top-early:
 	signoff run signoff/rob_top.toml --early $(ROB_TOP_RESULTS)/$(ROB_TOP_PLACED) --out build/rob_top/early $(ROB_TOP_EARLY_ARGS)
 
-# A picture of the placed top for the run records
+# PICTURES
+# Pictures of the placed and the routed top for the README and the run records. The DEF and the
+# picture paths can be pointed elsewhere to draw another build.
 ROB_TOP_PICTURE_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/, asap7_tech_1x_201209.lef \
   asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef fakeram_256x64.lef) \
   $(abspath $(or $(ROB_SLICE_VIEWS),build/rob_slice/results/asap7/rob_slice/base))/rob_slice.lef
+ROB_TOP_PICTURE_NOTE ?= checkout $(shell git describe --always --dirty --abbrev=7)
+ROB_TOP_PLACE_DB ?= $(ROB_TOP_RESULTS)/$(ROB_TOP_PLACED)
+ROB_TOP_PLACE_DEF ?= $(ROB_TOP_WORK)/$(basename $(notdir $(ROB_TOP_PLACE_DB))).def
+ROB_TOP_PLACE_PICTURE ?= runs/rob_top_place.png
+ROB_TOP_ROUTE_DEF ?= $(ROB_TOP_RESULTS)/6_final.def
+ROB_TOP_ROUTE_PICTURE ?= runs/rob_top_route.png
 
 top-picture:
-	echo "read_db $(ROB_TOP_RESULTS)/$(ROB_TOP_PLACED)" > $(ROB_TOP_WORK)/picture_def.tcl
-	echo "write_def $(ROB_TOP_WORK)/picture.def" >> $(ROB_TOP_WORK)/picture_def.tcl
-	openroad -no_init -no_splash -exit $(ROB_TOP_WORK)/picture_def.tcl > /dev/null
-	$(PYTHON_EXE) flow/rob_top/picture.py $(ROB_TOP_WORK)/picture.def runs/rob_top_place.png $(ROB_TOP_PICTURE_LEFS)
+	echo "read_db $(ROB_TOP_PLACE_DB)" > $(ROB_TOP_PLACE_DEF).tcl
+	echo "write_def $(ROB_TOP_PLACE_DEF)" >> $(ROB_TOP_PLACE_DEF).tcl
+	openroad -no_init -no_splash -exit $(ROB_TOP_PLACE_DEF).tcl > /dev/null
+	$(PYTHON_EXE) flow/common/route_picture.py --note "$(ROB_TOP_PICTURE_NOTE)" \
+	  $(ROB_TOP_PLACE_DEF) $(ROB_TOP_PLACE_PICTURE) $(ROB_TOP_PICTURE_LEFS)
 
 top-route-picture:
-	$(PYTHON_EXE) flow/common/route_picture.py $(ROB_TOP_RESULTS)/6_final.def runs/rob_top_route.png \
-	  $(ROB_TOP_PICTURE_LEFS)
+	$(PYTHON_EXE) flow/common/route_picture.py --wires M7 --note "$(ROB_TOP_PICTURE_NOTE)" \
+	  $(ROB_TOP_ROUTE_DEF) $(ROB_TOP_ROUTE_PICTURE) $(ROB_TOP_PICTURE_LEFS)
