@@ -151,726 +151,766 @@ to_ns = 6303.0
 # straps of the floorplan
 # Do not edit below this line by hand.
 sources.VDD = [
-  ["M9", 24.700, 13.235],
-  ["M9", 24.700, 15.235],
-  ["M9", 24.700, 17.235],
-  ["M9", 24.700, 19.235],
-  ["M9", 24.700, 21.235],
-  ["M9", 24.700, 23.235],
-  ["M9", 24.700, 25.235],
-  ["M9", 24.700, 27.235],
-  ["M9", 19.500, 13.235],
-  ["M9", 19.500, 15.235],
-  ["M9", 19.500, 17.235],
-  ["M9", 19.500, 19.235],
-  ["M9", 19.500, 21.235],
-  ["M9", 19.500, 23.235],
-  ["M9", 19.500, 25.235],
-  ["M9", 19.500, 27.235],
-  ["M9", 14.300, 13.235],
-  ["M9", 14.300, 15.235],
-  ["M9", 14.300, 17.235],
-  ["M9", 14.300, 19.235],
-  ["M9", 14.300, 21.235],
-  ["M9", 14.300, 23.235],
-  ["M9", 14.300, 25.235],
-  ["M9", 14.300, 27.235],
-  ["M9", 24.700, 109.235],
-  ["M9", 24.700, 111.235],
-  ["M9", 24.700, 113.235],
-  ["M9", 24.700, 115.235],
-  ["M9", 24.700, 117.235],
-  ["M9", 24.700, 119.235],
-  ["M9", 24.700, 121.235],
-  ["M9", 24.700, 123.235],
-  ["M9", 19.500, 109.235],
-  ["M9", 19.500, 111.235],
-  ["M9", 19.500, 113.235],
-  ["M9", 19.500, 115.235],
-  ["M9", 19.500, 117.235],
-  ["M9", 19.500, 119.235],
-  ["M9", 19.500, 121.235],
-  ["M9", 19.500, 123.235],
-  ["M9", 14.300, 109.235],
-  ["M9", 14.300, 111.235],
-  ["M9", 14.300, 113.235],
-  ["M9", 14.300, 115.235],
-  ["M9", 14.300, 117.235],
-  ["M9", 14.300, 119.235],
-  ["M9", 14.300, 121.235],
-  ["M9", 14.300, 123.235],
-  ["M9", 24.700, 205.235],
-  ["M9", 24.700, 207.235],
-  ["M9", 24.700, 209.235],
-  ["M9", 24.700, 211.235],
-  ["M9", 24.700, 213.235],
-  ["M9", 24.700, 215.235],
-  ["M9", 24.700, 217.235],
-  ["M9", 24.700, 219.235],
-  ["M9", 19.500, 205.235],
-  ["M9", 19.500, 207.235],
-  ["M9", 19.500, 209.235],
-  ["M9", 19.500, 211.235],
-  ["M9", 19.500, 213.235],
-  ["M9", 19.500, 215.235],
-  ["M9", 19.500, 217.235],
-  ["M9", 19.500, 219.235],
-  ["M9", 14.300, 205.235],
-  ["M9", 14.300, 207.235],
-  ["M9", 14.300, 209.235],
-  ["M9", 14.300, 211.235],
-  ["M9", 14.300, 213.235],
-  ["M9", 14.300, 215.235],
-  ["M9", 14.300, 217.235],
-  ["M9", 14.300, 219.235],
-  ["M9", 71.500, 61.235],
-  ["M9", 71.500, 63.235],
-  ["M9", 71.500, 65.235],
-  ["M9", 71.500, 67.235],
-  ["M9", 71.500, 69.235],
-  ["M9", 71.500, 71.235],
-  ["M9", 71.500, 73.235],
-  ["M9", 71.500, 75.235],
-  ["M9", 66.300, 61.235],
-  ["M9", 66.300, 63.235],
-  ["M9", 66.300, 65.235],
-  ["M9", 66.300, 67.235],
-  ["M9", 66.300, 69.235],
-  ["M9", 66.300, 71.235],
-  ["M9", 66.300, 73.235],
-  ["M9", 66.300, 75.235],
-  ["M9", 61.100, 61.235],
-  ["M9", 61.100, 63.235],
-  ["M9", 61.100, 65.235],
-  ["M9", 61.100, 67.235],
-  ["M9", 61.100, 69.235],
-  ["M9", 61.100, 71.235],
-  ["M9", 61.100, 73.235],
-  ["M9", 61.100, 75.235],
-  ["M9", 71.500, 157.235],
-  ["M9", 71.500, 159.235],
-  ["M9", 71.500, 161.235],
-  ["M9", 71.500, 163.235],
-  ["M9", 71.500, 165.235],
-  ["M9", 71.500, 167.235],
-  ["M9", 71.500, 169.235],
-  ["M9", 71.500, 171.235],
-  ["M9", 66.300, 157.235],
-  ["M9", 66.300, 159.235],
-  ["M9", 66.300, 161.235],
-  ["M9", 66.300, 163.235],
-  ["M9", 66.300, 165.235],
-  ["M9", 66.300, 167.235],
-  ["M9", 66.300, 169.235],
-  ["M9", 66.300, 171.235],
-  ["M9", 61.100, 157.235],
-  ["M9", 61.100, 159.235],
-  ["M9", 61.100, 161.235],
-  ["M9", 61.100, 163.235],
-  ["M9", 61.100, 165.235],
-  ["M9", 61.100, 167.235],
-  ["M9", 61.100, 169.235],
-  ["M9", 61.100, 171.235],
-  ["M9", 123.500, 13.235],
-  ["M9", 123.500, 15.235],
-  ["M9", 123.500, 17.235],
-  ["M9", 123.500, 19.235],
-  ["M9", 123.500, 21.235],
-  ["M9", 123.500, 23.235],
-  ["M9", 123.500, 25.235],
-  ["M9", 123.500, 27.235],
-  ["M9", 118.300, 13.235],
-  ["M9", 118.300, 15.235],
-  ["M9", 118.300, 17.235],
-  ["M9", 118.300, 19.235],
-  ["M9", 118.300, 21.235],
-  ["M9", 118.300, 23.235],
-  ["M9", 118.300, 25.235],
-  ["M9", 118.300, 27.235],
-  ["M9", 113.100, 13.235],
-  ["M9", 113.100, 15.235],
-  ["M9", 113.100, 17.235],
-  ["M9", 113.100, 19.235],
-  ["M9", 113.100, 21.235],
-  ["M9", 113.100, 23.235],
-  ["M9", 113.100, 25.235],
-  ["M9", 113.100, 27.235],
-  ["M9", 123.500, 109.235],
-  ["M9", 123.500, 111.235],
-  ["M9", 123.500, 113.235],
-  ["M9", 123.500, 115.235],
-  ["M9", 123.500, 117.235],
-  ["M9", 123.500, 119.235],
-  ["M9", 123.500, 121.235],
-  ["M9", 123.500, 123.235],
-  ["M9", 118.300, 109.235],
-  ["M9", 118.300, 111.235],
-  ["M9", 118.300, 113.235],
-  ["M9", 118.300, 115.235],
-  ["M9", 118.300, 117.235],
-  ["M9", 118.300, 119.235],
-  ["M9", 118.300, 121.235],
-  ["M9", 118.300, 123.235],
-  ["M9", 113.100, 109.235],
-  ["M9", 113.100, 111.235],
-  ["M9", 113.100, 113.235],
-  ["M9", 113.100, 115.235],
-  ["M9", 113.100, 117.235],
-  ["M9", 113.100, 119.235],
-  ["M9", 113.100, 121.235],
-  ["M9", 113.100, 123.235],
-  ["M9", 123.500, 205.235],
-  ["M9", 123.500, 207.235],
-  ["M9", 123.500, 209.235],
-  ["M9", 123.500, 211.235],
-  ["M9", 123.500, 213.235],
-  ["M9", 123.500, 215.235],
-  ["M9", 123.500, 217.235],
-  ["M9", 123.500, 219.235],
-  ["M9", 118.300, 205.235],
-  ["M9", 118.300, 207.235],
-  ["M9", 118.300, 209.235],
-  ["M9", 118.300, 211.235],
-  ["M9", 118.300, 213.235],
-  ["M9", 118.300, 215.235],
-  ["M9", 118.300, 217.235],
-  ["M9", 118.300, 219.235],
-  ["M9", 113.100, 205.235],
-  ["M9", 113.100, 207.235],
-  ["M9", 113.100, 209.235],
-  ["M9", 113.100, 211.235],
-  ["M9", 113.100, 213.235],
-  ["M9", 113.100, 215.235],
-  ["M9", 113.100, 217.235],
-  ["M9", 113.100, 219.235],
-  ["M9", 170.300, 61.235],
-  ["M9", 170.300, 63.235],
-  ["M9", 170.300, 65.235],
-  ["M9", 170.300, 67.235],
-  ["M9", 170.300, 69.235],
-  ["M9", 170.300, 71.235],
-  ["M9", 170.300, 73.235],
-  ["M9", 170.300, 75.235],
-  ["M9", 165.100, 61.235],
-  ["M9", 165.100, 63.235],
-  ["M9", 165.100, 65.235],
-  ["M9", 165.100, 67.235],
-  ["M9", 165.100, 69.235],
-  ["M9", 165.100, 71.235],
-  ["M9", 165.100, 73.235],
-  ["M9", 165.100, 75.235],
-  ["M9", 159.900, 61.235],
-  ["M9", 159.900, 63.235],
-  ["M9", 159.900, 65.235],
-  ["M9", 159.900, 67.235],
-  ["M9", 159.900, 69.235],
-  ["M9", 159.900, 71.235],
-  ["M9", 159.900, 73.235],
-  ["M9", 159.900, 75.235],
-  ["M9", 170.300, 157.235],
-  ["M9", 170.300, 159.235],
-  ["M9", 170.300, 161.235],
-  ["M9", 170.300, 163.235],
-  ["M9", 170.300, 165.235],
-  ["M9", 170.300, 167.235],
-  ["M9", 170.300, 169.235],
-  ["M9", 170.300, 171.235],
-  ["M9", 165.100, 157.235],
-  ["M9", 165.100, 159.235],
-  ["M9", 165.100, 161.235],
-  ["M9", 165.100, 163.235],
-  ["M9", 165.100, 165.235],
-  ["M9", 165.100, 167.235],
-  ["M9", 165.100, 169.235],
-  ["M9", 165.100, 171.235],
-  ["M9", 159.900, 157.235],
-  ["M9", 159.900, 159.235],
-  ["M9", 159.900, 161.235],
-  ["M9", 159.900, 163.235],
-  ["M9", 159.900, 165.235],
-  ["M9", 159.900, 167.235],
-  ["M9", 159.900, 169.235],
-  ["M9", 159.900, 171.235],
-  ["M9", 217.100, 13.235],
-  ["M9", 217.100, 15.235],
-  ["M9", 217.100, 17.235],
-  ["M9", 217.100, 19.235],
-  ["M9", 217.100, 21.235],
-  ["M9", 217.100, 23.235],
-  ["M9", 217.100, 25.235],
-  ["M9", 217.100, 27.235],
-  ["M9", 211.900, 13.235],
-  ["M9", 211.900, 15.235],
-  ["M9", 211.900, 17.235],
-  ["M9", 211.900, 19.235],
-  ["M9", 211.900, 21.235],
-  ["M9", 211.900, 23.235],
-  ["M9", 211.900, 25.235],
-  ["M9", 211.900, 27.235],
-  ["M9", 206.700, 13.235],
-  ["M9", 206.700, 15.235],
-  ["M9", 206.700, 17.235],
-  ["M9", 206.700, 19.235],
-  ["M9", 206.700, 21.235],
-  ["M9", 206.700, 23.235],
-  ["M9", 206.700, 25.235],
-  ["M9", 206.700, 27.235],
-  ["M9", 217.100, 109.235],
-  ["M9", 217.100, 111.235],
-  ["M9", 217.100, 113.235],
-  ["M9", 217.100, 115.235],
-  ["M9", 217.100, 117.235],
-  ["M9", 217.100, 119.235],
-  ["M9", 217.100, 121.235],
-  ["M9", 217.100, 123.235],
-  ["M9", 211.900, 109.235],
-  ["M9", 211.900, 111.235],
-  ["M9", 211.900, 113.235],
-  ["M9", 211.900, 115.235],
-  ["M9", 211.900, 117.235],
-  ["M9", 211.900, 119.235],
-  ["M9", 211.900, 121.235],
-  ["M9", 211.900, 123.235],
-  ["M9", 206.700, 109.235],
-  ["M9", 206.700, 111.235],
-  ["M9", 206.700, 113.235],
-  ["M9", 206.700, 115.235],
-  ["M9", 206.700, 117.235],
-  ["M9", 206.700, 119.235],
-  ["M9", 206.700, 121.235],
-  ["M9", 206.700, 123.235],
-  ["M9", 217.100, 205.235],
-  ["M9", 217.100, 207.235],
-  ["M9", 217.100, 209.235],
-  ["M9", 217.100, 211.235],
-  ["M9", 217.100, 213.235],
-  ["M9", 217.100, 215.235],
-  ["M9", 217.100, 217.235],
-  ["M9", 217.100, 219.235],
-  ["M9", 211.900, 205.235],
-  ["M9", 211.900, 207.235],
-  ["M9", 211.900, 209.235],
-  ["M9", 211.900, 211.235],
-  ["M9", 211.900, 213.235],
-  ["M9", 211.900, 215.235],
-  ["M9", 211.900, 217.235],
-  ["M9", 211.900, 219.235],
-  ["M9", 206.700, 205.235],
-  ["M9", 206.700, 207.235],
-  ["M9", 206.700, 209.235],
-  ["M9", 206.700, 211.235],
-  ["M9", 206.700, 213.235],
-  ["M9", 206.700, 215.235],
-  ["M9", 206.700, 217.235],
-  ["M9", 206.700, 219.235],
-  ["M9", 263.900, 61.235],
-  ["M9", 263.900, 63.235],
-  ["M9", 263.900, 65.235],
-  ["M9", 263.900, 67.235],
-  ["M9", 263.900, 69.235],
-  ["M9", 263.900, 71.235],
-  ["M9", 263.900, 73.235],
-  ["M9", 263.900, 75.235],
-  ["M9", 258.700, 61.235],
-  ["M9", 258.700, 63.235],
-  ["M9", 258.700, 65.235],
-  ["M9", 258.700, 67.235],
-  ["M9", 258.700, 69.235],
-  ["M9", 258.700, 71.235],
-  ["M9", 258.700, 73.235],
-  ["M9", 258.700, 75.235],
-  ["M9", 253.500, 61.235],
-  ["M9", 253.500, 63.235],
-  ["M9", 253.500, 65.235],
-  ["M9", 253.500, 67.235],
-  ["M9", 253.500, 69.235],
-  ["M9", 253.500, 71.235],
-  ["M9", 253.500, 73.235],
-  ["M9", 253.500, 75.235],
-  ["M9", 263.900, 157.235],
-  ["M9", 263.900, 159.235],
-  ["M9", 263.900, 161.235],
-  ["M9", 263.900, 163.235],
-  ["M9", 263.900, 165.235],
-  ["M9", 263.900, 167.235],
-  ["M9", 263.900, 169.235],
-  ["M9", 263.900, 171.235],
-  ["M9", 258.700, 157.235],
-  ["M9", 258.700, 159.235],
-  ["M9", 258.700, 161.235],
-  ["M9", 258.700, 163.235],
-  ["M9", 258.700, 165.235],
-  ["M9", 258.700, 167.235],
-  ["M9", 258.700, 169.235],
-  ["M9", 258.700, 171.235],
-  ["M9", 253.500, 157.235],
-  ["M9", 253.500, 159.235],
-  ["M9", 253.500, 161.235],
-  ["M9", 253.500, 163.235],
-  ["M9", 253.500, 165.235],
-  ["M9", 253.500, 167.235],
-  ["M9", 253.500, 169.235],
-  ["M9", 253.500, 171.235]
+  ["M9", 24.700, 14.585],
+  ["M9", 24.700, 16.585],
+  ["M9", 24.700, 18.585],
+  ["M9", 24.700, 20.585],
+  ["M9", 24.700, 22.585],
+  ["M9", 24.700, 24.585],
+  ["M9", 24.700, 26.585],
+  ["M9", 24.700, 28.585],
+  ["M9", 19.500, 14.585],
+  ["M9", 19.500, 16.585],
+  ["M9", 19.500, 18.585],
+  ["M9", 19.500, 20.585],
+  ["M9", 19.500, 22.585],
+  ["M9", 19.500, 24.585],
+  ["M9", 19.500, 26.585],
+  ["M9", 19.500, 28.585],
+  ["M9", 14.300, 14.585],
+  ["M9", 14.300, 16.585],
+  ["M9", 14.300, 18.585],
+  ["M9", 14.300, 20.585],
+  ["M9", 14.300, 22.585],
+  ["M9", 14.300, 24.585],
+  ["M9", 14.300, 26.585],
+  ["M9", 14.300, 28.585],
+  ["M9", 24.700, 110.585],
+  ["M9", 24.700, 112.585],
+  ["M9", 24.700, 114.585],
+  ["M9", 24.700, 116.585],
+  ["M9", 24.700, 118.585],
+  ["M9", 24.700, 120.585],
+  ["M9", 24.700, 122.585],
+  ["M9", 24.700, 124.585],
+  ["M9", 19.500, 110.585],
+  ["M9", 19.500, 112.585],
+  ["M9", 19.500, 114.585],
+  ["M9", 19.500, 116.585],
+  ["M9", 19.500, 118.585],
+  ["M9", 19.500, 120.585],
+  ["M9", 19.500, 122.585],
+  ["M9", 19.500, 124.585],
+  ["M9", 14.300, 110.585],
+  ["M9", 14.300, 112.585],
+  ["M9", 14.300, 114.585],
+  ["M9", 14.300, 116.585],
+  ["M9", 14.300, 118.585],
+  ["M9", 14.300, 120.585],
+  ["M9", 14.300, 122.585],
+  ["M9", 14.300, 124.585],
+  ["M9", 24.700, 206.585],
+  ["M9", 24.700, 208.585],
+  ["M9", 24.700, 210.585],
+  ["M9", 24.700, 212.585],
+  ["M9", 24.700, 214.585],
+  ["M9", 24.700, 216.585],
+  ["M9", 24.700, 218.585],
+  ["M9", 24.700, 220.585],
+  ["M9", 19.500, 206.585],
+  ["M9", 19.500, 208.585],
+  ["M9", 19.500, 210.585],
+  ["M9", 19.500, 212.585],
+  ["M9", 19.500, 214.585],
+  ["M9", 19.500, 216.585],
+  ["M9", 19.500, 218.585],
+  ["M9", 19.500, 220.585],
+  ["M9", 14.300, 206.585],
+  ["M9", 14.300, 208.585],
+  ["M9", 14.300, 210.585],
+  ["M9", 14.300, 212.585],
+  ["M9", 14.300, 214.585],
+  ["M9", 14.300, 216.585],
+  ["M9", 14.300, 218.585],
+  ["M9", 14.300, 220.585],
+  ["M9", 76.700, 62.585],
+  ["M9", 76.700, 64.585],
+  ["M9", 76.700, 66.585],
+  ["M9", 76.700, 68.585],
+  ["M9", 76.700, 70.585],
+  ["M9", 76.700, 72.585],
+  ["M9", 76.700, 74.585],
+  ["M9", 76.700, 76.585],
+  ["M9", 71.500, 62.585],
+  ["M9", 71.500, 64.585],
+  ["M9", 71.500, 66.585],
+  ["M9", 71.500, 68.585],
+  ["M9", 71.500, 70.585],
+  ["M9", 71.500, 72.585],
+  ["M9", 71.500, 74.585],
+  ["M9", 71.500, 76.585],
+  ["M9", 66.300, 62.585],
+  ["M9", 66.300, 64.585],
+  ["M9", 66.300, 66.585],
+  ["M9", 66.300, 68.585],
+  ["M9", 66.300, 70.585],
+  ["M9", 66.300, 72.585],
+  ["M9", 66.300, 74.585],
+  ["M9", 66.300, 76.585],
+  ["M9", 61.100, 62.585],
+  ["M9", 61.100, 64.585],
+  ["M9", 61.100, 66.585],
+  ["M9", 61.100, 68.585],
+  ["M9", 61.100, 70.585],
+  ["M9", 61.100, 72.585],
+  ["M9", 61.100, 74.585],
+  ["M9", 61.100, 76.585],
+  ["M9", 76.700, 158.585],
+  ["M9", 76.700, 160.585],
+  ["M9", 76.700, 162.585],
+  ["M9", 76.700, 164.585],
+  ["M9", 76.700, 166.585],
+  ["M9", 76.700, 168.585],
+  ["M9", 76.700, 170.585],
+  ["M9", 76.700, 172.585],
+  ["M9", 71.500, 158.585],
+  ["M9", 71.500, 160.585],
+  ["M9", 71.500, 162.585],
+  ["M9", 71.500, 164.585],
+  ["M9", 71.500, 166.585],
+  ["M9", 71.500, 168.585],
+  ["M9", 71.500, 170.585],
+  ["M9", 71.500, 172.585],
+  ["M9", 66.300, 158.585],
+  ["M9", 66.300, 160.585],
+  ["M9", 66.300, 162.585],
+  ["M9", 66.300, 164.585],
+  ["M9", 66.300, 166.585],
+  ["M9", 66.300, 168.585],
+  ["M9", 66.300, 170.585],
+  ["M9", 66.300, 172.585],
+  ["M9", 61.100, 158.585],
+  ["M9", 61.100, 160.585],
+  ["M9", 61.100, 162.585],
+  ["M9", 61.100, 164.585],
+  ["M9", 61.100, 166.585],
+  ["M9", 61.100, 168.585],
+  ["M9", 61.100, 170.585],
+  ["M9", 61.100, 172.585],
+  ["M9", 123.500, 14.585],
+  ["M9", 123.500, 16.585],
+  ["M9", 123.500, 18.585],
+  ["M9", 123.500, 20.585],
+  ["M9", 123.500, 22.585],
+  ["M9", 123.500, 24.585],
+  ["M9", 123.500, 26.585],
+  ["M9", 123.500, 28.585],
+  ["M9", 118.300, 14.585],
+  ["M9", 118.300, 16.585],
+  ["M9", 118.300, 18.585],
+  ["M9", 118.300, 20.585],
+  ["M9", 118.300, 22.585],
+  ["M9", 118.300, 24.585],
+  ["M9", 118.300, 26.585],
+  ["M9", 118.300, 28.585],
+  ["M9", 113.100, 14.585],
+  ["M9", 113.100, 16.585],
+  ["M9", 113.100, 18.585],
+  ["M9", 113.100, 20.585],
+  ["M9", 113.100, 22.585],
+  ["M9", 113.100, 24.585],
+  ["M9", 113.100, 26.585],
+  ["M9", 113.100, 28.585],
+  ["M9", 123.500, 110.585],
+  ["M9", 123.500, 112.585],
+  ["M9", 123.500, 114.585],
+  ["M9", 123.500, 116.585],
+  ["M9", 123.500, 118.585],
+  ["M9", 123.500, 120.585],
+  ["M9", 123.500, 122.585],
+  ["M9", 123.500, 124.585],
+  ["M9", 118.300, 110.585],
+  ["M9", 118.300, 112.585],
+  ["M9", 118.300, 114.585],
+  ["M9", 118.300, 116.585],
+  ["M9", 118.300, 118.585],
+  ["M9", 118.300, 120.585],
+  ["M9", 118.300, 122.585],
+  ["M9", 118.300, 124.585],
+  ["M9", 113.100, 110.585],
+  ["M9", 113.100, 112.585],
+  ["M9", 113.100, 114.585],
+  ["M9", 113.100, 116.585],
+  ["M9", 113.100, 118.585],
+  ["M9", 113.100, 120.585],
+  ["M9", 113.100, 122.585],
+  ["M9", 113.100, 124.585],
+  ["M9", 123.500, 206.585],
+  ["M9", 123.500, 208.585],
+  ["M9", 123.500, 210.585],
+  ["M9", 123.500, 212.585],
+  ["M9", 123.500, 214.585],
+  ["M9", 123.500, 216.585],
+  ["M9", 123.500, 218.585],
+  ["M9", 123.500, 220.585],
+  ["M9", 118.300, 206.585],
+  ["M9", 118.300, 208.585],
+  ["M9", 118.300, 210.585],
+  ["M9", 118.300, 212.585],
+  ["M9", 118.300, 214.585],
+  ["M9", 118.300, 216.585],
+  ["M9", 118.300, 218.585],
+  ["M9", 118.300, 220.585],
+  ["M9", 113.100, 206.585],
+  ["M9", 113.100, 208.585],
+  ["M9", 113.100, 210.585],
+  ["M9", 113.100, 212.585],
+  ["M9", 113.100, 214.585],
+  ["M9", 113.100, 216.585],
+  ["M9", 113.100, 218.585],
+  ["M9", 113.100, 220.585],
+  ["M9", 170.300, 62.585],
+  ["M9", 170.300, 64.585],
+  ["M9", 170.300, 66.585],
+  ["M9", 170.300, 68.585],
+  ["M9", 170.300, 70.585],
+  ["M9", 170.300, 72.585],
+  ["M9", 170.300, 74.585],
+  ["M9", 170.300, 76.585],
+  ["M9", 165.100, 62.585],
+  ["M9", 165.100, 64.585],
+  ["M9", 165.100, 66.585],
+  ["M9", 165.100, 68.585],
+  ["M9", 165.100, 70.585],
+  ["M9", 165.100, 72.585],
+  ["M9", 165.100, 74.585],
+  ["M9", 165.100, 76.585],
+  ["M9", 159.900, 62.585],
+  ["M9", 159.900, 64.585],
+  ["M9", 159.900, 66.585],
+  ["M9", 159.900, 68.585],
+  ["M9", 159.900, 70.585],
+  ["M9", 159.900, 72.585],
+  ["M9", 159.900, 74.585],
+  ["M9", 159.900, 76.585],
+  ["M9", 170.300, 158.585],
+  ["M9", 170.300, 160.585],
+  ["M9", 170.300, 162.585],
+  ["M9", 170.300, 164.585],
+  ["M9", 170.300, 166.585],
+  ["M9", 170.300, 168.585],
+  ["M9", 170.300, 170.585],
+  ["M9", 170.300, 172.585],
+  ["M9", 165.100, 158.585],
+  ["M9", 165.100, 160.585],
+  ["M9", 165.100, 162.585],
+  ["M9", 165.100, 164.585],
+  ["M9", 165.100, 166.585],
+  ["M9", 165.100, 168.585],
+  ["M9", 165.100, 170.585],
+  ["M9", 165.100, 172.585],
+  ["M9", 159.900, 158.585],
+  ["M9", 159.900, 160.585],
+  ["M9", 159.900, 162.585],
+  ["M9", 159.900, 164.585],
+  ["M9", 159.900, 166.585],
+  ["M9", 159.900, 168.585],
+  ["M9", 159.900, 170.585],
+  ["M9", 159.900, 172.585],
+  ["M9", 217.100, 14.585],
+  ["M9", 217.100, 16.585],
+  ["M9", 217.100, 18.585],
+  ["M9", 217.100, 20.585],
+  ["M9", 217.100, 22.585],
+  ["M9", 217.100, 24.585],
+  ["M9", 217.100, 26.585],
+  ["M9", 217.100, 28.585],
+  ["M9", 211.900, 14.585],
+  ["M9", 211.900, 16.585],
+  ["M9", 211.900, 18.585],
+  ["M9", 211.900, 20.585],
+  ["M9", 211.900, 22.585],
+  ["M9", 211.900, 24.585],
+  ["M9", 211.900, 26.585],
+  ["M9", 211.900, 28.585],
+  ["M9", 206.700, 14.585],
+  ["M9", 206.700, 16.585],
+  ["M9", 206.700, 18.585],
+  ["M9", 206.700, 20.585],
+  ["M9", 206.700, 22.585],
+  ["M9", 206.700, 24.585],
+  ["M9", 206.700, 26.585],
+  ["M9", 206.700, 28.585],
+  ["M9", 217.100, 110.585],
+  ["M9", 217.100, 112.585],
+  ["M9", 217.100, 114.585],
+  ["M9", 217.100, 116.585],
+  ["M9", 217.100, 118.585],
+  ["M9", 217.100, 120.585],
+  ["M9", 217.100, 122.585],
+  ["M9", 217.100, 124.585],
+  ["M9", 211.900, 110.585],
+  ["M9", 211.900, 112.585],
+  ["M9", 211.900, 114.585],
+  ["M9", 211.900, 116.585],
+  ["M9", 211.900, 118.585],
+  ["M9", 211.900, 120.585],
+  ["M9", 211.900, 122.585],
+  ["M9", 211.900, 124.585],
+  ["M9", 206.700, 110.585],
+  ["M9", 206.700, 112.585],
+  ["M9", 206.700, 114.585],
+  ["M9", 206.700, 116.585],
+  ["M9", 206.700, 118.585],
+  ["M9", 206.700, 120.585],
+  ["M9", 206.700, 122.585],
+  ["M9", 206.700, 124.585],
+  ["M9", 217.100, 206.585],
+  ["M9", 217.100, 208.585],
+  ["M9", 217.100, 210.585],
+  ["M9", 217.100, 212.585],
+  ["M9", 217.100, 214.585],
+  ["M9", 217.100, 216.585],
+  ["M9", 217.100, 218.585],
+  ["M9", 217.100, 220.585],
+  ["M9", 211.900, 206.585],
+  ["M9", 211.900, 208.585],
+  ["M9", 211.900, 210.585],
+  ["M9", 211.900, 212.585],
+  ["M9", 211.900, 214.585],
+  ["M9", 211.900, 216.585],
+  ["M9", 211.900, 218.585],
+  ["M9", 211.900, 220.585],
+  ["M9", 206.700, 206.585],
+  ["M9", 206.700, 208.585],
+  ["M9", 206.700, 210.585],
+  ["M9", 206.700, 212.585],
+  ["M9", 206.700, 214.585],
+  ["M9", 206.700, 216.585],
+  ["M9", 206.700, 218.585],
+  ["M9", 206.700, 220.585],
+  ["M9", 263.900, 62.585],
+  ["M9", 263.900, 64.585],
+  ["M9", 263.900, 66.585],
+  ["M9", 263.900, 68.585],
+  ["M9", 263.900, 70.585],
+  ["M9", 263.900, 72.585],
+  ["M9", 263.900, 74.585],
+  ["M9", 263.900, 76.585],
+  ["M9", 258.700, 62.585],
+  ["M9", 258.700, 64.585],
+  ["M9", 258.700, 66.585],
+  ["M9", 258.700, 68.585],
+  ["M9", 258.700, 70.585],
+  ["M9", 258.700, 72.585],
+  ["M9", 258.700, 74.585],
+  ["M9", 258.700, 76.585],
+  ["M9", 253.500, 62.585],
+  ["M9", 253.500, 64.585],
+  ["M9", 253.500, 66.585],
+  ["M9", 253.500, 68.585],
+  ["M9", 253.500, 70.585],
+  ["M9", 253.500, 72.585],
+  ["M9", 253.500, 74.585],
+  ["M9", 253.500, 76.585],
+  ["M9", 263.900, 158.585],
+  ["M9", 263.900, 160.585],
+  ["M9", 263.900, 162.585],
+  ["M9", 263.900, 164.585],
+  ["M9", 263.900, 166.585],
+  ["M9", 263.900, 168.585],
+  ["M9", 263.900, 170.585],
+  ["M9", 263.900, 172.585],
+  ["M9", 258.700, 158.585],
+  ["M9", 258.700, 160.585],
+  ["M9", 258.700, 162.585],
+  ["M9", 258.700, 164.585],
+  ["M9", 258.700, 166.585],
+  ["M9", 258.700, 168.585],
+  ["M9", 258.700, 170.585],
+  ["M9", 258.700, 172.585],
+  ["M9", 253.500, 158.585],
+  ["M9", 253.500, 160.585],
+  ["M9", 253.500, 162.585],
+  ["M9", 253.500, 164.585],
+  ["M9", 253.500, 166.585],
+  ["M9", 253.500, 168.585],
+  ["M9", 253.500, 170.585],
+  ["M9", 253.500, 172.585]
 ]
 sources.VSS = [
-  ["M9", 27.300, 61.235],
-  ["M9", 27.300, 63.235],
-  ["M9", 27.300, 65.235],
-  ["M9", 27.300, 67.235],
-  ["M9", 27.300, 69.235],
-  ["M9", 27.300, 71.235],
-  ["M9", 27.300, 73.235],
-  ["M9", 27.300, 75.235],
-  ["M9", 22.100, 61.235],
-  ["M9", 22.100, 63.235],
-  ["M9", 22.100, 65.235],
-  ["M9", 22.100, 67.235],
-  ["M9", 22.100, 69.235],
-  ["M9", 22.100, 71.235],
-  ["M9", 22.100, 73.235],
-  ["M9", 22.100, 75.235],
-  ["M9", 16.900, 61.235],
-  ["M9", 16.900, 63.235],
-  ["M9", 16.900, 65.235],
-  ["M9", 16.900, 67.235],
-  ["M9", 16.900, 69.235],
-  ["M9", 16.900, 71.235],
-  ["M9", 16.900, 73.235],
-  ["M9", 16.900, 75.235],
-  ["M9", 27.300, 157.235],
-  ["M9", 27.300, 159.235],
-  ["M9", 27.300, 161.235],
-  ["M9", 27.300, 163.235],
-  ["M9", 27.300, 165.235],
-  ["M9", 27.300, 167.235],
-  ["M9", 27.300, 169.235],
-  ["M9", 27.300, 171.235],
-  ["M9", 22.100, 157.235],
-  ["M9", 22.100, 159.235],
-  ["M9", 22.100, 161.235],
-  ["M9", 22.100, 163.235],
-  ["M9", 22.100, 165.235],
-  ["M9", 22.100, 167.235],
-  ["M9", 22.100, 169.235],
-  ["M9", 22.100, 171.235],
-  ["M9", 16.900, 157.235],
-  ["M9", 16.900, 159.235],
-  ["M9", 16.900, 161.235],
-  ["M9", 16.900, 163.235],
-  ["M9", 16.900, 165.235],
-  ["M9", 16.900, 167.235],
-  ["M9", 16.900, 169.235],
-  ["M9", 16.900, 171.235],
-  ["M9", 74.100, 13.235],
-  ["M9", 74.100, 15.235],
-  ["M9", 74.100, 17.235],
-  ["M9", 74.100, 19.235],
-  ["M9", 74.100, 21.235],
-  ["M9", 74.100, 23.235],
-  ["M9", 74.100, 25.235],
-  ["M9", 74.100, 27.235],
-  ["M9", 68.900, 13.235],
-  ["M9", 68.900, 15.235],
-  ["M9", 68.900, 17.235],
-  ["M9", 68.900, 19.235],
-  ["M9", 68.900, 21.235],
-  ["M9", 68.900, 23.235],
-  ["M9", 68.900, 25.235],
-  ["M9", 68.900, 27.235],
-  ["M9", 63.700, 13.235],
-  ["M9", 63.700, 15.235],
-  ["M9", 63.700, 17.235],
-  ["M9", 63.700, 19.235],
-  ["M9", 63.700, 21.235],
-  ["M9", 63.700, 23.235],
-  ["M9", 63.700, 25.235],
-  ["M9", 63.700, 27.235],
-  ["M9", 74.100, 109.235],
-  ["M9", 74.100, 111.235],
-  ["M9", 74.100, 113.235],
-  ["M9", 74.100, 115.235],
-  ["M9", 74.100, 117.235],
-  ["M9", 74.100, 119.235],
-  ["M9", 74.100, 121.235],
-  ["M9", 74.100, 123.235],
-  ["M9", 68.900, 109.235],
-  ["M9", 68.900, 111.235],
-  ["M9", 68.900, 113.235],
-  ["M9", 68.900, 115.235],
-  ["M9", 68.900, 117.235],
-  ["M9", 68.900, 119.235],
-  ["M9", 68.900, 121.235],
-  ["M9", 68.900, 123.235],
-  ["M9", 63.700, 109.235],
-  ["M9", 63.700, 111.235],
-  ["M9", 63.700, 113.235],
-  ["M9", 63.700, 115.235],
-  ["M9", 63.700, 117.235],
-  ["M9", 63.700, 119.235],
-  ["M9", 63.700, 121.235],
-  ["M9", 63.700, 123.235],
-  ["M9", 74.100, 205.235],
-  ["M9", 74.100, 207.235],
-  ["M9", 74.100, 209.235],
-  ["M9", 74.100, 211.235],
-  ["M9", 74.100, 213.235],
-  ["M9", 74.100, 215.235],
-  ["M9", 74.100, 217.235],
-  ["M9", 74.100, 219.235],
-  ["M9", 68.900, 205.235],
-  ["M9", 68.900, 207.235],
-  ["M9", 68.900, 209.235],
-  ["M9", 68.900, 211.235],
-  ["M9", 68.900, 213.235],
-  ["M9", 68.900, 215.235],
-  ["M9", 68.900, 217.235],
-  ["M9", 68.900, 219.235],
-  ["M9", 63.700, 205.235],
-  ["M9", 63.700, 207.235],
-  ["M9", 63.700, 209.235],
-  ["M9", 63.700, 211.235],
-  ["M9", 63.700, 213.235],
-  ["M9", 63.700, 215.235],
-  ["M9", 63.700, 217.235],
-  ["M9", 63.700, 219.235],
-  ["M9", 120.900, 61.235],
-  ["M9", 120.900, 63.235],
-  ["M9", 120.900, 65.235],
-  ["M9", 120.900, 67.235],
-  ["M9", 120.900, 69.235],
-  ["M9", 120.900, 71.235],
-  ["M9", 120.900, 73.235],
-  ["M9", 120.900, 75.235],
-  ["M9", 115.700, 61.235],
-  ["M9", 115.700, 63.235],
-  ["M9", 115.700, 65.235],
-  ["M9", 115.700, 67.235],
-  ["M9", 115.700, 69.235],
-  ["M9", 115.700, 71.235],
-  ["M9", 115.700, 73.235],
-  ["M9", 115.700, 75.235],
-  ["M9", 110.500, 61.235],
-  ["M9", 110.500, 63.235],
-  ["M9", 110.500, 65.235],
-  ["M9", 110.500, 67.235],
-  ["M9", 110.500, 69.235],
-  ["M9", 110.500, 71.235],
-  ["M9", 110.500, 73.235],
-  ["M9", 110.500, 75.235],
-  ["M9", 120.900, 157.235],
-  ["M9", 120.900, 159.235],
-  ["M9", 120.900, 161.235],
-  ["M9", 120.900, 163.235],
-  ["M9", 120.900, 165.235],
-  ["M9", 120.900, 167.235],
-  ["M9", 120.900, 169.235],
-  ["M9", 120.900, 171.235],
-  ["M9", 115.700, 157.235],
-  ["M9", 115.700, 159.235],
-  ["M9", 115.700, 161.235],
-  ["M9", 115.700, 163.235],
-  ["M9", 115.700, 165.235],
-  ["M9", 115.700, 167.235],
-  ["M9", 115.700, 169.235],
-  ["M9", 115.700, 171.235],
-  ["M9", 110.500, 157.235],
-  ["M9", 110.500, 159.235],
-  ["M9", 110.500, 161.235],
-  ["M9", 110.500, 163.235],
-  ["M9", 110.500, 165.235],
-  ["M9", 110.500, 167.235],
-  ["M9", 110.500, 169.235],
-  ["M9", 110.500, 171.235],
-  ["M9", 167.700, 13.235],
-  ["M9", 167.700, 15.235],
-  ["M9", 167.700, 17.235],
-  ["M9", 167.700, 19.235],
-  ["M9", 167.700, 21.235],
-  ["M9", 167.700, 23.235],
-  ["M9", 167.700, 25.235],
-  ["M9", 167.700, 27.235],
-  ["M9", 162.500, 13.235],
-  ["M9", 162.500, 15.235],
-  ["M9", 162.500, 17.235],
-  ["M9", 162.500, 19.235],
-  ["M9", 162.500, 21.235],
-  ["M9", 162.500, 23.235],
-  ["M9", 162.500, 25.235],
-  ["M9", 162.500, 27.235],
-  ["M9", 157.300, 13.235],
-  ["M9", 157.300, 15.235],
-  ["M9", 157.300, 17.235],
-  ["M9", 157.300, 19.235],
-  ["M9", 157.300, 21.235],
-  ["M9", 157.300, 23.235],
-  ["M9", 157.300, 25.235],
-  ["M9", 157.300, 27.235],
-  ["M9", 167.700, 109.235],
-  ["M9", 167.700, 111.235],
-  ["M9", 167.700, 113.235],
-  ["M9", 167.700, 115.235],
-  ["M9", 167.700, 117.235],
-  ["M9", 167.700, 119.235],
-  ["M9", 167.700, 121.235],
-  ["M9", 167.700, 123.235],
-  ["M9", 162.500, 109.235],
-  ["M9", 162.500, 111.235],
-  ["M9", 162.500, 113.235],
-  ["M9", 162.500, 115.235],
-  ["M9", 162.500, 117.235],
-  ["M9", 162.500, 119.235],
-  ["M9", 162.500, 121.235],
-  ["M9", 162.500, 123.235],
-  ["M9", 157.300, 109.235],
-  ["M9", 157.300, 111.235],
-  ["M9", 157.300, 113.235],
-  ["M9", 157.300, 115.235],
-  ["M9", 157.300, 117.235],
-  ["M9", 157.300, 119.235],
-  ["M9", 157.300, 121.235],
-  ["M9", 157.300, 123.235],
-  ["M9", 167.700, 205.235],
-  ["M9", 167.700, 207.235],
-  ["M9", 167.700, 209.235],
-  ["M9", 167.700, 211.235],
-  ["M9", 167.700, 213.235],
-  ["M9", 167.700, 215.235],
-  ["M9", 167.700, 217.235],
-  ["M9", 167.700, 219.235],
-  ["M9", 162.500, 205.235],
-  ["M9", 162.500, 207.235],
-  ["M9", 162.500, 209.235],
-  ["M9", 162.500, 211.235],
-  ["M9", 162.500, 213.235],
-  ["M9", 162.500, 215.235],
-  ["M9", 162.500, 217.235],
-  ["M9", 162.500, 219.235],
-  ["M9", 157.300, 205.235],
-  ["M9", 157.300, 207.235],
-  ["M9", 157.300, 209.235],
-  ["M9", 157.300, 211.235],
-  ["M9", 157.300, 213.235],
-  ["M9", 157.300, 215.235],
-  ["M9", 157.300, 217.235],
-  ["M9", 157.300, 219.235],
-  ["M9", 219.700, 61.235],
-  ["M9", 219.700, 63.235],
-  ["M9", 219.700, 65.235],
-  ["M9", 219.700, 67.235],
-  ["M9", 219.700, 69.235],
-  ["M9", 219.700, 71.235],
-  ["M9", 219.700, 73.235],
-  ["M9", 219.700, 75.235],
-  ["M9", 214.500, 61.235],
-  ["M9", 214.500, 63.235],
-  ["M9", 214.500, 65.235],
-  ["M9", 214.500, 67.235],
-  ["M9", 214.500, 69.235],
-  ["M9", 214.500, 71.235],
-  ["M9", 214.500, 73.235],
-  ["M9", 214.500, 75.235],
-  ["M9", 209.300, 61.235],
-  ["M9", 209.300, 63.235],
-  ["M9", 209.300, 65.235],
-  ["M9", 209.300, 67.235],
-  ["M9", 209.300, 69.235],
-  ["M9", 209.300, 71.235],
-  ["M9", 209.300, 73.235],
-  ["M9", 209.300, 75.235],
-  ["M9", 219.700, 157.235],
-  ["M9", 219.700, 159.235],
-  ["M9", 219.700, 161.235],
-  ["M9", 219.700, 163.235],
-  ["M9", 219.700, 165.235],
-  ["M9", 219.700, 167.235],
-  ["M9", 219.700, 169.235],
-  ["M9", 219.700, 171.235],
-  ["M9", 214.500, 157.235],
-  ["M9", 214.500, 159.235],
-  ["M9", 214.500, 161.235],
-  ["M9", 214.500, 163.235],
-  ["M9", 214.500, 165.235],
-  ["M9", 214.500, 167.235],
-  ["M9", 214.500, 169.235],
-  ["M9", 214.500, 171.235],
-  ["M9", 209.300, 157.235],
-  ["M9", 209.300, 159.235],
-  ["M9", 209.300, 161.235],
-  ["M9", 209.300, 163.235],
-  ["M9", 209.300, 165.235],
-  ["M9", 209.300, 167.235],
-  ["M9", 209.300, 169.235],
-  ["M9", 209.300, 171.235],
-  ["M9", 266.500, 13.235],
-  ["M9", 266.500, 15.235],
-  ["M9", 266.500, 17.235],
-  ["M9", 266.500, 19.235],
-  ["M9", 266.500, 21.235],
-  ["M9", 266.500, 23.235],
-  ["M9", 266.500, 25.235],
-  ["M9", 266.500, 27.235],
-  ["M9", 261.300, 13.235],
-  ["M9", 261.300, 15.235],
-  ["M9", 261.300, 17.235],
-  ["M9", 261.300, 19.235],
-  ["M9", 261.300, 21.235],
-  ["M9", 261.300, 23.235],
-  ["M9", 261.300, 25.235],
-  ["M9", 261.300, 27.235],
-  ["M9", 256.100, 13.235],
-  ["M9", 256.100, 15.235],
-  ["M9", 256.100, 17.235],
-  ["M9", 256.100, 19.235],
-  ["M9", 256.100, 21.235],
-  ["M9", 256.100, 23.235],
-  ["M9", 256.100, 25.235],
-  ["M9", 256.100, 27.235],
-  ["M9", 266.500, 109.235],
-  ["M9", 266.500, 111.235],
-  ["M9", 266.500, 113.235],
-  ["M9", 266.500, 115.235],
-  ["M9", 266.500, 117.235],
-  ["M9", 266.500, 119.235],
-  ["M9", 266.500, 121.235],
-  ["M9", 266.500, 123.235],
-  ["M9", 261.300, 109.235],
-  ["M9", 261.300, 111.235],
-  ["M9", 261.300, 113.235],
-  ["M9", 261.300, 115.235],
-  ["M9", 261.300, 117.235],
-  ["M9", 261.300, 119.235],
-  ["M9", 261.300, 121.235],
-  ["M9", 261.300, 123.235],
-  ["M9", 256.100, 109.235],
-  ["M9", 256.100, 111.235],
-  ["M9", 256.100, 113.235],
-  ["M9", 256.100, 115.235],
-  ["M9", 256.100, 117.235],
-  ["M9", 256.100, 119.235],
-  ["M9", 256.100, 121.235],
-  ["M9", 256.100, 123.235],
-  ["M9", 266.500, 205.235],
-  ["M9", 266.500, 207.235],
-  ["M9", 266.500, 209.235],
-  ["M9", 266.500, 211.235],
-  ["M9", 266.500, 213.235],
-  ["M9", 266.500, 215.235],
-  ["M9", 266.500, 217.235],
-  ["M9", 266.500, 219.235],
-  ["M9", 261.300, 205.235],
-  ["M9", 261.300, 207.235],
-  ["M9", 261.300, 209.235],
-  ["M9", 261.300, 211.235],
-  ["M9", 261.300, 213.235],
-  ["M9", 261.300, 215.235],
-  ["M9", 261.300, 217.235],
-  ["M9", 261.300, 219.235],
-  ["M9", 256.100, 205.235],
-  ["M9", 256.100, 207.235],
-  ["M9", 256.100, 209.235],
-  ["M9", 256.100, 211.235],
-  ["M9", 256.100, 213.235],
-  ["M9", 256.100, 215.235],
-  ["M9", 256.100, 217.235],
-  ["M9", 256.100, 219.235]
+  ["M9", 27.300, 62.585],
+  ["M9", 27.300, 64.585],
+  ["M9", 27.300, 66.585],
+  ["M9", 27.300, 68.585],
+  ["M9", 27.300, 70.585],
+  ["M9", 27.300, 72.585],
+  ["M9", 27.300, 74.585],
+  ["M9", 27.300, 76.585],
+  ["M9", 22.100, 62.585],
+  ["M9", 22.100, 64.585],
+  ["M9", 22.100, 66.585],
+  ["M9", 22.100, 68.585],
+  ["M9", 22.100, 70.585],
+  ["M9", 22.100, 72.585],
+  ["M9", 22.100, 74.585],
+  ["M9", 22.100, 76.585],
+  ["M9", 16.900, 62.585],
+  ["M9", 16.900, 64.585],
+  ["M9", 16.900, 66.585],
+  ["M9", 16.900, 68.585],
+  ["M9", 16.900, 70.585],
+  ["M9", 16.900, 72.585],
+  ["M9", 16.900, 74.585],
+  ["M9", 16.900, 76.585],
+  ["M9", 27.300, 158.585],
+  ["M9", 27.300, 160.585],
+  ["M9", 27.300, 162.585],
+  ["M9", 27.300, 164.585],
+  ["M9", 27.300, 166.585],
+  ["M9", 27.300, 168.585],
+  ["M9", 27.300, 170.585],
+  ["M9", 27.300, 172.585],
+  ["M9", 22.100, 158.585],
+  ["M9", 22.100, 160.585],
+  ["M9", 22.100, 162.585],
+  ["M9", 22.100, 164.585],
+  ["M9", 22.100, 166.585],
+  ["M9", 22.100, 168.585],
+  ["M9", 22.100, 170.585],
+  ["M9", 22.100, 172.585],
+  ["M9", 16.900, 158.585],
+  ["M9", 16.900, 160.585],
+  ["M9", 16.900, 162.585],
+  ["M9", 16.900, 164.585],
+  ["M9", 16.900, 166.585],
+  ["M9", 16.900, 168.585],
+  ["M9", 16.900, 170.585],
+  ["M9", 16.900, 172.585],
+  ["M9", 74.100, 14.585],
+  ["M9", 74.100, 16.585],
+  ["M9", 74.100, 18.585],
+  ["M9", 74.100, 20.585],
+  ["M9", 74.100, 22.585],
+  ["M9", 74.100, 24.585],
+  ["M9", 74.100, 26.585],
+  ["M9", 74.100, 28.585],
+  ["M9", 68.900, 14.585],
+  ["M9", 68.900, 16.585],
+  ["M9", 68.900, 18.585],
+  ["M9", 68.900, 20.585],
+  ["M9", 68.900, 22.585],
+  ["M9", 68.900, 24.585],
+  ["M9", 68.900, 26.585],
+  ["M9", 68.900, 28.585],
+  ["M9", 63.700, 14.585],
+  ["M9", 63.700, 16.585],
+  ["M9", 63.700, 18.585],
+  ["M9", 63.700, 20.585],
+  ["M9", 63.700, 22.585],
+  ["M9", 63.700, 24.585],
+  ["M9", 63.700, 26.585],
+  ["M9", 63.700, 28.585],
+  ["M9", 74.100, 110.585],
+  ["M9", 74.100, 112.585],
+  ["M9", 74.100, 114.585],
+  ["M9", 74.100, 116.585],
+  ["M9", 74.100, 118.585],
+  ["M9", 74.100, 120.585],
+  ["M9", 74.100, 122.585],
+  ["M9", 74.100, 124.585],
+  ["M9", 68.900, 110.585],
+  ["M9", 68.900, 112.585],
+  ["M9", 68.900, 114.585],
+  ["M9", 68.900, 116.585],
+  ["M9", 68.900, 118.585],
+  ["M9", 68.900, 120.585],
+  ["M9", 68.900, 122.585],
+  ["M9", 68.900, 124.585],
+  ["M9", 63.700, 110.585],
+  ["M9", 63.700, 112.585],
+  ["M9", 63.700, 114.585],
+  ["M9", 63.700, 116.585],
+  ["M9", 63.700, 118.585],
+  ["M9", 63.700, 120.585],
+  ["M9", 63.700, 122.585],
+  ["M9", 63.700, 124.585],
+  ["M9", 74.100, 206.585],
+  ["M9", 74.100, 208.585],
+  ["M9", 74.100, 210.585],
+  ["M9", 74.100, 212.585],
+  ["M9", 74.100, 214.585],
+  ["M9", 74.100, 216.585],
+  ["M9", 74.100, 218.585],
+  ["M9", 74.100, 220.585],
+  ["M9", 68.900, 206.585],
+  ["M9", 68.900, 208.585],
+  ["M9", 68.900, 210.585],
+  ["M9", 68.900, 212.585],
+  ["M9", 68.900, 214.585],
+  ["M9", 68.900, 216.585],
+  ["M9", 68.900, 218.585],
+  ["M9", 68.900, 220.585],
+  ["M9", 63.700, 206.585],
+  ["M9", 63.700, 208.585],
+  ["M9", 63.700, 210.585],
+  ["M9", 63.700, 212.585],
+  ["M9", 63.700, 214.585],
+  ["M9", 63.700, 216.585],
+  ["M9", 63.700, 218.585],
+  ["M9", 63.700, 220.585],
+  ["M9", 120.900, 62.585],
+  ["M9", 120.900, 64.585],
+  ["M9", 120.900, 66.585],
+  ["M9", 120.900, 68.585],
+  ["M9", 120.900, 70.585],
+  ["M9", 120.900, 72.585],
+  ["M9", 120.900, 74.585],
+  ["M9", 120.900, 76.585],
+  ["M9", 115.700, 62.585],
+  ["M9", 115.700, 64.585],
+  ["M9", 115.700, 66.585],
+  ["M9", 115.700, 68.585],
+  ["M9", 115.700, 70.585],
+  ["M9", 115.700, 72.585],
+  ["M9", 115.700, 74.585],
+  ["M9", 115.700, 76.585],
+  ["M9", 110.500, 62.585],
+  ["M9", 110.500, 64.585],
+  ["M9", 110.500, 66.585],
+  ["M9", 110.500, 68.585],
+  ["M9", 110.500, 70.585],
+  ["M9", 110.500, 72.585],
+  ["M9", 110.500, 74.585],
+  ["M9", 110.500, 76.585],
+  ["M9", 120.900, 158.585],
+  ["M9", 120.900, 160.585],
+  ["M9", 120.900, 162.585],
+  ["M9", 120.900, 164.585],
+  ["M9", 120.900, 166.585],
+  ["M9", 120.900, 168.585],
+  ["M9", 120.900, 170.585],
+  ["M9", 120.900, 172.585],
+  ["M9", 115.700, 158.585],
+  ["M9", 115.700, 160.585],
+  ["M9", 115.700, 162.585],
+  ["M9", 115.700, 164.585],
+  ["M9", 115.700, 166.585],
+  ["M9", 115.700, 168.585],
+  ["M9", 115.700, 170.585],
+  ["M9", 115.700, 172.585],
+  ["M9", 110.500, 158.585],
+  ["M9", 110.500, 160.585],
+  ["M9", 110.500, 162.585],
+  ["M9", 110.500, 164.585],
+  ["M9", 110.500, 166.585],
+  ["M9", 110.500, 168.585],
+  ["M9", 110.500, 170.585],
+  ["M9", 110.500, 172.585],
+  ["M9", 172.900, 14.585],
+  ["M9", 172.900, 16.585],
+  ["M9", 172.900, 18.585],
+  ["M9", 172.900, 20.585],
+  ["M9", 172.900, 22.585],
+  ["M9", 172.900, 24.585],
+  ["M9", 172.900, 26.585],
+  ["M9", 172.900, 28.585],
+  ["M9", 167.700, 14.585],
+  ["M9", 167.700, 16.585],
+  ["M9", 167.700, 18.585],
+  ["M9", 167.700, 20.585],
+  ["M9", 167.700, 22.585],
+  ["M9", 167.700, 24.585],
+  ["M9", 167.700, 26.585],
+  ["M9", 167.700, 28.585],
+  ["M9", 162.500, 14.585],
+  ["M9", 162.500, 16.585],
+  ["M9", 162.500, 18.585],
+  ["M9", 162.500, 20.585],
+  ["M9", 162.500, 22.585],
+  ["M9", 162.500, 24.585],
+  ["M9", 162.500, 26.585],
+  ["M9", 162.500, 28.585],
+  ["M9", 157.300, 14.585],
+  ["M9", 157.300, 16.585],
+  ["M9", 157.300, 18.585],
+  ["M9", 157.300, 20.585],
+  ["M9", 157.300, 22.585],
+  ["M9", 157.300, 24.585],
+  ["M9", 157.300, 26.585],
+  ["M9", 157.300, 28.585],
+  ["M9", 172.900, 110.585],
+  ["M9", 172.900, 112.585],
+  ["M9", 172.900, 114.585],
+  ["M9", 172.900, 116.585],
+  ["M9", 172.900, 118.585],
+  ["M9", 172.900, 120.585],
+  ["M9", 172.900, 122.585],
+  ["M9", 172.900, 124.585],
+  ["M9", 167.700, 110.585],
+  ["M9", 167.700, 112.585],
+  ["M9", 167.700, 114.585],
+  ["M9", 167.700, 116.585],
+  ["M9", 167.700, 118.585],
+  ["M9", 167.700, 120.585],
+  ["M9", 167.700, 122.585],
+  ["M9", 167.700, 124.585],
+  ["M9", 162.500, 110.585],
+  ["M9", 162.500, 112.585],
+  ["M9", 162.500, 114.585],
+  ["M9", 162.500, 116.585],
+  ["M9", 162.500, 118.585],
+  ["M9", 162.500, 120.585],
+  ["M9", 162.500, 122.585],
+  ["M9", 162.500, 124.585],
+  ["M9", 157.300, 110.585],
+  ["M9", 157.300, 112.585],
+  ["M9", 157.300, 114.585],
+  ["M9", 157.300, 116.585],
+  ["M9", 157.300, 118.585],
+  ["M9", 157.300, 120.585],
+  ["M9", 157.300, 122.585],
+  ["M9", 157.300, 124.585],
+  ["M9", 172.900, 206.585],
+  ["M9", 172.900, 208.585],
+  ["M9", 172.900, 210.585],
+  ["M9", 172.900, 212.585],
+  ["M9", 172.900, 214.585],
+  ["M9", 172.900, 216.585],
+  ["M9", 172.900, 218.585],
+  ["M9", 172.900, 220.585],
+  ["M9", 167.700, 206.585],
+  ["M9", 167.700, 208.585],
+  ["M9", 167.700, 210.585],
+  ["M9", 167.700, 212.585],
+  ["M9", 167.700, 214.585],
+  ["M9", 167.700, 216.585],
+  ["M9", 167.700, 218.585],
+  ["M9", 167.700, 220.585],
+  ["M9", 162.500, 206.585],
+  ["M9", 162.500, 208.585],
+  ["M9", 162.500, 210.585],
+  ["M9", 162.500, 212.585],
+  ["M9", 162.500, 214.585],
+  ["M9", 162.500, 216.585],
+  ["M9", 162.500, 218.585],
+  ["M9", 162.500, 220.585],
+  ["M9", 157.300, 206.585],
+  ["M9", 157.300, 208.585],
+  ["M9", 157.300, 210.585],
+  ["M9", 157.300, 212.585],
+  ["M9", 157.300, 214.585],
+  ["M9", 157.300, 216.585],
+  ["M9", 157.300, 218.585],
+  ["M9", 157.300, 220.585],
+  ["M9", 219.700, 62.585],
+  ["M9", 219.700, 64.585],
+  ["M9", 219.700, 66.585],
+  ["M9", 219.700, 68.585],
+  ["M9", 219.700, 70.585],
+  ["M9", 219.700, 72.585],
+  ["M9", 219.700, 74.585],
+  ["M9", 219.700, 76.585],
+  ["M9", 214.500, 62.585],
+  ["M9", 214.500, 64.585],
+  ["M9", 214.500, 66.585],
+  ["M9", 214.500, 68.585],
+  ["M9", 214.500, 70.585],
+  ["M9", 214.500, 72.585],
+  ["M9", 214.500, 74.585],
+  ["M9", 214.500, 76.585],
+  ["M9", 209.300, 62.585],
+  ["M9", 209.300, 64.585],
+  ["M9", 209.300, 66.585],
+  ["M9", 209.300, 68.585],
+  ["M9", 209.300, 70.585],
+  ["M9", 209.300, 72.585],
+  ["M9", 209.300, 74.585],
+  ["M9", 209.300, 76.585],
+  ["M9", 219.700, 158.585],
+  ["M9", 219.700, 160.585],
+  ["M9", 219.700, 162.585],
+  ["M9", 219.700, 164.585],
+  ["M9", 219.700, 166.585],
+  ["M9", 219.700, 168.585],
+  ["M9", 219.700, 170.585],
+  ["M9", 219.700, 172.585],
+  ["M9", 214.500, 158.585],
+  ["M9", 214.500, 160.585],
+  ["M9", 214.500, 162.585],
+  ["M9", 214.500, 164.585],
+  ["M9", 214.500, 166.585],
+  ["M9", 214.500, 168.585],
+  ["M9", 214.500, 170.585],
+  ["M9", 214.500, 172.585],
+  ["M9", 209.300, 158.585],
+  ["M9", 209.300, 160.585],
+  ["M9", 209.300, 162.585],
+  ["M9", 209.300, 164.585],
+  ["M9", 209.300, 166.585],
+  ["M9", 209.300, 168.585],
+  ["M9", 209.300, 170.585],
+  ["M9", 209.300, 172.585],
+  ["M9", 266.500, 14.585],
+  ["M9", 266.500, 16.585],
+  ["M9", 266.500, 18.585],
+  ["M9", 266.500, 20.585],
+  ["M9", 266.500, 22.585],
+  ["M9", 266.500, 24.585],
+  ["M9", 266.500, 26.585],
+  ["M9", 266.500, 28.585],
+  ["M9", 261.300, 14.585],
+  ["M9", 261.300, 16.585],
+  ["M9", 261.300, 18.585],
+  ["M9", 261.300, 20.585],
+  ["M9", 261.300, 22.585],
+  ["M9", 261.300, 24.585],
+  ["M9", 261.300, 26.585],
+  ["M9", 261.300, 28.585],
+  ["M9", 256.100, 14.585],
+  ["M9", 256.100, 16.585],
+  ["M9", 256.100, 18.585],
+  ["M9", 256.100, 20.585],
+  ["M9", 256.100, 22.585],
+  ["M9", 256.100, 24.585],
+  ["M9", 256.100, 26.585],
+  ["M9", 256.100, 28.585],
+  ["M9", 266.500, 110.585],
+  ["M9", 266.500, 112.585],
+  ["M9", 266.500, 114.585],
+  ["M9", 266.500, 116.585],
+  ["M9", 266.500, 118.585],
+  ["M9", 266.500, 120.585],
+  ["M9", 266.500, 122.585],
+  ["M9", 266.500, 124.585],
+  ["M9", 261.300, 110.585],
+  ["M9", 261.300, 112.585],
+  ["M9", 261.300, 114.585],
+  ["M9", 261.300, 116.585],
+  ["M9", 261.300, 118.585],
+  ["M9", 261.300, 120.585],
+  ["M9", 261.300, 122.585],
+  ["M9", 261.300, 124.585],
+  ["M9", 256.100, 110.585],
+  ["M9", 256.100, 112.585],
+  ["M9", 256.100, 114.585],
+  ["M9", 256.100, 116.585],
+  ["M9", 256.100, 118.585],
+  ["M9", 256.100, 120.585],
+  ["M9", 256.100, 122.585],
+  ["M9", 256.100, 124.585],
+  ["M9", 266.500, 206.585],
+  ["M9", 266.500, 208.585],
+  ["M9", 266.500, 210.585],
+  ["M9", 266.500, 212.585],
+  ["M9", 266.500, 214.585],
+  ["M9", 266.500, 216.585],
+  ["M9", 266.500, 218.585],
+  ["M9", 266.500, 220.585],
+  ["M9", 261.300, 206.585],
+  ["M9", 261.300, 208.585],
+  ["M9", 261.300, 210.585],
+  ["M9", 261.300, 212.585],
+  ["M9", 261.300, 214.585],
+  ["M9", 261.300, 216.585],
+  ["M9", 261.300, 218.585],
+  ["M9", 261.300, 220.585],
+  ["M9", 256.100, 206.585],
+  ["M9", 256.100, 208.585],
+  ["M9", 256.100, 210.585],
+  ["M9", 256.100, 212.585],
+  ["M9", 256.100, 214.585],
+  ["M9", 256.100, 216.585],
+  ["M9", 256.100, 218.585],
+  ["M9", 256.100, 220.585]
 ]
