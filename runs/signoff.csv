@@ -10,15 +10,15 @@ rob_slice,bench_sb_used_max,46
 rob_slice,bench_sb_used_peak,46
 rob_slice,bench_virus_end_ns,6303
 rob_slice,bench_virus_start_ns,4291
-rob_slice,cell_area_um2,4936.35
+rob_slice,cell_area_um2,5092.62
 rob_slice,core_area_um2,12101.4
 rob_slice,die_area_um2,12345.2
 rob_slice,excepted_endpoints,0
 rob_slice,exceptions,6
-rob_slice,hold_slack_ns,0.003341
+rob_slice,hold_slack_ns,0.00719
 rob_slice,period_ns,1
-rob_slice,power_mw,11.0624
-rob_slice,setup_slack_ns,0.001847
+rob_slice,power_mw,14.5974
+rob_slice,setup_slack_ns,0.000433
 rob_slice,synth_cells,30524
 rob_slice,timed_endpoints,40389
-rob_slice,wire_length_um,202310
+rob_slice,wire_length_um,204312
