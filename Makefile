@@ -38,13 +38,17 @@ ci:
 # SIGN-OFF
 # Both levels from a clean checkout to GDS, the command at each level, then the own scripts.
 # The own scripts run after the command, since the clock-buffer drop reads its voltage tables.
+# A failed verdict or script does not stop the rest, so that the hand-off views come from the
+# best databases, and the target fails at the end.
 signoff:
 	$(MAKE) slice-synth slice-floorplan slice-place slice-cts slice-route slice-eco slice-final slice-abstract
-	signoff run signoff/rob_slice.toml
 	$(MAKE) top-synth top-floorplan top-place top-cts top-route top-eco top-final
-	signoff run signoff/rob_top.toml
-	$(MAKE) own-checks
-	$(MAKE) handoff
+	status=0; \
+	signoff run signoff/rob_slice.toml || status=1; \
+	signoff run signoff/rob_top.toml || status=1; \
+	$(MAKE) own-checks || status=1; \
+	$(MAKE) handoff || status=1; \
+	exit $$status
 
 # HAND-OFF VIEWS
 # Both levels' views for chip integration, from the final databases, with a manifest

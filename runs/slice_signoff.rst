@@ -146,3 +146,56 @@ A third whole run with ``--record`` wrote the 23 main figures to ``runs/signoff.
    SIGNOFF PASS rob_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
 
 The own scripts were not run on this slice, since they need a top built on it.
+
+
+Hold margin before routing, new limits
+--------------------------------------
+
+The specification closes the slice with 10 ps of hold margin, since flat timing at the top reads
+hold inside the slice 4 to 6 ps worse than the slice alone. The flow had repaired hold to 8 ps and
+left +3.3 ps after routing. At commit 24238fe the repairs before detailed routing aim at 15 ps
+(``HOLD_SLACK_MARGIN``), so that no hold buffer waits for the ECO. The slice was built again from
+its placed database (``make slice-cts slice-route slice-eco slice-final slice-abstract``, 10
+threads to the route) and signed off with ``signoff run signoff/rob_slice.toml --record`` on the
+new limits, with power and IR over the workload's steady window (4291 to 6303 ns)::
+
+   [INFO RSZ-0032] Inserted 566 hold buffers.       after the tree
+   [INFO RSZ-0032] Inserted 59 hold buffers.        on the global routes
+   [INFO DRT-0199]   Number of violations = 0.      pass 7, 59 minutes on 10 threads
+   [INFO FLW-0965] eco: 6 cells to LVT for setup, 0 cells to RVT for hold
+   setup_wns           -3.60         0.43
+   SIGNOFF PASS rob_slice: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 87d5e63, margin 8 ps
+     - 24238fe, margin 15 ps
+   * - hold at FF, extracted
+     - +3.3 ps
+     - +7.2 ps
+   * - setup at SS, extracted
+     - +1.8 ps
+     - -3.6 ps before the ECO, +0.4 ps after it
+   * - cells in the routed database
+     - 32,028
+     - 33,563 (6 of them SRAMs)
+   * - power
+     - 11.06 mW, whole workload run
+     - 14.60 mW, virus window (7.20 SRAMs, 2.21 clock, 5.20 logic)
+   * - IR drop
+     - 0.148%
+     - 0.154% at a clock cell, 0.152% on VSS (``ir_rob_slice.rst``)
+
+Routing took 7.8 ps of the 15 ps that the repair left at global routing, so the slice ends 2.8 ps
+short of the specification's 10 ps margin, an open row in ``signoff/pending``. The threshold ECO
+now also mends setup and hold misses (``flow/common/eco_vt.tcl``): six cells on the four failing
+setup paths went to LVT, with no wire changed. Tried on the earlier slice with a 10 ps hold target,
+its hold swaps took 128 cells to RVT and moved the worst hold by 0.1 ps, since the cells on the
+worst paths had no setup slack to give, so the target was not kept.
+
+The own scripts that need no top passed on this database: ``slvt_share`` 0.00% SLVT (0 of 33,563
+cells), ``scan_shift`` 4 of 4 chains flushed (1,594 to 1,607 flops), ``clock_tree`` skew 45.6 ps
+and insertion 283.9 ps at SS in func with the worst clock-pin slew 85.4 ps, and
+``ir_clock_buffers`` 0.154% at ``clkbuf_leaf_17_clk_regs`` against 0.3%.
