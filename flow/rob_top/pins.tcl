@@ -24,7 +24,8 @@ proc m7_track_free {x} {
   set pair [expr {2 * $::m7_strap_width + $::m7_strap_spacing}]
   set k [expr {floor(($x - $::m7_strap_offset) / $::m7_strap_pitch)}]
   foreach index [list [expr {$k - 1}] $k [expr {$k + 1}]] {
-    set left [expr {$::m7_strap_offset + $index * $::m7_strap_pitch - 0.072}]
+    # The grid's offset is the centre of the pair's first strap
+    set left [expr {$::m7_strap_offset - $::m7_strap_width / 2.0 + $index * $::m7_strap_pitch - 0.072}]
     set right [expr {$left + $pair + 0.144}]
     if {$tile_right > $left && $tile_left < $right} { return 0 }
   }
