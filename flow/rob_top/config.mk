@@ -79,6 +79,9 @@ export POST_GLOBAL_ROUTE_TCL = $(ROB_TOP)/global_route_repair.tcl
 # global_route_repair.tcl repairs with the pin nets held
 export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_DETAIL_ROUTE_TCL = $(ROB_TOP)/detail_route_layers.tcl
+# The top's markers stopped falling after the fifth pass (93 from the fifth to the tenth), and a
+# later pass takes over a minute each, so the route ends after eight
+export DETAILED_ROUTE_END_ITERATION = 8
 export POST_DETAIL_ROUTE_TCL = $(ROB_TOP)/pin_tracks_release.tcl
 
 # REPORTS

@@ -65,3 +65,27 @@ foreach edge {north south} {
   utl::info FLW 978 "pin tracks: [dict size $pin_tracks] $edge pin tracks kept open"
 }
 utl::info FLW 979 "pin tracks: $closed M7 tracks closed in the north and south pin bands"
+
+# PIN-ACCESS MARGINS
+# The M6 obstructions of global routing covered the bands up to the die's edges. With M6 closed
+# in the margins too, a north run that came up on a neighbouring pin's track stepped back to its
+# own on M6 over the slice's topmost supply pins (93 markers after ten passes). The margins open
+# on M6 for those steps.
+set margin [expr {round($::edge_margin * $dbu)}]
+set opened 0
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[[$box getTechLayer] getName] ne "M6"} continue
+  set layer [$box getTechLayer]
+  lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x1 y1 x2 y2
+  if {$y2 == [$die yMax]} {
+    odb::dbObstruction_destroy $obstruction
+    odb::dbObstruction_create $block $layer $x1 $y1 $x2 [expr {$y2 - $margin}]
+    incr opened
+  } elseif {$y1 == [$die yMin]} {
+    odb::dbObstruction_destroy $obstruction
+    odb::dbObstruction_create $block $layer $x1 [expr {$y1 + $margin}] $x2 $y2
+    incr opened
+  }
+}
+utl::info FLW 981 "pin tracks: M6 opened in $opened pin-access margins"
