@@ -98,12 +98,14 @@ needs the Debian package `rumur`.
     ln -s /var/cache/SOMEWHERE build     # optional: keep build output outside the checkout
     make bench                           # testbench on the RTL through signoff
     make slice-place top-place           # flow stages, each from the stage before
-    make slice-eco top-eco               # post-route ECOs: slice threshold swap (in make signoff), top repair and route
-    make top-final-ir                    # stand-in IR drop of the routed top, estimated current map
-    make own-ir-clock-buffers-estimate   # clock-cell drop on the stand-in tables
-    make slice-picture top-route-picture # layout pictures for runs/
-    make signoff                         # both levels to GDS, the command at each, own scripts
+    make slice-eco top-eco               # post-route threshold-swap ECOs, no wire changed
+    make signoff                         # both levels to GDS, the command at each, own scripts, hand-off
     make own-checks                      # the own sign-off scripts on the final databases
+    make ir-reports                      # IR reports at virus power in runs/, from the sign-off runs
+    make handoff                         # hand-off views and their manifest in build/handoff
+    make slice-views-commit              # copy the slice's LEF and Liberty into views/rob_slice
+    make top-picture top-route-picture   # layout pictures for runs/
+    make top-final-ir                    # grid-only drop of the routed top on an estimated current map (sizing aid)
     make model                           # Murphi models of the ordering rules
     bash .ci/run                         # the landing checks
 
