@@ -74,9 +74,21 @@ for {set round 0} {$round < 6} {incr round} {
   foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 2000 -endpoint_path_count 1 -slack_max 0] {
     lappend cells {*}[path_cells $path]
   }
+  # Registers keep their threshold, since a faster register shortens the scan path from it,
+  # which this session times for hold with scan_en free only. A swap that would take the cell's
+  # hold slack below zero is undone.
   set count 0
   foreach cell [lsort -unique $cells] {
-    incr count [swap_to $cell R L]
+    if {[regexp {^(DFF|SDF|DHL|DLL|ICG)} [get_property $cell ref_name]]} continue
+    set output [lindex [get_pins -of_objects $cell -filter "direction==output"] 0]
+    set hold [expr {$output eq "" ? 0 : [get_property $output slack_min]}]
+    if {[swap_to $cell R L]} {
+      if {$output ne "" && [get_property $output slack_min] < min($hold, 0)} {
+        swap_to $cell L R
+      } else {
+        incr count
+      }
+    }
   }
   incr setup_swaps $count
   if {$count == 0} break
