@@ -199,3 +199,53 @@ estimate.
      -
      -
      - 4.000 fragments a cycle
+   * - ``slice_signoff.rst``, hold margin rebuild
+     - rob_slice
+     - 24238fe
+     - GDS and whole sign-off run with ``--record``: SIGNOFF PASS
+     - +0.4 (extracted, SS, after 6 threshold swaps)
+     - 0
+     - +7.2 at FF
+     - 0 (global route)
+     - no router marker; DRC and LVS pass
+     - 33,563 cells, 55.9% placed, 60.5% routed
+   * - ``top_route.rst``, closing route, first attempt
+     - rob_top
+     - 24238fe
+     - detailed route, stopped at pass 23
+     - -29.2 (global route, after repair)
+     - -98
+     - +11.3 (global route)
+     - 0 after 17 extra iterations
+     - 113 router markers, south ones beside M7 straps
+     - 27,947 cells
+   * - ``top_route.rst``, closing route, second attempt
+     - rob_top
+     - 9a25909
+     - detailed route, stopped at pass 10
+     - -29.2 (global route, after repair)
+     - -98
+     - +11.3 (global route)
+     - 0 after 10 extra iterations
+     - 93 router markers, all in the north band
+     - 27,947 cells
+   * - ``top_route.rst``, closing route, and ``ir_rob_top.rst``
+     - rob_top
+     - a881073 (flow), addec52 (ECO, run)
+     - GDS and whole sign-off run
+     - -15.1 (extracted, SS)
+     - -101
+     - +11.3 at FF
+     - 0 after 10 extra iterations
+     - 7 router markers, 7 LVS shorts; DRC passes
+     - 27,947 cells, die 66,353 um2
+   * - ``own_checks.rst``
+     - both
+     - 24238fe and a881073
+     - own scripts on the final databases
+     - flat -128.7 (scan inputs)
+     - -662
+     - flat -12.8 at FF
+     - n/a
+     - n/a
+     - outline 55.9% placed

@@ -377,3 +377,115 @@ and was stopped to leave time for the records. So this top has no finished route
 sign-off run, and the figures of the earlier top stand in the README. The
 west pins need the spine's first M5 straps moved away from the edge, or the pins kept off the
 strap rows, in the next run.
+
+
+Closing route on the final slice
+--------------------------------
+
+The top was built again on the slice signed off at commit 24238fe, from synthesis on 12 threads
+(``make top-synth`` through ``top-cts``, then global and detailed routing). These changes went in,
+each aimed at a class of the earlier misses:
+
+* A pin-access margin of three rows (0.81 um) between the slices and the die's north and south
+  edges, so that the pins and the first steps of their runs stand clear of the slices' edge
+  shapes. The die is 282.15 x 235.17 um (66,353 um2 against the 66,500 um2 goal).
+* The spine's first M5 straps stand 2.7 um in from the west edge and 3.7 um in from the east
+  edge, and a side pin that would sit on or within 0.1 um of an M6 strap pair goes on M4.
+* Each attribute table's clock pin takes a register leaf of its own, nearest the pin. Two tables
+  whose pins face each other had shared one leaf, which gave 284 ps of clock slew at the MBIST
+  march registers on that leaf.
+* Setup is repaired with ``scan_en`` and ``test_mode`` held low, as in the functional and MBIST
+  modes, and hold with ``scan_en`` free, after the tree and again on the global routes with the
+  pin nets held (``flow/rob_top/repair.tcl``, ``global_route_repair.tcl``). The free
+  ``test_mode`` had given setup paths of -134 ps that no mode has.
+* The tree's double-spacing rule stays on its trunk (the clock nets that span more than 100 um).
+  Kept on every clock net, global routing took it off the gated-clock nets one at a time
+  (``GRT-0273``) and restarted its iterations without end.
+* ``tdo`` has 5 ns of output delay and the scan ports half the shift period in shift mode, as
+  the specification derives them.
+
+After the tree, setup at SS was +0.1 ps after 2,408 hold buffers. Global routing kept the trunk
+rule and ended with no overflow after 10 extra iterations. Its repair then read setup -29.2 ps
+(seven ``u_alloc_in`` credit counters) and hold +11.3 ps with 6 more hold buffers::
+
+   Total          2486635        633574           25.48%             0 /  0 /  0
+   worst slack max -29.2
+   worst slack min 11.3
+
+The first detailed route (flow at 24238fe) stopped falling at about 120 markers::
+
+   pass        1       2      3     4    5    6 to 10   23
+   markers  21,294   3,649  2,866  290  144   121 to 119  113
+
+All 28 of its south markers lay within 0.4 um of an M7 strap pair. The pin placer took the grid's
+M7 offset as the west edge of a pair, but pdngen centres the pair's first strap on it, so the
+runs beside each pair's west side stood 32 nm from its VSS strap and met the V6 arrays under it::
+
+   pin bo0_data[101] 53504-53536          VSS M7 53568-54112
+
+With the offset read as the strap's centre (commit 9a25909), the second route cleared the south
+band entirely, and its markers stopped at 93, all in the north band at y 231.0 to 231.6 um::
+
+   pass        1       2      3     4    5    6 to 10
+   markers  16,177   3,434  2,653  199  106   96 to 93
+
+There the slice's topmost M6 supply pins lie (87.31 to 87.98 um inside the slice), and the
+markers are M6 steps of north runs onto them, the runs' own pins being a pin pitch away. Global
+routing's M6 obstruction covered the margin too, so a run had nowhere else to step.
+
+With M6 opened in the two margins for the detailed router only (``detail_route_layers.tcl``,
+commit a881073) and the route ended after eight passes, the third route gave::
+
+   pass        1       2      3     4    5   6   7   8
+   markers  16,096   3,352  2,571  116   23  13  13   7
+
+The seven left are M7 shorts between neighbouring north pin nets inside the margin, at y 234.4 to
+234.8 um, just under the pins (``sr0_data[73]`` and ``sr0_data[74]`` at x 111.9 um, for one).
+They were not worked on further in this session.
+
+The threshold ECO (``make top-eco``) on the extracted route then took setup at SS from -62.4 ps
+to +1.7 ps by 72 cells to LVT, and 9 slew misses by 9 drivers to LVT, with hold unchanged::
+
+   [INFO FLW-0965] eco: 72 cells to LVT for setup, 0 cells to RVT for hold
+   slew_pins              38           26
+   setup_wns          -62.36         1.68
+   hold_wns            -1.25        -1.25
+
+Its first two tries on this route failed their own check, since the setup swaps took hold from
+-1.25 to -3.37 ps: registers swapped to LVT shortened the scan paths from them, which that session
+times for hold only with ``scan_en`` free. Registers now keep their threshold, and a swap that
+takes a cell's hold slack below zero is undone.
+
+The routed top was streamed to GDS (``make top-final``) and taken through a whole ``signoff run
+signoff/rob_top.toml`` (12 cores, 42 minutes). Its verdict lines are in ``rob_top_signoff.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Top at a881073, ECO at addec52
+   * - bench, coverage (99.2% lines, 95.5% branches), mutants (100%, 100% in control), design,
+       size, structure, equivalence, RTL, crossings, SDC, constraints, exceptions, gate-level
+       simulation, placement, grid, macros, parasitics, corners, DRC, goals, levels
+     - pass (levels failed in the whole run only because its pending row had been removed from
+       the file during the run; run alone it passes)
+   * - power, IR drop
+     - pass; 83.0 mW at virus power, 0.826% on VSS against 2.0% (``ir_rob_top.rst``)
+   * - slack
+     - setup -15.1 ps at SS in func and mbist, 11 of 12,287 endpoints, all shader-return inputs
+       into ``u_return_xbar``; hold met in every mode at SS, TT and FF (+11.3 ps at FF)
+   * - clocks
+     - skew and port skew (46.2 ps) pass; clock slew 94.5 ps at TT on 23 of 5,701 pins against
+       60 ps, worst at ``u_mbist_seq.fail_q[8]``
+   * - electrical
+     - 26 slew misses at SS, worst 0.405 ns at ``u_return_xbar`` stored-data registers of port 0
+   * - routing, LVS
+     - the 7 router markers, and 7 shorts between the same pairs of north pin nets
+
+Against the top of flow 8f785c2, setup went from -136.9 to -15.1 ps, hold from -29.4 ps to met,
+slew misses from 89 to 26, the tables' clock slew from 284.4 to 94.5 ps, router markers from 324
+to 7 and LVS shorts from 2 (to the supplies) to 7 (between pin nets), and power and IR drop now
+have sign-off figures. What is left was not worked on further in this session: the seven north
+shorts (a route with more passes or the runs' last steps kept on their own tracks), the shader
+inputs' setup (their input buffers drive long nets to ``u_return_xbar``, the same nets as the worst
+slew misses) and the clock slew at the MBIST sequencer's fail register.

@@ -13,7 +13,7 @@ WINDOW = rf"activity is counted from {NUMBER} to {NUMBER} ns of the run's {NUMBE
 TOTAL = rf"{NUMBER} mW on the run test=(\S+), mode (\S+), corner (\S+)"
 PERIOD = rf"the workload test=\S+ runs (\S+) at {NUMBER} ns, and the mode \S+ signs it off at {NUMBER} ns"
 DROP = rf"{NUMBER} % \(at most {NUMBER}\), {NUMBER} mV at (\S+) \({NUMBER}, {NUMBER}\)"
-FEED = r"(\S+) over its (\d+) (.+) on (\S+)"
+FEED = r"(\S+) over its (\d+) (.+) on (\S+)|(\S+) at the (\d+) points of power\.sources"
 GROUPS = [("macro_power_mw", "Macros"), ("clock_power_mw", "Clock network"), ("sequential_power_mw", "Logic, registers"),
           ("combinational_power_mw", "Logic, combinational"), ("pad_power_mw", "Pads")]
 

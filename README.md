@@ -8,69 +8,63 @@ in ASAP7 at 1.0 GHz as four copies of the hardened slice `rob_slice` (one per vi
 512-slot reorder store and a pixel-conflict scoreboard) under `rob_top` (crossbars, attribute
 tables, register port, TAP and MBIST), with 28 SRAMs in all.
 
-![Routed rob_top](runs/rob_top_route.png)
+![Routed rob_top: four slices around the spine, the attribute SRAMs and the M7 pin runs](runs/rob_top_route.png)
 
-The design is **not signed off** at the top level. The RTL is frozen at commit 8489742 (`doc/spec.rst`, RTL freeze).
-Both levels are routed, streamed to GDS and have a whole `signoff run` in every mode.
+The design is **not signed off**: the slice passes sign-off, the top does not yet. The RTL is
+frozen at commit 8489742 (`doc/spec.rst`, RTL freeze).
 
-The slice, with a four-track gap between stacked SRAMs and a threshold-swap ECO, was built from a
-clean checkout and is **signed off**: `signoff run signoff/rob_slice.toml` gives SIGNOFF PASS
-(27 checks passed, six not applicable) on the database built at commit 87d5e63, with the checks
-at commit 203ae25 (`runs/slice_signoff.rst`, `runs/signoff.csv`). Routing, DRC, LVS, slack in every
-mode, slew, clocks, IR drop, power, function, gate-level simulation, coverage and mutants pass.
-The own scripts have not been run on this slice, since they need a top built on it.
+The slice is **signed off**. Rebuilt with 15 ps of hold repair margin before detailed routing
+(flow at commit 24238fe), `signoff run signoff/rob_slice.toml --record` gives SIGNOFF PASS (29
+checks passed, five not applicable) on the new limits, with power and IR drop over the
+workload's steady window, the power virus (`runs/slice_signoff.rst`, `runs/ir_rob_slice.rst`,
+`runs/signoff.csv`). Its own scripts pass on that database. It ends with +7.2 ps of hold at FF,
+short of the specification's 10 ps margin (a row in `signoff/pending`).
 
-The top's figures are from the top built on the earlier slice (flow at 8f785c2,
-`runs/top_route.rst`). Its macros, DRC, function, equivalence, crossings, grid and port skew
-pass. Open are 324 router markers (north pin runs stepping one M7 track sideways just inside the
-die's edge, and V6 spacing under the south pins), two LVS shorts from those steps, setup
--136.9 ps and hold -29.4 ps, clock slew at the MBIST tables and 89 slew misses. No repair has run
-on the top after its clock tree, since the route-based post-route ECO stops on a router error
-(DRT-1231). A new top on the gap slice, with the pin bands' spare M7 tracks closed to the router
-(commit 5161baa), had 67 markers after seven passes (8 at the north edge instead of 305) but no
-finished route yet. The command cannot give the top a power or IR figure (its run stops on the
-locked macro power table, a `tool:` row in `signoff/pending`), so a stand-in IR run on the routed
-top gives 1.51% against the 2.0% share.
+The top was built on that slice (flow at commit a881073, threshold ECO at addec52,
+`runs/top_route.rst`) and has a whole `signoff run` in every mode. Function, coverage, mutants,
+gate-level simulation, equivalence, crossings, macros, grid, placement, DRC, power, IR drop (0.83%
+against the 2.0% share at virus power), port skew and hold in every mode pass. Open are seven
+router markers and the seven LVS shorts that they make (neighbouring north pin runs just under
+their pins), setup -15.1 ps on 11 shader-return inputs, 26 slew misses, clock slew of 94.5 ps at
+TT on 23 pins against 60 ps, and, among the own scripts, flat clock skew and insertion.
 
-Every open item stands in `signoff/pending`. The figures below come from the runs and commits
-named in each row.
+Every open item stands in `signoff/pending` with its figure and cause. The figures below come from
+the runs and commits named in each row.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Throughput, workload | at least 3.99 fragments a cycle | 4.000 | bench `workload`, 8489742 |
-| Scoreboard depth and occupancy | 51 to 64 entries, nearest the planned size | 51 entries; occupancy 48 cycles, peak 46 held | bench `workload`, 8489742 |
-| Random view mix on the returns | reported | 2.84 returns a cycle | bench `random`, 8489742 |
-| Testbench, RTL | every run passes | passes at both levels (14 and 16 items) | `bash .ci/run`, 9b5080e |
-| Landing checks | about 20 minutes | passed in 9 minutes in a clean clone with an empty HOME | `bash .ci/run`, be4172c |
-| Coverage, lines and branches | at least 90% each | 99.3% and 99.3% in the slice; 98.9% and 95.3% at the top | `runs/slice_signoff.rst`, 87d5e63; `runs/top_route.rst`, 8f785c2 |
-| Mutants | 26 of 30, 14 of 20 in control | 50 of 50 in the slice; 30 of 30 and 20 of 20 in control at the top | `signoff run --only lock,design,bench,coverage,mutants` at each level, 91624c9 |
+| Throughput, workload | at least 3.99 fragments a cycle | 4.000 | bench `workload` in the slice's sign-off run, 24238fe |
+| Scoreboard depth and occupancy | 51 to 64 entries, nearest the planned size | 51 entries; occupancy 48 cycles, peak 46 held | bench `workload`, 24238fe |
+| Random view mix on the returns | reported | 2.84 returns a cycle | bench `random`, 24238fe |
+| Testbench, RTL | every run passes | passes at both levels (14 and 16 items) | `bash .ci/run`, e78753a |
+| Landing checks | about 20 minutes | passed in 13 minutes in a clean clone with an empty HOME, beside a detailed route | `bash .ci/run`, e78753a |
+| Coverage, lines and branches | at least 90% each | 99.3% and 99.3% in the slice; 99.2% and 95.5% at the top | sign-off runs, 24238fe and a881073 |
+| Mutants | 26 of 30, 14 of 20 in control | 100% and 100% in control at both levels | sign-off runs, 24238fe and a881073 |
 | Protocol models | no error, under 5 minutes each | 732,584 and 475,012 states, no error | `make model`, 9d40d27 |
-| Slice cells | 24,000 planned | 28,492 synthesized at 51 entries; 32,028 in the routed database | slice synthesis, 8489742; `runs/slice_signoff.rst`, 87d5e63 |
-| Slice detailed route | no marker | none after 7 passes (59 minutes on 12 threads) | `runs/slice_route.rst`, 87d5e63 |
-| Slice timing, extracted, every mode | setup and hold met at SS and FF | setup +1.8 ps at SS, hold +3.3 ps at FF | `runs/slice_signoff.rst`, 87d5e63 |
-| Slice slew | at most 0.32 ns | none over after one buffer went to LVT (16 pins at 0.3278 ns before) | `runs/slice_signoff.rst`, 87d5e63 |
-| Slice clock tree | skew and port skew within sign-off | skew 45.7 ps, port skew 15.0 ps, slew 44.5 ps, 240 ps insertion at SS | `runs/slice_signoff.rst`, 87d5e63 |
-| Slice DRC, LVS | no class of error beyond a stock block | none, LVS passes | `runs/slice_signoff.rst`, 87d5e63 |
-| Slice static IR drop | 0.4% at virus power | 0.148% | `runs/slice_signoff.rst`, 87d5e63 |
-| Slice power, workload at TT | reported | 11.06 mW, 7.07 mW of it in the SRAMs | `runs/slice_signoff.rst`, 87d5e63 |
-| Slice utilization, outline | 56% +- 2, 3:2 | 59.4% after routing, 136.08 x 90.72 um (the command reads 59.2% on the gap slice, whose outline script has not run) | own script `outline`, d829113; `runs/slice_signoff.rst`, 87d5e63 |
-| SLVT share | at most 25% at each level | 0% in both final netlists | own script `slvt_share`, top flow 8f785c2 |
-| Scan shift, final netlists | every chain flushes | 4 of 4 slice chains and 20 of 20 top chains | own script `scan_shift`, top flow 8f785c2 |
-| MBIST on all 28 SRAMs, gate level | shown by simulation | final netlists pass; the planted fault sets fail bit 13 alone | own script `mbist_gatesim`, top flow 8f785c2 |
-| Four-state reset simulation | no control output unknown | RTL clean; on the final netlists 18 scan_out bits stay unknown, every control output of the specification is known | own script `reset_x`, top flow 8f785c2 |
-| Flat timing, both levels | met in every mode at SS and FF | func setup -137.8 ps at SS; hold -109.9 ps at SS and -65.8 ps at FF, on input budgets that name a register inside a slice | own script `flat_timing`, top flow 8f785c2 |
-| Top cells of its own | 16,000 planned | 15,949 (trial synthesis) | top RTL, 11d8df5 |
-| Top global route | no overflow | 0 after 11 iterations, the pin runs on straight M7 guides | `runs/top_route.rst`, 61efd54 |
-| Top detailed route | no marker | 324 markers, M6 steps of north pin runs beside the die's edge and V6 spacing under the south pins (394 before the pin cells stood under their tracks) | `runs/top_route.rst`, 8f785c2 |
-| Top DRC, LVS | no class of error beyond a stock block | DRC passes; LVS finds 2 shorts, VDD and VSS to pin nets through the M6 steps | `runs/top_route.rst`, 8f785c2 |
-| Top timing, every mode | setup and hold met at SS and FF | setup -136.9 ps at SS (75 endpoints); hold -26.9 ps at SS on the shader-return inputs and -29.4 ps at FF on MBIST writes | `runs/top_route.rst`, 8f785c2 |
-| Top static IR drop | 2.0% at virus power | 1.51% in the stand-in run on the routed top (estimated 130 mW current map); the command stops on the locked macro power table | `runs/top_route.rst`, d829113 and 8f785c2 (same figures) |
-| Top clock tree | skew and port skew within sign-off | skew and port skew pass; clock slew 284.4 ps at TT on 6 MBIST march pins against 60 ps | `runs/top_route.rst`, 8f785c2 |
-| Top slew | at most 0.32 ns | 89 pins over, worst 0.5103 ns at SS | `runs/top_route.rst`, 8f785c2 |
-| IR drop at clock cells | 1.3% top, 0.3% slice | slice 0.132%; top 0.512% in the stand-in run | own scripts `ir_clock_buffers`, c7b42bd and 8f785c2 |
-| Flat clock tree | skew 50 ps, insertion 450 ps | slice alone 44.6 ps and 283.2 ps; flat 213.5 ps and 724.1 ps at SS, worst at the MBIST march tables | own script `clock_tree`, top flow 8f785c2 |
+| Slice cells | 24,000 planned | 30,524 synthesized at 51 entries; 33,563 in the routed database | `runs/slice_signoff.rst`, 24238fe |
+| Slice detailed route, DRC, LVS | no marker; no class of error beyond a stock block | none after 7 passes (59 minutes on 10 threads); DRC and LVS pass | `runs/slice_signoff.rst`, 24238fe |
+| Slice timing, extracted, every mode | setup and hold met at SS and FF, 10 ps of hold margin | setup +0.4 ps at SS after a threshold ECO of 6 cells, hold +7.2 ps at FF (the 10 ps margin is open) | `runs/slice_signoff.rst`, 24238fe |
+| Slice slew, clocks | at most 0.32 ns; skew and port skew within sign-off | no slew miss; skew 45.6 ps, port skew 14.6 ps, clock slew 42.9 ps | `runs/slice_signoff.rst`, 24238fe |
+| Slice power and IR drop at virus power | reported; 0.4% | 14.60 mW (7.20 SRAMs, 2.20 clock, 5.20 logic); 0.154% | `runs/ir_rob_slice.rst`, 24238fe |
+| Slice utilization, outline | 56% +- 2 placed, 3:2, at most 12,346 um2 | 55.9% placed (60.5% routed, reported), 136.08 x 90.72 um | own script `outline` and sign-off goals, 24238fe |
+| Top die | at most 66,500 um2 | 282.15 x 235.17 um, 66,353 um2, with a 0.81 um pin-access margin north and south | sign-off goals, a881073 |
+| Top cells | 16,000 of its own planned | 22,331 synthesized, 27,947 placed; 130,932 at all levels | top sign-off run, a881073 |
+| Top global route | no overflow | none after 10 extra iterations, with the clock trunk's double spacing | `runs/top_route.rst`, a881073 |
+| Top detailed route | no marker | 7 M7 shorts between neighbouring north pin runs just under their pins, after 8 passes | `runs/top_route.rst`, a881073 |
+| Top DRC, LVS | no class of error beyond a stock block | DRC passes; LVS finds the 7 shorts of the route | top sign-off run, a881073 |
+| Top timing, every mode | setup and hold met at SS and FF | setup -15.1 ps at SS in func and mbist (11 shader-return inputs); hold met, +11.3 ps at FF | top sign-off run, a881073 (ECO addec52) |
+| Top slew | at most 0.32 ns | 26 pins over at SS, worst 0.405 ns (38 before the threshold ECO) | top sign-off run, a881073 (ECO addec52) |
+| Top clock tree | skew and port skew within sign-off, clock slew 60 ps at TT | skew and port skew (46.2 ps) pass; clock slew 94.5 ps at TT on 23 of 5,701 pins | top sign-off run, a881073 (ECO addec52) |
+| Top power and IR drop at virus power | reported; 2.0% | 83.0 mW (64.6 in the slices and SRAMs, 5.3 clock, 13.1 logic); 0.826% | `runs/ir_rob_top.rst`, a881073 (ECO addec52) |
+| IR drop at clock cells | 1.3% top, 0.3% slice | 0.763% at the top, 0.154% in the slice | own script `ir_clock_buffers`, a881073 (ECO addec52) |
+| SLVT share | at most 25% at each level | 0% in both final netlists | own script `slvt_share`, a881073 (ECO addec52) |
+| Scan shift, final netlists | every chain flushes | 4 of 4 slice chains and 20 of 20 top chains | own script `scan_shift`, a881073 (ECO addec52) |
+| MBIST on all 28 SRAMs, gate level | shown by simulation | final netlists pass; the planted fault sets fail bit 13 alone; done after 2,720 clk cycles | own script `mbist_gatesim`, a881073 (ECO addec52) |
+| Four-state reset simulation | no control output unknown | RTL and final netlists clean; `scan_out` reported, not judged (a test output) | own script `reset_x`, a881073 (ECO addec52) |
+| Flat timing, both levels | met in every mode at SS and FF | func: setup -128.7 ps at SS, all on `scan_in` into the slices' first scan flops; hold -12.8 ps at FF from slice outputs into `u_attr`, where the top's own run reads +11.3 ps | own script `flat_timing`, a881073 (ECO addec52) |
+| Flat clock tree | skew 50 ps, insertion 450 ps at SS | slice alone 45.6 ps and 283.9 ps; flat 189.7 ps and 654.5 ps, the top's own registers 92.0 ps | own script `clock_tree`, a881073 (ECO addec52) |
 
 The last survivors, a March engine held inactive, a stuck fail bit, the fail vector's
 qualification, a descending March step and four slice faults (an entry's clock, a key bit and two
