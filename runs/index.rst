@@ -249,3 +249,13 @@ estimate.
      - n/a
      - n/a
      - outline 55.9% placed
+   * - ``handoff.rst``
+     - both
+     - db8870e
+     - hand-off views of the final databases (not a release)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - top GDS 282.15 x 235.17 um, four slices
