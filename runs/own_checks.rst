@@ -76,6 +76,12 @@ budgets refer to the same registers as the top's own run::
 
    flat_timing func SS: FAIL setup WNS -128.7 ps TNS -661.7 ps, hold WNS 1.7 ps TNS 0.0 ps
    flat_timing func FF: FAIL setup WNS 111.1 ps TNS 0.0 ps, hold WNS -12.8 ps TNS -884.1 ps
+   flat_timing shift SS: PASS setup WNS 672.1 ps TNS 0.0 ps, hold WNS 24.2 ps TNS 0.0 ps
+   flat_timing shift FF: PASS setup WNS 843.3 ps TNS 0.0 ps, hold WNS 6.9 ps TNS 0.0 ps
+   flat_timing mbist SS: FAIL setup WNS -128.7 ps TNS -661.7 ps, hold WNS 1.7 ps TNS 0.0 ps
+   flat_timing mbist FF: FAIL setup WNS 111.1 ps TNS 0.0 ps, hold WNS -12.8 ps TNS -884.1 ps
+
+Shift passes at both corners. Functional and MBIST timing are the same, as their constraints are.
 
 Every setup miss at SS is a ``scan_in`` port into a slice's first scan flop through the slice's
 input hold buffer (``u_slice0/hold4394``, an HB4xp67 of 376 ps), a path that only shift mode uses
