@@ -3,21 +3,25 @@ BATUQUE-ROB integration notes
 
 BATUQUE-ROB sits in each render output partition between the rasterizer, the shaders' return path
 and the four blend units. We deliver it as one hard block, ``rob_top``, which measures 282.15 x
-233.55 um as built at 8f785c2. It holds four copies of the hardened slice ``rob_slice``
-(136.08 x 90.72 um) around a central spine. ``u_slice0`` and ``u_slice1`` stand R0 in the north row,
-and ``u_slice2`` and ``u_slice3`` are mirrored about x (MX) in the south row, so every slice's
-port edge faces the spine. The ports and registers are specified in BATUQUE-ROB interface, whose
-sections Normal operation and Resets also hold the rules that the rasterizer, shaders and blend
-units keep. The inside of the block is specified in BATUQUE-ROB specification.
+235.17 um (66,353 um2) as built at commit a881073. It holds four copies of the hardened slice
+``rob_slice`` (136.08 x 90.72 um) around a central spine. ``u_slice0`` and ``u_slice1`` stand R0 in
+the north row, and ``u_slice2`` and ``u_slice3`` are mirrored about x (MX) in the south row, so
+every slice's port edge faces the spine. A pin-access margin of three rows (0.81 um) lies between
+each row of slices and the die's north or south edge, so that the pins and the first steps of
+their runs stand clear of the slices' edge shapes. The ports and registers are specified in
+BATUQUE-ROB interface, whose sections Normal operation and Resets also hold the rules that the
+rasterizer, shaders and blend units keep. The inside of the block is specified in BATUQUE-ROB
+specification.
 
-The slice is signed off (SIGNOFF PASS on the database built at commit 87d5e63). The top is not
-signed off, and its figures below come from the top built on the earlier slice (flow at 8f785c2)
-unless a row names another run. The run records are kept in Runs.
+The slice is signed off (SIGNOFF PASS on the database built at commit 24238fe). The top is built
+on that slice (flow at commit a881073, threshold ECO at addec52) and is not signed off. Its figures
+below come from that database and its sign-off run unless a row names another run. The run
+records are kept in Runs.
 
 Pins
 ----
 
-We read every pin of the placed top (flow at commit 5161baa, ``3_place.odb``) with OpenROAD and
+We read every pin of the routed top (flow at commit a881073, ``6_final.odb``) with OpenROAD and
 took each BTerm's edge and layer. The design has 1,334 signal pins, and each lies on the edge that
 the specification's pin plan gives it.
 
@@ -47,25 +51,27 @@ the specification's pin plan gives it.
    * - allocation ``al0`` to ``al3``, with ``clk`` and ``rst_n``
      - 170
      - west
-     - M4 and M6, alternating
-     - 0.192 um on average (0.180 and 0.204 um on the tracks)
+     - M4 (98) and M6 (72)
+     - 0.192 um on average (0.140 and 0.244 um alternating, 0.192 um between M4 pins)
    * - register port, ``rp_``
      - 81
      - east
-     - M4 and M6, alternating
+     - M4 (45) and M6 (36)
      - 0.192 um on average
    * - TAP and test, ``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``, ``scan_en``,
        ``test_mode``, ``scan_in``, ``scan_out``
      - 47
      - east
-     - M4 and M6, alternating
+     - M4 (28) and M6 (19)
      - 0.192 um on average
 
-The north run spans 110.85 um and the south run 239.62 um, both centred on x 141.07 um, over the
-channel between the slices. The west pins span y 100.57 to 133.01 um and the east pins y 104.60
-to 128.98 um, inside the spine. ``clk`` (M6) and ``rst_n`` (M4) stand in the middle of the
-allocation lanes. Each slice carries its 283 pins on M5 along its port edge, at 0.192 um over
-54.1 um, and its supply pins on M6 (routed slice, 87d5e63).
+The side pins alternate between M4 and M6, except that a pin which would sit on or within 0.1 um
+of one of the spine's M6 strap pairs goes on M4, which is why M4 holds more of them. The north run
+spans 110.62 um centred on x 141.07 um, over the channel between the slices, and the south run
+239.14 um centred on x 140.82 um. The west pins span y 101.33 to 133.86 um and the east pins
+y 105.36 to 129.82 um, inside the spine. ``clk`` (M6) and ``rst_n`` (M4) stand in the middle of
+the allocation lanes. Each slice carries its 283 pins on M5 along its port edge, at 0.192 um over
+54.1 um, and its supply pins on M6 (routed slice, 24238fe).
 
 Top signals use M2 to M7 and cross the slices on M7 only. M8 and M9 over the block carry only its
 power grid, so no chip signal may route across the block.
@@ -134,9 +140,11 @@ own synchronizers. It has no clock mux or divider, so the chip selects the teste
 scan shift, in which ``clk`` and ``rp_clk`` run at 100 MHz. Modes, periods and uncertainties are
 those of BATUQUE-ROB specification, Clocks, modes and resets.
 
-The top's tree drives each slice's ``clk`` pin early by the slice's own insertion delay (240 ps
-at SS in the slice sign-off, 87d5e63), so that the top's and the slices' registers see the clock
-together.
+The top's tree is built to drive each slice's ``clk`` pin early by the slice's insertion delay as
+its timing view gives it (213 to 295 ps at SS, the shortest and longest clock path), so that the
+top's and the slices' registers see the clock together. On the final databases it falls short, and
+the top's own registers are clocked about 100 ps after the slices' (see Top slack at the slice
+ports and flat timing).
 
 The resets are ``rst_n`` (``clk``), ``rp_rst_n`` (``rp_clk``) and ``trst_n`` (``tck``). Their
 minimum lengths are those of BATUQUE-ROB interface, Resets, and are derived in BATUQUE-ROB
@@ -167,11 +175,18 @@ The grid is:
   slices' M6 supply pins
 - M5 and M6 straps and M1 and M2 rails in the spine and channels, as in the slice
 
-The mesh was sized from a grid-only IR run at the floorplan. The limits are the specification's
-(BATUQUE-ROB specification, Power and IR): 3% per rail at 1.25 times the virus power, which is
-shared at virus power as 2.0% for the top and 0.4% for the slice, and at clock cells 1.3% for the
-top and 0.3% for the slice. The IR and power reports name the testbench's workload run as their
-activity.
+The mesh was sized from a grid-only IR run at the floorplan on an estimated current map (1.51% on
+VDD and 1.49% on VSS, ``make top-grid-ir`` at 314fd2d). ``make top-final-ir`` repeats that run on
+the routed top as a sizing aid only. Neither is a sign-off figure. The limits are the
+specification's (BATUQUE-ROB specification, Power and IR): 3% per rail at 1.25 times the virus
+power, which is shared at virus power as 2.0% for the top and 0.4% for the slice, and at clock
+cells 1.3% for the top and 0.3% for the slice. The IR and power reports name the testbench's
+workload run as their activity.
+
+Power and IR drop come from the command at each level over the ``workload`` run's steady window,
+4291 to 6303 ns, in which every view issues each cycle and every SRAM is at its
+full access rate. Power is taken in mode ``func`` at TT, and the top counts each slice copy at the
+14.6 mW of the slice's own run.
 
 .. list-table::
    :header-rows: 1
@@ -180,34 +195,30 @@ activity.
      - Limit
      - Measured
      - Run, commit
-   * - slice power, workload at TT
+   * - slice power at virus power
      - reported
-     - 11.06 mW, of which 7.07 mW in the SRAMs
-     - slice sign-off, 87d5e63
+     - 14.60 mW, of which 7.20 mW in the SRAMs, 2.21 mW in the clock network and 5.20 mW in
+       logic
+     - slice sign-off, 24238fe
    * - slice static IR drop, and at clock cells
      - 0.4%, 0.3%
-     - 0.148%, 0.132%
-     - slice sign-off, 87d5e63; own script ``ir_clock_buffers``, c7b42bd
-   * - top grid-only drop at the floorplan
-     - 2.0%
-     - 1.51% VDD, 1.49% VSS (estimated current map)
-     - ``make top-grid-ir``, 314fd2d
-   * - top static IR drop, and at clock cells, stand-in run on the routed top
+     - 0.154% on VDD (0.152% on VSS), 0.154% at ``clkbuf_leaf_17_clk_regs``
+     - slice sign-off, 24238fe; own script ``ir_clock_buffers`` on it
+   * - top power at virus power
+     - reported
+     - 83.0 mW, of which 64.6 mW in the slices and SRAMs, 5.3 mW in the clock network and
+       13.1 mW in logic
+     - top sign-off, a881073 (ECO addec52)
+   * - top static IR drop, and at clock cells
      - 2.0%, 1.3%
-     - 1.51% (estimated 130 mW current map), 0.512%
-     - ``make top-final-ir``, d829113 and 8f785c2; own script ``ir_clock_buffers``, 8f785c2
-   * - top power and IR from the command
-     - 2.0% (IR)
-     - not yet in
-     - ``signoff run`` at the top, settings of ec95108
+     - 0.826% on VSS in ``u_slice1`` (0.817% on VDD), 0.763% at ``delaybuf_59_clk``
+     - top sign-off, a881073 (ECO addec52); own script ``ir_clock_buffers`` on it
 
-The command could not give the top a power or IR figure, since its locked macro power table named
-the SRAMs inside the slices. Since commit ec95108 the table names only the top's attribute tables,
-and the command at the top runs power and IR over the workload's steady window (4291 to 6303 ns),
-in which every view issues each cycle and every SRAM is at its full access rate. Its figures are
-not yet in. The SRAM Liberty views that the flow uses are run-time copies without internal power,
-so each macro counts at the specification's figure. The chip's power analysis should count the
-SRAMs the same way.
+Neither level has a bin that the reports' strap rule takes as a hot spot, so no strap or via was
+added to the sized grid. The maps and hot spots are in Runs, IR drop of rob_slice at virus power
+and IR drop of rob_top at virus power. The SRAM Liberty views that the flow uses are run-time
+copies without internal power, so each macro counts at the specification's figure, and the power
+and drop figures are estimates. The chip's power analysis should count the SRAMs the same way.
 
 Scan
 ----
@@ -227,22 +238,25 @@ lengths below are read from the flow's ``scan_chains.txt`` of each level.
    * - 4V + K, K = 0 to 3
      - slice V's chain K
      - ``clk``
-     - 1,607, 1,594, 1,604 and 1,597 (slice, 87d5e63)
+     - 1,607, 1,594, 1,604 and 1,597 (slice, 24238fe)
    * - 16 to 18
      - the top's own ``clk`` flops
      - ``clk``
-     - 1,867, 1,855 and 1,834 (placed top, 5161baa)
+     - 1,881, 1,832 and 1,843 (top, a881073)
    * - 19
      - the top's ``rp_clk`` flops
      - ``rp_clk``
-     - 85 (placed top, 5161baa)
+     - 85 (top, a881073)
 
 The slices' chains pass through the top as plain wires. A load takes as many shift cycles as the
-longest chain, 1,867 (chain 16), or 18.67 us at 100 MHz. The TAP flops and the MBIST sequencer's
-``tck``-side flops are on no chain. On the final netlists of the top at 8f785c2 a pattern flushed
-through every one of the 20 chains (own script ``scan_shift``). After reset, ``scan_out`` bits 0
-to 15, 17 and 19 stay unknown until a shift, since those chains end on flops without a reset (own
-script ``reset_x``, 8f785c2), so the chip must not read ``scan_out`` outside scan test.
+longest chain, 1,881 (chain 16), or 18.81 us at 100 MHz. The TAP flops and the MBIST sequencer's
+``tck``-side flops are on no chain. On the final netlists (slice at 24238fe, top at a881073 with
+the ECO of addec52) a pattern flushed through all 4 slice chains and all 20 top chains (own script
+``scan_shift``). After reset, ``scan_out`` bits 0 to 15, 17 and 19 stay unknown until a shift,
+since those chains end on flops without a reset. ``reset_x`` reports these bits and does not judge
+them, because ``scan_out`` is a test output defined only while shifting, and it finds the RTL and
+the final netlists otherwise clean (a881073). The chip must not read ``scan_out`` outside scan
+test.
 
 MBIST through the TAP
 ---------------------
@@ -307,8 +321,16 @@ at the sequencer on edge 2,568 and at the TAP on edge 2,610.
      - attribute table of view V in ``u_attr`` (fakeram_256x64)
 
 Fail bit 13, for instance, is color bank 1 of ``u_slice2``, the SRAM in which the gate-level MBIST
-script plants its stuck bit. On the final netlists at 8f785c2 a clean run reported no fail bit
-and the planted fault set bit 13 alone (own script ``mbist_gatesim``).
+script plants its stuck bit. On the final netlists (top at a881073 with the ECO of addec52, slice
+at 24238fe) the gate-level run passes. A clean run reports no fail bit and done after 2,720 ``clk``
+cycles, and the planted fault sets bit 13 alone (own script ``mbist_gatesim``).
+
+The 2,720 cycles are not the run length above. The script counts ``clk`` cycles from the end of
+the data scan that raises the run level to the end of the one-bit poll that first reads done.
+That count holds the ``MBIST_STATUS`` instruction scan (10 ``tck`` cycles, or 200 ``clk`` cycles)
+and whole polls of 6 ``tck`` cycles (120 ``clk`` cycles), so 2,720 is that scan and 21 polls. The
+21st poll is the first whose Capture-DR falls after done reaches the TAP at edge 2,610 of the RTL
+count. The run itself is the 2,568 edges to done at the sequencer.
 
 Registers
 ---------
@@ -342,45 +364,61 @@ Top slack at the slice ports and flat timing
 
 The top's sign-off times each slice through its Liberty model, which condenses the slice's clock
 tree and port registers into arcs at its ``clk`` pin. The flat run (own script ``flat_timing``)
-reads both final netlists, with each slice copy's SPEF, under the top's constraints of each mode at
-SS and FF. It sees the slice's real tree and port registers, and it resolves each port budget's
-reference pin over the whole hierarchy. The closure's flat runs on the final databases will fill
-the last column. The figures that exist now come from the top built on the earlier slice (flow at
-8f785c2), so they predate the final databases of both levels.
+reads both final netlists, with each level's extraction from its sign-off run, under the top's
+constraints of each mode at SS and FF. It sees the slice's real tree and port registers, and each
+port budget refers to the same register as in the top's own run. Both columns below come from the
+slice at 24238fe and the top at a881073 with the ECO of addec52.
 
 .. list-table::
    :header-rows: 1
 
-   * - Check at SS unless noted
-     - Top sign-off, slice as model (8f785c2)
-     - Flat, top flow 8f785c2
-     - Final databases
-   * - setup, ``func`` and ``mbist``
-     - -136.9 ps
-     - -137.8 ps
-     - not yet run
-   * - hold
-     - -26.9 ps, shader-return inputs
-     - -109.9 ps (``func``, ``mbist``), -60.1 ps (``shift``)
-     - not yet run
-   * - hold at FF
-     - -29.4 ps, MBIST writes into the attribute SRAMs
-     - -65.8 ps (``func``, ``mbist``)
-     - not yet run
+   * - Mode, corner
+     - Top sign-off, slice as model
+     - Flat
+   * - ``func``, SS
+     - setup -15.1 ps (11 shader-return inputs), hold +36.1 ps
+     - setup -128.7 ps (``scan_in`` into the slices' first scan flops), hold +1.7 ps
+   * - ``func``, FF
+     - setup +211.3 ps, hold +11.3 ps
+     - setup +111.1 ps, hold -12.8 ps (slice outputs into ``u_attr``)
+   * - ``shift``, SS
+     - setup +716.5 ps, hold +36.1 ps
+     - setup +672.1 ps, hold +24.2 ps
+   * - ``shift``, FF
+     - setup +859.1 ps, hold +11.3 ps
+     - setup +843.3 ps, hold +6.9 ps
+   * - ``mbist``, SS
+     - setup -15.1 ps (11 shader-return inputs), hold +36.1 ps
+     - setup -128.7 ps (the ``scan_in`` paths of ``func``), hold +1.7 ps
+   * - ``mbist``, FF
+     - setup +211.3 ps, hold +11.3 ps
+     - setup +111.1 ps, hold -12.8 ps (the slice outputs of ``func``)
 
-Setup agrees within 0.9 ps. The flat hold figures are distorted. In the flat run the
-shader-return input budget names a register inside a slice, whose clock arrives about 200 ps
-before the capturing ``u_return_xbar`` register's, so those input paths lose that much hold. The
-top's own hold misses on the same inputs have the same cause at a smaller offset (0.566 against
-0.691 ns for ``sr2_data[31]`` at SS). The flat clock tree has 213.5 ps of skew and 724.1 ps of
-insertion at SS in ``func`` (own script ``clock_tree``, 8f785c2), worst at the unbuffered clocks
-of the MBIST March tables, while the slice alone gives 44.6 ps and 283.2 ps.
+Every flat setup miss at SS is a ``scan_in`` port into a slice's first scan flop through the
+slice's input hold buffer (``u_slice0/hold4394``, an HB4xp67 of 376 ps). Only shift mode uses these
+paths, but the ``func`` and ``mbist`` constraints time them, since they hold ``scan_en`` low only
+at the top's port. In shift mode the flat run meets setup and hold at both corners.
+
+The flat hold misses at FF are slice outputs, the slices' ``u_issue.iss_data`` registers into the
+``u_attr`` head registers (``u_slice1/u_issue.iss_data[48]`` into
+``u_attr.g_view[1].head_data[48]``, for one). The top's own run reads hold at these ports as
++11.3 ps or better through the slice's timing view, so flat and hierarchical hold differ there by
+about 24 ps. That is far more than the 4 to 6 ps that the specification allows for, and the
+slice's timing view is optimistic for hold at these outputs by that much. Its cause, the view's
+clock-to-output against the flat clock arrival at the slice's ports, has not been examined.
+
+The flat clock tree has 189.7 ps of skew and 654.5 ps of insertion at SS in ``func``, against the
+specification's 50 and 450 ps (own script ``clock_tree``, a881073). The slices' registers are
+clocked 425 to 516 ps after the ``clk`` pin and the top's own 523 to 615 ps, so the flat skew is
+the gap between the two trees plus each one's own spread. The top's own registers alone have
+92.0 ps of skew. Each slice alone passes, with 45.6 ps of skew and 283.9 ps of insertion in the
+slice's own run and 45.1 ps for ``u_slice0`` in place. The worst clock-pin slew, 186.3 ps, is at
+the input of the root buffer ``clkbuf_0_clk``, on the wire from the west pin.
 
 Open items
 ----------
 
-The top is not signed off. Its power and IR, flat timing and flat clock tree are open as above,
-and every miss stands in ``signoff/pending`` with its figure.
+The top is not signed off. Every miss stands in ``signoff/pending`` with its figure and cause.
 
 .. list-table::
    :header-rows: 1
@@ -388,24 +426,38 @@ and every miss stands in ``signoff/pending`` with its figure.
    * - Item
      - Figure
      - Run, commit
-   * - top on the signed-off slice
-     - the figures here are from the top built on the earlier slice (c7b42bd); the top at
-       5161baa stands on the gap slice's views from before its threshold ECO
-     - top flow 8f785c2; 5161baa
    * - top detailed route, LVS
-     - 324 router markers, at north pin runs that step one M7 track sideways and V6 spacing under
-       the south pins, and 2 LVS shorts (VDD and VSS to pin nets) through those steps; at
-       5161baa, with the pin bands' spare tracks closed, 67 markers after seven passes, 26 of
-       them at west pins beside the spine's first M5 and M6 straps, and no finished route
-     - 8f785c2; 5161baa
-   * - top slack, slew and clock slew
-     - slack as above, with no repair after the tree, since the post-route ECO stops on
-       DRT-1231; 89 pins over 0.32 ns at SS, worst 0.5103 ns; clock slew 284.4 ps at TT on 6
-       MBIST March pins against 60 ps
-     - 8f785c2
-   * - slice utilization
-     - 59.42% after routing against the 54% to 58% band
-     - own script ``outline``, d829113
-   * - four-state reset
-     - 18 ``scan_out`` bits unknown after reset; every control output known
-     - own script ``reset_x``, 8f785c2
+     - 7 router markers after eight passes, M7 shorts between neighbouring north pin nets inside
+       the pin-access margin at y 234.4 to 234.8 um (``sr0_data[17]`` and ``sr0_data[18]`` at
+       x 93.2 um, and six more), and the 7 LVS shorts that they make. The south, west and east
+       bands and the spine are clean.
+     - top flow a881073; top sign-off
+   * - top setup
+     - -15.1 ps at SS in ``func`` and ``mbist`` on 11 of 12,287 endpoints, all shader-return
+       inputs into ``u_return_xbar`` (``sr2_data[34]``, worst), 0.101 ns in all. Hold is met in
+       every mode.
+     - top sign-off, a881073 (ECO addec52)
+   * - top slew
+     - 26 pins over 0.32 ns at SS (13 at TT, 18 at FF), worst 0.405 ns at the ``u_return_xbar``
+       ``stored[62]`` registers of port 0. The threshold ECO took 38 to 26, and the rest are behind
+       cells with no faster threshold.
+     - top sign-off, a881073 (ECO addec52)
+   * - top clock slew
+     - 94.5 ps at TT against 60 ps on 23 of 5,701 clock pins, worst ``u_mbist_seq.fail_q[8]``.
+       Skew and port skew pass.
+     - top sign-off, a881073 (ECO addec52)
+   * - top sign-off record
+     - not written until a whole run passes
+     - top sign-off
+   * - slice hold margin
+     - +7.19 ps at FF after routing against the specification's 10 ps margin
+     - slice sign-off, 24238fe
+   * - flat timing
+     - setup -128.7 ps at SS in ``func`` and ``mbist``, all on ``scan_in`` paths that only shift
+       mode uses; hold -12.8 ps at FF in ``func`` and ``mbist`` from the slices'
+       ``u_issue.iss_data`` registers into ``u_attr``, where the top's own run reads +11.3 ps
+     - own script ``flat_timing``, a881073
+   * - flat clock tree
+     - skew 189.7 ps and insertion 654.5 ps at SS in ``func`` against 50 and 450 ps
+     - own script ``clock_tree``, a881073
+

@@ -75,8 +75,10 @@ a coupling fault by plusarg, and the `mbist_fault` run reads the fail vector thr
 
 The repository holds the RTL (`rtl/`), the testbench and reference model (`tb/`), constraints by
 level and mode (`constraints/`), the OpenROAD-flow-scripts configurations and Tcl hooks (`flow/`),
-the sign-off configurations (`signoff/`), the protocol models (`model/`), the documents (`doc/`)
-and the run records (`runs/`). `doc/spec.rst` is the specification, `doc/interface.rst` the port
+the sign-off configurations (`signoff/`), the slice's abstract and timing views that the top is
+built on (`views/rob_slice`), the protocol models (`model/`), the documents (`doc/`) and the run
+records (`runs/`). `make handoff` builds the views for chip integration from the final databases
+(`runs/handoff.rst`). No release has been made, since the top does not pass sign-off. `doc/spec.rst` is the specification, `doc/interface.rst` the port
 and register contract, `doc/integration.rst` the notes for chip integration and
 `doc/design_review.rst` the review table.
 
