@@ -31,8 +31,8 @@ read_spef -corner fast $::env(HANDOFF_PARASITICS)/FF.spef
 
 # CONSTRAINTS
 # The port budgets count from the register nearest the mean clock arrival at both corners. The
-# helper finds it on the built tree at run time, and write_sdc names it as a plain reference pin,
-# so the written file needs neither the helper nor the environment.
+# constraints' sourced procedure finds it on the built tree at run time, and write_sdc names it as
+# a plain reference pin, so the written file needs neither that procedure nor the environment.
 set ::clock_tree_built 1
 read_sdc $::env(HANDOFF_SDC)
 
