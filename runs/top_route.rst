@@ -451,7 +451,10 @@ to +1.7 ps by 72 cells to LVT, and 9 slew misses by 9 drivers to LVT, with hold 
    setup_wns          -62.36         1.68
    hold_wns            -1.25        -1.25
 
-Its first two tries on this route failed their own check, since the setup swaps took hold from
+The ECO times hold with both scan pins free. On the global routes the repair read hold +11.3 ps
+with ``test_mode`` held low and -8.1 ps with it free, so the ECO's -1.25 ps is most likely a path
+through ``test_mode``, which every mode holds; that path was not read. Sign-off reads hold met. Its first two tries on this route failed
+their own check, since the setup swaps took hold from
 -1.25 to -3.37 ps: registers swapped to LVT shortened the scan paths from them, which that session
 times for hold only with ``scan_en`` free. Registers now keep their threshold, and a swap that
 takes a cell's hold slack below zero is undone.

@@ -35,6 +35,14 @@ set ::die_height [expr {$::spine_top + $::spine_bottom}]
 set ::middle_x [expr {($::slice_width + $::east_x) / 2.0}]
 set ::middle_y [expr {($::spine_bottom + $::spine_top) / 2.0}]
 
+# M6 STRAPS
+# A VSS and a VDD strap in each pitch, the first centred on the offset, over the spine and out to
+# the side edges, where the side pins keep clear of them
+set ::m6_strap_width 0.288
+set ::m6_strap_spacing 0.096
+set ::m6_strap_pitch 5.4
+set ::m6_strap_offset 0.513
+
 # M7 STRAPS
 # One VDD and one VSS strap in each pitch, over the whole die. The pin runs on the north and south
 # edges use the M7 tracks between them.

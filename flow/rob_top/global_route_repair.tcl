@@ -21,8 +21,7 @@ check_placement -verbose
 global_connect
 
 estimate_parasitics -global_routing
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
+report_by_mode
 write_guides $::env(RESULTS_DIR)/route.guide
 
 source [file join [file dirname [info script]] pin_guides.tcl]

@@ -82,11 +82,13 @@ set south_span [place_edge_run $south south]
 
 # WEST AND EAST
 # Alternate M4 and M6 within the spine, centred on it, one pin every 0.192 um (four M4 or three M6
-# tracks). The grid's M6 straps reach the side edges, a VSS and a VDD strap from 0.369 to 1.041 um
-# in every 5.4 um (pdn.tcl), so a pin that would sit within 0.1 um of them goes on M4.
+# tracks). The grid's M6 straps reach the side edges, so a pin that would sit within 0.1 um of a
+# strap pair goes on M4.
 proc on_m6_strap {y} {
-  set phase [expr {fmod($y, 5.4)}]
-  return [expr {$phase > 0.369 - 0.1 - 0.016 && $phase < 1.041 + 0.1 + 0.016}]
+  set bottom [expr {$::m6_strap_offset - $::m6_strap_width / 2.0}]
+  set top [expr {$bottom + 2 * $::m6_strap_width + $::m6_strap_spacing}]
+  set phase [expr {fmod($y, $::m6_strap_pitch)}]
+  return [expr {$phase > $bottom - 0.1 - 0.016 && $phase < $top + 0.1 + 0.016}]
 }
 
 proc place_side_run {names edge} {

@@ -14,9 +14,17 @@ proc repair_by_mode {} {
 
   unset_case_analysis [get_ports scan_en]
   repair_timing_helper -hold
-  report_worst_slack -min -digits 1
+  unset_case_analysis [get_ports test_mode]
 
   # The hold buffers must leave functional setup where it was
+  report_by_mode
+}
+
+# Setup and hold as the repair sees them. With both pins free the worst setup is a test_mode path
+# of about -320 ps that no mode has.
+proc report_by_mode {} {
+  set_case_analysis 0 [get_ports test_mode]
+  report_worst_slack -min -digits 1
   set_case_analysis 0 [get_ports scan_en]
   report_worst_slack -max -digits 1
   unset_case_analysis [get_ports {scan_en test_mode}]
