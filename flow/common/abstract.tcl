@@ -25,10 +25,15 @@ if {$stage eq "6_final"} {
 }
 
 # CONSTRAINTS
-source $::env(ROB_SDC_FILE)
-
 # The top drives the slice's ports with its own cells. A driving cell here would count its
-# delay into every arc of the model, the clock port's too, and hide hold at the top.
+# delay into every arc of the model, the clock port's too, and hide hold at the top. The
+# constraints are read with set_driving_cell left out: a later set_drive 0 does not undo it
+# (the fast view's clock insertion read 121.5 ps with it and 108.2 ps without).
+rename set_driving_cell abstract_set_driving_cell
+proc set_driving_cell {args} {}
+source $::env(ROB_SDC_FILE)
+rename set_driving_cell {}
+rename abstract_set_driving_cell set_driving_cell
 set_drive 0 [all_inputs]
 set_clock_latency -source 0 [all_clocks]
 

@@ -1,23 +1,30 @@
 # ROUTED DATABASE WITH ITS EXTRACTED PARASITICS
 proc eco_load_routed {pre_eco} {
   load_design [file tail $pre_eco].odb [file tail $pre_eco].sdc
-  set ::clock_tree_built 1
-  source $::env(ROB_SDC_FILE)
-  set_propagated_clock [all_clocks]
   foreach corner {slow fast} {
     read_spef -corner $corner $pre_eco.spef
   }
+  # The port budgets refer to the register nearest the mean clock arrival, which is picked when
+  # the constraints are read. Read before the parasitics, every wire counted zero and the pick
+  # was a register 17 ps early at SS, so that the ECO saw +1.7 ps where sign-off saw -15.1 ps.
+  set ::clock_tree_built 1
+  source $::env(ROB_SDC_FILE)
+  set_propagated_clock [all_clocks]
 }
 
-# SLEW MISSES AT SS
+# SLEW MISSES AT SS AND FF
+# Sign-off judges slew at every corner. On the long wires the fast corner's slew is nearly the
+# slow one's, so a pin can miss at FF alone.
 proc eco_slew_pins {} {
-  sta::redirect_string_begin
-  report_check_types -max_slew -violators -scenes slow
-  set report [sta::redirect_string_end]
   set pins {}
-  foreach line [split $report "\n"] {
-    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} {
-      lappend pins $pin
+  foreach scene {slow fast} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators -scenes $scene
+    set report [sta::redirect_string_end]
+    foreach line [split $report "\n"] {
+      if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin] && $pin ni $pins} {
+        lappend pins $pin
+      }
     }
   }
   return $pins
