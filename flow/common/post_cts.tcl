@@ -40,6 +40,55 @@ proc net_driver_location {net} {
   return [list [$box xMin] [$box yMin]]
 }
 
+# Where ::macro_clock_buffer names a buffer, the macro's clock pin gets a buffer of its own beside
+# it, driven from the net above the chosen leaf, so that it stands level with the leaf's buffer.
+# On the leaf itself, an attribute table's clock pin (25 fF) and its 40 um of wire gave the
+# leaf's registers 95 ps of clock slew at TT, against 60. Returns 0 where the leaf is not driven
+# by a buffer, and the pin then joins the leaf.
+proc macro_clock_buffer {iterm leaf} {
+  set block [ord::get_db_block]
+  set driver ""
+  foreach candidate [$leaf getITerms] {
+    if {[$candidate isOutputSignal]} { set driver [$candidate getInst] }
+  }
+  if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+    return 0
+  }
+  set parent ""
+  foreach input [$driver getITerms] {
+    if {[$input isInputSignal] && [$input getNet] ne "NULL"} { set parent [$input getNet] }
+  }
+  if {$parent eq ""} {
+    return 0
+  }
+  set macro [$iterm getInst]
+  set master [[ord::get_db] findMaster $::macro_clock_buffer]
+  if {$master eq "NULL"} {
+    utl::error FLW 956 "clock: no cell $::macro_clock_buffer for the macro clock buffers"
+  }
+  set name "[string map {. _ \\ {} \[ _ \] _} [$macro getName]]_clkbuf"
+  set buffer [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block "${name}_net"]
+  $net setSigType CLOCK
+  # Beside the pin, on the side that faces away from the macro; the legalizer finds the row
+  set pin [$iterm getBBox]
+  set macro_box [$macro getBBox]
+  set x [expr {[$pin xMin] <= [$macro_box xMin] ? [$pin xMin] - [$master getWidth] - 500 : [$pin xMax] + 500}]
+  $buffer setLocation $x [$pin yMin]
+  $buffer setPlacementStatus PLACED
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} continue
+    if {[$mterm getIoType] eq "INPUT"} {
+      [$buffer findITerm [$mterm getName]] connect $parent
+    } elseif {[$mterm getIoType] eq "OUTPUT"} {
+      [$buffer findITerm [$mterm getName]] connect $net
+    }
+  }
+  $iterm connect $net
+  utl::info FLW 957 "clock: [$macro getName] on its own $::macro_clock_buffer from [$parent getName], level with [$leaf getName]"
+  return 1
+}
+
 # Where ::macro_clock_own_leaf is set, each macro takes a leaf of its own, the nearest to its clock
 # pin. Two SRAMs whose pins face each other across one channel otherwise share a leaf.
 set taken {}
@@ -63,9 +112,13 @@ foreach entry $::macro_clock_pins {
   if {$best eq ""} {
     utl::error FLW 952 "clock: no register leaf below [$root getName] for [[$iterm getInst] getName]"
   }
-  $iterm connect [lindex $best 1]
-  lappend taken [lindex $best 1]
-  utl::info FLW 953 "clock: [[$iterm getInst] getName] on [[lindex $best 1] getName]"
+  set leaf [lindex $best 1]
+  lappend taken $leaf
+  if {[info exists ::macro_clock_buffer] && [macro_clock_buffer $iterm $leaf]} {
+    continue
+  }
+  $iterm connect $leaf
+  utl::info FLW 953 "clock: [[$iterm getInst] getName] on [$leaf getName]"
 }
 
 # PORT BUDGETS AGAINST THE BUILT TREE

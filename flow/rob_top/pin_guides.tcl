@@ -54,3 +54,21 @@ dict for {name lines} $guides {
 close $target
 read_guides $::env(RESULTS_DIR)/route_pins.guide
 utl::info FLW 976 "guides: [dict size $guides] north and south pin nets on straight M7 runs"
+
+# Each pin cell must stand under its own pin's track. A cell moved under a neighbour's track
+# makes the two runs cross on M7 just under their pins, which no router pass can mend.
+set pitch [expr {round(0.064 * [$block getDbUnitsPerMicron])}]
+set off 0
+foreach bterm [$block getBTerms] {
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  if {[$box yMax] < [$die yMax] && [$box yMin] > 0} continue
+  set cell_pin [[lindex [[$bterm getNet] getITerms] 0] getBBox]
+  set distance [expr {abs(([$cell_pin xMin] + [$cell_pin xMax]) / 2 - ([$box xMin] + [$box xMax]) / 2)}]
+  if {$distance > 2 * $pitch} {
+    utl::warn FLW 959 "guides: the cell on [$bterm getName] stands [expr {$distance / double([$block getDbUnitsPerMicron])}] um from its pin's track"
+    incr off
+  }
+}
+if {$off} {
+  utl::error FLW 966 "guides: $off north and south pin cells stand off their pins' tracks"
+}

@@ -11,8 +11,12 @@ proc repair_by_mode {} {
   set_case_analysis 0 [get_ports scan_en]
   repair_timing_helper -setup
   report_worst_slack -max -digits 1
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  repair_hold_by_mode
+}
 
-  unset_case_analysis [get_ports scan_en]
+proc repair_hold_by_mode {} {
+  set_case_analysis 0 [get_ports test_mode]
   repair_timing_helper -hold
   unset_case_analysis [get_ports test_mode]
 
