@@ -8,13 +8,13 @@ set block [ord::get_db_block]
 # The cells that pin_landing.tcl put under the north and south pins keep their places. Left
 # free, the legalizer after the repair moved some of them onto a neighbour's track, and the two
 # runs then crossed under their pins on M7 (7 shorts in the route of a881073).
-set pin_cells {}
+set ::pin_cells {}
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {![$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-  foreach iterm [$net getITerms] { lappend pin_cells [$iterm getInst] }
+  foreach iterm [$net getITerms] { lappend ::pin_cells [$iterm getInst] }
 }
-utl::info FLW 958 "repair: [llength $pin_cells] pin cells held in place"
+utl::info FLW 958 "repair: [llength $::pin_cells] pin cells held in place"
 proc legalize_around_pin_cells {} {
   foreach inst $::pin_cells { $inst setPlacementStatus FIRM }
   detailed_placement
