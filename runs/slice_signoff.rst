@@ -199,3 +199,27 @@ The own scripts that need no top passed on this database: ``slvt_share`` 0.00% S
 cells), ``scan_shift`` 4 of 4 chains flushed (1,594 to 1,607 flops), ``clock_tree`` skew 45.6 ps
 and insertion 283.9 ps at SS in func with the worst clock-pin slew 85.4 ps, and
 ``ir_clock_buffers`` 0.154% at ``clkbuf_leaf_17_clk_regs`` against 0.3%.
+
+ECO and views again at c3d4c08
+------------------------------
+
+The ECO now reads the routed parasitics before the constraints, so that its port budgets refer to
+the same register as sign-off's, and the timing views are written with the constraints' driving
+cell left out (a later ``set_drive 0`` had not undone it). On the route of 24238fe,
+``make slice-eco slice-final slice-abstract`` (8 threads) swapped five cells where the earlier ECO
+had swapped six, with the same figures, and the views changed by the driving cell only (the LEF is
+the same). The views in ``views/rob_slice`` are these. ``signoff run signoff/rob_slice.toml
+--record -j 6`` on them, run at 22374b3 whose slice flow is that of c3d4c08, took 17.5 minutes::
+
+   [INFO FLW-0965] eco: 5 cells to LVT for setup, 0 cells to RVT for hold
+   setup_wns           -3.60         0.43
+   hold_wns             7.19         7.19
+   PASS  rebuilt      4 of 4 items passed
+   PASS  slack        54 of 54 items passed
+   PASS  electrical   19 of 19 items passed
+   PASS  clocks       15 of 15 items passed
+   SIGNOFF PASS rob_slice: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+Setup +0.43 ps at SS, hold +7.19 ps at FF and 14.60 mW at virus power, as before. The own scripts
+were not run again on this database; their figures above are from the database of 24238fe, whose
+cells differ from this one only in one cell's threshold.
