@@ -55,20 +55,35 @@ close $target
 read_guides $::env(RESULTS_DIR)/route_pins.guide
 utl::info FLW 976 "guides: [dict size $guides] north and south pin nets on straight M7 runs"
 
-# Each pin cell must stand under its own pin's track. A cell moved under a neighbour's track
-# makes the two runs cross on M7 just under their pins, which no router pass can mend.
-set pitch [expr {round(0.064 * [$block getDbUnitsPerMicron])}]
-set off 0
-foreach bterm [$block getBTerms] {
-  set box [[lindex [$bterm getBPins] 0] getBBox]
-  if {[$box yMax] < [$die yMax] && [$box yMin] > 0} continue
-  set cell_pin [[lindex [[$bterm getNet] getITerms] 0] getBBox]
-  set distance [expr {abs(([$cell_pin xMin] + [$cell_pin xMax]) / 2 - ([$box xMin] + [$box xMax]) / 2)}]
-  if {$distance > 2 * $pitch} {
-    utl::warn FLW 959 "guides: the cell on [$bterm getName] stands [expr {$distance / double([$block getDbUnitsPerMicron])}] um from its pin's track"
-    incr off
+# Along each edge the pin cells' pins keep the order of the pins, and none stands far from its
+# pin. A cell level with or past its neighbour's makes the two runs cross on M7 just under their
+# pins, which no router pass mended (7 shorts at a881073). The database is kept for a look.
+set dbu [$block getDbUnitsPerMicron]
+set off {}
+foreach edge {north south} {
+  set order {}
+  foreach bterm [$block getBTerms] {
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    if {$edge eq "north" ? [$box yMax] < [$die yMax] : [$box yMin] > 0} continue
+    set cell_pin [[lindex [[$bterm getNet] getITerms] 0] getBBox]
+    lappend order [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$cell_pin xMin] + [$cell_pin xMax]) / 2}] [$bterm getName]]
+  }
+  set previous {}
+  foreach entry [lsort -integer -index 0 $order] {
+    lassign $entry pin_x cell_x name
+    if {abs($cell_x - $pin_x) > $dbu} {
+      lappend off "$name [expr {($cell_x - $pin_x) / double($dbu)}] um from its pin"
+    }
+    if {[llength $previous] && $cell_x <= [lindex $previous 1]} {
+      lappend off "$name at [expr {$cell_x / double($dbu)}] um, not right of [lindex $previous 2] at [expr {[lindex $previous 1] / double($dbu)}] um"
+    }
+    set previous $entry
   }
 }
-if {$off} {
-  utl::error FLW 966 "guides: $off north and south pin cells stand off their pins' tracks"
+foreach line $off {
+  utl::warn FLW 959 "guides: pin cell of $line"
+}
+if {[llength $off]} {
+  write_db $::env(RESULTS_DIR)/5_1_grt_pin_cells_off.odb
+  utl::error FLW 966 "guides: [llength $off] north and south pin cells out of their pins' order or far from them"
 }

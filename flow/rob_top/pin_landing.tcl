@@ -69,17 +69,23 @@ foreach edge {north south} {
   # Each cell takes the nearest free place, where a row further in costs as much as 50 nm of
   # sideways shift. A cell beside its pin's track made the router step the run sideways on M6
   # just inside the die's edge, over the slice, where M6 is the slice's own.
+  # The cells' pins also keep the order of their pins along the edge, each at least a site right
+  # of the one before. Where a tap column made a cell step aside, it stood level with its
+  # neighbour's cell, and the two runs crossed under their pins.
   set shifts {}
+  set last_pin -1000000
   foreach entry [lsort -integer -index 0 $cells] {
     lassign $entry center inst offset
     set width [[$inst getMaster] getWidth]
     set wanted [expr {round(($center - $offset) / double($site)) * $site}]
+    set first [expr {int(ceil(($last_pin + $site - $offset) / double($site))) * $site}]
     set best {}
     foreach segment $rows index [lsearch -all $rows *] {
       lassign $segment y left right orientation
-      set low [expr {max($left, [lindex $ends $index])}]
+      set low [expr {max($left, [lindex $ends $index], $first)}]
       if {$low + $width > $right} continue
       set x [expr {min(max($wanted, $low), $right - $width)}]
+      if {$x < $first} continue
       set cost [expr {20 * abs($x - $wanted) + abs($y - [lindex $rows 0 0]) / $row * $dbu}]
       if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $index $x $y $orientation] }
     }
@@ -91,6 +97,7 @@ foreach edge {north south} {
     $inst setLocation $x $y
     $inst setPlacementStatus FIRM
     lset ends $index [expr {$x + $width}]
+    set last_pin [expr {$x + $offset}]
     lappend landed $inst
     lappend shifts [expr {abs($x - $wanted) / double($dbu)}]
   }
