@@ -239,6 +239,16 @@ estimate.
      - 0 after 10 extra iterations
      - 7 router markers, 7 LVS shorts; DRC passes
      - 27,947 cells, die 66,353 um2
+   * - ``top_route.rst``, fourth route, and ``slice_signoff.rst`` (views of c3d4c08)
+     - rob_top
+     - f800f76
+     - GDS and whole sign-off run; open only clock slew at one leaf
+     - +0.9 (extracted, SS)
+     - 0
+     - +8.1 at FF
+     - 0, no slew miss after two repair rounds
+     - no router marker after 5 passes; DRC and LVS pass
+     - 27,947 cells placed, die 66,353 um2
    * - ``own_checks.rst``
      - both
      - 24238fe and a881073

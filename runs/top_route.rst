@@ -492,3 +492,70 @@ have sign-off figures. What is left was not worked on further in this session: t
 shorts (a route with more passes or the runs' last steps kept on their own tracks), the shader
 inputs' setup (their input buffers drive long nets to ``u_return_xbar``, the same nets as the worst
 slew misses) and the clock slew at the MBIST sequencer's fail register.
+
+Fourth route: pin cells in order, repair in rounds, timing views without a driving cell
+--------------------------------------------------------------------------------------
+
+Reading the seven north shorts of a881073 showed two runs crossing under their pins: the
+legalizer after the repair on global routes had moved one pin cell level with its neighbour's
+(``sr0_data[17]`` and ``[18]`` both at x 92.9 um), and each run then climbed on the other's track
+and swapped on M6 just under the pins. The other misses came from three causes found in the ECO
+and the timing views:
+
+- The ECO read the constraints before the parasitics, so that the port budgets referred to a
+  register picked with every wire at zero, 17 ps earlier at SS than sign-off's pick. It saw the
+  shader-return inputs at +1.7 ps where sign-off read -15.1 ps.
+- The slice's timing views kept the constraints' driving cell on every input, the clock's too,
+  since ``set_drive 0`` does not undo ``set_driving_cell``. That added about 25 ps of clock
+  insertion inside the slice to every arc (fast view: 121.5 ps with it, 108.2 ps without).
+- The hold buffers of the repair on global routes were placed before they had routes; routed,
+  some of their nets went round the spine (530 ps of slew, 17 pins).
+
+Changes (commits c3d4c08 to f800f76): the ECO reads the parasitics first and judges slew at FF as
+well; the views are written with the driving cell left out (the slice's ECO, final and views were
+built again, ``slice_signoff.rst``); each attribute table's clock pin has a buffer of its own; the
+pin cells are landed in their pins' order and held through the repair's legalizations, and global
+routing stops if the order is broken (it failed on the a881073 global route with 27 cells); the
+repair on global routes runs in rounds, each ending with its new cells routed, until no slew miss
+is left. The top was built again from the clock tree on the new slice views (8 threads, then 12
+for the detailed route)::
+
+   [INFO FLW-0967] repair: round 1 starts with 34 slew misses and setup -98.8 ps
+   [INFO FLW-0967] repair: round 2 starts with 24 slew misses and setup -94.1 ps
+   [INFO FLW-0967] repair: round 3 starts with 0 slew misses and setup 1.9 ps
+
+   pass        1       2      3     4    5
+   markers  16,490   3,550  2,599  111    0      (32 minutes on 12 threads)
+
+   [INFO FLW-0965] eco: 158 cells to LVT for setup, 0 cells to RVT for hold
+   slew_pins               0            0
+   setup_wns          -48.38         0.24
+   hold_wns            -7.41        -7.41
+
+The route is clean after five passes. The ECO's hold figure is with both scan pins free, a
+stricter view than any mode's; sign-off reads hold met. ``signoff run signoff/rob_top.toml -j
+12`` (19 minutes, checks at f800f76, verdict lines in ``rob_top_signoff.txt``) then gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Top at f800f76
+   * - routing, LVS
+     - pass: no router marker, no short, no open (pending rows had nothing left to judge)
+   * - slack
+     - pass: setup +0.89 ps at SS (``sr1_data[52]`` into ``u_return_xbar``), hold +8.1 ps at FF
+       (``u_regs.core_address[10]`` into an attribute table's write enable), every mode
+   * - electrical
+     - pass: no slew miss at any corner (worst 0.310 ns at SS), no load miss
+   * - clocks
+     - open: clock slew 68.6 ps at TT on the 14 registers of one leaf of a blend port's gated
+       clock (``u_blend_xbar.out_data[631]``), against 60 ps; skew and port skew (48.5 ps at SS
+       against 50) pass
+   * - power, IR drop
+     - pass: 82.93 mW at virus power; 0.817% on VDD, 0.829% on VSS against 2.0%
+   * - every other check
+     - pass; DRC, goals (die 66,353 um2), levels, coverage (99.2%, 95.5%), mutants (100%, 100%)
+
+The leaf's buffer stands 26 um west of its 14 registers, and its 87 um of wire, 30 um of it on
+M3, gives the slew. The own scripts were not run on this database.

@@ -14,19 +14,22 @@ The design is **not signed off**: the slice passes sign-off, the top does not ye
 frozen at commit 8489742 (`doc/spec.rst`, RTL freeze).
 
 The slice is **signed off**. Rebuilt with 15 ps of hold repair margin before detailed routing
-(flow at commit 24238fe), `signoff run signoff/rob_slice.toml --record` gives SIGNOFF PASS (29
-checks passed, five not applicable) on the new limits, with power and IR drop over the
-workload's steady window, the power virus (`runs/slice_signoff.rst`, `runs/ir_rob_slice.rst`,
-`runs/signoff.csv`). Its own scripts pass on that database. It ends with +7.2 ps of hold at FF,
-short of the specification's 10 ps margin (a row in `signoff/pending`).
+(flow at commit 24238fe) and given its post-route ECO and timing views again at c3d4c08,
+`signoff run signoff/rob_slice.toml --record` gives SIGNOFF PASS (29 checks passed, five not
+applicable) on the new limits, with power and IR drop over the workload's steady window, the
+power virus (`runs/slice_signoff.rst`, `runs/ir_rob_slice.rst`, `runs/signoff.csv`). Its own
+scripts pass on the database of 24238fe, which differs from the final one in one cell's threshold.
+It ends with +7.2 ps of hold at FF, short of the specification's 10 ps margin (a row in
+`signoff/pending`).
 
-The top was built on that slice (flow at commit a881073, threshold ECO at addec52,
-`runs/top_route.rst`) and has a whole `signoff run` in every mode. Function, coverage, mutants,
-gate-level simulation, equivalence, crossings, macros, grid, placement, DRC, power, IR drop (0.83%
-against the 2.0% share at virus power), port skew and hold in every mode pass. Open are seven
-router markers and the seven LVS shorts that they make (neighbouring north pin runs just under
-their pins), setup -15.1 ps on 11 shader-return inputs, 26 slew misses, clock slew of 94.5 ps at
-TT on 23 pins against 60 ps, and, among the own scripts, flat clock skew and insertion.
+The top was built on the slice's views of c3d4c08 (flow at commit f800f76, `runs/top_route.rst`,
+fourth route) and has a whole `signoff run` in every mode. Routing (no router marker after five
+passes), LVS, setup (+0.9 ps at SS) and hold (+8.1 ps at FF) in every mode, slew and load, DRC,
+power and IR drop (0.83% against the 2.0% share at virus power), function, coverage, mutants,
+gate-level simulation, equivalence, crossings, macros, grid, placement, port skew, goals and levels
+pass. Open are clock slew of 68.6 ps at TT on the 14 registers of one clock leaf, against 60 ps,
+and so the top's record; among the own scripts, which were last run on the top of a881073, flat
+timing and the flat clock tree.
 
 Every open item stands in `signoff/pending` with its figure and cause. The figures below come from
 the runs and commits named in each row.
@@ -38,26 +41,26 @@ the runs and commits named in each row.
 | Throughput, workload | at least 3.99 fragments a cycle | 4.000 | bench `workload` in the slice's sign-off run, 24238fe |
 | Scoreboard depth and occupancy | 51 to 64 entries, nearest the planned size | 51 entries; occupancy 48 cycles, peak 46 held | bench `workload`, 24238fe |
 | Random view mix on the returns | reported | 2.84 returns a cycle | bench `random`, 24238fe |
-| Testbench, RTL | every run passes | passes at both levels (14 and 16 items) | `bash .ci/run`, 80077f6 |
-| Landing checks | about 20 minutes | passed in 13 minutes in a clean clone with an empty HOME (3 passed, 0 failed) | `bash .ci/run`, 80077f6 |
+| Testbench, RTL | every run passes | passes at both levels (14 and 16 items) | `bash .ci/run`, f800f76 |
+| Landing checks | about 20 minutes | passed in 13 minutes in a clean clone with an empty HOME (3 passed, 0 failed) | `bash .ci/run`, f800f76 |
 | Coverage, lines and branches | at least 90% each | 99.3% and 99.3% in the slice; 99.2% and 95.5% at the top | sign-off runs, 24238fe and a881073 |
 | Mutants | 26 of 30, 14 of 20 in control | 100% and 100% in control at both levels | sign-off runs, 24238fe and a881073 |
 | Protocol models | no error, under 5 minutes each | 732,584 and 475,012 states, no error | `make model`, 9d40d27 |
 | Slice cells | 24,000 planned | 30,524 synthesized at 51 entries; 33,563 in the routed database | `runs/slice_signoff.rst`, 24238fe |
 | Slice detailed route, DRC, LVS | no marker; no class of error beyond a stock block | none after 7 passes (59 minutes on 10 threads); DRC and LVS pass | `runs/slice_signoff.rst`, 24238fe |
-| Slice timing, extracted, every mode | setup and hold met at SS and FF, 10 ps of hold margin | setup +0.4 ps at SS after a threshold ECO of 6 cells, hold +7.2 ps at FF (the 10 ps margin is open) | `runs/slice_signoff.rst`, 24238fe |
+| Slice timing, extracted, every mode | setup and hold met at SS and FF, 10 ps of hold margin | setup +0.4 ps at SS after a threshold ECO of 5 cells, hold +7.2 ps at FF (the 10 ps margin is open) | `runs/slice_signoff.rst`, 24238fe (route) and c3d4c08 (ECO, views) |
 | Slice slew, clocks | at most 0.32 ns; skew and port skew within sign-off | no slew miss; skew 45.6 ps, port skew 14.6 ps, clock slew 42.9 ps | `runs/slice_signoff.rst`, 24238fe |
 | Slice power and IR drop at virus power | reported; 0.4% | 14.60 mW (7.20 SRAMs, 2.20 clock, 5.20 logic); 0.154% | `runs/ir_rob_slice.rst`, 24238fe |
 | Slice utilization, outline | 56% +- 2 placed, 3:2, at most 12,346 um2 | 55.9% placed (60.5% routed, reported), 136.08 x 90.72 um | own script `outline` and sign-off goals, 24238fe |
 | Top die | at most 66,500 um2 | 282.15 x 235.17 um, 66,353 um2, with a 0.81 um pin-access margin north and south | sign-off goals, a881073 |
 | Top cells | 16,000 of its own planned | 22,331 synthesized, 27,947 placed; 130,932 at all levels | top sign-off run, a881073 |
-| Top global route | no overflow | none after 10 extra iterations, with the clock trunk's double spacing | `runs/top_route.rst`, a881073 |
-| Top detailed route | no marker | 7 M7 shorts between neighbouring north pin runs just under their pins, after 8 passes | `runs/top_route.rst`, a881073 |
-| Top DRC, LVS | no class of error beyond a stock block | DRC passes; LVS finds the 7 shorts of the route | top sign-off run, a881073 |
-| Top timing, every mode | setup and hold met at SS and FF | setup -15.1 ps at SS in func and mbist (11 shader-return inputs); hold met, +11.3 ps at FF | top sign-off run, a881073 (ECO addec52) |
-| Top slew | at most 0.32 ns | 26 pins over at SS, worst 0.405 ns (38 before the threshold ECO) | top sign-off run, a881073 (ECO addec52) |
-| Top clock tree | skew and port skew within sign-off, clock slew 60 ps at TT | skew and port skew (46.2 ps) pass; clock slew 94.5 ps at TT on 23 of 5,701 pins | top sign-off run, a881073 (ECO addec52) |
-| Top power and IR drop at virus power | reported; 2.0% | 83.0 mW (64.6 in the slices and SRAMs, 5.3 clock, 13.1 logic); 0.826% | `runs/ir_rob_top.rst`, a881073 (ECO addec52) |
+| Top global route | no overflow | none, with the clock trunk's double spacing; repair in two rounds on the routes left no slew miss and setup +1.9 ps | `runs/top_route.rst`, fourth route, f800f76 |
+| Top detailed route | no marker | none after 5 passes (32 minutes on 12 threads) | `runs/top_route.rst`, fourth route, f800f76 |
+| Top DRC, LVS | no class of error beyond a stock block | DRC and LVS pass (no short, no open) | top sign-off run, f800f76 |
+| Top timing, every mode | setup and hold met at SS and FF | setup +0.9 ps at SS (a shader-return input), hold +8.1 ps at FF, after a threshold ECO of 158 cells | top sign-off run, f800f76 |
+| Top slew | at most 0.32 ns | no pin over at any corner, worst 0.310 ns at SS | top sign-off run, f800f76 |
+| Top clock tree | skew and port skew within sign-off, clock slew 60 ps at TT | skew and port skew (48.5 ps at SS) pass; clock slew 68.6 ps at TT on the 14 registers of one leaf | top sign-off run, f800f76 |
+| Top power and IR drop at virus power | reported; 2.0% | 82.93 mW; 0.829% (groups in `runs/ir_rob_top.rst`, from a881073: 64.6 mW in the slices and SRAMs, 5.3 clock, 13.1 logic) | top sign-off run, f800f76 |
 | IR drop at clock cells | 1.3% top, 0.3% slice | 0.763% at the top, 0.154% in the slice | own script `ir_clock_buffers`, a881073 (ECO addec52) |
 | SLVT share | at most 25% at each level | 0% in both final netlists | own script `slvt_share`, a881073 (ECO addec52) |
 | Scan shift, final netlists | every chain flushes | 4 of 4 slice chains and 20 of 20 top chains | own script `scan_shift`, a881073 (ECO addec52) |
