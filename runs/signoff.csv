@@ -17,8 +17,32 @@ rob_slice,excepted_endpoints,0
 rob_slice,exceptions,6
 rob_slice,hold_slack_ns,0.00719
 rob_slice,period_ns,1
-rob_slice,power_mw,14.5973
+rob_slice,power_mw,14.5974
 rob_slice,setup_slack_ns,0.000433
 rob_slice,synth_cells,30524
 rob_slice,timed_endpoints,40389
 rob_slice,wire_length_um,204312
+rob_top,bench_bank_return_stalls_0,181
+rob_top,bench_bank_return_stalls_1,241
+rob_top,bench_cycles,7686
+rob_top,bench_fragments_per_cycle,4
+rob_top,bench_random_returns_per_cycle,2.838
+rob_top,bench_sb_depth,51
+rob_top,bench_sb_occupancy,48
+rob_top,bench_sb_used_max,46
+rob_top,bench_sb_used_peak,46
+rob_top,bench_virus_end_ns,6303
+rob_top,bench_virus_start_ns,4291
+rob_top,cell_area_um2,4393.89
+rob_top,core_area_um2,66353.2
+rob_top,die_area_um2,66353.2
+rob_top,excepted_endpoints,1020
+rob_top,exceptions,42
+rob_top,hold_slack_ns,0.002789
+rob_top,max_delays_ns,1
+rob_top,period_ns,1
+rob_top,power_mw,83.0015
+rob_top,setup_slack_ns,0.001258
+rob_top,synth_cells,22331
+rob_top,timed_endpoints,39233
+rob_top,wire_length_um,466294

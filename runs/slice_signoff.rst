@@ -220,6 +220,12 @@ the same). The views in ``views/rob_slice`` are these. ``signoff run signoff/rob
    PASS  clocks       15 of 15 items passed
    SIGNOFF PASS rob_slice: 29 passed; not applicable: frozen, antenna, levels, faults, record
 
-Setup +0.43 ps at SS, hold +7.19 ps at FF and 14.60 mW at virus power, as before. The own scripts
-were not run again on this database; their figures above are from the database of 24238fe, whose
-cells differ from this one only in one cell's threshold.
+Setup +0.43 ps at SS, hold +7.19 ps at FF and 14.60 mW at virus power, as before.
+
+At 5f2809b the ECO may also take a clock gate at the end of a failing path to the faster
+threshold. On the slice that is the sixth cell that the ECO of 24238fe had swapped
+(``u_return.g_flag_group[42].u_flag_gate.u_icg``), so ``make slice-eco slice-final
+slice-abstract`` (4 threads) now gives the final netlist of 24238fe, equal line for line, and the
+same four views as those in ``views/rob_slice``. ``signoff run signoff/rob_slice.toml --record -j
+6`` on it (run at 5f2809b, 14.4 minutes) gave SIGNOFF PASS again, 29 checks, with the same setup,
+hold and power. The own scripts ran on this database and the top built on it (``own_checks.rst``).

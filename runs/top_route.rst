@@ -559,3 +559,57 @@ stricter view than any mode's; sign-off reads hold met. ``signoff run signoff/ro
 
 The leaf's buffer stands 26 um west of its 14 registers, and its 87 um of wire, 30 um of it on
 M3, gives the slew. The own scripts were not run on this database.
+
+Fifth route: clock leaves among their sinks, clock gates in the threshold ECO
+----------------------------------------------------------------------------
+
+The leaf of the fourth route that missed the clock slew limit had its buffer 26 um from its
+registers. After the tree (commit 767191b), each leaf buffer more than 10 um from the middle of
+its sinks' clock pins is moved there before the repair, 52 of them, the farthest 35 um away. The
+top was built again from the clock tree (8 threads, then 12 for the detailed route)::
+
+   [INFO FLW-0968] clock: 52 leaf buffers moved among their sinks, the farthest from 35.1 um
+   [INFO FLW-0967] repair: round 1 starts with 52 slew misses and setup -119.7 ps
+   [INFO FLW-0967] repair: round 2 starts with 0 slew misses and setup -48.2 ps
+   [INFO FLW-0967] repair: round 3 starts with 0 slew misses and setup 1.7 ps
+
+   pass        1       2      3     4    5   6
+   markers  16,624   3,248  2,818  157    2   0      (32 minutes on 12 threads)
+
+The threshold ECO of 767191b took setup at SS from -102.6 ps to -16.1 ps (628 cells), and sign-off
+then read -14.9 ps on three shader-return valid inputs into the clock gates of
+``u_return_xbar``'s entries, with every cell on those paths already fast but the gates, whose
+enable setup time is 74.5 ps; clock slew passed at every pin. The ECO now lets a clock gate at the
+end of a failing path take the faster threshold (commit 5f2809b)::
+
+   [INFO FLW-0965] eco: 663 cells to LVT for setup, 0 cells to RVT for hold
+   slew_pins               0            0
+   setup_wns         -102.55         0.06
+   hold_wns             0.55         0.58
+
+On the slice the same rule swaps again the clock gate that the ECO of 24238fe had swapped, so the
+final slice is that of 24238fe, cell for cell, and its views are unchanged (``slice_signoff.rst``).
+
+``signoff run signoff/rob_top.toml --record -j 12`` on this top (checks at d5c33f3, verdict lines
+in ``rob_top_signoff.txt``) gives **SIGNOFF PASS rob_top: 29 passed**. A whole run before it
+failed only ``levels``: it had started while the slice's own run of the final slice was still
+going, and read no verdict for the slice's GDS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Top of 767191b with the ECO of 5f2809b
+   * - slack
+     - setup +1.26 ps at SS (``sr1_data[49]`` into ``u_return_xbar``), hold +2.79 ps at FF
+       (``u_regs.core_data[21]`` into an attribute table's write data), every mode
+   * - clocks
+     - skew and port skew (44.8 ps at SS) pass; clock slew 53.6 ps at TT, no pin over 60 ps
+   * - electrical
+     - no slew or load miss at any corner (worst 0.312 ns at SS)
+   * - routing, LVS, DRC
+     - no router marker, short or open; DRC passes
+   * - power, IR drop
+     - 83.00 mW at virus power; 0.817% on VDD, 0.846% on VSS against 2.0%
+   * - every other check
+     - pass; goals (die 66,353 um2), levels, coverage (99.2%, 95.5%), mutants (100%, 100%)
