@@ -3,7 +3,7 @@ BATUQUE-ROB integration notes
 
 BATUQUE-ROB sits in each render output partition between the rasterizer, the shaders' return path
 and the four blend units. We deliver it as one hard block, ``rob_top``, which measures 282.15 x
-235.17 um (66,353 um2) as built at commit a881073. It holds four copies of the hardened slice
+235.17 um (66,353 um2) as built at commit 767191b. It holds four copies of the hardened slice
 ``rob_slice`` (136.08 x 90.72 um) around a central spine. ``u_slice0`` and ``u_slice1`` stand R0 in
 the north row, and ``u_slice2`` and ``u_slice3`` are mirrored about x (MX) in the south row, so
 every slice's port edge faces the spine. A pin-access margin of three rows (0.81 um) lies between
@@ -13,15 +13,16 @@ BATUQUE-ROB interface, whose sections Normal operation and Resets also hold the 
 rasterizer, shaders and blend units keep. The inside of the block is specified in BATUQUE-ROB
 specification.
 
-The slice is signed off (SIGNOFF PASS on the database built at commit 24238fe). The top is built
-on that slice (flow at commit a881073, threshold ECO at addec52) and is not signed off. Its figures
-below come from that database and its sign-off run unless a row names another run. The run
-records are kept in Runs.
+Both levels are signed off. The slice passes on the database built at commit 24238fe (its ECO and
+views made again at 5f2809b, with the same netlist), and the top built on it passes on its database
+(flow at commit 767191b, threshold ECO at 5f2809b). The figures below come from those databases and
+their sign-off runs unless a row names another run. The run records are kept in Runs.
 
 Pins
 ----
 
-We read every pin of the routed top (flow at commit a881073, ``6_final.odb``) with OpenROAD and
+We read every pin of the routed top (flow at commit a881073, ``6_final.odb``; the floorplan and
+pins of 767191b are the same) with OpenROAD and
 took each BTerm's edge and layer. The design has 1,334 signal pins, and each lies on the edge that
 the specification's pin plan gives it.
 
@@ -206,13 +207,13 @@ full access rate. Power is taken in mode ``func`` at TT, and the top counts each
      - slice sign-off, 24238fe; own script ``ir_clock_buffers`` on it
    * - top power at virus power
      - reported
-     - 83.0 mW, of which 64.6 mW in the slices and SRAMs, 5.3 mW in the clock network and
-       13.1 mW in logic
-     - top sign-off, a881073 (ECO addec52)
+     - 83.00 mW (groups in Runs, IR drop of rob_top at virus power)
+     - top sign-off, 767191b (ECO 5f2809b)
    * - top static IR drop, and at clock cells
      - 2.0%, 1.3%
-     - 0.826% on VSS in ``u_slice1`` (0.817% on VDD), 0.763% at ``delaybuf_59_clk``
-     - top sign-off, a881073 (ECO addec52); own script ``ir_clock_buffers`` on it
+     - 0.846% on VSS at the clock buffer ``clkbuf_leaf_0_clk`` (0.817% on VDD), which is also the
+       worst clock cell
+     - top sign-off, 767191b (ECO 5f2809b); own script ``ir_clock_buffers`` on it
 
 Neither level has a bin that the reports' strap rule takes as a hot spot, so no strap or via was
 added to the sized grid. The maps and hot spots are in Runs, IR drop of rob_slice at virus power
@@ -242,20 +243,20 @@ lengths below are read from the flow's ``scan_chains.txt`` of each level.
    * - 16 to 18
      - the top's own ``clk`` flops
      - ``clk``
-     - 1,881, 1,832 and 1,843 (top, a881073)
+     - 1,881, 1,832 and 1,843 (top, 767191b)
    * - 19
      - the top's ``rp_clk`` flops
      - ``rp_clk``
-     - 85 (top, a881073)
+     - 85 (top, 767191b)
 
 The slices' chains pass through the top as plain wires. A load takes as many shift cycles as the
 longest chain, 1,881 (chain 16), or 18.81 us at 100 MHz. The TAP flops and the MBIST sequencer's
-``tck``-side flops are on no chain. On the final netlists (slice at 24238fe, top at a881073 with
-the ECO of addec52) a pattern flushed through all 4 slice chains and all 20 top chains (own script
+``tck``-side flops are on no chain. On the final netlists (slice at 5f2809b, top at 767191b with
+the ECO of 5f2809b) a pattern flushed through all 4 slice chains and all 20 top chains (own script
 ``scan_shift``). After reset, ``scan_out`` bits 0 to 15, 17 and 19 stay unknown until a shift,
 since those chains end on flops without a reset. ``reset_x`` reports these bits and does not judge
 them, because ``scan_out`` is a test output defined only while shifting, and it finds the RTL and
-the final netlists otherwise clean (a881073). The chip must not read ``scan_out`` outside scan
+the final netlists otherwise clean (767191b). The chip must not read ``scan_out`` outside scan
 test.
 
 MBIST through the TAP
@@ -321,8 +322,8 @@ at the sequencer on edge 2,568 and at the TAP on edge 2,610.
      - attribute table of view V in ``u_attr`` (fakeram_256x64)
 
 Fail bit 13, for instance, is color bank 1 of ``u_slice2``, the SRAM in which the gate-level MBIST
-script plants its stuck bit. On the final netlists (top at a881073 with the ECO of addec52, slice
-at 24238fe) the gate-level run passes. A clean run reports no fail bit and done after 2,720 ``clk``
+script plants its stuck bit. On the final netlists (top at 767191b with the ECO of 5f2809b, slice
+at 5f2809b) the gate-level run passes. A clean run reports no fail bit and done after 2,720 ``clk``
 cycles, and the planted fault sets bit 13 alone (own script ``mbist_gatesim``).
 
 The 2,720 cycles are not the run length above. The script counts ``clk`` cycles from the end of
@@ -367,7 +368,7 @@ tree and port registers into arcs at its ``clk`` pin. The flat run (own script `
 reads both final netlists, with each level's extraction from its sign-off run, under the top's
 constraints of each mode at SS and FF. It sees the slice's real tree and port registers, and each
 port budget refers to the same register as in the top's own run. Both columns below come from the
-slice at 24238fe and the top at a881073 with the ECO of addec52.
+final slice and the top of 767191b with the ECO of 5f2809b.
 
 .. list-table::
    :header-rows: 1
@@ -376,49 +377,51 @@ slice at 24238fe and the top at a881073 with the ECO of addec52.
      - Top sign-off, slice as model
      - Flat
    * - ``func``, SS
-     - setup -15.1 ps (11 shader-return inputs), hold +36.1 ps
-     - setup -128.7 ps (``scan_in`` into the slices' first scan flops), hold +1.7 ps
+     - setup +1.3 ps (a shader-return input), hold +25.3 ps
+     - setup -108.4 ps (``scan_in`` into the slices' first scan flops), hold +17.5 ps
    * - ``func``, FF
-     - setup +211.3 ps, hold +11.3 ps
-     - setup +111.1 ps, hold -12.8 ps (slice outputs into ``u_attr``)
+     - setup +224.2 ps, hold +2.8 ps
+     - setup +123.0 ps, hold -2.3 ps (slice outputs into ``u_attr``)
    * - ``shift``, SS
-     - setup +716.5 ps, hold +36.1 ps
-     - setup +672.1 ps, hold +24.2 ps
+     - setup +718.9 ps, hold +25.3 ps
+     - setup +674.3 ps, hold +27.0 ps
    * - ``shift``, FF
-     - setup +859.1 ps, hold +11.3 ps
-     - setup +843.3 ps, hold +6.9 ps
+     - setup +861.4 ps, hold +2.8 ps
+     - setup +841.6 ps, hold +7.2 ps
    * - ``mbist``, SS
-     - setup -15.1 ps (11 shader-return inputs), hold +36.1 ps
-     - setup -128.7 ps (the ``scan_in`` paths of ``func``), hold +1.7 ps
+     - setup +1.3 ps, hold +25.3 ps
+     - setup -108.4 ps (the ``scan_in`` paths of ``func``), hold +17.5 ps
    * - ``mbist``, FF
-     - setup +211.3 ps, hold +11.3 ps
-     - setup +111.1 ps, hold -12.8 ps (the slice outputs of ``func``)
+     - setup +224.2 ps, hold +2.8 ps
+     - setup +123.0 ps, hold -2.3 ps (the slice outputs of ``func``)
 
-Every flat setup miss at SS is a ``scan_in`` port into a slice's first scan flop through the
-slice's input hold buffer (``u_slice0/hold4394``, an HB4xp67 of 376 ps). Only shift mode uses these
-paths, but the ``func`` and ``mbist`` constraints time them, since they hold ``scan_en`` low only
-at the top's port. In shift mode the flat run meets setup and hold at both corners.
+Every flat setup miss at SS is a ``scan_in`` port into a slice's first scan flop
+(``scan_in[2]`` into ``u_slice0/u_issue.iss_data[62]``, worst). Only shift mode uses these paths,
+but the ``func`` and ``mbist`` constraints time them, since they hold ``scan_en`` low only at the
+top's port. In shift mode the flat run meets setup and hold at both corners.
 
 The flat hold misses at FF are slice outputs, the slices' ``u_issue.iss_data`` registers into the
-``u_attr`` head registers (``u_slice1/u_issue.iss_data[48]`` into
-``u_attr.g_view[1].head_data[48]``, for one). The top's own run reads hold at these ports as
-+11.3 ps or better through the slice's timing view, so flat and hierarchical hold differ there by
-about 24 ps. That is far more than the 4 to 6 ps that the specification allows for, and the
-slice's timing view is optimistic for hold at these outputs by that much. Its cause, the view's
-clock-to-output against the flat clock arrival at the slice's ports, has not been examined.
+``u_attr`` skid registers (``u_slice0/u_issue.iss_data[107]`` into
+``u_attr.g_view[0].skid_data[107]``, -2.3 ps). The top's own run reads +14.9 ps on that path
+through the slice's timing view, so flat and hierarchical hold differ there by 17 ps: the slice's
+timing view is optimistic for hold at these outputs by that much. The views are now written
+without the constraints' driving cell, which had added about 25 ps of clock insertion to every
+arc; on the top of a881073, built on the earlier views, the gap was 24 ps. What makes up the rest
+was not found. Integration should keep 20 ps of hold margin at the slice's outputs when it times
+the slice through its views.
 
-The flat clock tree has 189.7 ps of skew and 654.5 ps of insertion at SS in ``func``, against the
-specification's 50 and 450 ps (own script ``clock_tree``, a881073). The slices' registers are
-clocked 425 to 516 ps after the ``clk`` pin and the top's own 523 to 615 ps, so the flat skew is
-the gap between the two trees plus each one's own spread. The top's own registers alone have
-92.0 ps of skew. Each slice alone passes, with 45.6 ps of skew and 283.9 ps of insertion in the
-slice's own run and 45.1 ps for ``u_slice0`` in place. The worst clock-pin slew, 186.3 ps, is at
-the input of the root buffer ``clkbuf_0_clk``, on the wire from the west pin.
+The flat clock tree has 157.7 ps of skew and 590.1 ps of insertion at SS in ``func``, against the
+specification's 50 and 450 ps (own script ``clock_tree``). The slices' registers are clocked 398
+to 480 ps after the ``clk`` pin and the top's own 466 to 555 ps, so the flat skew is the gap
+between the two trees plus each one's own spread. The top's own registers alone have 89.4 ps of
+skew. Each slice alone passes, with 45.6 ps of skew and 283.9 ps of insertion in the slice's own
+run and 45.1 ps for ``u_slice0`` in place.
 
 Open items
 ----------
 
-The top is not signed off. Every miss stands in ``signoff/pending`` with its figure and cause.
+Both levels pass sign-off. Three targets that only the project's own scripts measure stay open,
+each in ``signoff/pending`` with its figure and cause. No release has been made.
 
 .. list-table::
    :header-rows: 1
@@ -426,38 +429,14 @@ The top is not signed off. Every miss stands in ``signoff/pending`` with its fig
    * - Item
      - Figure
      - Run, commit
-   * - top detailed route, LVS
-     - 7 router markers after eight passes, M7 shorts between neighbouring north pin nets inside
-       the pin-access margin at y 234.4 to 234.8 um (``sr0_data[17]`` and ``sr0_data[18]`` at
-       x 93.2 um, and six more), and the 7 LVS shorts that they make. The south, west and east
-       bands and the spine are clean.
-     - top flow a881073; top sign-off
-   * - top setup
-     - -15.1 ps at SS in ``func`` and ``mbist`` on 11 of 12,287 endpoints, all shader-return
-       inputs into ``u_return_xbar`` (``sr2_data[34]``, worst), 0.101 ns in all. Hold is met in
-       every mode.
-     - top sign-off, a881073 (ECO addec52)
-   * - top slew
-     - 26 pins over 0.32 ns at SS (13 at TT, 18 at FF), worst 0.405 ns at the ``u_return_xbar``
-       ``stored[62]`` registers of port 0. The threshold ECO took 38 to 26, and the rest are behind
-       cells with no faster threshold.
-     - top sign-off, a881073 (ECO addec52)
-   * - top clock slew
-     - 94.5 ps at TT against 60 ps on 23 of 5,701 clock pins, worst ``u_mbist_seq.fail_q[8]``.
-       Skew and port skew pass.
-     - top sign-off, a881073 (ECO addec52)
-   * - top sign-off record
-     - not written until a whole run passes
-     - top sign-off
    * - slice hold margin
      - +7.19 ps at FF after routing against the specification's 10 ps margin
-     - slice sign-off, 24238fe
+     - slice sign-off, 24238fe (same netlist at 5f2809b)
    * - flat timing
-     - setup -128.7 ps at SS in ``func`` and ``mbist``, all on ``scan_in`` paths that only shift
-       mode uses; hold -12.8 ps at FF in ``func`` and ``mbist`` from the slices'
-       ``u_issue.iss_data`` registers into ``u_attr``, where the top's own run reads +11.3 ps
-     - own script ``flat_timing``, a881073
+     - setup -108.4 ps at SS in ``func`` and ``mbist``, all on ``scan_in`` paths that only shift
+       mode uses; hold -2.3 ps at FF in ``func`` and ``mbist`` from the slices'
+       ``u_issue.iss_data`` registers into ``u_attr``, where the top's own run reads +14.9 ps
+     - own script ``flat_timing``, 700825a
    * - flat clock tree
-     - skew 189.7 ps and insertion 654.5 ps at SS in ``func`` against 50 and 450 ps
-     - own script ``clock_tree``, a881073
-
+     - skew 157.7 ps and insertion 590.1 ps at SS in ``func`` against 50 and 450 ps
+     - own script ``clock_tree``, 700825a

@@ -249,20 +249,30 @@ estimate.
      - 0, no slew miss after two repair rounds
      - no router marker after 5 passes; DRC and LVS pass
      - 27,947 cells placed, die 66,353 um2
+   * - ``top_route.rst``, fifth route, and ``rob_top_signoff.txt``
+     - rob_top
+     - 767191b (flow), 5f2809b (ECO), d5c33f3 (run)
+     - GDS and whole sign-off run with ``--record``: SIGNOFF PASS
+     - +1.3 (extracted, SS, after 663 threshold swaps)
+     - 0
+     - +2.8 at FF
+     - 0, no slew miss after two repair rounds
+     - no router marker after 6 passes; DRC and LVS pass
+     - 28,025 cells, die 66,353 um2
    * - ``own_checks.rst``
      - both
-     - 24238fe and a881073
+     - 5f2809b (slice), 767191b and 5f2809b (top), 700825a (run)
      - own scripts on the final databases
-     - flat -128.7 (scan inputs)
-     - -662
-     - flat -12.8 at FF
+     - flat -108.4 (scan inputs)
+     - -292
+     - flat -2.3 at FF
      - n/a
      - n/a
      - outline 55.9% placed
    * - ``handoff.rst``
      - both
-     - db8870e
-     - hand-off views of the final databases (not a release)
+     - 8848ed5
+     - hand-off views of the signed-off databases (not a release)
      - n/a
      - n/a
      - n/a

@@ -1,10 +1,12 @@
 Own sign-off scripts on the final databases
 ===========================================
 
-``make own-checks`` ran every own script on the slice built at commit 24238fe and the top built on
-it at a881073 with the threshold ECO of addec52, after both levels' whole ``signoff`` runs, whose
-parasitics and voltage tables the timing, clock and drop scripts read. The verdict lines follow,
-as the scripts printed them.
+``make own-checks`` ran every own script on the final slice (built at 24238fe, its ECO, final and
+views again at 5f2809b, equal to 24238fe's netlist) and the top built on it (flow at 767191b,
+threshold ECO of 5f2809b), after both levels' whole ``signoff`` runs with SIGNOFF PASS, whose
+parasitics and voltage tables the timing, clock and drop scripts read (run at 700825a). The
+verdict lines follow, as the scripts printed them. A run on the top of f800f76, the fourth route,
+is compared where it differs.
 
 Floorplan and cells
 -------------------
@@ -16,7 +18,7 @@ Floorplan and cells
    outline PASS slice outline 136.080 x 90.720 um, aspect 1.5000, target 1.5
    outline PASS channel 9.984 um between u_slice0 and u_slice1, limit 10.0 um
    slvt_share rob_slice: PASS 0.00% SLVT (0 of 33563 cells), limit 25.0%
-   slvt_share rob_top: PASS 0.00% SLVT (0 of 27947 cells), limit 25.0%
+   slvt_share rob_top: PASS 0.00% SLVT (0 of 28025 cells), limit 25.0%
 
 The outline script judges the placed utilization, as the specification fixes the outline from the
 placed netlist, and reports the routed figure beside it. The hold buffers of the tree and routing
@@ -42,10 +44,10 @@ Clock-cell drop
 ::
 
    ir_clock_buffers rob_slice: PASS worst drop at a clock cell 0.154% of 0.7 V, limit 0.3%
-   ir_clock_buffers rob_top: PASS worst drop at a clock cell 0.763% of 0.7 V, limit 1.3%
+   ir_clock_buffers rob_top: PASS worst drop at a clock cell 0.846% of 0.7 V, limit 1.3%
 
-The worst top clock cell is ``delaybuf_59_clk`` (BUFx12) in the allocation lanes at the west end of
-the spine. The maps and hot spots are in ``ir_rob_slice.rst`` and ``ir_rob_top.rst``. Neither level
+The worst top clock cell is ``clkbuf_leaf_0_clk`` (BUFx12) in the allocation lanes at the west end
+of the spine, 5.92 mV on VSS. The maps and hot spots are in ``ir_rob_slice.rst`` and ``ir_rob_top.rst``. Neither level
 has a bin that the strap rule takes as a hot spot, so no strap or via was added.
 
 Clock tree
@@ -54,19 +56,21 @@ Clock tree
 ::
 
    clock_tree rob_slice func SS: PASS worst clock-pin slew 85.4 ps, skew 45.6 ps, insertion 283.9 ps
-     all registers of clk (31164): FAIL skew 189.7 ps (limit 50), latency 425.5 to 615.1 ps, insertion 654.5 ps
-     own registers of clk (5556): FAIL skew 92.0 ps (limit 50), latency 523.1 to 615.1 ps
-     u_slice0 registers of clk (6402): FAIL skew 45.1 ps (limit 50), latency 425.5 to 470.6 ps, insertion 501.8 ps
-   clock_tree rob_top func SS: FAIL worst clock-pin slew 186.3 ps, skew 189.7 ps, insertion 654.5 ps
+     all registers of clk (31164): FAIL skew 157.7 ps (limit 50), latency 397.6 to 555.3 ps, insertion 590.1 ps
+     own registers of clk (5556): FAIL skew 89.4 ps (limit 50), latency 465.9 to 555.3 ps
+     u_slice0 registers of clk (6402): FAIL skew 45.1 ps (limit 50), latency 397.6 to 442.7 ps, insertion 472.3 ps
+     u_slice3 registers of clk (6402): FAIL skew 45.3 ps (limit 50), latency 434.5 to 479.8 ps, insertion 511.1 ps
+   clock_tree rob_top func SS: FAIL worst clock-pin slew 134.5 ps, skew 157.7 ps, insertion 590.1 ps
 
-Flat, the slices' registers are clocked 425 to 516 ps after the clock pin and the top's own 523 to
-615 ps, so the flat skew is the gap between the two trees plus each one's own spread. The top's
-tree was built against the slices' timing views, which give the slices' insertion as 213 to 295 ps
-(min and max clock-tree path), but the top's own registers still came out later than the slices'.
-Against the earlier top (flow 8f785c2) the flat skew went from 213.5 to 189.7 ps and the insertion
-from 724.1 to 654.5 ps, since the attribute tables' clock pins are now on leaves of their own. The
-worst clock-pin slew, 186.3 ps, is at the input of the root buffer ``clkbuf_0_clk``, on the wire
-from the west pin. Balancing the two trees was not worked on in this session.
+Flat, the slices' registers are clocked 398 to 480 ps after the clock pin and the top's own 466 to
+555 ps, so the flat skew is the gap between the two trees plus each one's own spread. The tree
+builder balances the top's registers against the slices' insertion as their timing views give it,
+and the top's registers still come out about 70 ps later than the slices'. Against the top of
+a881073 the flat skew went from 189.7 to 157.7 ps and the insertion from 654.5 to 590.1 ps, since
+the views lost the driving cell (68 delay buffers where the tree builder had put 81) and the
+leaf buffers now stand among their sinks. The worst clock-pin slew at SS, 134.5 ps, is at the
+input of the TAP clock's root buffer ``clkbuf_0_tck``, on the wire from its pin; sign-off's clock
+slew at TT passes at every pin (53.6 ps). Balancing the two trees was not worked on.
 
 Flat timing
 -----------
@@ -74,21 +78,22 @@ Flat timing
 Both netlists are read flat, with the sign-off run's extraction of each level, and the port
 budgets refer to the same registers as the top's own run::
 
-   flat_timing func SS: FAIL setup WNS -128.7 ps TNS -661.7 ps, hold WNS 1.7 ps TNS 0.0 ps
-   flat_timing func FF: FAIL setup WNS 111.1 ps TNS 0.0 ps, hold WNS -12.8 ps TNS -884.1 ps
-   flat_timing shift SS: PASS setup WNS 672.1 ps TNS 0.0 ps, hold WNS 24.2 ps TNS 0.0 ps
-   flat_timing shift FF: PASS setup WNS 843.3 ps TNS 0.0 ps, hold WNS 6.9 ps TNS 0.0 ps
-   flat_timing mbist SS: FAIL setup WNS -128.7 ps TNS -661.7 ps, hold WNS 1.7 ps TNS 0.0 ps
-   flat_timing mbist FF: FAIL setup WNS 111.1 ps TNS 0.0 ps, hold WNS -12.8 ps TNS -884.1 ps
+   flat_timing func SS: FAIL setup WNS -108.4 ps TNS -292.4 ps, hold WNS 17.5 ps TNS 0.0 ps
+   flat_timing func FF: FAIL setup WNS 123.0 ps TNS 0.0 ps, hold WNS -2.3 ps TNS -4.4 ps
+   flat_timing shift SS: PASS setup WNS 674.3 ps TNS 0.0 ps, hold WNS 27.0 ps TNS 0.0 ps
+   flat_timing shift FF: PASS setup WNS 841.6 ps TNS 0.0 ps, hold WNS 7.2 ps TNS 0.0 ps
+   flat_timing mbist SS: FAIL setup WNS -108.4 ps TNS -292.4 ps, hold WNS 17.5 ps TNS 0.0 ps
+   flat_timing mbist FF: FAIL setup WNS 123.0 ps TNS 0.0 ps, hold WNS -2.3 ps TNS -4.4 ps
 
 Shift passes at both corners. Functional and MBIST timing are the same, as their constraints are.
+On the top of f800f76 the same script read setup -87.4 ps at SS and hold -1.1 ps at FF.
 
-Every setup miss at SS is a ``scan_in`` port into a slice's first scan flop through the slice's
-input hold buffer (``u_slice0/hold4394``, an HB4xp67 of 376 ps), a path that only shift mode uses
-but that functional constraints time, since they hold ``scan_en`` low only at the top's port. The
-hold misses at FF are slice outputs: ``u_slice1/u_issue.iss_data[48]`` into
-``u_attr.g_view[1].head_data[48]`` and the like. The top's own run, through the slice's timing
-view, reads hold there as +11.3 ps or better, so flat and hierarchical hold differ by about 24 ps
-at these ports. That is far more than the 4 to 6 ps that the specification allows for; its cause
-(the view's clock-to-output against the flat clock arrival at the slice's ports) was not read in
-this session.
+Every setup miss at SS is a ``scan_in`` port into a slice's first scan flop
+(``scan_in[2]`` into ``u_slice0/u_issue.iss_data[62]``, -108.4 ps), a path that only shift mode
+uses but that functional constraints time, since they hold ``scan_en`` low only at the top's port.
+The hold misses at FF are slice outputs: ``u_slice0/u_issue.iss_data[107]`` into
+``u_attr.g_view[0].skid_data[107]`` (-2.3 ps) and two more. The top's own run, through the slice's
+timing view, reads +14.9 ps on that path, so flat and hierarchical hold differ by 17 ps at these
+ports, down from 24 ps on the top of a881073: the slice's views now leave out the constraints'
+driving cell, which had added about 25 ps of clock insertion to every arc. The rest of the gap is
+more than the 4 to 6 ps that the specification allows for, and its cause was not found.

@@ -10,64 +10,56 @@ tables, register port, TAP and MBIST), with 28 SRAMs in all.
 
 ![Routed rob_top: four slices around the spine, the attribute SRAMs and the M7 pin runs](runs/rob_top_route.png)
 
-The design is **not signed off**: the slice passes sign-off, the top does not yet. The RTL is
-frozen at commit 8489742 (`doc/spec.rst`, RTL freeze).
+Both levels pass sign-off. `signoff run --record` gives **SIGNOFF PASS** for the slice (29
+checks; flow at commit 24238fe, ECO and views again at 5f2809b with the same netlist) and for the
+top built on it (29 checks; flow at 767191b, threshold ECO at 5f2809b, run at d5c33f3), with power
+and IR drop over the workload's steady window, the power virus (`runs/slice_signoff.rst`,
+`runs/top_route.rst`, `runs/signoff.csv`). The RTL is frozen at commit 8489742 (`doc/spec.rst`,
+RTL freeze).
 
-The slice is **signed off**. Rebuilt with 15 ps of hold repair margin before detailed routing
-(flow at commit 24238fe) and given its post-route ECO and timing views again at c3d4c08,
-`signoff run signoff/rob_slice.toml --record` gives SIGNOFF PASS (29 checks passed, five not
-applicable) on the new limits, with power and IR drop over the workload's steady window, the
-power virus (`runs/slice_signoff.rst`, `runs/ir_rob_slice.rst`, `runs/signoff.csv`). Its own
-scripts pass on the database of 24238fe, which differs from the final one in one cell's threshold.
-It ends with +7.2 ps of hold at FF, short of the specification's 10 ps margin (a row in
-`signoff/pending`).
+Still open, each in `signoff/pending` with its figure and cause, are three targets that only the
+project's own scripts measure: the slice's hold margin (+7.2 ps at FF against the specification's
+10 ps), flat timing of both levels read together (setup -108.4 ps at SS on scan inputs into the
+slices in the functional mode, hold -2.3 ps at FF at slice outputs) and the flat clock tree (skew
+157.7 ps and insertion 590.1 ps against 50 and 450 ps). No release has been made: release 1.0
+needs `make signoff` from a clean checkout, which was not run.
 
-The top was built on the slice's views of c3d4c08 (flow at commit f800f76, `runs/top_route.rst`,
-fourth route) and has a whole `signoff run` in every mode. Routing (no router marker after five
-passes), LVS, setup (+0.9 ps at SS) and hold (+8.1 ps at FF) in every mode, slew and load, DRC,
-power and IR drop (0.83% against the 2.0% share at virus power), function, coverage, mutants,
-gate-level simulation, equivalence, crossings, macros, grid, placement, port skew, goals and levels
-pass. Open are clock slew of 68.6 ps at TT on the 14 registers of one clock leaf, against 60 ps,
-and so the top's record; among the own scripts, which were last run on the top of a881073, flat
-timing and the flat clock tree.
-
-Every open item stands in `signoff/pending` with its figure and cause. The figures below come from
-the runs and commits named in each row.
+The figures below come from the runs and commits named in each row.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Throughput, workload | at least 3.99 fragments a cycle | 4.000 | bench `workload` in the slice's sign-off run, 24238fe |
+| Throughput, workload | at least 3.99 fragments a cycle | 4.000 | bench `workload` in both levels' sign-off runs, d5c33f3 |
 | Scoreboard depth and occupancy | 51 to 64 entries, nearest the planned size | 51 entries; occupancy 48 cycles, peak 46 held | bench `workload`, 24238fe |
 | Random view mix on the returns | reported | 2.84 returns a cycle | bench `random`, 24238fe |
 | Testbench, RTL | every run passes | passes at both levels (14 and 16 items) | `bash .ci/run`, f800f76 |
 | Landing checks | about 20 minutes | passed in 13 minutes in a clean clone with an empty HOME (3 passed, 0 failed) | `bash .ci/run`, f800f76 |
-| Coverage, lines and branches | at least 90% each | 99.3% and 99.3% in the slice; 99.2% and 95.5% at the top | sign-off runs, 24238fe and a881073 |
-| Mutants | 26 of 30, 14 of 20 in control | 100% and 100% in control at both levels | sign-off runs, 24238fe and a881073 |
+| Coverage, lines and branches | at least 90% each | 99.3% and 99.3% in the slice; 99.2% and 95.5% at the top | sign-off runs, 5f2809b and d5c33f3 |
+| Mutants | 26 of 30, 14 of 20 in control | 100% and 100% in control at both levels | sign-off runs, 5f2809b and d5c33f3 |
 | Protocol models | no error, under 5 minutes each | 732,584 and 475,012 states, no error | `make model`, 9d40d27 |
 | Slice cells | 24,000 planned | 30,524 synthesized at 51 entries; 33,563 in the routed database | `runs/slice_signoff.rst`, 24238fe |
 | Slice detailed route, DRC, LVS | no marker; no class of error beyond a stock block | none after 7 passes (59 minutes on 10 threads); DRC and LVS pass | `runs/slice_signoff.rst`, 24238fe |
-| Slice timing, extracted, every mode | setup and hold met at SS and FF, 10 ps of hold margin | setup +0.4 ps at SS after a threshold ECO of 5 cells, hold +7.2 ps at FF (the 10 ps margin is open) | `runs/slice_signoff.rst`, 24238fe (route) and c3d4c08 (ECO, views) |
+| Slice timing, extracted, every mode | setup and hold met at SS and FF, 10 ps of hold margin | setup +0.4 ps at SS after a threshold ECO of 6 cells, hold +7.2 ps at FF (the 10 ps margin is open) | `runs/slice_signoff.rst`, 24238fe (route) and 5f2809b (ECO, views) |
 | Slice slew, clocks | at most 0.32 ns; skew and port skew within sign-off | no slew miss; skew 45.6 ps, port skew 14.6 ps, clock slew 42.9 ps | `runs/slice_signoff.rst`, 24238fe |
 | Slice power and IR drop at virus power | reported; 0.4% | 14.60 mW (7.20 SRAMs, 2.20 clock, 5.20 logic); 0.154% | `runs/ir_rob_slice.rst`, 24238fe |
 | Slice utilization, outline | 56% +- 2 placed, 3:2, at most 12,346 um2 | 55.9% placed (60.5% routed, reported), 136.08 x 90.72 um | own script `outline` and sign-off goals, 24238fe |
-| Top die | at most 66,500 um2 | 282.15 x 235.17 um, 66,353 um2, with a 0.81 um pin-access margin north and south | sign-off goals, a881073 |
-| Top cells | 16,000 of its own planned | 22,331 synthesized, 27,947 placed; 130,932 at all levels | top sign-off run, a881073 |
-| Top global route | no overflow | none, with the clock trunk's double spacing; repair in two rounds on the routes left no slew miss and setup +1.9 ps | `runs/top_route.rst`, fourth route, f800f76 |
-| Top detailed route | no marker | none after 5 passes (32 minutes on 12 threads) | `runs/top_route.rst`, fourth route, f800f76 |
-| Top DRC, LVS | no class of error beyond a stock block | DRC and LVS pass (no short, no open) | top sign-off run, f800f76 |
-| Top timing, every mode | setup and hold met at SS and FF | setup +0.9 ps at SS (a shader-return input), hold +8.1 ps at FF, after a threshold ECO of 158 cells | top sign-off run, f800f76 |
-| Top slew | at most 0.32 ns | no pin over at any corner, worst 0.310 ns at SS | top sign-off run, f800f76 |
-| Top clock tree | skew and port skew within sign-off, clock slew 60 ps at TT | skew and port skew (48.5 ps at SS) pass; clock slew 68.6 ps at TT on the 14 registers of one leaf | top sign-off run, f800f76 |
-| Top power and IR drop at virus power | reported; 2.0% | 82.93 mW; 0.829% (groups in `runs/ir_rob_top.rst`, from a881073: 64.6 mW in the slices and SRAMs, 5.3 clock, 13.1 logic) | top sign-off run, f800f76 |
-| IR drop at clock cells | 1.3% top, 0.3% slice | 0.763% at the top, 0.154% in the slice | own script `ir_clock_buffers`, a881073 (ECO addec52) |
-| SLVT share | at most 25% at each level | 0% in both final netlists | own script `slvt_share`, a881073 (ECO addec52) |
-| Scan shift, final netlists | every chain flushes | 4 of 4 slice chains and 20 of 20 top chains | own script `scan_shift`, a881073 (ECO addec52) |
-| MBIST on all 28 SRAMs, gate level | shown by simulation | final netlists pass; the planted fault sets fail bit 13 alone; done after 2,720 clk cycles | own script `mbist_gatesim`, a881073 (ECO addec52) |
-| Four-state reset simulation | no control output unknown | RTL and final netlists clean; `scan_out` reported, not judged (a test output) | own script `reset_x`, a881073 (ECO addec52) |
-| Flat timing, both levels | met in every mode at SS and FF | func: setup -128.7 ps at SS, all on `scan_in` into the slices' first scan flops; hold -12.8 ps at FF from slice outputs into `u_attr`, where the top's own run reads +11.3 ps | own script `flat_timing`, a881073 (ECO addec52) |
-| Flat clock tree | skew 50 ps, insertion 450 ps at SS | slice alone 45.6 ps and 283.9 ps; flat 189.7 ps and 654.5 ps, the top's own registers 92.0 ps | own script `clock_tree`, a881073 (ECO addec52) |
+| Top die | at most 66,500 um2 | 282.15 x 235.17 um, 66,353 um2, with a 0.81 um pin-access margin north and south | sign-off goals, 767191b |
+| Top cells | 16,000 of its own planned | 22,331 synthesized, 28,025 in the routed database | top sign-off run, 767191b |
+| Top global route | no overflow | none, with the clock trunk's double spacing; repair in two rounds on the routes left no slew miss and setup +1.7 ps | `runs/top_route.rst`, fifth route, 767191b |
+| Top detailed route | no marker | none after 6 passes (32 minutes on 12 threads) | `runs/top_route.rst`, fifth route, 767191b |
+| Top DRC, LVS | no class of error beyond a stock block | DRC and LVS pass (no short, no open) | top sign-off run, 767191b (ECO 5f2809b) |
+| Top timing, every mode | setup and hold met at SS and FF | setup +1.3 ps at SS (a shader-return input), hold +2.8 ps at FF, after a threshold ECO of 663 cells | top sign-off run, 767191b (ECO 5f2809b) |
+| Top slew | at most 0.32 ns | no pin over at any corner, worst 0.312 ns at SS | top sign-off run, 767191b (ECO 5f2809b) |
+| Top clock tree | skew and port skew within sign-off, clock slew 60 ps at TT | port skew 44.8 ps at SS; clock slew 53.6 ps at TT, no pin over | top sign-off run, 767191b (ECO 5f2809b) |
+| Top power and IR drop at virus power | reported; 2.0% | 83.00 mW; 0.817% on VDD, 0.846% on VSS | top sign-off run, 767191b (ECO 5f2809b), `runs/ir_rob_top.rst` |
+| IR drop at clock cells | 1.3% top, 0.3% slice | 0.846% at the top, 0.154% in the slice | own script `ir_clock_buffers`, 700825a |
+| SLVT share | at most 25% at each level | 0% in both final netlists | own script `slvt_share`, 700825a |
+| Scan shift, final netlists | every chain flushes | 4 of 4 slice chains and 20 of 20 top chains | own script `scan_shift`, 700825a |
+| MBIST on all 28 SRAMs, gate level | shown by simulation | final netlists pass; the planted fault sets fail bit 13 alone; done after 2,720 clk cycles | own script `mbist_gatesim`, 700825a |
+| Four-state reset simulation | no control output unknown | RTL and final netlists clean; `scan_out` reported, not judged (a test output) | own script `reset_x`, 700825a |
+| Flat timing, both levels | met in every mode at SS and FF | func: setup -108.4 ps at SS, all on `scan_in` into the slices' first scan flops; hold -2.3 ps at FF from slice outputs into `u_attr`, where the top's own run reads +14.9 ps | own script `flat_timing`, 700825a |
+| Flat clock tree | skew 50 ps, insertion 450 ps at SS | slice alone 45.6 ps and 283.9 ps; flat 157.7 ps and 590.1 ps, the top's own registers 89.4 ps | own script `clock_tree`, 700825a |
 
 The last survivors, a March engine held inactive, a stuck fail bit, the fail vector's
 qualification, a descending March step and four slice faults (an entry's clock, a key bit and two
@@ -81,7 +73,7 @@ level and mode (`constraints/`), the OpenROAD-flow-scripts configurations and Tc
 the sign-off configurations (`signoff/`), the slice's abstract and timing views that the top is
 built on (`views/rob_slice`), the protocol models (`model/`), the documents (`doc/`) and the run
 records (`runs/`). `make handoff` builds the views for chip integration from the final databases
-(`runs/handoff.rst`). No release has been made, since the top does not pass sign-off. `doc/spec.rst` is the specification, `doc/interface.rst` the port
+(`runs/handoff.rst`). No release has been made: release 1.0 waits for `make signoff` from a clean checkout. `doc/spec.rst` is the specification, `doc/interface.rst` the port
 and register contract, `doc/integration.rst` the notes for chip integration and
 `doc/design_review.rst` the review table.
 
