@@ -279,3 +279,13 @@ estimate.
      - n/a
      - n/a
      - top GDS 282.15 x 235.17 um, four slices
+   * - ``release_check.rst``
+     - both
+     - 409e6fb
+     - ``signoff run --release`` on the signed-off databases: SIGNOFF PASS at both levels
+     - +1.3 (top), +0.4 (slice)
+     - 0
+     - +2.8 (top), +7.2 (slice) at FF
+     - n/a
+     - n/a
+     - not release 1.0 (no rebuild from a clean checkout)

@@ -21,8 +21,10 @@ Still open, each in `signoff/pending` with its figure and cause, are three targe
 project's own scripts measure: the slice's hold margin (+7.2 ps at FF against the specification's
 10 ps), flat timing of both levels read together (setup -108.4 ps at SS on scan inputs into the
 slices in the functional mode, hold -2.3 ps at FF at slice outputs) and the flat clock tree (skew
-157.7 ps and insertion 590.1 ps against 50 and 450 ps). No release has been made: release 1.0
-needs `make signoff` from a clean checkout, which was not run.
+157.7 ps and insertion 590.1 ps against 50 and 450 ps). With `--release`, whose bars leave
+nothing open and compare the figures with the record, both levels pass from the clean checkout at
+409e6fb (`runs/release_check.rst`). No release has been made: release 1.0 also needs `make
+signoff` to rebuild both levels from a clean checkout, which was not run.
 
 The figures below come from the runs and commits named in each row.
 
