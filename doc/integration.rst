@@ -436,7 +436,7 @@ each in ``signoff/pending`` with its figure and cause. No release has been made.
      - setup -108.4 ps at SS in ``func`` and ``mbist``, all on ``scan_in`` paths that only shift
        mode uses; hold -2.3 ps at FF in ``func`` and ``mbist`` from the slices'
        ``u_issue.iss_data`` registers into ``u_attr``, where the top's own run reads +14.9 ps
-     - own script ``flat_timing``, 700825a
+     - own script ``flat_timing``, d5c33f3
    * - flat clock tree
      - skew 157.7 ps and insertion 590.1 ps at SS in ``func`` against 50 and 450 ps
-     - own script ``clock_tree``, 700825a
+     - own script ``clock_tree``, d5c33f3

@@ -261,7 +261,7 @@ estimate.
      - 28,025 cells, die 66,353 um2
    * - ``own_checks.rst``
      - both
-     - 5f2809b (slice), 767191b and 5f2809b (top), 700825a (run)
+     - 5f2809b (slice), 767191b and 5f2809b (top), d5c33f3 (run)
      - own scripts on the final databases
      - flat -108.4 (scan inputs)
      - -292

@@ -3,10 +3,12 @@ Own sign-off scripts on the final databases
 
 ``make own-checks`` ran every own script on the final slice (built at 24238fe, its ECO, final and
 views again at 5f2809b, equal to 24238fe's netlist) and the top built on it (flow at 767191b,
-threshold ECO of 5f2809b), after both levels' whole ``signoff`` runs with SIGNOFF PASS, whose
-parasitics and voltage tables the timing, clock and drop scripts read (run at 700825a). The
-verdict lines follow, as the scripts printed them. A run on the top of f800f76, the fourth route,
-is compared where it differs.
+threshold ECO of 5f2809b), from the checkout at d5c33f3. The timing, clock and drop scripts read
+the parasitics and voltage tables of the sign-off runs. The slice's run had passed. The top's run
+of the same database was still going when the scripts started, and was started again while they
+ran (the first failed only ``levels``, the second passed), so the scripts may have read either
+run's output; it was not checked which. The verdict lines follow, as the scripts printed them. A
+run on the top of f800f76, the fourth route, is compared where it differs.
 
 Floorplan and cells
 -------------------

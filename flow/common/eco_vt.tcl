@@ -77,9 +77,10 @@ for {set round 0} {$round < 6} {incr round} {
   # Registers keep their threshold, since a faster register shortens the scan path from it,
   # which this session times for hold with scan_en free only. A clock gate at the end of a
   # failing path may take it: it starts no data path, and its enable's setup time is the shorter
-  # for it (on the route of 767191b three shader-return valid inputs missed their gates by up to 14.9 ps with
-  # every other cell on the path already fast). A swap that would take the cell's hold slack below
-  # zero is undone, and the figures at the end show any hold that the gated registers lose.
+  # for it (on the route of 767191b three shader-return valid inputs missed their gates by up to
+  # 14.9 ps with every other cell on the path already fast). A swap that would take the cell's
+  # hold slack below zero is undone, and the figures at the end show any hold that the gated
+  # registers lose.
   set count 0
   foreach cell [lsort -unique $cells] {
     if {[regexp {^(DFF|SDF|DHL|DLL)} [get_property $cell ref_name]]} continue

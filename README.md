@@ -55,13 +55,13 @@ The figures below come from the runs and commits named in each row.
 | Top slew | at most 0.32 ns | no pin over at any corner, worst 0.312 ns at SS | top sign-off run, 767191b (ECO 5f2809b) |
 | Top clock tree | skew and port skew within sign-off, clock slew 60 ps at TT | port skew 44.8 ps at SS; clock slew 53.6 ps at TT, no pin over | top sign-off run, 767191b (ECO 5f2809b) |
 | Top power and IR drop at virus power | reported; 2.0% | 83.00 mW; 0.817% on VDD, 0.846% on VSS | top sign-off run, 767191b (ECO 5f2809b), `runs/ir_rob_top.rst` |
-| IR drop at clock cells | 1.3% top, 0.3% slice | 0.846% at the top, 0.154% in the slice | own script `ir_clock_buffers`, 700825a |
-| SLVT share | at most 25% at each level | 0% in both final netlists | own script `slvt_share`, 700825a |
-| Scan shift, final netlists | every chain flushes | 4 of 4 slice chains and 20 of 20 top chains | own script `scan_shift`, 700825a |
-| MBIST on all 28 SRAMs, gate level | shown by simulation | final netlists pass; the planted fault sets fail bit 13 alone; done after 2,720 clk cycles | own script `mbist_gatesim`, 700825a |
-| Four-state reset simulation | no control output unknown | RTL and final netlists clean; `scan_out` reported, not judged (a test output) | own script `reset_x`, 700825a |
-| Flat timing, both levels | met in every mode at SS and FF | func: setup -108.4 ps at SS, all on `scan_in` into the slices' first scan flops; hold -2.3 ps at FF from slice outputs into `u_attr`, where the top's own run reads +14.9 ps | own script `flat_timing`, 700825a |
-| Flat clock tree | skew 50 ps, insertion 450 ps at SS | slice alone 45.6 ps and 283.9 ps; flat 157.7 ps and 590.1 ps, the top's own registers 89.4 ps | own script `clock_tree`, 700825a |
+| IR drop at clock cells | 1.3% top, 0.3% slice | 0.846% at the top, 0.154% in the slice | own script `ir_clock_buffers`, d5c33f3 |
+| SLVT share | at most 25% at each level | 0% in both final netlists | own script `slvt_share`, d5c33f3 |
+| Scan shift, final netlists | every chain flushes | 4 of 4 slice chains and 20 of 20 top chains | own script `scan_shift`, d5c33f3 |
+| MBIST on all 28 SRAMs, gate level | shown by simulation | final netlists pass; the planted fault sets fail bit 13 alone; done after 2,720 clk cycles | own script `mbist_gatesim`, d5c33f3 |
+| Four-state reset simulation | no control output unknown | RTL and final netlists clean; `scan_out` reported, not judged (a test output) | own script `reset_x`, d5c33f3 |
+| Flat timing, both levels | met in every mode at SS and FF | func: setup -108.4 ps at SS, all on `scan_in` into the slices' first scan flops; hold -2.3 ps at FF from slice outputs into `u_attr`, where the top's own run reads +14.9 ps | own script `flat_timing`, d5c33f3 |
+| Flat clock tree | skew 50 ps, insertion 450 ps at SS | slice alone 45.6 ps and 283.9 ps; flat 157.7 ps and 590.1 ps, the top's own registers 89.4 ps | own script `clock_tree`, d5c33f3 |
 
 The last survivors, a March engine held inactive, a stuck fail bit, the fail vector's
 qualification, a descending March step and four slice faults (an entry's clock, a key bit and two
