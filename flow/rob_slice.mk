@@ -2,7 +2,8 @@ ROB_SLICE_WORK ?= $(CURDIR)/build/rob_slice
 ROB_SLICE_RESULTS := $(ROB_SLICE_WORK)/results/asap7/rob_slice/base
 ROB_SLICE_LOGS := $(ROB_SLICE_WORK)/logs/asap7/rob_slice/base
 ROB_SLICE_REPORTS := $(ROB_SLICE_WORK)/reports/asap7/rob_slice/base
-ROB_SLICE_CORES ?= 7
+# Thread count, pinned: the detailed router's result depends on it. The signed-off route used 10.
+ROB_SLICE_CORES ?= 10
 
 # The platform sets DONT_USE_CELLS over a design's own value, so it goes on the command line.
 # DFFHQx4 has no scan twin, and SDFH stays usable for sizing the scan flops.

@@ -1,6 +1,7 @@
 ROB_TOP_WORK := $(CURDIR)/build/rob_top
 ROB_TOP_RESULTS := $(ROB_TOP_WORK)/results/asap7/rob_top/base
-ROB_TOP_CORES ?= 6
+# Thread count, pinned: the detailed router's result depends on it. The signed-off route used 12.
+ROB_TOP_CORES ?= 12
 
 # The platform sets DONT_USE_CELLS over a design's own value, so it goes on the command line.
 # DFFHQx4 has no scan twin, and SDFH stays usable for sizing the scan flops.
