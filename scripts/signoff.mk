@@ -37,8 +37,8 @@ endif
 # Before the clock tree is built, flat timing runs on ideal clocks
 OWN_IDEAL_CLOCKS ?= $(if $(filter 1_% 2_% 3_%,$(OWN_STAGE)),1,0)
 
-OWN_CHECKS := own-outline own-slvt-share own-scan-shift own-reset-x own-mbist own-flat-timing own-clock-tree \
-              own-ir-clock-buffers
+OWN_CHECKS := own-outline own-slvt-share own-scan-shift own-reset-x own-mbist own-view-arcs own-flat-timing \
+              own-clock-tree own-ir-clock-buffers
 
 .PHONY: own-checks own-estimate own-ir-clock-buffers-estimate $(OWN_CHECKS)
 
@@ -110,6 +110,19 @@ own-flat-timing: own-estimate
 	      -estimate $(OWN_ESTIMATE) -ideal_clocks $(OWN_IDEAL_CLOCKS) \
 	      -report $(OWN_DIR)/flat_timing/$${mode}_$$corner.rpt || status=1; \
 	  done; \
+	done; \
+	exit $$status
+
+# The slice's clock-to-output tables against its own earliest arrivals, under the top's early
+# derate on the views, at SS and FF, from the views that the top was built on
+OWN_SLICE_VIEWS ?= $(OWN_SLICE_RESULTS)
+
+own-view-arcs: own-estimate
+	status=0; \
+	for entry in SS:slow FF:fast; do \
+	  corner=$${entry%%:*}; \
+	  tclsh scripts/signoff/view_arcs.tcl -corner $$corner -netlist $(OWN_SLICE_NETLIST) -spef $(OWN_SLICE_SPEF) \
+	    -view $(OWN_SLICE_VIEWS)/rob_slice_$${entry##*:}.lib || status=1; \
 	done; \
 	exit $$status
 

@@ -19,6 +19,20 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 
+# The slices' timing views (write_timing_model) have one table for each clock-to-output arc, at
+# or after the latest arrival: at SS it lies 21 to 56 ps after the earliest one (up to 12.7% of
+# the arc), at FF 10 to 28.5 ps (11.7%), where flat timing reads the earliest. The early derate on the views
+# covers that for hold at the top: 0.95 x (1 - 0.127) = 0.83, rounded down. Setup keeps the
+# cells' late derate, which the latest arrival already makes pessimistic.
+set_timing_derate -early 0.82 -cell_delay [get_lib_cells */rob_slice]
+
+# SLEW
+# The slices' views carry no slew limit at their inputs, whose first cells have the kit's 320 ps.
+# Unbounded, the top's wires into them reached 677 ps at SS, 37 such pins broke the cells' limit
+# in flat timing, and the views' setup and hold at those pins, which do not depend on slew, were
+# 160 ps too kind on a scan input. The limit holds every pin of the top to the cells' own.
+set_max_transition 320 [current_design]
+
 # MODE
 # Scan shift: every flop takes its scan input and every clock gate is open
 set_case_analysis 1 [get_ports scan_en]

@@ -68,7 +68,21 @@ link_design rob_top
 # The top's constraints of the mode, as written above, cover the whole hierarchy. The slice's
 # SRAM views take the same doubled derate as in the slice's own constraints, since they are
 # typical only.
-read_sdc $top_sdc
+# The top's early derate on the slices' views corrects their clock-to-output tables, which lie
+# at or after the latest arrival. Flat, the slices' own cells stand in their place, so the lines
+# that name the view are left out.
+set flat_sdc $work/flat_${mode}_$corner.sdc
+set in [open $top_sdc]
+set out [open $flat_sdc w]
+while {[gets $in line] >= 0} {
+  if {[string match {*get_lib_cells*rob_slice*} $line]} {
+    continue
+  }
+  puts $out $line
+}
+close $in
+close $out
+read_sdc $flat_sdc
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram7_128x64 */fakeram7_256x34}]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_128x64 */fakeram7_256x34}]
 if {![dict get $arguments -ideal_clocks]} {
@@ -91,17 +105,39 @@ set setup_tns [sta::total_negative_slack -max]
 set hold_wns [sta::worst_slack -min]
 set hold_tns [sta::total_negative_slack -min]
 
+# SLEW
+# The slices' views carry no slew limit at their inputs: flat, the cells behind them are held to
+# their own Liberty limits and to the constraints' (set_max_transition)
+set slew_report $work/slew_${mode}_$corner.rpt
+report_check_types -max_slew -violators -digits 1 > $slew_report
+set slew_misses 0
+set slew_worst ""
+set in [open $slew_report]
+while {[gets $in line] >= 0} {
+  if {[regexp {^(\S+)\s+(\S+)\s+(\S+)\s+(\S+) \(VIOLATED\)} $line -> pin limit slew slack]} {
+    if {[incr slew_misses] == 1} {
+      set slew_worst [format "worst %s %.1f ps against %.1f" $pin $slew $limit]
+    }
+  } elseif {[string match *VIOLATED* $line]} {
+    puts "$label: FAIL cannot run: unparsed slew line: $line"
+    exit 2
+  }
+}
+close $in
+
 if {[dict get $arguments -report] ne ""} {
   file mkdir [file dirname [dict get $arguments -report]]
   report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 > [dict get $arguments -report]
   report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 >> [dict get $arguments -report]
 }
 
-set passed [expr {$setup_wns >= 0 && $hold_wns >= 0}]
+set passed [expr {$setup_wns >= 0 && $hold_wns >= 0 && $slew_misses == 0}]
 set note [expr {[dict get $arguments -estimate] ? " (estimate: placed databases with estimated parasitics)" : ""}]
 if {[dict get $arguments -ideal_clocks]} {
   append note " (ideal clocks)"
 }
-puts [format "%s: %s setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps%s" $label \
-  [expr {$passed ? "PASS" : "FAIL"}] $setup_wns $setup_tns $hold_wns $hold_tns $note]
+set slew_note [expr {$slew_misses ? ", $slew_worst" : ""}]
+puts [format "%s: %s setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps, %d slew misses%s%s" $label \
+  [expr {$passed ? "PASS" : "FAIL"}] $setup_wns $setup_tns $hold_wns $hold_tns $slew_misses $slew_note \
+  $note]
 exit [expr {$passed ? 0 : 1}]
