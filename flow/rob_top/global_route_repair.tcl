@@ -47,9 +47,10 @@ route_round post_repair_timing
 # The hold buffers are weak cells, placed before they had a route. Routed, some of their nets
 # went round the crowded spine and gave 520 ps of slew (the global route of a4975b3 ended with 17
 # such pins and setup -60.3 ps). Slew, setup and hold are mended again on the routes, until no
-# slew miss is left or after three rounds.
+# slew miss is left or after five rounds. Under the 320 ps limit on every pin (the slices' inputs
+# included) the third round still began with 14 misses, and its hold buffers made more (967c8ea).
 source $::env(ROB_COMMON_DIR)/eco_common.tcl
-for {set round 1} {$round <= 3} {incr round} {
+for {set round 1} {$round <= 5} {incr round} {
   set misses [llength [eco_slew_pins]]
   set_case_analysis 0 [get_ports {scan_en test_mode}]
   set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
