@@ -545,6 +545,18 @@ a clock-to-output or a setup plus a wire:
 The flat timing script checks the real paths across the boundary. Hold inside a block was seen
 4 to 6 ps worse in flat timing than alone, so the slice is closed with 10 ps of hold margin.
 
+The top sees the slices through their timing views, which differ from the slices' real paths in
+two ways, and its constraints make up for both:
+
+- The views give the slices' input pins no slew limit, and their setup and hold there are single
+  numbers taken with no slew at the pin. The top's constraints hold every pin to the cells' own
+  320 ps (``set_max_transition``), the slices' inputs included.
+- Each clock-to-output arc has one table, which lies above the slice's earliest arrival by up to
+  12.7% at SS and 11.7% at FF (own script ``view_arcs``). The top's constraints derate the views
+  early by 0.82, 0.95 x (1 - 0.127) rounded down, so that hold through them is no kinder than
+  flat timing. Setup keeps the cells' late derate; the tables already lie 2.6 to 34.6 ps above the
+  latest arrival.
+
 Release latency
 ~~~~~~~~~~~~~~~
 
