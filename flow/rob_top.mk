@@ -44,19 +44,28 @@ top-route: $(ROB_TOP_LIBS)
 	$(ROB_TOP_FLOW) do-route
 
 # Repair on the routed database, which it replaces as 5_route.odb. The pre-ECO parasitics are
-# extracted in a session of their own. Timing is repaired on the global routes, so the ECO swaps
-# thresholds only and changes no wire: the incremental router that a buffering ECO needs stopped
-# on DRT-1231 at pins of cells that the ECO had not touched, a full first pass for each stop.
+# extracted in a session of their own. Timing is repaired on the global routes, so the first ECO
+# swaps thresholds only and changes no wire. What it leaves goes to the repair with an incremental
+# route, which starts from the swapped database and stops at once where nothing is left. On the
+# route of c0437fd the swaps left two shader-return inputs 16.5 and 1.5 ps short at SS behind
+# three hold buffers each, with 111 ps of hold slack at FF: the budgets' reference register came
+# 50 ps later after routing than where the repair on the global routes had found it.
 top-eco: $(ROB_TOP_LIBS)
 	$(ROB_TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_extract \
 	  ECO_STEP=extract
 	$(ROB_TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_vt.tcl RUN_LOG_NAME_STEM=5_4_eco_vt
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) top-eco-route ROB_TOP_ECO_BASE=5_4_route_vt
 
-# The buffering ECO with an incremental route, kept for misses that a threshold swap cannot mend
+# The buffering ECO with an incremental route, for misses that a threshold swap cannot mend; from
+# the fresh route, or from ROB_TOP_ECO_BASE. It mends hold misses with no margin, since the
+# threshold ECO leaves hold met and a margin there took 162 hold buffers and 2,749 rerouted nets
+# on the route of c0437fd. Register clock pins over 60 ps at SS get a stronger driver: sign-off's
+# limit is 60 ps at TT, and the three pins over it there (63.4 ps) read 68 ps at SS, the next 59.5.
+ROB_TOP_ECO_BASE ?=
 top-eco-route: $(ROB_TOP_LIBS)
 	$(ROB_TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-	  ECO_STEP=repair PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/rob_top/eco_global_route.tcl \
-	  DETAILED_ROUTE_END_ITERATION=10
+	  ECO_STEP=repair ECO_BASE=$(ROB_TOP_ECO_BASE) PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/rob_top/eco_global_route.tcl \
+	  DETAILED_ROUTE_END_ITERATION=10 HOLD_SLACK_MARGIN=0 ECO_CLOCK_SLEW_PS=60
 
 top-final: $(ROB_TOP_LIBS)
 	$(ROB_TOP_FLOW) do-finish

@@ -36,11 +36,19 @@ if {$::env(ECO_STEP) eq "extract"} {
 }
 
 # DATABASE, CONSTRAINTS AND PARASITICS
+# ECO_BASE names the database to start from when it is not the fresh route: after the threshold
+# swaps (5_4_route_vt), whose wires are the fresh route's
 source [file join [file dirname [info script]] eco_common.tcl]
-eco_load_routed $pre_eco
+set base [expr {[info exists ::env(ECO_BASE)] && $::env(ECO_BASE) ne "" ? "$results/$::env(ECO_BASE)" : ""}]
+if {$base ne "" && ![file exists $base.odb]} {
+  utl::error FLW 904 "eco: $base.odb not found"
+}
+eco_load_routed $pre_eco $base
 set block [ord::get_db_block]
 
-# Setup at SS, hold at FF and the pins over their slew limit at SS
+# Setup at SS with the scan pins held low, as every mode but shift holds them (free, test_mode
+# gives paths that no mode has), hold at FF with them free, and the pins over their slew limit at SS
+set held [get_ports -quiet {scan_en test_mode}]
 proc eco_figures {} {
   set slow [sta::find_scene slow]
   set fast [sta::find_scene fast]
@@ -50,9 +58,13 @@ proc eco_figures {} {
   puts -nonewline $slews
   set worst_slew -
   regexp {\S+\s+[0-9.]+\s+([0-9.]+)\s+-[0-9.]+ \(VIOLATED\)} $slews -> worst_slew
+  if {[llength $::held]} { set_case_analysis 0 $::held }
+  set setup_wns [sta::time_sta_ui [sta::worst_slack_scene $slow max]]
+  set setup_tns [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $slow max]]
+  if {[llength $::held]} { unset_case_analysis $::held }
   return [dict create \
-    setup_wns [sta::time_sta_ui [sta::worst_slack_scene $slow max]] \
-    setup_tns [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $slow max]] \
+    setup_wns $setup_wns \
+    setup_tns $setup_tns \
     hold_wns [sta::time_sta_ui [sta::worst_slack_scene $fast min]] \
     hold_tns [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $fast min]] \
     slew_pins [regexp -all {\(VIOLATED\)} $slews] \
@@ -86,6 +98,22 @@ utl::info FLW 985 "eco: before the ECO"
 set before [eco_figures]
 dict set before markers [router_markers $block]
 
+# Nothing to mend: the base stands as the result, unrouted and unchanged
+set slow_clock_pins 0
+if {[info exists ::env(ECO_CLOCK_SLEW_PS)] && $::env(ECO_CLOCK_SLEW_PS) ne ""} {
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max] > $::env(ECO_CLOCK_SLEW_PS)} { incr slow_clock_pins }
+  }
+}
+if {[dict get $before setup_wns] >= 0 && [dict get $before hold_wns] >= 0 && [dict get $before slew_pins] == 0
+    && $slow_clock_pins == 0} {
+  if {$base ne ""} {
+    file copy -force $base.odb $results/5_route.odb
+  }
+  utl::info FLW 905 "eco: no setup, hold, slew or clock slew miss; 5_route.odb is [file tail [expr {$base ne "" ? $base : $pre_eco}]].odb"
+  exit
+}
+
 # REPAIR
 remove_fillers
 set_dont_use $::env(DONT_USE_CELLS)
@@ -101,7 +129,9 @@ foreach inst [$block getInsts] {
 
 # The margin covers the new nets, which are only estimated until they are routed and extracted
 repair_design -slew_margin 10 -verbose
+if {[llength $held]} { set_case_analysis 0 $held }
 repair_timing_helper -setup
+if {[llength $held]} { unset_case_analysis $held }
 
 # Delay cells for hold only, as after the tree
 set delay_cells [get_lib_cells HB*xp67_ASAP7_75t_*]
@@ -109,7 +139,10 @@ if {[llength $delay_cells] == 0} {
   utl::error FLW 986 "eco: no HB delay cells in the libraries"
 }
 unset_dont_use $delay_cells
+set test_mode [get_ports -quiet test_mode]
+if {[llength $test_mode]} { set_case_analysis 0 $test_mode }
 repair_timing_helper -hold
+if {[llength $test_mode]} { unset_case_analysis $test_mode }
 set_dont_use $delay_cells
 
 # DRIVERS OF EXTRACTED SLEW MISSES
@@ -140,6 +173,44 @@ dict for {cell_name pin_name} [eco_slew_drivers] {
   }
   replace_cell $cell $stronger
   utl::info FLW 998 "eco: $cell_name $master -> $stronger for the slew at $pin_name"
+}
+
+# DRIVERS OF SLOW CLOCK PINS
+# Sign-off holds every register's clock pin to a slew at TT that no constraint gives the repairs.
+# Where ECO_CLOCK_SLEW_PS is set, the buffer that drives a register clock pin slower than that at
+# SS is replaced by one of at least twice its strength.
+if {[info exists ::env(ECO_CLOCK_SLEW_PS)] && $::env(ECO_CLOCK_SLEW_PS) ne ""} {
+  set clock_drivers {}
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max] <= $::env(ECO_CLOCK_SLEW_PS)} continue
+    set driver [lindex [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] 0]
+    if {$driver eq ""} continue
+    dict set clock_drivers [get_full_name [get_cells -of_objects $driver]] [get_full_name $pin]
+  }
+  dict for {cell_name pin_name} $clock_drivers {
+    set cell [get_cells $cell_name]
+    set master [get_property $cell ref_name]
+    if {![regexp {^(BUF|INV)x(\d+)[a-z]*_ASAP7_75t_(.)$} $master -> kind strength vt]} {
+      utl::warn FLW 907 "eco: clock slew at $pin_name behind $master, not a buffer or inverter"
+      continue
+    }
+    set stronger ""
+    foreach candidate $strengths {
+      if {$candidate < 2 * $strength} continue
+      foreach suffix {"" f} {
+        set name ${kind}x${candidate}${suffix}_ASAP7_75t_$vt
+        if {$stronger eq "" && [[ord::get_db] findMaster $name] ne "NULL"} {
+          set stronger $name
+        }
+      }
+    }
+    if {$stronger eq ""} {
+      utl::warn FLW 908 "eco: no cell stronger than $master for the clock slew at $pin_name"
+      continue
+    }
+    replace_cell $cell $stronger
+    utl::info FLW 909 "eco: $cell_name $master -> $stronger for the clock slew at $pin_name"
+  }
 }
 
 # LEGALIZATION OF NEW AND RESIZED CELLS

@@ -1,6 +1,11 @@
 # ROUTED DATABASE WITH ITS EXTRACTED PARASITICS
-proc eco_load_routed {pre_eco} {
-  load_design [file tail $pre_eco].odb [file tail $pre_eco].sdc
+proc eco_load_routed {pre_eco {base ""}} {
+  # A base other than the fresh route (the threshold ECO's result) has the same wires, so the
+  # fresh route's parasitics stand for it
+  if {$base eq ""} {
+    set base $pre_eco
+  }
+  load_design [file tail $base].odb [file tail $pre_eco].sdc
   foreach corner {slow fast} {
     read_spef -corner $corner $pre_eco.spef
   }

@@ -15,4 +15,4 @@ foreach bterm [$block getBTerms] {
   foreach iterm [$net getITerms] { [$iterm getInst] setDoNotTouch 1 }
   incr kept
 }
-utl::info FLW 992 "eco: $kept north and south pin nets and their cells kept as routed"
+utl::info FLW 906 "eco: $kept north and south pin nets and their cells kept as routed"
