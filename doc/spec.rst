@@ -506,7 +506,9 @@ The other top ports get these budgets:
 - ``scan_in`` and ``scan_out`` have 5 ns in and out against the 10 ns shift clock of their
   chain, half the period each. In the functional and MBIST modes they take 40% of the period of
   their clock, as the core ports do, since the slices' timing views time the scan inputs
-  whatever ``scan_en`` holds.
+  whatever ``scan_en`` holds. There the scan inputs have no setup check: with ``scan_en`` low
+  they reach only scan flops' SI pins, which the flops do not select. Hold stays timed, and the
+  flat timing script checks that every endpoint of a scan input is such a pin.
 - ``scan_en`` and ``test_mode`` are constant within each mode and are set by case analysis. The
   tester changes them only with the clocks stopped.
 - ``rst_n``, ``rp_rst_n`` and ``trst_n`` are asynchronous. Each is bounded to 1.0 ns, the

@@ -104,6 +104,13 @@ set_input_delay {*}$port -min 0 $scan_port_in
 set_output_delay {*}$port -max 1600 $scan_port_out
 set_output_delay {*}$port -min 0 $scan_port_out
 
+# With scan_en held low every scan flop takes D, and the scan inputs reach only the scan flops' SI
+# pins, so no setup path from them is real in this mode; hold stays timed. The slices' views keep
+# a setup arc at every scan input whatever scan_en holds, and flat timing reads the real one, 45 to
+# 108 ps over the cycle on the long wires into the slices. The flat timing script checks the
+# premise: every endpoint that a scan input reaches is an SI pin whose flop has SE held at 0.
+set_false_path -setup -from [get_ports {scan_in[*]}]
+
 # RESETS
 # rst_n and rp_rst_n enter two-flop synchronizers in their own clocks, so only the wire to the
 # first stage is bounded and no hold check applies

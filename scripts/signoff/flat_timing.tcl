@@ -99,6 +99,33 @@ foreach instance [dict get $arguments -instances] {
   read_spef -path $instance [need_file $label [dict get $arguments -slice_spef]]
 }
 
+# SCAN INPUTS
+# The functional and MBIST constraints hold scan_en low and take setup off the scan inputs. That
+# stands only if every endpoint that a scan input reaches is a scan flop's SI pin with SE held at
+# 0. The hold paths, which stay timed, find the endpoints.
+set scan_ends 0
+set scan_misses {}
+if {$mode in {func mbist}} {
+  foreach path [find_timing_paths -from [get_ports {scan_in[*]}] -path_delay min -group_path_count 100000 \
+                  -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    incr scan_ends
+    set se ""
+    foreach other [get_pins -of_objects [get_cells -of_objects $pin]] {
+      if {[string match */SE [get_full_name $other]]} {
+        set se $other
+      }
+    }
+    if {![string match */SI [get_full_name $pin]] || $se eq "" || [sta::pin_sim_logic_value $se] ne "0"} {
+      lappend scan_misses [get_full_name $pin]
+    }
+  }
+  if {$scan_ends == 0} {
+    puts "$label: FAIL cannot run: no path from the scan inputs"
+    exit 2
+  }
+}
+
 # SLACK
 set setup_wns [sta::worst_slack -max]
 set setup_tns [sta::total_negative_slack -max]
@@ -131,12 +158,17 @@ if {[dict get $arguments -report] ne ""} {
   report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 >> [dict get $arguments -report]
 }
 
-set passed [expr {$setup_wns >= 0 && $hold_wns >= 0 && $slew_misses == 0}]
+set passed [expr {$setup_wns >= 0 && $hold_wns >= 0 && $slew_misses == 0 && [llength $scan_misses] == 0}]
 set note [expr {[dict get $arguments -estimate] ? " (estimate: placed databases with estimated parasitics)" : ""}]
 if {[dict get $arguments -ideal_clocks]} {
   append note " (ideal clocks)"
 }
 set slew_note [expr {$slew_misses ? ", $slew_worst" : ""}]
+if {$scan_ends} {
+  append slew_note [expr {[llength $scan_misses]
+    ? ", [llength $scan_misses] of $scan_ends scan-input endpoints not an SI pin held by SE at 0, first [lindex $scan_misses 0]"
+    : ", scan inputs reach $scan_ends SI pins, each with SE at 0"}]
+}
 puts [format "%s: %s setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps, %d slew misses%s%s" $label \
   [expr {$passed ? "PASS" : "FAIL"}] $setup_wns $setup_tns $hold_wns $hold_tns $slew_misses $slew_note \
   $note]
