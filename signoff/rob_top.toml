@@ -134,6 +134,13 @@ from = ["u_mbist_seq.fail_q"]
 reason = "fail vector loaded once at the end of the run and gated in tck by the synchronized done"
 
 # SCAN
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_slice*.scan_in"]
+modes = ["func", "mbist"]
+reason = "scan inputs have no setup check in these modes, since scan_en holds every scan flop on D and they reach only unselected SI pins; the flat timing script checks that every endpoint of a scan input is such a pin with SE held at 0"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in[16]", "scan_in[17]", "scan_in[18]", "scan_in[19]", "scan_out[16]", "scan_out[17]", "scan_out[18]", "scan_out[19]"]
