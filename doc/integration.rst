@@ -3,7 +3,7 @@ BATUQUE-ROB integration notes
 
 BATUQUE-ROB sits in each render output partition between the rasterizer, the shaders' return path
 and the four blend units. We deliver it as one hard block, ``rob_top``, which measures 282.15 x
-235.17 um (66,353 um2) as built at commit 767191b. It holds four copies of the hardened slice
+235.17 um (66,353 um2) as built at commit c0437fd. It holds four copies of the hardened slice
 ``rob_slice`` (136.08 x 90.72 um) around a central spine. ``u_slice0`` and ``u_slice1`` stand R0 in
 the north row, and ``u_slice2`` and ``u_slice3`` are mirrored about x (MX) in the south row, so
 every slice's port edge faces the spine. A pin-access margin of three rows (0.81 um) lies between
@@ -13,16 +13,18 @@ BATUQUE-ROB interface, whose sections Normal operation and Resets also hold the 
 rasterizer, shaders and blend units keep. The inside of the block is specified in BATUQUE-ROB
 specification.
 
-Both levels are signed off. The slice passes on the database built at commit 24238fe (its ECO and
-views made again at 5f2809b, with the same netlist), and the top built on it passes on its database
-(flow at commit 767191b, threshold ECO at 5f2809b). The figures below come from those databases and
-their sign-off runs unless a row names another run. The run records are kept in Runs.
+Both levels pass the sign-off command. The slice passes on the database built at commit 24238fe
+(its ECO and views made again at 5f2809b, with the same netlist), and the top built on it passes on
+its database (flow at commit c0437fd, ECO stage at ed5dcd6, checks at 65c1acf). The design is not
+signed off, since three targets that only the project's own scripts measure stay open (Open
+items). The figures below come from those databases and their sign-off runs unless a row names
+another run. The run records are kept in Runs.
 
 Pins
 ----
 
 We read every pin of the routed top (flow at commit a881073, ``6_final.odb``; the floorplan and
-pins of 767191b are the same) with OpenROAD and
+pins of c0437fd are the same) with OpenROAD and
 took each BTerm's edge and layer. The design has 1,334 signal pins, and each lies on the edge that
 the specification's pin plan gives it.
 
@@ -132,6 +134,13 @@ come from ``make slice-abstract`` and the top's from ``make handoff``. The platf
 are typical only. They stand for every corner with twice the cells' derate, so any slack through
 an SRAM is an estimate.
 
+Views written this way have no slew limit at their inputs, take their setup and hold there with
+no slew at the pin, and give each clock-to-output arc one table, which lies above the earliest
+arrival. For the slice the last was measured (own script ``view_arcs``): up to 12.7% at SS and
+11.7% at FF, which the top covers with an early derate of 0.82 on the slices' views and a 320 ps
+slew limit on every pin. The top's own views were not measured the same way; the chip should hold
+the top's input pins to 320 ps and derate its views early by at least as much.
+
 Clocks and resets
 -----------------
 
@@ -142,10 +151,10 @@ scan shift, in which ``clk`` and ``rp_clk`` run at 100 MHz. Modes, periods and u
 those of BATUQUE-ROB specification, Clocks, modes and resets.
 
 The top's tree is built to drive each slice's ``clk`` pin early by the slice's insertion delay as
-its timing view gives it (213 to 295 ps at SS, the shortest and longest clock path), so that the
-top's and the slices' registers see the clock together. On the final databases it falls short, and
-the top's own registers are clocked about 100 ps after the slices' (see Top slack at the slice
-ports and flat timing).
+its timing view gives it (182.6 to 260.2 ps at SS on the rising edge, the shortest and longest
+clock path), so that the top's and the slices' registers see the clock together. On the final
+databases it falls short: the top's own registers are clocked 491 to 569 ps after the ``clk`` pin
+and the slices' 420 to 517 ps (see Top slack at the slice ports and flat timing).
 
 The resets are ``rst_n`` (``clk``), ``rp_rst_n`` (``rp_clk``) and ``trst_n`` (``tck``). Their
 minimum lengths are those of BATUQUE-ROB interface, Resets, and are derived in BATUQUE-ROB
@@ -207,13 +216,13 @@ full access rate. Power is taken in mode ``func`` at TT, and the top counts each
      - slice sign-off, 24238fe; own script ``ir_clock_buffers`` on it
    * - top power at virus power
      - reported
-     - 83.00 mW (groups in Runs, IR drop of rob_top at virus power)
-     - top sign-off, 767191b (ECO 5f2809b)
+     - 83.12 mW (groups in Runs, IR drop of rob_top at virus power)
+     - top sign-off, c0437fd (ECO stage ed5dcd6), 65c1acf
    * - top static IR drop, and at clock cells
      - 2.0%, 1.3%
-     - 0.846% on VSS at the clock buffer ``clkbuf_leaf_0_clk`` (0.817% on VDD), which is also the
-       worst clock cell
-     - top sign-off, 767191b (ECO 5f2809b); own script ``ir_clock_buffers`` on it
+     - 0.827% on VSS (0.817% on VDD); 0.816% at the clock buffer of an attribute table,
+       ``u_attr_g_view_0__u_table_u_macro_clkbuf``
+     - top sign-off, c0437fd (ECO stage ed5dcd6), 65c1acf; own script ``ir_clock_buffers`` on it
 
 Neither level has a bin that the reports' strap rule takes as a hot spot, so no strap or via was
 added to the sized grid. The maps and hot spots are in Runs, IR drop of rob_slice at virus power
@@ -243,20 +252,20 @@ lengths below are read from the flow's ``scan_chains.txt`` of each level.
    * - 16 to 18
      - the top's own ``clk`` flops
      - ``clk``
-     - 1,881, 1,832 and 1,843 (top, 767191b)
+     - 1,863, 1,852 and 1,841 (top, c0437fd)
    * - 19
      - the top's ``rp_clk`` flops
      - ``rp_clk``
-     - 85 (top, 767191b)
+     - 85 (top, c0437fd)
 
 The slices' chains pass through the top as plain wires. A load takes as many shift cycles as the
-longest chain, 1,881 (chain 16), or 18.81 us at 100 MHz. The TAP flops and the MBIST sequencer's
-``tck``-side flops are on no chain. On the final netlists (slice at 5f2809b, top at 767191b with
-the ECO of 5f2809b) a pattern flushed through all 4 slice chains and all 20 top chains (own script
+longest chain, 1,863 (chain 16), or 18.63 us at 100 MHz. The TAP flops and the MBIST sequencer's
+``tck``-side flops are on no chain. On the final netlists (slice at 5f2809b, top at c0437fd with
+the ECO stage of ed5dcd6) a pattern flushed through all 4 slice chains and all 20 top chains (own script
 ``scan_shift``). After reset, ``scan_out`` bits 0 to 15, 17 and 19 stay unknown until a shift,
 since those chains end on flops without a reset. ``reset_x`` reports these bits and does not judge
 them, because ``scan_out`` is a test output defined only while shifting, and it finds the RTL and
-the final netlists otherwise clean (767191b). The chip must not read ``scan_out`` outside scan
+the final netlists otherwise clean (c0437fd). The chip must not read ``scan_out`` outside scan
 test.
 
 MBIST through the TAP
@@ -322,8 +331,8 @@ at the sequencer on edge 2,568 and at the TAP on edge 2,610.
      - attribute table of view V in ``u_attr`` (fakeram_256x64)
 
 Fail bit 13, for instance, is color bank 1 of ``u_slice2``, the SRAM in which the gate-level MBIST
-script plants its stuck bit. On the final netlists (top at 767191b with the ECO of 5f2809b, slice
-at 5f2809b) the gate-level run passes. A clean run reports no fail bit and done after 2,720 ``clk``
+script plants its stuck bit. On the final netlists (top at c0437fd with the ECO stage of ed5dcd6,
+slice at 5f2809b) the gate-level run passes. A clean run reports no fail bit and done after 2,720 ``clk``
 cycles, and the planted fault sets bit 13 alone (own script ``mbist_gatesim``).
 
 The 2,720 cycles are not the run length above. The script counts ``clk`` cycles from the end of
@@ -364,11 +373,16 @@ Top slack at the slice ports and flat timing
 --------------------------------------------
 
 The top's sign-off times each slice through its Liberty model, which condenses the slice's clock
-tree and port registers into arcs at its ``clk`` pin. The flat run (own script ``flat_timing``)
-reads both final netlists, with each level's extraction from its sign-off run, under the top's
-constraints of each mode at SS and FF. It sees the slice's real tree and port registers, and each
-port budget refers to the same register as in the top's own run. Both columns below come from the
-final slice and the top of 767191b with the ECO of 5f2809b.
+tree and port registers into arcs at its ``clk`` pin. The models differ from the slices' real
+paths in two ways, which the top's constraints make up for (BATUQUE-ROB specification, Port
+budgets): their input pins carry no slew limit, and their setup and hold there do not depend on
+slew, so the top holds every pin to the cells' 320 ps; and their clock-to-output tables lie above
+the slice's earliest arrival, by up to 12.7% at SS and 11.7% at FF (own script ``view_arcs``), so
+the top derates them early by 0.82. An integrator that times the slice through its views should
+keep both. The flat run (own script ``flat_timing``) reads both final netlists, with each level's
+extraction from its sign-off run, under the top's constraints of each mode at SS and FF, with each
+port budget referred to the same register as in the top's own run. Both columns below come from
+the final slice and the top of c0437fd with the ECO stage of ed5dcd6.
 
 .. list-table::
    :header-rows: 1
@@ -377,51 +391,46 @@ final slice and the top of 767191b with the ECO of 5f2809b.
      - Top sign-off, slice as model
      - Flat
    * - ``func``, SS
-     - setup +1.3 ps (a shader-return input), hold +25.3 ps
-     - setup -108.4 ps (``scan_in`` into the slices' first scan flops), hold +17.5 ps
+     - setup +0.6 ps (``u_return_xbar``), hold +35.2 ps
+     - setup -0.1 ps (inside ``u_slice1``), hold +35.9 ps
    * - ``func``, FF
-     - setup +224.2 ps, hold +2.8 ps
-     - setup +123.0 ps, hold -2.3 ps (slice outputs into ``u_attr``)
+     - setup +209.0 ps, hold +11.0 ps
+     - setup +209.0 ps, hold +7.2 ps
    * - ``shift``, SS
-     - setup +718.9 ps, hold +25.3 ps
-     - setup +674.3 ps, hold +27.0 ps
+     - setup +714.4 ps, hold +35.2 ps
+     - setup +714.4 ps, hold +39.4 ps
    * - ``shift``, FF
-     - setup +861.4 ps, hold +2.8 ps
-     - setup +841.6 ps, hold +7.2 ps
+     - setup +857.8 ps, hold +11.0 ps
+     - setup +857.8 ps, hold +7.2 ps
    * - ``mbist``, SS
-     - setup +1.3 ps, hold +25.3 ps
-     - setup -108.4 ps (the ``scan_in`` paths of ``func``), hold +17.5 ps
+     - setup +0.6 ps, hold +35.2 ps
+     - setup -0.1 ps (the path of ``func``), hold +35.9 ps
    * - ``mbist``, FF
-     - setup +224.2 ps, hold +2.8 ps
-     - setup +123.0 ps, hold -2.3 ps (the slice outputs of ``func``)
+     - setup +209.0 ps, hold +11.0 ps
+     - setup +209.0 ps, hold +7.2 ps
 
-Every flat setup miss at SS is a ``scan_in`` port into a slice's first scan flop
-(``scan_in[2]`` into ``u_slice0/u_issue.iss_data[62]``, worst). Only shift mode uses these paths,
-but the ``func`` and ``mbist`` constraints time them, since they hold ``scan_en`` low only at the
-top's port. In shift mode the flat run meets setup and hold at both corners.
+Flat timing finds no slew miss. Its one setup miss, -0.1 ps at SS, is inside ``u_slice1``:
+``u_head.head_fields[8]`` into the clock gate of ``u_head.g_bank[1]``, the slice's own worst path,
+which the slice's sign-off meets by 0.4 ps and ``u_slice0`` meets flat by 0.5 ps. In the
+functional and MBIST modes the scan inputs have no setup check, since with ``scan_en`` low they
+reach only unselected SI pins; the flat script checks that every endpoint of a scan input is such
+a pin, with SE held at 0 (20 of 20). Before the constraints were tightened, on the top of 767191b,
+flat timing read setup -108.4 ps at SS on the scan inputs, hold -2.3 ps at FF at slice outputs
+(+14.9 ps through the views) and 38 slew misses at SS at the slices' inputs, up to 677 ps.
 
-The flat hold misses at FF are slice outputs, the slices' ``u_issue.iss_data`` registers into the
-``u_attr`` skid registers (``u_slice0/u_issue.iss_data[107]`` into
-``u_attr.g_view[0].skid_data[107]``, -2.3 ps). The top's own run reads +14.9 ps on that path
-through the slice's timing view, so flat and hierarchical hold differ there by 17 ps: the slice's
-timing view is optimistic for hold at these outputs by that much. The views are now written
-without the constraints' driving cell, which had added about 25 ps of clock insertion to every
-arc; on the top of a881073, built on the earlier views, the gap was 24 ps. What makes up the rest
-was not found. Integration should keep 20 ps of hold margin at the slice's outputs when it times
-the slice through its views.
-
-The flat clock tree has 157.7 ps of skew and 590.1 ps of insertion at SS in ``func``, against the
-specification's 50 and 450 ps (own script ``clock_tree``). The slices' registers are clocked 398
-to 480 ps after the ``clk`` pin and the top's own 466 to 555 ps, so the flat skew is the gap
-between the two trees plus each one's own spread. The top's own registers alone have 89.4 ps of
+The flat clock tree has 148.2 ps of skew and 604.3 ps of insertion at SS in ``func``, against the
+specification's 50 and 450 ps (own script ``clock_tree``). The slices' registers are clocked 420
+to 517 ps after the ``clk`` pin and the top's own 491 to 569 ps, so the flat skew is the gap
+between the two trees plus each one's own spread. The top's own registers alone have 77.6 ps of
 skew. Each slice alone passes, with 45.6 ps of skew and 283.9 ps of insertion in the slice's own
-run and 45.1 ps for ``u_slice0`` in place.
+run, and 45.1 to 45.6 ps for each slice in place.
 
 Open items
 ----------
 
-Both levels pass sign-off. Three targets that only the project's own scripts measure stay open,
-each in ``signoff/pending`` with its figure and cause. No release has been made.
+Both levels pass the sign-off command. Three targets that only the project's own scripts measure
+stay open, each in ``signoff/pending`` with its figure and cause, so the design is not signed off.
+No release has been made.
 
 .. list-table::
    :header-rows: 1
@@ -433,10 +442,9 @@ each in ``signoff/pending`` with its figure and cause. No release has been made.
      - +7.19 ps at FF after routing against the specification's 10 ps margin
      - slice sign-off, 24238fe (same netlist at 5f2809b)
    * - flat timing
-     - setup -108.4 ps at SS in ``func`` and ``mbist``, all on ``scan_in`` paths that only shift
-       mode uses; hold -2.3 ps at FF in ``func`` and ``mbist`` from the slices'
-       ``u_issue.iss_data`` registers into ``u_attr``, where the top's own run reads +14.9 ps
-     - own script ``flat_timing``, d5c33f3
+     - setup -0.1 ps at SS in ``func`` and ``mbist`` on the slice's own worst path inside
+       ``u_slice1`` (+0.4 ps in the slice alone); every other mode and corner passes
+     - own script ``flat_timing``, 65c1acf
    * - flat clock tree
-     - skew 157.7 ps and insertion 590.1 ps at SS in ``func`` against 50 and 450 ps
-     - own script ``clock_tree``, d5c33f3
+     - skew 148.2 ps and insertion 604.3 ps at SS in ``func`` against 50 and 450 ps
+     - own script ``clock_tree``, 65c1acf

@@ -249,7 +249,7 @@ estimate.
      - 0, no slew miss after two repair rounds
      - no router marker after 5 passes; DRC and LVS pass
      - 27,947 cells placed, die 66,353 um2
-   * - ``top_route.rst``, fifth route, and ``rob_top_signoff.txt``
+   * - ``top_route.rst``, fifth route
      - rob_top
      - 767191b (flow), 5f2809b (ECO), d5c33f3 (run)
      - GDS and whole sign-off run with ``--record``: SIGNOFF PASS
@@ -259,16 +259,48 @@ estimate.
      - 0, no slew miss after two repair rounds
      - no router marker after 6 passes; DRC and LVS pass
      - 28,025 cells, die 66,353 um2
+   * - ``top_route.rst``, sixth route, and ``rob_top_signoff.txt``
+     - rob_top
+     - c0437fd (flow), ed5dcd6 (ECO stage), 65c1acf (run)
+     - GDS and whole sign-off run with ``--record``, under the 320 ps limit on every pin and the
+       early derate on the slices' views: SIGNOFF PASS
+     - +0.6 (extracted, SS, after 847 threshold swaps and an ECO of 9 cells)
+     - 0
+     - +11.0 at FF
+     - 0; repair in five rounds on the routes
+     - no router marker after 8 passes and after the ECO's route; DRC and LVS pass
+     - 29,142 cells, die 66,353 um2
+   * - ``slice_interface.rst``
+     - both
+     - 967c8ea
+     - the slices' ports at the top of 767191b: slew into the slices, the views' clock-to-output
+       tables, the constraints that answer them
+     - flat -108.4 (scan inputs)
+     - n/a
+     - flat -2.3 at FF, +14.9 through the views
+     - n/a
+     - n/a
+     - 38 flat slew misses at SS, up to 677 ps
+   * - ``top_clock_tree.rst``
+     - rob_top
+     - 967c8ea (placement)
+     - the tree builder's options at the tree stage, parasitics from placement
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - flat skew 123.7 to 263.9 ps, insertion 561.8 to 567.3 ps
    * - ``own_checks.rst``
      - both
-     - 5f2809b (slice), 767191b and 5f2809b (top), d5c33f3 (run)
+     - 5f2809b (slice), c0437fd and ed5dcd6 (top), 65c1acf (run)
      - own scripts on the final databases
-     - flat -108.4 (scan inputs)
-     - -292
-     - flat -2.3 at FF
+     - flat -0.1 (inside ``u_slice1``)
+     - -0.1
+     - flat +7.2 at FF
      - n/a
      - n/a
-     - outline 55.9% placed
+     - no flat slew miss; flat clock skew 148.2 ps
    * - ``handoff.rst``
      - both
      - 8848ed5
@@ -281,11 +313,13 @@ estimate.
      - top GDS 282.15 x 235.17 um, four slices
    * - ``release_check.rst``
      - both
-     - 409e6fb
-     - ``signoff run --release`` on the signed-off databases: SIGNOFF PASS at both levels
+     - 409e6fb; f86c70c
+     - ``signoff run --release`` on the databases signed off before (top of 767191b): SIGNOFF
+       PASS at both levels; a clean ``make signoff`` at f86c70c, stopped by the out-of-memory
+       killer in the top's detailed route
      - +1.3 (top), +0.4 (slice)
      - 0
      - +2.8 (top), +7.2 (slice) at FF
      - n/a
      - n/a
-     - not release 1.0 (no rebuild from a clean checkout)
+     - not release 1.0; the slice rebuilt bit for bit

@@ -1,14 +1,13 @@
 Own sign-off scripts on the final databases
 ===========================================
 
-``make own-checks`` ran every own script on the final slice (built at 24238fe, its ECO, final and
-views again at 5f2809b, equal to 24238fe's netlist) and the top built on it (flow at 767191b,
-threshold ECO of 5f2809b), from the checkout at d5c33f3. The timing, clock and drop scripts read
-the parasitics and voltage tables of the sign-off runs. The slice's run had passed. The top's run
-of the same database was still going when the scripts started, and was started again while they
-ran (the first failed only ``levels``, the second passed), so the scripts may have read either
-run's output; it was not checked which. The verdict lines follow, as the scripts printed them. A
-run on the top of f800f76, the fourth route, is compared where it differs.
+The own scripts ran on the final slice (built at 24238fe, its ECO, final and views again at
+5f2809b, equal to 24238fe's netlist) and the top built on it (flow at c0437fd, ECO stage of
+ed5dcd6), from the checkout at 65c1acf, the documents aside, after the top's sign-off run with
+``--record`` had passed. The timing, clock and drop scripts read the parasitics and voltage tables
+of the sign-off runs. Each target of ``make own-checks`` was run on its own (``make own-flat-timing``
+and so on); the verdict lines follow, as the scripts printed them. The top of 767191b (the fifth
+route, signed off before the top's constraints were tightened) is compared where it differs.
 
 Floorplan and cells
 -------------------
@@ -20,7 +19,7 @@ Floorplan and cells
    outline PASS slice outline 136.080 x 90.720 um, aspect 1.5000, target 1.5
    outline PASS channel 9.984 um between u_slice0 and u_slice1, limit 10.0 um
    slvt_share rob_slice: PASS 0.00% SLVT (0 of 33563 cells), limit 25.0%
-   slvt_share rob_top: PASS 0.00% SLVT (0 of 28025 cells), limit 25.0%
+   slvt_share rob_top: PASS 0.00% SLVT (0 of 29142 cells), limit 25.0%
 
 The outline script judges the placed utilization, as the specification fixes the outline from the
 placed netlist, and reports the routed figure beside it. The hold buffers of the tree and routing
@@ -32,7 +31,7 @@ Simulations of the final netlists
 ::
 
    scan_shift rob_slice: PASS 4 of 4 chains flushed, longest 1607 flops
-   scan_shift rob_top: PASS 20 of 20 chains flushed, longest 1881 flops
+   scan_shift rob_top: PASS 20 of 20 chains flushed, longest 1863 flops
      chain 19: 85 flops (record 19), inverted: flushed
    reset_x: PASS RTL clean and netlist clean
      netlist: scan_out not judged, since it carries the last flop of each chain, is defined only
@@ -46,11 +45,12 @@ Clock-cell drop
 ::
 
    ir_clock_buffers rob_slice: PASS worst drop at a clock cell 0.154% of 0.7 V, limit 0.3%
-   ir_clock_buffers rob_top: PASS worst drop at a clock cell 0.846% of 0.7 V, limit 1.3%
+   ir_clock_buffers rob_top: PASS worst drop at a clock cell 0.816% of 0.7 V, limit 1.3%
 
-The worst top clock cell is ``clkbuf_leaf_0_clk`` (BUFx12) in the allocation lanes at the west end
-of the spine, 5.92 mV on VSS. The maps and hot spots are in ``ir_rob_slice.rst`` and ``ir_rob_top.rst``. Neither level
-has a bin that the strap rule takes as a hot spot, so no strap or via was added.
+The worst top clock cell is ``u_attr_g_view_0__u_table_u_macro_clkbuf`` (BUFx12), the clock buffer
+of an attribute table at the west end of the spine, 0.816% on VSS. The maps and hot spots are in
+``ir_rob_slice.rst`` and ``ir_rob_top.rst``. Neither level has a bin that the strap rule takes as a
+hot spot, so no strap or via was added.
 
 Clock tree
 ----------
@@ -58,44 +58,59 @@ Clock tree
 ::
 
    clock_tree rob_slice func SS: PASS worst clock-pin slew 85.4 ps, skew 45.6 ps, insertion 283.9 ps
-     all registers of clk (31164): FAIL skew 157.7 ps (limit 50), latency 397.6 to 555.3 ps, insertion 590.1 ps
-     own registers of clk (5556): FAIL skew 89.4 ps (limit 50), latency 465.9 to 555.3 ps
-     u_slice0 registers of clk (6402): FAIL skew 45.1 ps (limit 50), latency 397.6 to 442.7 ps, insertion 472.3 ps
-     u_slice3 registers of clk (6402): FAIL skew 45.3 ps (limit 50), latency 434.5 to 479.8 ps, insertion 511.1 ps
-   clock_tree rob_top func SS: FAIL worst clock-pin slew 134.5 ps, skew 157.7 ps, insertion 590.1 ps
+     all registers of clk (31164): FAIL skew 148.2 ps (limit 50), latency 420.5 to 568.7 ps, insertion 604.3 ps at u_blend_xbar.out_data[622]$_DFF_P_/CLK (limit 450)
+     own registers of clk (5556): FAIL skew 77.6 ps (limit 50), latency 491.1 to 568.7 ps, insertion 604.3 ps at u_blend_xbar.out_data[622]$_DFF_P_/CLK (limit 450)
+     u_slice0 registers of clk (6402): FAIL skew 45.4 ps (limit 50), latency 426.1 to 471.5 ps, insertion 502.8 ps
+     u_slice1 registers of clk (6402): FAIL skew 45.6 ps (limit 50), latency 471.5 to 517.0 ps, insertion 550.4 ps
+     u_slice2 registers of clk (6402): FAIL skew 45.2 ps (limit 50), latency 420.5 to 465.6 ps, insertion 496.6 ps
+     u_slice3 registers of clk (6402): FAIL skew 45.1 ps (limit 50), latency 469.2 to 514.3 ps, insertion 547.7 ps
+   clock_tree rob_top func SS: FAIL worst clock-pin slew 177.3 ps, skew 148.2 ps, insertion 604.3 ps
 
-Flat, the slices' registers are clocked 398 to 480 ps after the clock pin and the top's own 466 to
-555 ps, so the flat skew is the gap between the two trees plus each one's own spread. The tree
-builder balances the top's registers against the slices' insertion as their timing views give it,
-and the top's registers still come out about 70 ps later than the slices'. Against the top of
-a881073 the flat skew went from 189.7 to 157.7 ps and the insertion from 654.5 to 590.1 ps, since
-the views lost the driving cell (68 delay buffers where the tree builder had put 81) and the
-leaf buffers now stand among their sinks. The worst clock-pin slew at SS, 134.5 ps, is at the
-input of the TAP clock's root buffer ``clkbuf_0_tck``, on the wire from its pin; sign-off's clock
-slew at TT passes at every pin (53.6 ps). Balancing the two trees was not worked on.
+(The per-slice lines are shortened here: each ends with its worst register, a slice's MBIST
+address flop.) Flat, the slices' registers are clocked 420 to 517 ps after the clock pin and the
+top's own 491 to 569 ps, so the flat skew is the gap between the two trees plus each one's own
+spread; the top's own registers alone spread by 77.6 ps. On the top of 767191b the figures were
+157.7 ps and 590.1 ps. The tree builder's options tried against it are in ``top_clock_tree.rst``;
+none reaches the targets. The worst clock-pin slew at SS, 177.3 ps, is at the input of the root
+buffer ``clkbuf_0_clk``, on the wire from the ``clk`` pin; sign-off's clock slew at TT passes at
+every register (52.9 ps).
+
+Timing views against the slice
+------------------------------
+
+::
+
+   view_arcs rob_slice SS: view above the earliest arrival by up to 12.7% on 132 outputs; above the latest by 6.1 to 34.6 ps
+   view_arcs rob_slice SS: PASS the top's early derate 0.82 on the view against the cells' 0.95 leaves 3.3 ps at iss_data[44]
+   view_arcs rob_slice FF: view above the earliest arrival by up to 11.7% on 132 outputs; above the latest by 2.6 to 14.6 ps
+   view_arcs rob_slice FF: PASS the top's early derate 0.82 on the view against the cells' 0.95 leaves 4.7 ps at stat_sb_used[4]
+
+The check was seen to fail on a copy of the top's constraints with the derate at 0.95
+(``slice_interface.rst``).
 
 Flat timing
 -----------
 
 Both netlists are read flat, with the sign-off run's extraction of each level, and the port
-budgets refer to the same registers as the top's own run::
+budgets refer to the same registers as the top's own run. The script also counts slew misses
+against the cells' limits and, in the functional and MBIST modes, checks that every endpoint of a
+scan input is an SI pin whose flop has SE held at 0, the premise of those modes' false path::
 
-   flat_timing func SS: FAIL setup WNS -108.4 ps TNS -292.4 ps, hold WNS 17.5 ps TNS 0.0 ps
-   flat_timing func FF: FAIL setup WNS 123.0 ps TNS 0.0 ps, hold WNS -2.3 ps TNS -4.4 ps
-   flat_timing shift SS: PASS setup WNS 674.3 ps TNS 0.0 ps, hold WNS 27.0 ps TNS 0.0 ps
-   flat_timing shift FF: PASS setup WNS 841.6 ps TNS 0.0 ps, hold WNS 7.2 ps TNS 0.0 ps
-   flat_timing mbist SS: FAIL setup WNS -108.4 ps TNS -292.4 ps, hold WNS 17.5 ps TNS 0.0 ps
-   flat_timing mbist FF: FAIL setup WNS 123.0 ps TNS 0.0 ps, hold WNS -2.3 ps TNS -4.4 ps
+   flat_timing func SS: FAIL setup WNS -0.1 ps TNS -0.1 ps, hold WNS 35.9 ps TNS 0.0 ps, 0 slew misses, scan inputs reach 20 SI pins, each with SE at 0
+   flat_timing func FF: PASS setup WNS 209.0 ps TNS 0.0 ps, hold WNS 7.2 ps TNS 0.0 ps, 0 slew misses, scan inputs reach 20 SI pins, each with SE at 0
+   flat_timing shift SS: PASS setup WNS 714.4 ps TNS 0.0 ps, hold WNS 39.4 ps TNS 0.0 ps, 0 slew misses
+   flat_timing shift FF: PASS setup WNS 857.8 ps TNS 0.0 ps, hold WNS 7.2 ps TNS 0.0 ps, 0 slew misses
+   flat_timing mbist SS: FAIL setup WNS -0.1 ps TNS -0.1 ps, hold WNS 35.9 ps TNS 0.0 ps, 0 slew misses, scan inputs reach 20 SI pins, each with SE at 0
+   flat_timing mbist FF: PASS setup WNS 209.0 ps TNS 0.0 ps, hold WNS 7.2 ps TNS 0.0 ps, 0 slew misses, scan inputs reach 20 SI pins, each with SE at 0
 
-Shift passes at both corners. Functional and MBIST timing are the same, as their constraints are.
-On the top of f800f76 the same script read setup -87.4 ps at SS and hold -1.1 ps at FF.
+The one miss is inside ``u_slice1``: ``u_head.head_fields[8]`` into the clock gate of
+``u_head.g_bank[1]``, the slice's own worst path, which its sign-off meets by 0.4 ps and which
+``u_slice0`` meets flat by 0.5 ps. Closing it needs setup margin in the slice. The same script on
+the top of 767191b read setup -108.4 ps at SS on the scan inputs, hold -2.3 ps at FF at slice
+outputs and 38 slew misses at SS (``slice_interface.rst``). With the scan premise broken (a copy of
+the functional constraints with ``scan_en`` left free) the script fails::
 
-Every setup miss at SS is a ``scan_in`` port into a slice's first scan flop
-(``scan_in[2]`` into ``u_slice0/u_issue.iss_data[62]``, -108.4 ps), a path that only shift mode
-uses but that functional constraints time, since they hold ``scan_en`` low only at the top's port.
-The hold misses at FF are slice outputs: ``u_slice0/u_issue.iss_data[107]`` into
-``u_attr.g_view[0].skid_data[107]`` (-2.3 ps) and two more. The top's own run, through the slice's
-timing view, reads +14.9 ps on that path, so flat and hierarchical hold differ by 17 ps at these
-ports, down from 24 ps on the top of a881073: the slice's views now leave out the constraints'
-driving cell, which had added about 25 ps of clock insertion to every arc. The rest of the gap is
-more than the 4 to 6 ps that the specification allows for, and its cause was not found.
+   flat_timing func SS: FAIL setup WNS -18.1 ps TNS -22.8 ps, hold WNS 35.9 ps TNS 0.0 ps, 0 slew misses, 20 of 20 scan-input endpoints not an SI pin held by SE at 0, first u_cmpl.slice_tag[8]$_DFFE_PP_/SI
+
+That run was on the top before its last ECO (setup -18.1 ps there is the shader-return input that
+the ECO mended).

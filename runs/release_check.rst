@@ -83,3 +83,22 @@ Top (24 minutes)::
    N/A   faults       no [[fault]] is listed for this run
    PASS  record       26 of 26 items passed, 0 s
    SIGNOFF PASS rob_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+A clean rebuild at f86c70c, stopped
+-----------------------------------
+
+``make signoff`` was started from a clean clone of commit f86c70c with an empty ``build/``, to be
+release 1.0. The slice was rebuilt to its views in about 80 minutes on 10 threads, and its final
+netlist and its LEF and slow Liberty view were identical to the signed-off ones (compared with
+``md5sum`` and ``cmp``). The top was rebuilt on them; its repair on the global routes ended with
+setup -0.7 ps and hold +15.0 ps. After 143 minutes, 28 minutes into the top's detailed route, the
+machine's out-of-memory killer stopped the router (21 GB), while another top route of this project
+ran beside it (``dmesg``: ``Out of memory: Killed process ... (openroad.bin)``). The run was not
+resumed, since the top's constraints were then tightened (``slice_interface.rst``) and the top
+built again (``top_route.rst``, sixth route). No release has been made. A clean rebuild has to run
+alone on this machine: two top routes need about 42 GB of its 47.
+
+This also showed that the signed-off top of 767191b was placed on the slice's views as they were
+before c3d4c08 (its placement stages ran earlier than that commit), so a clean rebuild at f86c70c
+would not have repeated it cell for cell. The top of c0437fd was built from synthesis on the
+current views.

@@ -590,8 +590,9 @@ end of a failing path take the faster threshold (commit 5f2809b)::
 On the slice the same rule swaps again the clock gate that the ECO of 24238fe had swapped, so the
 final slice is that of 24238fe, cell for cell, and its views are unchanged (``slice_signoff.rst``).
 
-``signoff run signoff/rob_top.toml --record -j 12`` on this top (checks at d5c33f3, verdict lines
-in ``rob_top_signoff.txt``) gives **SIGNOFF PASS rob_top: 29 passed**. A whole run before it
+``signoff run signoff/rob_top.toml --record -j 12`` on this top (checks at d5c33f3; its verdict
+lines stood in ``rob_top_signoff.txt`` up to commit 1ca3f7e, and the sixth route's replace them)
+gives **SIGNOFF PASS rob_top: 29 passed**. A whole run before it
 failed only ``levels``: it had started while the slice's own run of the final slice was still
 going, and read no verdict for the slice's GDS.
 
@@ -613,3 +614,78 @@ going, and read no verdict for the slice's GDS.
      - 83.00 mW at virus power; 0.817% on VDD, 0.846% on VSS against 2.0%
    * - every other check
      - pass; goals (die 66,353 um2), levels, coverage (99.2%, 95.5%), mutants (100%, 100%)
+
+Sixth route: the slices' ports under the cells' slew limit, the views derated for hold
+-------------------------------------------------------------------------------------
+
+Flat timing of the fifth route showed two gaps at the slices' ports (``slice_interface.rst``): the
+top's wires into the slices ran up to 677 ps of slew, which the views do not limit, and the views'
+clock-to-output tables lie above the slices' earliest arrival. The top's constraints now hold every
+pin to the cells' 320 ps and derate the views early by 0.82 (commit 967c8ea). The top was built
+again from synthesis (flow of c0437fd, 12 threads); the repair at placement buffered 95 nets for
+slew (439 buffers), the tree stage placed 1,176 hold buffers.
+
+The repair on the global routes of 967c8ea stopped after its three rounds with setup -167.8 ps
+(slew up to 588 ps on nets of the third round's hold buffers) and was not routed. With up to five
+rounds (c0437fd)::
+
+   [INFO FLW-0967] repair: round 1 starts with 107 slew misses and setup -55.0 ps
+   [INFO FLW-0967] repair: round 2 starts with 19 slew misses and setup -239.4 ps
+   [INFO FLW-0967] repair: round 3 starts with 14 slew misses and setup -150.2 ps
+   [INFO FLW-0967] repair: round 4 starts with 17 slew misses and setup -167.8 ps
+   [INFO FLW-0967] repair: round 5 starts with 1 slew misses and setup 0.8 ps
+
+The last hold repair left -25.0 ps (RSZ-0064) on shader-return inputs into ``u_return_xbar``,
+which the repair could not buffer further without setup. The route was started anyway, since
+setup and slew were met, and the hold did not come back after routing::
+
+   pass        1       2      3     4    5   6   7   8
+   markers  18,205   3,689  2,843  151    2   1   1   0      (36 minutes on 12 threads)
+
+The threshold ECO took setup at SS from -144.5 to -17.6 ps (847 cells to LVT). What it left were
+two shader-return inputs, ``sr2_data[51]`` and ``sr2_data[16]`` into
+``u_return_xbar.g_port[2].g_entry[1]``, each behind three hold buffers from the repair on the global
+routes, with 111 ps of hold slack at FF: the port budgets' reference register came 50 ps later
+after routing than where that repair had found it. Sign-off also read 63.4 ps of clock slew at TT
+(limit 60) on three ``u_regs.core_data`` clock pins of one gated leaf. The ECO stage now ends with
+the repair on an incremental route, from the swapped database, with no hold margin, and with a
+stronger driver for every register clock pin over 60 ps at SS (commit ed5dcd6)::
+
+   [INFO FLW-0909] eco: clkbuf_2_0__f_u_regs.capture_clock BUFx12_ASAP7_75t_L -> BUFx24_ASAP7_75t_L for the clock slew at u_regs.core_data[6]$_DFF_P_/CLK
+   [INFO FLW-0987] eco: 9 new or resized cells legalized, wires of 202 nets removed
+   figure             before        after
+   setup_wns    -17.42028750439644 0.5823119787426985
+   hold_wns     10.981410269476283 11.00930462308145
+   slew_pins               0            0
+   markers                 0            0
+
+A first run of this ECO with the flow's 15 ps hold margin placed 162 hold buffers and removed the
+wires of 2,749 nets; it was stopped during its detailed route.
+
+``signoff run signoff/rob_top.toml --record`` on this top (checks at 65c1acf, verdict lines in
+``rob_top_signoff.txt``) gives **SIGNOFF PASS rob_top: 29 passed**. Two runs before it, on the
+same database before its last ECO and on the final one, failed: the first on setup (-17.3 ps at
+``sr2_data[51]``) and clock slew (63.4 ps), the second on ``crossings``, since a scan input with a
+false path counts as asynchronous; the scan inputs into the slices are now listed as crossings in
+the functional and MBIST modes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Top of c0437fd with the ECO stage of ed5dcd6
+   * - slack
+     - setup +0.58 ps at SS (``u_return_xbar.entry_valid[6]`` into
+       ``u_return_xbar.g_slice[0].output_data[68]``), hold +11.03 ps at FF
+       (``u_attr.g_view[2].head_data[80]`` into an entry's stored fragment), every mode
+   * - clocks
+     - port skew 44.2 ps at SS; clock slew 52.9 ps at TT, no pin over 60 ps
+   * - electrical
+     - no slew or load miss at any corner under the 320 ps limit on every pin (worst 0.283 ns at
+       SS, ``al2_ready``)
+   * - routing, LVS, DRC
+     - no router marker, short or open; DRC passes
+   * - power, IR drop
+     - 83.12 mW at virus power; 0.817% on VDD, 0.827% on VSS against 2.0%
+   * - every other check
+     - pass; goals (die 66,353 um2), levels, crossings, exceptions; 29,142 cells placed
