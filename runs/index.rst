@@ -303,8 +303,8 @@ estimate.
      - no flat slew miss; flat clock skew 148.2 ps
    * - ``handoff.rst``
      - both
-     - 8848ed5
-     - hand-off views of the signed-off databases (not a release)
+     - b6f80bb
+     - hand-off views of the databases that pass the command, the top of c0437fd (not a release)
      - n/a
      - n/a
      - n/a
