@@ -313,10 +313,10 @@ estimate.
      - top GDS 282.15 x 235.17 um, four slices
    * - ``release_check.rst``
      - both
-     - 409e6fb; f86c70c
+     - 409e6fb; f86c70c; 45861fc
      - ``signoff run --release`` on the databases signed off before (top of 767191b): SIGNOFF
        PASS at both levels; a clean ``make signoff`` at f86c70c, stopped by the out-of-memory
-       killer in the top's detailed route
+       killer in the top's detailed route; ``--release`` on the top of c0437fd: SIGNOFF PASS
      - +1.3 (top), +0.4 (slice)
      - 0
      - +2.8 (top), +7.2 (slice) at FF

@@ -102,3 +102,47 @@ This also showed that the signed-off top of 767191b was placed on the slice's vi
 before c3d4c08 (its placement stages ran earlier than that commit), so a clean rebuild at f86c70c
 would not have repeated it cell for cell. The top of c0437fd was built from synthesis on the
 current views.
+
+Release bars on the top of c0437fd
+----------------------------------
+
+``signoff run signoff/rob_top.toml --release --out build/signoff/rob_top_release`` on the top of
+c0437fd with the ECO stage of ed5dcd6, from the checkout at 45861fc, compares the figures with
+the record that the ``--record`` run at 65c1acf wrote to ``signoff.csv``. It passes (about 18
+minutes). The slice's bars of 409e6fb above stand for the same slice. This is not release 1.0::
+
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 20 s
+   PASS  size         2 of 2 items passed, 25 s
+   PASS  structure    6 of 6 items passed, 41 s
+   PASS  grid         7 of 7 items passed, 47 s
+   PASS  design       14 of 14 items passed, 77 s
+   PASS  crossings    15 of 15 items passed, 107 s
+   PASS  equiv        6 of 6 items passed, 122 s
+   PASS  parasitics   3 of 3 items passed, 130 s
+   PASS  electrical   19 of 19 items passed, 132 s
+   PASS  slack        63 of 63 items passed, 134 s
+   PASS  corners      14 of 14 items passed, 135 s
+   PASS  macros       11 of 11 items passed, 194 s
+   PASS  bench        16 of 16 items passed, 258 s
+   PASS  gatesim      22 of 22 items passed, 388 s
+   PASS  rtl          6 of 6 items passed, 389 s
+   PASS  routing      6 of 6 items passed, 412 s
+   PASS  power        5 of 5 items passed, 425 s
+   PASS  coverage     3 of 3 items passed, 462 s
+   PASS  ir           2 of 2 items passed, 566 s
+   PASS  lvs          7 of 7 items passed, 572 s
+   PASS  clocks       33 of 33 items passed, 581 s
+   PASS  constrained  26 of 26 items passed, 581 s
+   PASS  exceptions   3 of 3 items passed, 581 s
+   PASS  sdc          34 of 34 items passed, 584 s
+   PASS  mutants      2 of 2 items passed, 812 s
+   PASS  drc          3 of 3 items passed, 1091 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       26 of 26 items passed, 0 s
+   SIGNOFF PASS rob_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
