@@ -101,7 +101,8 @@ needs the Debian package `rumur`.
     make bench                           # testbench on the RTL through signoff
     make slice-place top-place           # flow stages, each from the stage before
     make slice-eco top-eco               # post-route threshold-swap ECOs, no wire changed
-    make signoff                         # both levels to GDS, the command at each, own scripts, hand-off
+    make signoff                         # both levels to GDS, the command at each, own scripts, hand-off;
+                                         # about 4 hours, and the top's detailed route takes 21 GB: run it alone
     make own-checks                      # the own sign-off scripts on the final databases
     make ir-reports                      # IR reports at virus power in runs/, from the sign-off runs
     make handoff                         # hand-off views and their manifest in build/handoff
