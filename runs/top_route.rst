@@ -689,3 +689,9 @@ the functional and MBIST modes.
      - 83.12 mW at virus power; 0.817% on VDD, 0.827% on VSS against 2.0%
    * - every other check
      - pass; goals (die 66,353 um2), levels, crossings, exceptions; 29,142 cells placed
+
+The ECO stage repeats. In a copy of the build, with ``5_route.odb`` set back to the fresh route,
+the three steps of ``make top-eco`` as committed (extraction, threshold swaps, repair on the
+incremental route, 12 threads) gave the same figures (847 swaps, 9 cells, 202 nets, setup +0.58 ps
+and hold +11.01 ps as the ECO reads them) and a ``5_route.odb`` whose DEF equals that of the
+signed-off one, the date line aside (30 minutes, run from the checkout at fba47a2).
