@@ -98,15 +98,24 @@ utl::info FLW 985 "eco: before the ECO"
 set before [eco_figures]
 dict set before markers [router_markers $block]
 
-# Nothing to mend: the base stands as the result, unrouted and unchanged
-set slow_clock_pins 0
-if {[info exists ::env(ECO_CLOCK_SLEW_PS)] && $::env(ECO_CLOCK_SLEW_PS) ne ""} {
-  foreach pin [all_registers -clock_pins] {
-    if {[get_property $pin slew_max] > $::env(ECO_CLOCK_SLEW_PS)} { incr slow_clock_pins }
+# Register clock pins slower at SS than ECO_CLOCK_SLEW_PS, where it is set. Sign-off holds every
+# register's clock pin to a slew at TT that no constraint gives the repairs.
+proc eco_slow_clock_pins {} {
+  if {![info exists ::env(ECO_CLOCK_SLEW_PS)] || $::env(ECO_CLOCK_SLEW_PS) eq ""} {
+    return {}
   }
+  set pins {}
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max] > $::env(ECO_CLOCK_SLEW_PS)} {
+      lappend pins $pin
+    }
+  }
+  return $pins
 }
+
+# Nothing to mend: the base stands as the result, unrouted and unchanged
 if {[dict get $before setup_wns] >= 0 && [dict get $before hold_wns] >= 0 && [dict get $before slew_pins] == 0
-    && $slow_clock_pins == 0} {
+    && [llength [eco_slow_clock_pins]] == 0} {
   if {$base ne ""} {
     file copy -force $base.odb $results/5_route.odb
   }
@@ -145,27 +154,36 @@ repair_timing_helper -hold
 if {[llength $test_mode]} { unset_case_analysis $test_mode }
 set_dont_use $delay_cells
 
-# DRIVERS OF EXTRACTED SLEW MISSES
-# repair_design reads estimated wires here (EST-0027) and passes nets whose extracted slew is over
-# the limit, such as a placement buffer on 69 loads at 328 ps. A buffer or inverter that drives a
-# pin over the limit is replaced by one of at least twice its strength.
-set strengths {2 3 4 5 6 8 10 12 16 24}
-dict for {cell_name pin_name} [eco_slew_drivers] {
-  set cell [get_cells $cell_name]
-  set master [get_property $cell ref_name]
+# STRONGER DRIVERS
+# A buffer or inverter takes the first cell of its kind and threshold with at least twice its
+# strength. Returns the new master, "" where there is none, or "-" for another kind of cell.
+proc eco_stronger_master {master} {
   if {![regexp {^(BUF|INV)x(\d+)[a-z]*_ASAP7_75t_(.)$} $master -> kind strength vt]} {
-    utl::warn FLW 996 "eco: slew miss at $pin_name behind $master, not a buffer or inverter"
-    continue
+    return -
   }
-  set stronger ""
-  foreach candidate $strengths {
+  foreach candidate {2 3 4 5 6 8 10 12 16 24} {
     if {$candidate < 2 * $strength} continue
     foreach suffix {"" f} {
       set name ${kind}x${candidate}${suffix}_ASAP7_75t_$vt
-      if {$stronger eq "" && [[ord::get_db] findMaster $name] ne "NULL"} {
-        set stronger $name
+      if {[[ord::get_db] findMaster $name] ne "NULL"} {
+        return $name
       }
     }
+  }
+  return ""
+}
+
+# DRIVERS OF EXTRACTED SLEW MISSES
+# repair_design reads estimated wires here (EST-0027) and passes nets whose extracted slew is over
+# the limit, such as a placement buffer on 69 loads at 328 ps. A buffer or inverter that drives a
+# pin over the limit is replaced by a stronger one.
+dict for {cell_name pin_name} [eco_slew_drivers] {
+  set cell [get_cells $cell_name]
+  set master [get_property $cell ref_name]
+  set stronger [eco_stronger_master $master]
+  if {$stronger eq "-"} {
+    utl::warn FLW 996 "eco: slew miss at $pin_name behind $master, not a buffer or inverter"
+    continue
   }
   if {$stronger eq ""} {
     utl::warn FLW 997 "eco: no cell stronger than $master for the slew miss at $pin_name"
@@ -176,41 +194,28 @@ dict for {cell_name pin_name} [eco_slew_drivers] {
 }
 
 # DRIVERS OF SLOW CLOCK PINS
-# Sign-off holds every register's clock pin to a slew at TT that no constraint gives the repairs.
-# Where ECO_CLOCK_SLEW_PS is set, the buffer that drives a register clock pin slower than that at
-# SS is replaced by one of at least twice its strength.
-if {[info exists ::env(ECO_CLOCK_SLEW_PS)] && $::env(ECO_CLOCK_SLEW_PS) ne ""} {
-  set clock_drivers {}
-  foreach pin [all_registers -clock_pins] {
-    if {[get_property $pin slew_max] <= $::env(ECO_CLOCK_SLEW_PS)} continue
-    set driver [lindex [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] 0]
-    if {$driver eq ""} continue
-    dict set clock_drivers [get_full_name [get_cells -of_objects $driver]] [get_full_name $pin]
+# The buffer that drives a register clock pin over ECO_CLOCK_SLEW_PS at SS is replaced by a
+# stronger one.
+set clock_drivers {}
+foreach pin [eco_slow_clock_pins] {
+  set driver [lindex [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] 0]
+  if {$driver eq ""} continue
+  dict set clock_drivers [get_full_name [get_cells -of_objects $driver]] [get_full_name $pin]
+}
+dict for {cell_name pin_name} $clock_drivers {
+  set cell [get_cells $cell_name]
+  set master [get_property $cell ref_name]
+  set stronger [eco_stronger_master $master]
+  if {$stronger eq "-"} {
+    utl::warn FLW 907 "eco: clock slew at $pin_name behind $master, not a buffer or inverter"
+    continue
   }
-  dict for {cell_name pin_name} $clock_drivers {
-    set cell [get_cells $cell_name]
-    set master [get_property $cell ref_name]
-    if {![regexp {^(BUF|INV)x(\d+)[a-z]*_ASAP7_75t_(.)$} $master -> kind strength vt]} {
-      utl::warn FLW 907 "eco: clock slew at $pin_name behind $master, not a buffer or inverter"
-      continue
-    }
-    set stronger ""
-    foreach candidate $strengths {
-      if {$candidate < 2 * $strength} continue
-      foreach suffix {"" f} {
-        set name ${kind}x${candidate}${suffix}_ASAP7_75t_$vt
-        if {$stronger eq "" && [[ord::get_db] findMaster $name] ne "NULL"} {
-          set stronger $name
-        }
-      }
-    }
-    if {$stronger eq ""} {
-      utl::warn FLW 908 "eco: no cell stronger than $master for the clock slew at $pin_name"
-      continue
-    }
-    replace_cell $cell $stronger
-    utl::info FLW 909 "eco: $cell_name $master -> $stronger for the clock slew at $pin_name"
+  if {$stronger eq ""} {
+    utl::warn FLW 908 "eco: no cell stronger than $master for the clock slew at $pin_name"
+    continue
   }
+  replace_cell $cell $stronger
+  utl::info FLW 909 "eco: $cell_name $master -> $stronger for the clock slew at $pin_name"
 }
 
 # LEGALIZATION OF NEW AND RESIZED CELLS
