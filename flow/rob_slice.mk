@@ -50,6 +50,10 @@ slice-route: $(ROB_SLICE_LIBS)
 # extracted in a session of their own. The routed slice meets setup and hold at sign-off, and its
 # slew misses sit on one net, so the ECO swaps thresholds only and changes no wire. The repair and
 # incremental route of flow/common/eco.tcl stopped on DRT-1231 here, even for one new buffer.
+# The swaps leave 5 ps of setup at SS, since flat timing reads the slice's own worst path up to
+# 0.5 ps worse than the slice alone, and take no cell's hold below the specification's 10 ps.
+ROB_SLICE_ECO_ARGS ?= ECO_SETUP_MARGIN_PS=5 ECO_HOLD_MARGIN_PS=10
+
 slice-eco: $(ROB_SLICE_LIBS)
 	$(ROB_SLICE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_extract \
 	  ECO_STEP=extract $(ROB_SLICE_ECO_ARGS)

@@ -113,13 +113,15 @@ proc eco_slow_clock_pins {} {
   return $pins
 }
 
-# Nothing to mend: the base stands as the result, unrouted and unchanged
-if {[dict get $before setup_wns] >= 0 && [dict get $before hold_wns] >= 0 && [dict get $before slew_pins] == 0
+# Nothing to mend: the base stands as the result, unrouted and unchanged. Hold is judged against
+# the margin that the hold repair takes (HOLD_SLACK_MARGIN, in ps).
+set hold_margin [expr {[info exists ::env(HOLD_SLACK_MARGIN)] && $::env(HOLD_SLACK_MARGIN) ne "" ? $::env(HOLD_SLACK_MARGIN) : 0}]
+if {[dict get $before setup_wns] >= 0 && [dict get $before hold_wns] >= $hold_margin && [dict get $before slew_pins] == 0
     && [llength [eco_slow_clock_pins]] == 0} {
   if {$base ne ""} {
     file copy -force $base.odb $results/5_route.odb
   }
-  utl::info FLW 905 "eco: no setup, hold, slew or clock slew miss; 5_route.odb is [file tail [expr {$base ne "" ? $base : $pre_eco}]].odb"
+  utl::info FLW 905 "eco: no setup, slew or clock slew miss, and hold has its $hold_margin ps; 5_route.odb is [file tail [expr {$base ne "" ? $base : $pre_eco}]].odb"
   exit
 }
 

@@ -14,6 +14,13 @@ foreach suffix {odb sdc spef} {
 source [file join [file dirname [info script]] eco_common.tcl]
 eco_load_routed $pre_eco
 
+# Targets in ps: the setup swaps go on until every path at SS has ECO_SETUP_MARGIN_PS, and no
+# setup swap may take a cell's hold slack at FF below ECO_HOLD_MARGIN_PS (or below its own
+# slack, where that is less). Both are 0 unless the level's makefile sets them.
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN_PS)] ? $::env(ECO_SETUP_MARGIN_PS) : 0}]
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN_PS)] ? $::env(ECO_HOLD_MARGIN_PS) : 0}]
+utl::info FLW 966 "eco: setup target $setup_margin ps at SS, hold guard $hold_margin ps at FF"
+
 # Setup with the scan pins held low, as every mode but shift holds them, and hold with them free
 set held [get_ports -quiet {scan_en test_mode}]
 proc slack_figures {} {
@@ -71,7 +78,7 @@ if {[llength $held]} { set_case_analysis 0 $held }
 for {set round 0} {$round < 6} {incr round} {
   # The paths are read in full before any swap, which invalidates them
   set cells {}
-  foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 2000 -endpoint_path_count 1 -slack_max 0] {
+  foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 2000 -endpoint_path_count 1 -slack_max $setup_margin] {
     lappend cells {*}[path_cells $path]
   }
   # Registers keep their threshold, since a faster register shortens the scan path from it,
@@ -79,15 +86,15 @@ for {set round 0} {$round < 6} {incr round} {
   # failing path may take it: it starts no data path, and its enable's setup time is the shorter
   # for it (on the route of 767191b three shader-return valid inputs missed their gates by up to
   # 14.9 ps with every other cell on the path already fast). A swap that would take the cell's
-  # hold slack below zero is undone, and the figures at the end show any hold that the gated
-  # registers lose.
+  # hold slack below the hold guard (or below its own slack, where that is less) is undone, and
+  # the figures at the end show any hold that the gated registers lose.
   set count 0
   foreach cell [lsort -unique $cells] {
     if {[regexp {^(DFF|SDF|DHL|DLL)} [get_property $cell ref_name]]} continue
     set output [lindex [get_pins -of_objects $cell -filter "direction==output"] 0]
     set hold [expr {$output eq "" ? 0 : [get_property $output slack_min]}]
     if {[swap_to $cell R L]} {
-      if {$output ne "" && [get_property $output slack_min] < min($hold, 0)} {
+      if {$output ne "" && [get_property $output slack_min] < min($hold, $hold_margin)} {
         swap_to $cell L R
       } else {
         incr count
@@ -100,12 +107,12 @@ for {set round 0} {$round < 6} {incr round} {
 if {[llength $held]} { unset_case_analysis $held }
 
 # HOLD
-# Data cells on each failing path at FF take the slower threshold where the cell has 20 ps of
-# setup slack at SS and keeps some after the swap
+# Data cells on each path at FF under the hold guard take the slower threshold where the cell has
+# 20 ps of setup slack at SS and keeps the setup target after the swap
 set hold_swaps 0
 for {set round 0} {$round < 6} {incr round} {
   set cells {}
-  foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 5000 -endpoint_path_count 1 -slack_max 0] {
+  foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 5000 -endpoint_path_count 1 -slack_max $hold_margin] {
     # The capturing register stays, and so does the launching one where the path starts at a clock
     set on_path [lrange [path_cells $path] 0 end-1]
     if {![get_property [get_property [lindex [get_property $path points] 0] pin] is_port]} {
@@ -118,7 +125,7 @@ for {set round 0} {$round < 6} {incr round} {
     set output [lindex [get_pins -of_objects $cell -filter "direction==output"] 0]
     if {$output eq "" || [get_property $output slack_max] < 20} continue
     if {[swap_to $cell L R]} {
-      if {[get_property $output slack_max] < 0} {
+      if {[get_property $output slack_max] < $setup_margin} {
         swap_to $cell R L
       } else {
         incr count
