@@ -17,8 +17,8 @@ rob_slice,excepted_endpoints,0
 rob_slice,exceptions,6
 rob_slice,hold_slack_ns,0.00719
 rob_slice,period_ns,1
-rob_slice,power_mw,14.5974
-rob_slice,setup_slack_ns,0.000433
+rob_slice,power_mw,14.5978
+rob_slice,setup_slack_ns,0.012776
 rob_slice,synth_cells,30524
 rob_slice,timed_endpoints,40389
 rob_slice,wire_length_um,204312

@@ -229,3 +229,45 @@ slice-abstract`` (4 threads) now gives the final netlist of 24238fe, equal line 
 same four views as those in ``views/rob_slice``. ``signoff run signoff/rob_slice.toml --record -j
 6`` on it (run at 5f2809b, 14.4 minutes) gave SIGNOFF PASS again, 29 checks, with the same setup,
 hold and power. The own scripts ran on this database and the top built on it (``own_checks.rst``).
+
+Setup target at 9788c85
+-----------------------
+
+Flat timing read the slice's own worst path (``u_head.head_fields[8]`` into the clock gate of
+``u_head.g_bank[1]``) at -0.1 ps inside ``u_slice1``, where the slice alone met it by 0.4 ps. At
+9788c85 the threshold ECO goes on until every path at SS has 5 ps of setup slack
+(``ECO_SETUP_MARGIN_PS``), and a setup swap may not take a cell's hold at FF below the
+specification's 10 ps (``ECO_HOLD_MARGIN_PS``). On the route of 24238fe, ``make slice-eco
+slice-final slice-abstract`` (10 threads, about 6 minutes) swapped 23 cells to LVT with no wire
+changed::
+
+   [INFO FLW-0966] eco: setup target 5 ps at SS, hold guard 10 ps at FF
+   [INFO FLW-0965] eco: 23 cells to LVT for setup, 0 cells to RVT for hold
+   setup_wns           -3.60        12.78
+   hold_wns             7.19         7.19
+
+The LEF is unchanged and the three timing views move by under 0.1 ps (``views/rob_slice`` holds
+the new ones). ``signoff run signoff/rob_slice.toml --record -j 3`` on this database, run at
+9788c85 beside other work (31 minutes), gave SIGNOFF PASS, 29 checks: setup +12.78 ps at SS, hold
++7.19 ps at FF and 14.598 mW at virus power (14.597 before; the LVT cells leak a little more)::
+
+   PASS  slack        54 of 54 items passed, 970 s
+   PASS  electrical   19 of 19 items passed
+   PASS  clocks       15 of 15 items passed, 1490 s
+   PASS  drc          3 of 3 items passed, 1802 s
+   SIGNOFF PASS rob_slice: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+The top built on these views is the signed-off one up to the threshold ECO: its placement and
+tree databases were byte for byte those of c0437fd, its global route gave an equal DEF and equal
+guides, and the threshold ECO from its route swapped the same 847 cells into an equal database
+(``top_route.rst``).
+
+Hold margin, third attempt
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Eleven endpoints have under 10 ps of hold at FF, all SRAM inputs: ``addr_in[6]`` of
+``g_field[1].u_sram`` from the MBIST address (+7.19 ps) and ten ``wd_in`` and ``addr_in`` pins of
+``g_bank[2].u_sram`` from the return buffers (+7.48 to +9.97 ps). The threshold swap finds no cell
+with setup to give on them. The buffering ECO of ``flow/common/eco.tcl`` with
+``HOLD_SLACK_MARGIN=10``, from the swapped database, is the third attempt; its result is in
+``signoff/pending``.

@@ -695,3 +695,18 @@ the three steps of ``make top-eco`` as committed (extraction, threshold swaps, r
 incremental route, 12 threads) gave the same figures (847 swaps, 9 cells, 202 nets, setup +0.58 ps
 and hold +11.01 ps as the ECO reads them) and a ``5_route.odb`` whose DEF equals that of the
 signed-off one, the date line aside (30 minutes, run from the checkout at fba47a2).
+
+On the slice with the setup target (9788c85)
+--------------------------------------------
+
+The slice's threshold ECO now leaves 5 ps of setup (``slice_signoff.rst``), and its timing views
+moved by under 0.1 ps. The top was built again on them from synthesis in a build of its own
+(``make top-synth top-floorplan top-place top-cts`` and the global route, 12 threads on 4 cores,
+at low priority beside other runs): the synthesized netlist and the placement and tree databases
+equal those of c0437fd byte for byte, the global route's log is the same but for run times
+(repair rounds from setup -55.0 ps and 107 slew misses to +0.8 ps), and its DEF and guides equal
+the signed-off route's (written from both databases and compared with ``cmp``). From the signed-off
+detailed route, the threshold ECO on the new views swapped the same 847 cells (setup -144.45 to
+-17.63 ps, hold +10.98 ps as the ECO reads them) into a ``5_4_route_vt.odb`` equal byte for byte
+to the signed-off one. The repair on the incremental route was not run in this build; the release
+run rebuilds the whole top from a clean checkout (``release.rst``).
