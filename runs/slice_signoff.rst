@@ -267,7 +267,22 @@ Hold margin, third attempt
 
 Eleven endpoints have under 10 ps of hold at FF, all SRAM inputs: ``addr_in[6]`` of
 ``g_field[1].u_sram`` from the MBIST address (+7.19 ps) and ten ``wd_in`` and ``addr_in`` pins of
-``g_bank[2].u_sram`` from the return buffers (+7.48 to +9.97 ps). The threshold swap finds no cell
-with setup to give on them. The buffering ECO of ``flow/common/eco.tcl`` with
-``HOLD_SLACK_MARGIN=10``, from the swapped database, is the third attempt; its result is in
-``signoff/pending``.
+``g_bank[2].u_sram`` from the return buffers (+7.48 to +9.97 ps). Every cell between register and
+SRAM on them is already RVT, the slowest threshold, though each has 83 to 480 ps of setup slack,
+so the threshold swap cannot mend them; a delay cell can. The buffering ECO of ``flow/common/eco.tcl`` with
+``HOLD_SLACK_MARGIN=10``, from the swapped database, is the third attempt (10 threads, at low
+priority beside the release run). It placed 13 hold buffers and one slew buffer and rerouted 300
+nets; the router stopped once with DRT-1231 on ``u_mbist.g_field[0].u_march.mem_address[6]``, a
+cell that the ECO had not changed, and the stage removed that cell's wires and started again::
+
+   [INFO RSZ-0032] Inserted 13 hold buffers.
+   [INFO FLW-0987] eco: 14 new or resized cells legalized, wires of 300 nets removed
+   [INFO DRT-0199]   Number of violations = 1391.
+   [INFO DRT-0199]   Number of violations = 943.
+   [INFO FLW-0995] eco: router stop 1 on u_mbist.g_field\[0\].u_march.mem_address\[6\]$_SDFFE_PN0P_/D, wires of 5 nets on its cell removed
+   [INFO DRT-0199]   Number of violations = 2324.
+   [INFO DRT-0199]   Number of violations = 1866.
+
+It was stopped by hand there, 106 minutes in, to leave the machine to the release run. Each router
+stop costs a full first pass over the slice, as before (``slice_route.rst``); the stop is on a
+cell the ECO did not touch, whose cause was not found.
