@@ -114,3 +114,27 @@ the functional constraints with ``scan_en`` left free) the script fails::
 
 That run was on the top before its last ECO (setup -18.1 ps there is the shader-return input that
 the ECO mended).
+
+Flat timing on the slice with the setup target
+----------------------------------------------
+
+``make own-flat-timing OWN_DIR=build/own_new``, run at b690436 on the slice of 9788c85 (threshold
+ECO with a 5 ps setup target, its parasitics from the ``--record`` run at 9788c85) and the same
+top (c0437fd, ECO stage ed5dcd6, parasitics of the run at 65c1acf)::
+
+   flat_timing func SS: FAIL setup WNS -0.1 ps TNS -0.1 ps, hold WNS 35.9 ps TNS 0.0 ps, 0 slew misses, scan inputs reach 20 SI pins, each with SE at 0
+   flat_timing func FF: PASS setup WNS 209.0 ps TNS 0.0 ps, hold WNS 7.2 ps TNS 0.0 ps, 0 slew misses, scan inputs reach 20 SI pins, each with SE at 0
+   flat_timing shift SS: PASS setup WNS 714.4 ps TNS 0.0 ps, hold WNS 39.4 ps TNS 0.0 ps, 0 slew misses
+   flat_timing shift FF: PASS setup WNS 857.8 ps TNS 0.0 ps, hold WNS 7.2 ps TNS 0.0 ps, 0 slew misses
+   flat_timing mbist SS: FAIL setup WNS -0.1 ps TNS -0.1 ps, hold WNS 35.9 ps TNS 0.0 ps, 0 slew misses, scan inputs reach 20 SI pins, each with SE at 0
+   flat_timing mbist FF: PASS setup WNS 209.0 ps TNS 0.0 ps, hold WNS 7.2 ps TNS 0.0 ps, 0 slew misses, scan inputs reach 20 SI pins, each with SE at 0
+
+The figures round as before, but the failing path is another. The slice's paths in ``u_slice1``
+now pass; the miss is the top's own worst path, ``u_return_xbar.entry_valid[6]`` into
+``u_return_xbar.g_slice[0].output_data[68]``, which the top's sign-off meets by +0.58 ps. The launch
+clock is the same to 0.1 ps in both reports (556.6 ps at the register). The capture clock arrives
+0.7 ps earlier flat (1486.5 ps against 1487.2 ps), from ``clkbuf_leaf_2_clk`` on (35.9 ps against
+36.3 ps there): that leaf buffer drives ``delaybuf_37_clk`` and the ``clk`` pin of ``u_slice0``,
+whose load flat is the slice's own clock net in place of the view's pin capacitance. Closing it
+needs setup margin in the top's ECO as in the slice's, which changes the top; that was not run to
+an end this time.
