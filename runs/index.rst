@@ -323,3 +323,46 @@ estimate.
      - n/a
      - n/a
      - not release 1.0; the slice rebuilt bit for bit
+   * - ``slice_signoff.rst``, setup target
+     - rob_slice
+     - 24238fe (route), 9788c85 (ECO, views, run)
+     - threshold ECO with a 5 ps setup target, GDS and whole sign-off run with ``--record``:
+       SIGNOFF PASS; the hold-margin ECO stopped by hand
+     - +12.8 (extracted, SS, after 23 threshold swaps)
+     - 0
+     - +7.2 at FF
+     - 0 (global route)
+     - none beyond a stock block; LVS passes
+     - 33,563 cells
+   * - ``own_checks.rst``, setup target
+     - both
+     - 9788c85 (slice), c0437fd and ed5dcd6 (top), b690436 (run)
+     - flat timing on the slice with the setup target
+     - flat -0.1 (the top's own path, +0.6 in its sign-off)
+     - -0.1
+     - flat +7.2 at FF
+     - n/a
+     - n/a
+     - no flat slew miss
+   * - ``slice_signoff.rst``, probe of the router stop
+     - rob_slice
+     - 9788c85 (release run's slice); probe script at the commit that adds it
+     - buffering ECO up to its detailed route, the router's pin access alone in its place
+     - n/a
+     - n/a
+     - 13 hold buffers placed for 10 ps, not routed
+     - n/a
+     - 14 new cells, none moved or flipped; 0 pins without an access point
+     - 34,826 cells with fillers
+   * - ``release.rst``
+     - both
+     - 9788c85 (release 1.0); 910ca4b (release bars)
+     - ``make signoff`` from a clean clone: both levels rebuilt to GDS with their ECOs, the
+       command at each level (SIGNOFF PASS), own scripts, hand-off views; ``--release`` at both
+       levels
+     - +12.8 (slice), +0.6 (top)
+     - 0
+     - +7.2 (slice), +11.0 (top) at FF
+     - 0
+     - none beyond a stock block; LVS passes at both levels
+     - release 1.0; slice and top equal to the signed-off databases

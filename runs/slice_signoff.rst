@@ -286,3 +286,29 @@ cell that the ECO had not changed, and the stage removed that cell's wires and s
 It was stopped by hand there, 106 minutes in, to leave the machine to the release run. Each router
 stop costs a full first pass over the slice, as before (``slice_route.rst``); the stop is on a
 cell the ECO did not touch, whose cause was not found.
+
+Probe of the router stop
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make slice-eco-probe`` (``flow/common/eco_access_probe.tcl``, 3 threads, on a copy of the release
+run's slice build of 9788c85) runs the same buffering ECO (``ECO_BASE=5_4_route_vt``,
+``HOLD_SLACK_MARGIN=10``) up to its detailed route and runs the router's pin access alone in its
+place, over the whole slice with its unchanged wires::
+
+   [INFO RSZ-0032] Inserted 13 hold buffers.
+   [INFO FLW-0987] eco: 14 new or resized cells legalized, wires of 300 nets removed
+   probe: cells new 14, resized 0, moved 0, flipped 0
+   #scanned instances     = 34826
+   #unique  instances     = 420
+   #stdCellPinNoAp        = 0
+   [INFO DRT-0267] cpu time = 00:26:20, elapsed time = 00:08:50, memory = 2086.91 (MB), peak = 2090.25 (MB)
+   probe: pin access ended, 0 cell pins without an access point
+
+The ECO's legalization moved no cell and flipped none, and with the 14 new cells in place every
+cell pin has an access point, ``u_mbist.g_field[0].u_march.mem_address[6]`` included. The earlier
+trial's stop came after two of the router's passes, not in its pin access. So the lost access
+point is not made by the new cells' places; it appears while the router rips up and reroutes wires
+in its repair passes. Which step of the router drops it was not found: that would need the
+router's debug output on the named pin over a full first pass (about 20 minutes on 10 threads
+here), which was not run. The probe's branch that lists the cells beside a pin without access has
+not run on a real stop. What the retry costs stays as before.
