@@ -5,8 +5,9 @@ Hand-off views
 both levels, both of which pass the sign-off command: the slice of commit 24238fe with its ECO and
 views of 5f2809b (the same netlist), and the top of c0437fd with the ECO stage of ed5dcd6, signed
 off with ``--record`` at 65c1acf. The checkout was b6f80bb with local changes to documents and run
-records only. These views are not a release (no ``make signoff`` from a clean checkout has run to
-its end). The top's GDS is too large to commit. The manifest that the target writes,
+records only. These views are not a release: they came before it, on the earlier slice. Release
+1.0's views, built by ``make signoff`` from a clean clone of 9788c85, are listed with their
+checksums in ``release.rst``. The top's GDS is too large to commit. The manifest that the target writes,
 ``build/handoff/manifest.txt``, gives each GDS's top cell and size and a SHA-256 checksum of every
 file::
 
