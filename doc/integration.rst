@@ -13,11 +13,13 @@ BATUQUE-ROB interface, whose sections Normal operation and Resets also hold the 
 rasterizer, shaders and blend units keep. The inside of the block is specified in BATUQUE-ROB
 specification.
 
-Both levels pass the sign-off command. The slice passes on the database built at commit 24238fe
-(its ECO and views made again at 5f2809b, with the same netlist), and the top built on it passes on
-its database (flow at commit c0437fd, ECO stage at ed5dcd6, checks at 65c1acf). The design is not
-signed off, since three targets that only the project's own scripts measure stay open (Open
-items). The figures below come from those databases and their sign-off runs unless a row names
+Both levels pass the sign-off command. The slice passes on the database routed at commit 24238fe
+with its threshold ECO (a 5 ps setup target) and views of 9788c85, and the top built on it passes on
+its database (flow at commit c0437fd, ECO stage at ed5dcd6, checks at 65c1acf). Release 1.0 is
+commit 9788c85: a clean rebuild of it gave the slice's views byte for byte and the top's recorded
+figures again, and both levels pass the command there and with its release bars (Runs, Release
+1.0). The design is not signed
+off, since three targets that only the project's own scripts measure stay open (Open items). The figures below come from those databases and their sign-off runs unless a row names
 another run. The run records are kept in Runs.
 
 Pins
@@ -209,11 +211,11 @@ full access rate. Power is taken in mode ``func`` at TT, and the top counts each
      - reported
      - 14.60 mW, of which 7.20 mW in the SRAMs, 2.21 mW in the clock network and 5.20 mW in
        logic
-     - slice sign-off, 24238fe
+     - slice sign-off, 9788c85 (route of 24238fe)
    * - slice static IR drop, and at clock cells
      - 0.4%, 0.3%
      - 0.154% on VDD (0.152% on VSS), 0.154% at ``clkbuf_leaf_17_clk_regs``
-     - slice sign-off, 24238fe; own script ``ir_clock_buffers`` on it
+     - slice sign-off, 9788c85 (route of 24238fe); own script ``ir_clock_buffers`` on it
    * - top power at virus power
      - reported
      - 83.12 mW (groups in Runs, IR drop of rob_top at virus power)
@@ -260,7 +262,7 @@ lengths below are read from the flow's ``scan_chains.txt`` of each level.
 
 The slices' chains pass through the top as plain wires. A load takes as many shift cycles as the
 longest chain, 1,863 (chain 16), or 18.63 us at 100 MHz. The TAP flops and the MBIST sequencer's
-``tck``-side flops are on no chain. On the final netlists (slice at 5f2809b, top at c0437fd with
+``tck``-side flops are on no chain. On the final netlists (slice at 9788c85, top at c0437fd with
 the ECO stage of ed5dcd6) a pattern flushed through all 4 slice chains and all 20 top chains (own script
 ``scan_shift``). After reset, ``scan_out`` bits 0 to 15, 17 and 19 stay unknown until a shift,
 since those chains end on flops without a reset. ``reset_x`` reports these bits and does not judge
@@ -332,7 +334,7 @@ at the sequencer on edge 2,568 and at the TAP on edge 2,610.
 
 Fail bit 13, for instance, is color bank 1 of ``u_slice2``, the SRAM in which the gate-level MBIST
 script plants its stuck bit. On the final netlists (top at c0437fd with the ECO stage of ed5dcd6,
-slice at 5f2809b) the gate-level run passes. A clean run reports no fail bit and done after 2,720 ``clk``
+slice at 9788c85) the gate-level run passes. A clean run reports no fail bit and done after 2,720 ``clk``
 cycles, and the planted fault sets bit 13 alone (own script ``mbist_gatesim``).
 
 The 2,720 cycles are not the run length above. The script counts ``clk`` cycles from the end of
@@ -382,7 +384,7 @@ the top derates them early by 0.82. An integrator that times the slice through i
 keep both. The flat run (own script ``flat_timing``) reads both final netlists, with each level's
 extraction from its sign-off run, under the top's constraints of each mode at SS and FF, with each
 port budget referred to the same register as in the top's own run. Both columns below come from
-the final slice and the top of c0437fd with the ECO stage of ed5dcd6.
+the slice of release 1.0 (9788c85) and the top of c0437fd with the ECO stage of ed5dcd6.
 
 .. list-table::
    :header-rows: 1
@@ -392,7 +394,7 @@ the final slice and the top of c0437fd with the ECO stage of ed5dcd6.
      - Flat
    * - ``func``, SS
      - setup +0.6 ps (``u_return_xbar``), hold +35.2 ps
-     - setup -0.1 ps (inside ``u_slice1``), hold +35.9 ps
+     - setup -0.1 ps (``u_return_xbar``), hold +35.9 ps
    * - ``func``, FF
      - setup +209.0 ps, hold +11.0 ps
      - setup +209.0 ps, hold +7.2 ps
@@ -409,9 +411,13 @@ the final slice and the top of c0437fd with the ECO stage of ed5dcd6.
      - setup +209.0 ps, hold +11.0 ps
      - setup +209.0 ps, hold +7.2 ps
 
-Flat timing finds no slew miss. Its one setup miss, -0.1 ps at SS, is inside ``u_slice1``:
-``u_head.head_fields[8]`` into the clock gate of ``u_head.g_bank[1]``, the slice's own worst path,
-which the slice's sign-off meets by 0.4 ps and ``u_slice0`` meets flat by 0.5 ps. In the
+Flat timing finds no slew miss. Its one setup miss, -0.1 ps at SS, is the top's own worst path,
+``u_return_xbar.entry_valid[6]`` into ``u_return_xbar.g_slice[0].output_data[68]``, which the top's
+sign-off meets by 0.6 ps. Its capture clock arrives 0.7 ps earlier flat, from the leaf buffer
+``clkbuf_leaf_2_clk`` on, which also drives the ``clk`` pin of ``u_slice0``: flat, that pin's load is
+the slice's own clock net, through the view only a pin capacitance. The slice's own worst path
+(``u_head.head_fields[8]`` into a bank's clock gate), which read -0.1 ps flat before, passes since
+the slice's threshold ECO leaves 5 ps of setup. In the
 functional and MBIST modes the scan inputs have no setup check, since with ``scan_en`` low they
 reach only unselected SI pins; the flat script checks that every endpoint of a scan input is such
 a pin, with SE held at 0 (20 of 20). Before the constraints were tightened, on the top of 767191b,
@@ -430,7 +436,7 @@ Open items
 
 Both levels pass the sign-off command. Three targets that only the project's own scripts measure
 stay open, each in ``signoff/pending`` with its figure and cause, so the design is not signed off.
-No release has been made.
+Release 1.0 is commit 9788c85 (Runs, Release 1.0).
 
 .. list-table::
    :header-rows: 1
@@ -439,12 +445,13 @@ No release has been made.
      - Figure
      - Run, commit
    * - slice hold margin
-     - +7.19 ps at FF after routing against the specification's 10 ps margin
-     - slice sign-off, 24238fe (same netlist at 5f2809b)
+     - +7.19 ps at FF after routing against the specification's 10 ps margin, on eleven SRAM
+       inputs whose cells are all RVT already; three attempts (``signoff/pending``)
+     - slice sign-off, 9788c85 (route of 24238fe)
    * - flat timing
-     - setup -0.1 ps at SS in ``func`` and ``mbist`` on the slice's own worst path inside
-       ``u_slice1`` (+0.4 ps in the slice alone); every other mode and corner passes
-     - own script ``flat_timing``, 65c1acf
+     - setup -0.1 ps at SS in ``func`` and ``mbist`` on the top's own worst path (+0.6 ps in the
+       top's sign-off); every other mode and corner passes
+     - own script ``flat_timing``, release run at 9788c85
    * - flat clock tree
      - skew 148.2 ps and insertion 604.3 ps at SS in ``func`` against 50 and 450 ps
-     - own script ``clock_tree``, 65c1acf
+     - own script ``clock_tree``, release run at 9788c85

@@ -19,15 +19,15 @@ and logs went with the machine, so nothing below is taken from it.
 
 The run recorded here is the second, on the new machine: ``make signoff`` from a fresh clean clone
 of 9788c85, with no ``build/`` folder, started at 23:01 UTC and ended at 04:18 on 27 December (316
-minutes), with exit status 2, make's status for a failed recipe, since two own scripts fail. It ran on 10 threads for the slice
-and 12 for the top, as pinned. Beside it ran, at low priority: three runs of a 3-thread probe of the
-slice's buffering ECO during the top's placement, global route and the start of its detailed route
-(00:58 to 01:33, ``slice_signoff.rst``), the slice's ``--release`` run (4 jobs, 01:21 to 01:54), the
-landing check (``bash .ci/run``, 01:53 to 02:12, during the top's detailed route) and the top's
-``--release`` run (4 jobs, from 02:55). No other detailed route ran beside the release's. The
-slice's detailed route ran alone and took 75 minutes, against 59 alone on the machine of
-``slice_signoff.rst``; the top's took 53 minutes with the two low-priority runs beside it, against
-35 in the first run.
+minutes), with exit status 2, make's status for a failed recipe, since two own scripts fail. It ran
+on 10 threads for the slice and 12 for the top, as pinned. Beside it ran, at low priority: three
+runs of a 3-thread probe of the slice's buffering ECO during the top's placement, global route and
+the start of its detailed route (00:58 to 01:33, ``slice_signoff.rst``), the slice's ``--release``
+run (4 jobs, 01:21 to 01:54), the landing check (``bash .ci/run``, 01:53 to 02:12, during the top's
+detailed route) and the top's ``--release`` run (4 jobs, from 02:55). No other detailed route ran
+beside the release's. The slice's detailed route ran alone and took 75 minutes, against 59 alone on
+the machine of ``slice_signoff.rst``; the top's took 53 minutes with the two low-priority runs
+beside it, against 35 in the first run.
 
 .. list-table::
    :header-rows: 1

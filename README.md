@@ -11,27 +11,34 @@ tables, register port, TAP and MBIST), with 28 SRAMs in all.
 ![Routed rob_top: four slices around the spine, the attribute SRAMs and the M7 pin runs](runs/rob_top_route.png)
 
 Both levels pass the sign-off command. `signoff run --record` gives **SIGNOFF PASS** for the slice (29
-checks; flow at commit 24238fe, ECO and views again at 5f2809b with the same netlist) and for the
-top built on it (29 checks; flow at c0437fd, ECO stage at ed5dcd6, run at 65c1acf), with power and
-IR drop over the workload's steady window, the power virus (`runs/slice_signoff.rst`,
-`runs/top_route.rst`, `runs/signoff.csv`). The RTL is frozen at commit 8489742 (`doc/spec.rst`,
-RTL freeze). The top is held to tighter constraints than before (967c8ea, 931f7ae): every pin at
-the cells' 320 ps slew limit, the slices' inputs included, and an early derate of 0.82 on the
-slices' timing views, whose clock-to-output tables lie up to 12.7% above the earliest arrival
-(`runs/slice_interface.rst`). With `--release`, whose bars leave nothing open and compare the
-figures with the record, the top passes from the checkout at 45861fc, and the slice passed from
-the checkout at 409e6fb (`runs/release_check.rst`).
+checks; route of commit 24238fe, threshold ECO with a 5 ps setup target and views at 9788c85, run at
+9788c85) and for the top built on it (29 checks; flow at c0437fd, ECO stage at ed5dcd6, run at
+65c1acf), with power and IR drop over the workload's steady window, the power virus
+(`runs/slice_signoff.rst`, `runs/top_route.rst`, `runs/signoff.csv`). The RTL is frozen at commit
+8489742 (`doc/spec.rst`, RTL freeze). The top is held to tighter constraints than before (967c8ea,
+931f7ae): every pin at the cells' 320 ps slew limit, the slices' inputs included, and an early
+derate of 0.82 on the slices' timing views, whose clock-to-output tables lie up to 12.7% above the
+earliest arrival (`runs/slice_interface.rst`).
+
+Release 1.0 is commit 9788c85 (`runs/release.rst`). `make signoff` from a clean clone of it, with no
+`build/` folder, rebuilt both levels to GDS with their ECOs in 5 hours 16 minutes, gave SIGNOFF PASS
+at both levels, passed every own script but the two on open flat targets (flat timing and the top's
+flat clock tree), and built the hand-off views. The rebuilt slice's abstract and timing views equal
+the committed ones byte for byte, and both levels' sign-off figures equal their records, so the
+figures below stand for the release. `signoff run --release`, whose bars leave nothing open and
+compare the figures with the record, passed at both levels on the release's databases. A first
+release run, on a machine that was replaced before its own scripts ended, is not counted.
 
 Still open, each in `signoff/pending` with its figure and cause, are three targets that only the
-project's own scripts measure: the slice's hold margin (+7.2 ps at FF against the specification's
-10 ps), flat timing of both levels read together (setup -0.1 ps at SS on the slice's own worst
-path inside `u_slice1`, which the slice alone meets by 0.4 ps; hold, slew and every other mode and
-corner pass) and the flat clock tree (skew 148.2 ps and insertion 604.3 ps against 50 and 450 ps;
-three changes to the tree builder tried, `runs/top_clock_tree.rst`). The design is therefore not
-signed off. No release has been made: a `make signoff` from a clean checkout at f86c70c rebuilt
-the slice bit for bit but was stopped by the machine's out-of-memory killer in the top's detailed
-route, while another top route of this project ran beside it (`runs/release_check.rst`), and the
-top has changed since.
+project's own scripts measure: the slice's hold margin (+7.2 ps at FF against the specification's 10
+ps, on eleven SRAM inputs whose cells are all RVT already; three attempts, the last a buffering ECO
+whose router stopped, a stop that a probe shows is not made by the ECO's placement), flat timing of
+both levels read together (setup -0.1 ps at SS on the top's own worst path, which the top's sign-off
+meets by 0.6 ps: flat, a leaf clock buffer that also drives a slice's `clk` pin sees the slice's
+real clock net and the capture clock comes 0.7 ps early; hold, slew and every other mode and corner
+pass) and the flat clock tree (skew 148.2 ps and insertion 604.3 ps against 50 and 450 ps; three
+changes to the tree builder tried, `runs/top_clock_tree.rst`). The design is therefore not signed
+off.
 
 The figures below come from the runs and commits named in each row.
 
@@ -39,37 +46,37 @@ The figures below come from the runs and commits named in each row.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Throughput, workload | at least 3.99 fragments a cycle | 4.000 | bench `workload` in both levels' sign-off runs, 65c1acf |
+| Throughput, workload | at least 3.99 fragments a cycle | 4.000 | bench `workload` in both levels' sign-off runs of the release, 9788c85 |
 | Scoreboard depth and occupancy | 51 to 64 entries, nearest the planned size | 51 entries; occupancy 48 cycles, peak 46 held | bench `workload`, 24238fe |
 | Random view mix on the returns | reported | 2.84 returns a cycle | bench `random`, 24238fe |
-| Testbench, RTL | every run passes | passes at both levels (14 and 16 items) | `bash .ci/run`, 6bb98c1 |
-| Landing checks | about 20 minutes | passed in 12 minutes in a clean clone with an empty HOME (3 passed, 0 failed) | `bash .ci/run`, 6bb98c1 |
-| Coverage, lines and branches | at least 90% each | 99.3% and 99.3% in the slice; 99.2% and 95.5% at the top | sign-off runs, 5f2809b and 65c1acf |
-| Mutants | 26 of 30, 14 of 20 in control | 100% and 100% in control at both levels | sign-off runs, 5f2809b and 65c1acf |
+| Testbench, RTL | every run passes | passes at both levels (14 and 16 items) | `bash .ci/run`, 5838549 |
+| Landing checks | about 20 minutes | passed in 19 minutes in a clean clone with an empty HOME, at low priority beside the release run's top route (3 passed, 0 failed) | `bash .ci/run`, 5838549 |
+| Coverage, lines and branches | at least 90% each | 99.3% and 99.3% in the slice; 99.2% and 95.5% at the top | sign-off runs of the release, 9788c85 |
+| Mutants | 26 of 30, 14 of 20 in control | 100% and 100% in control at both levels | sign-off runs of the release, 9788c85 |
 | Protocol models | no error, under 5 minutes each | 732,584 and 475,012 states, no error | `make model`, 9d40d27 |
 | Slice cells | 24,000 planned | 30,524 synthesized at 51 entries; 33,563 in the routed database | `runs/slice_signoff.rst`, 24238fe |
 | Slice detailed route, DRC, LVS | no marker; no class of error beyond a stock block | none after 7 passes (59 minutes on 10 threads); DRC and LVS pass | `runs/slice_signoff.rst`, 24238fe |
-| Slice timing, extracted, every mode | setup and hold met at SS and FF, 10 ps of hold margin | setup +0.4 ps at SS after a threshold ECO of 6 cells, hold +7.2 ps at FF (the 10 ps margin is open) | `runs/slice_signoff.rst`, 24238fe (route) and 5f2809b (ECO, views) |
+| Slice timing, extracted, every mode | setup and hold met at SS and FF, 10 ps of hold margin | setup +12.8 ps at SS after a threshold ECO of 23 cells with a 5 ps target, hold +7.2 ps at FF (the 10 ps margin is open) | `runs/slice_signoff.rst`, 24238fe (route) and 9788c85 (ECO, views, record; the release) |
 | Slice slew, clocks | at most 0.32 ns; skew and port skew within sign-off | no slew miss; skew 45.6 ps, port skew 14.6 ps, clock slew 42.9 ps | `runs/slice_signoff.rst`, 24238fe |
-| Slice power and IR drop at virus power | reported; 0.4% | 14.60 mW (7.20 SRAMs, 2.20 clock, 5.20 logic); 0.154% | `runs/ir_rob_slice.rst`, 24238fe |
-| Slice utilization, outline | 56% +- 2 placed, 3:2, at most 12,346 um2 | 55.9% placed (60.5% routed, reported), 136.08 x 90.72 um | own script `outline` and sign-off goals, 24238fe |
-| Top die | at most 66,500 um2 | 282.15 x 235.17 um, 66,353 um2, with a 0.81 um pin-access margin north and south | sign-off goals, 65c1acf |
-| Top cells | 16,000 of its own planned | 22,331 synthesized, 29,142 in the routed database | top sign-off run, 65c1acf |
+| Slice power and IR drop at virus power | reported; 0.4% | 14.60 mW (7.20 SRAMs, 2.20 clock, 5.20 logic); 0.154% | `runs/ir_rob_slice.rst`, 9788c85 |
+| Slice utilization, outline | 56% +- 2 placed, 3:2, at most 12,346 um2 | 55.9% placed (60.5% routed, reported), 136.08 x 90.72 um | own script `outline` and sign-off goals, release run at 9788c85 |
+| Top die | at most 66,500 um2 | 282.15 x 235.17 um, 66,353 um2, with a 0.81 um pin-access margin north and south | sign-off goals, 65c1acf and the release, 9788c85 |
+| Top cells | 16,000 of its own planned | 22,331 synthesized, 29,142 in the routed database | top sign-off run, 65c1acf; the release, 9788c85 |
 | Top global route | no overflow | none; repair in five rounds on the routes left setup +0.8 ps and hold -25.0 ps on shader-return inputs, which routing removed | `runs/top_route.rst`, sixth route, c0437fd |
 | Top detailed route | no marker | none after 8 passes (36 minutes on 12 threads); none after the ECO's incremental route | `runs/top_route.rst`, sixth route, c0437fd and ed5dcd6 |
-| Top DRC, LVS | no class of error beyond a stock block | DRC and LVS pass (no short, no open) | top sign-off run, c0437fd (ECO ed5dcd6), 65c1acf |
-| Top timing, every mode | setup and hold met at SS and FF | setup +0.6 ps at SS, hold +11.0 ps at FF, after 847 threshold swaps and an ECO of 9 cells on an incremental route | top sign-off run, c0437fd (ECO ed5dcd6), 65c1acf |
-| Top slew | at most 0.32 ns | no pin over at any corner, the slices' inputs included, worst 0.283 ns at SS | top sign-off run, c0437fd (ECO ed5dcd6), 65c1acf |
-| Top clock tree | skew and port skew within sign-off, clock slew 60 ps at TT | port skew 44.2 ps at SS; clock slew 52.9 ps at TT, no pin over | top sign-off run, c0437fd (ECO ed5dcd6), 65c1acf |
-| Top power and IR drop at virus power | reported; 2.0% | 83.12 mW; 0.817% on VDD, 0.827% on VSS | top sign-off run, 65c1acf, `runs/ir_rob_top.rst` |
-| IR drop at clock cells | 1.3% top, 0.3% slice | 0.816% at the top, 0.154% in the slice | own script `ir_clock_buffers`, 65c1acf |
-| SLVT share | at most 25% at each level | 0% in both final netlists | own script `slvt_share`, 65c1acf |
-| Scan shift, final netlists | every chain flushes | 4 of 4 slice chains and 20 of 20 top chains | own script `scan_shift`, 65c1acf |
-| MBIST on all 28 SRAMs, gate level | shown by simulation | final netlists pass; the planted fault sets fail bit 13 alone; done after 2,720 clk cycles | own script `mbist_gatesim`, 65c1acf |
-| Four-state reset simulation | no control output unknown | RTL and final netlists clean; `scan_out` reported, not judged (a test output) | own script `reset_x`, 65c1acf |
-| Slice timing views against the slice | hold through the views no kinder than flat | views above the earliest clock-to-output arrival by up to 12.7% at SS and 11.7% at FF; the top's early derate of 0.82 leaves 3.3 and 4.7 ps | own script `view_arcs`, 65c1acf |
-| Flat timing, both levels | met in every mode at SS and FF | func and mbist: setup -0.1 ps at SS on the slice's own worst path inside `u_slice1` (+0.4 ps in the slice alone); hold +7.2 ps at FF, no slew miss, every scan input reaches only SI pins held by SE; shift passes | own script `flat_timing`, 65c1acf |
-| Flat clock tree | skew 50 ps, insertion 450 ps at SS | slice alone 45.6 ps and 283.9 ps; flat 148.2 ps and 604.3 ps, the top's own registers 77.6 ps | own script `clock_tree`, 65c1acf |
+| Top DRC, LVS | no class of error beyond a stock block | DRC and LVS pass (no short, no open) | top sign-off run, c0437fd (ECO ed5dcd6), 65c1acf; the release, 9788c85 |
+| Top timing, every mode | setup and hold met at SS and FF | setup +0.6 ps at SS, hold +11.0 ps at FF, after 847 threshold swaps and an ECO of 9 cells on an incremental route | top sign-off run, c0437fd (ECO ed5dcd6), 65c1acf; the release, 9788c85 |
+| Top slew | at most 0.32 ns | no pin over at any corner, the slices' inputs included, worst 0.283 ns at SS | top sign-off run, c0437fd (ECO ed5dcd6), 65c1acf; the release, 9788c85 |
+| Top clock tree | skew and port skew within sign-off, clock slew 60 ps at TT | port skew 44.2 ps at SS; clock slew 52.9 ps at TT, no pin over | top sign-off run, c0437fd (ECO ed5dcd6), 65c1acf; the release, 9788c85 |
+| Top power and IR drop at virus power | reported; 2.0% | 83.12 mW; 0.817% on VDD, 0.827% on VSS | top sign-off run, 65c1acf, `runs/ir_rob_top.rst`; the release, 9788c85 |
+| IR drop at clock cells | 1.3% top, 0.3% slice | 0.816% at the top, 0.154% in the slice | own script `ir_clock_buffers`, release run at 9788c85 |
+| SLVT share | at most 25% at each level | 0% in both final netlists | own script `slvt_share`, release run at 9788c85 |
+| Scan shift, final netlists | every chain flushes | 4 of 4 slice chains and 20 of 20 top chains | own script `scan_shift`, release run at 9788c85 |
+| MBIST on all 28 SRAMs, gate level | shown by simulation | final netlists pass; the planted fault sets fail bit 13 alone; done after 2,720 clk cycles | own script `mbist_gatesim`, release run at 9788c85 |
+| Four-state reset simulation | no control output unknown | RTL and final netlists clean; `scan_out` reported, not judged (a test output) | own script `reset_x`, release run at 9788c85 |
+| Slice timing views against the slice | hold through the views no kinder than flat | views above the earliest clock-to-output arrival by up to 12.7% at SS and 11.7% at FF; the top's early derate of 0.82 leaves 3.3 and 4.7 ps | own script `view_arcs`, release run at 9788c85 |
+| Flat timing, both levels | met in every mode at SS and FF | func and mbist: setup -0.1 ps at SS on the top's own worst path into `u_return_xbar` (+0.6 ps in the top's sign-off; flat, a leaf clock buffer sees a slice's real `clk` net); the slice's own paths pass; hold +7.2 ps at FF, no slew miss, every scan input reaches only SI pins held by SE; shift passes | own script `flat_timing`, release run at 9788c85 |
+| Flat clock tree | skew 50 ps, insertion 450 ps at SS | slice alone 45.6 ps and 283.9 ps; flat 148.2 ps and 604.3 ps, the top's own registers 77.6 ps | own script `clock_tree`, release run at 9788c85 |
 
 The last survivors, a March engine held inactive, a stuck fail bit, the fail vector's
 qualification, a descending March step and four slice faults (an entry's clock, a key bit and two
@@ -83,8 +90,8 @@ level and mode (`constraints/`), the OpenROAD-flow-scripts configurations and Tc
 the sign-off configurations (`signoff/`), the slice's abstract and timing views that the top is
 built on (`views/rob_slice`), the protocol models (`model/`), the documents (`doc/`) and the run
 records (`runs/`). `make handoff` builds the views for chip integration from the final databases
-(`runs/handoff.rst`). No release has been made: release 1.0 waits for `make signoff` to run to its
-end from a clean checkout, alone on the machine. `doc/spec.rst` is the specification, `doc/interface.rst` the port
+(`runs/handoff.rst`); those of release 1.0 are listed with their checksums in `runs/release.rst`.
+`doc/spec.rst` is the specification, `doc/interface.rst` the port
 and register contract, `doc/integration.rst` the notes for chip integration and
 `doc/design_review.rst` the review table.
 
