@@ -7,9 +7,9 @@ views of 5f2809b (the same netlist), and the top of c0437fd with the ECO stage o
 off with ``--record`` at 65c1acf. The checkout was b6f80bb with local changes to documents and run
 records only. These views are not a release: they came before it, on the earlier slice. Release
 1.0's views, built by ``make signoff`` from a clean clone of 9788c85, are listed with their
-checksums in ``release.rst``. The top's GDS is too large to commit. The manifest that the target writes,
-``build/handoff/manifest.txt``, gives each GDS's top cell and size and a SHA-256 checksum of every
-file::
+checksums in ``release.rst``. The top's GDS is too large to commit. The manifest that the target
+writes, ``build/handoff/manifest.txt``, gives each GDS's top cell and size and a SHA-256 checksum of
+every file::
 
    rob_top.gds: top cell rob_top, 282.150 x 235.170 um, rob_slice placed 4 times
    rob_slice.gds: top cell rob_slice, 136.080 x 90.720 um

@@ -365,4 +365,5 @@ estimate.
      - +7.2 (slice), +11.0 (top) at FF
      - 0
      - none beyond a stock block; LVS passes at both levels
-     - release 1.0; slice and top equal to the signed-off databases
+     - release 1.0; the slice's LEF and Liberty views byte-equal to the committed ones, both
+       levels' figures equal to their records

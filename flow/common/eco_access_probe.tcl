@@ -2,7 +2,9 @@
 # its stage up to its detailed route, which is replaced here by the router's pin access alone over
 # the whole block, its unchanged wires included. The probe prints how many cells the ECO added,
 # resized, moved or flipped, the pin access figures, and for each pin without an access point the
-# cells beside it with what the ECO did to them. It writes no database.
+# cells beside it with what the ECO did to them. It writes no database of its own; where eco.tcl
+# finds nothing to mend it ends as in its stage (FLW 905), copying ECO_BASE to 5_route.odb, so it
+# is run on a copy of the build.
 
 # The cells' masters, places and orientations as the repair starts
 rename global_route probe_global_route
