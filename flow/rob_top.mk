@@ -50,10 +50,18 @@ top-route: $(ROB_TOP_LIBS)
 # route of c0437fd the swaps left two shader-return inputs 16.5 and 1.5 ps short at SS behind
 # three hold buffers each, with 111 ps of hold slack at FF: the budgets' reference register came
 # 50 ps later after routing than where the repair on the global routes had found it.
+# Both ECOs aim at 5 ps of setup at SS, since flat timing reads the top's worst path, from
+# u_return_xbar.entry_valid into its output registers, 0.7 ps worse than the top's own run: the
+# leaf buffer that clocks the capture also drives a slice's clk pin, whose load flat is the
+# slice's clock net in place of the view's pin capacitance. With no target the ECO left that
+# path at +0.58 ps, and flat -0.1 ps (top of 9788c85).
+ROB_TOP_ECO_SETUP_PS ?= 5
+
 top-eco: $(ROB_TOP_LIBS)
 	$(ROB_TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_extract \
 	  ECO_STEP=extract
-	$(ROB_TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_vt.tcl RUN_LOG_NAME_STEM=5_4_eco_vt
+	$(ROB_TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_vt.tcl RUN_LOG_NAME_STEM=5_4_eco_vt \
+	  ECO_SETUP_MARGIN_PS=$(ROB_TOP_ECO_SETUP_PS)
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) top-eco-route ROB_TOP_ECO_BASE=5_4_route_vt
 
 # The buffering ECO with an incremental route, for misses that a threshold swap cannot mend; from
@@ -65,7 +73,8 @@ ROB_TOP_ECO_BASE ?=
 top-eco-route: $(ROB_TOP_LIBS)
 	$(ROB_TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	  ECO_STEP=repair ECO_BASE=$(ROB_TOP_ECO_BASE) PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/rob_top/eco_global_route.tcl \
-	  DETAILED_ROUTE_END_ITERATION=10 HOLD_SLACK_MARGIN=0 ECO_CLOCK_SLEW_PS=60
+	  DETAILED_ROUTE_END_ITERATION=10 HOLD_SLACK_MARGIN=0 SETUP_SLACK_MARGIN=$(ROB_TOP_ECO_SETUP_PS) \
+	  ECO_CLOCK_SLEW_PS=60
 
 top-final: $(ROB_TOP_LIBS)
 	$(ROB_TOP_FLOW) do-finish

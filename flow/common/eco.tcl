@@ -113,15 +113,16 @@ proc eco_slow_clock_pins {} {
   return $pins
 }
 
-# Nothing to mend: the base stands as the result, unrouted and unchanged. Hold is judged against
-# the margin that the hold repair takes (HOLD_SLACK_MARGIN, in ps).
+# Nothing to mend: the base stands as the result, unrouted and unchanged. Setup and hold are judged
+# against the margins that the repairs take (SETUP_SLACK_MARGIN and HOLD_SLACK_MARGIN, in ps).
+set setup_margin [expr {[info exists ::env(SETUP_SLACK_MARGIN)] && $::env(SETUP_SLACK_MARGIN) ne "" ? $::env(SETUP_SLACK_MARGIN) : 0}]
 set hold_margin [expr {[info exists ::env(HOLD_SLACK_MARGIN)] && $::env(HOLD_SLACK_MARGIN) ne "" ? $::env(HOLD_SLACK_MARGIN) : 0}]
-if {[dict get $before setup_wns] >= 0 && [dict get $before hold_wns] >= $hold_margin && [dict get $before slew_pins] == 0
+if {[dict get $before setup_wns] >= $setup_margin && [dict get $before hold_wns] >= $hold_margin && [dict get $before slew_pins] == 0
     && [llength [eco_slow_clock_pins]] == 0} {
   if {$base ne ""} {
     file copy -force $base.odb $results/5_route.odb
   }
-  utl::info FLW 905 "eco: no setup, slew or clock slew miss, and hold has its $hold_margin ps; 5_route.odb is [file tail [expr {$base ne "" ? $base : $pre_eco}]].odb"
+  utl::info FLW 905 "eco: no slew or clock slew miss, setup has its $setup_margin ps and hold its $hold_margin ps; 5_route.odb is [file tail [expr {$base ne "" ? $base : $pre_eco}]].odb"
   exit
 }
 
