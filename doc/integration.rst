@@ -384,7 +384,8 @@ the top derates them early by 0.82. An integrator that times the slice through i
 keep both. The flat run (own script ``flat_timing``) reads both final netlists, with each level's
 extraction from its sign-off run, under the top's constraints of each mode at SS and FF, with each
 port budget referred to the same register as in the top's own run. Both columns below come from
-the slice of release 1.0 (9788c85) and the top of c0437fd with the ECO stage of ed5dcd6.
+the slice of release 1.0 (9788c85) and the top of that release's route with the ECO stage of
+7789a80, whose ECOs aim at 5 ps of setup at SS.
 
 .. list-table::
    :header-rows: 1
@@ -393,31 +394,34 @@ the slice of release 1.0 (9788c85) and the top of c0437fd with the ECO stage of 
      - Top sign-off, slice as model
      - Flat
    * - ``func``, SS
-     - setup +0.6 ps (``u_return_xbar``), hold +35.2 ps
-     - setup -0.1 ps (``u_return_xbar``), hold +35.9 ps
+     - setup +6.9 ps (``u_return_xbar``), hold +37.1 ps
+     - setup +6.1 ps (``u_return_xbar``), hold +37.1 ps
    * - ``func``, FF
-     - setup +209.0 ps, hold +11.0 ps
-     - setup +209.0 ps, hold +7.2 ps
+     - setup +212.3 ps, hold +11.0 ps
+     - setup +212.3 ps, hold +7.2 ps
    * - ``shift``, SS
-     - setup +714.4 ps, hold +35.2 ps
+     - setup +714.4 ps, hold +37.1 ps
      - setup +714.4 ps, hold +39.4 ps
    * - ``shift``, FF
      - setup +857.8 ps, hold +11.0 ps
      - setup +857.8 ps, hold +7.2 ps
    * - ``mbist``, SS
-     - setup +0.6 ps, hold +35.2 ps
-     - setup -0.1 ps (the path of ``func``), hold +35.9 ps
+     - setup +6.9 ps, hold +37.1 ps
+     - setup +6.1 ps (the path of ``func``), hold +37.1 ps
    * - ``mbist``, FF
-     - setup +209.0 ps, hold +11.0 ps
-     - setup +209.0 ps, hold +7.2 ps
+     - setup +212.3 ps, hold +11.0 ps
+     - setup +212.3 ps, hold +7.2 ps
 
-Flat timing finds no slew miss. Its one setup miss, -0.1 ps at SS, is the top's own worst path,
-``u_return_xbar.entry_valid[6]`` into ``u_return_xbar.g_slice[0].output_data[68]``, which the top's
-sign-off meets by 0.6 ps. Its capture clock arrives 0.7 ps earlier flat, from the leaf buffer
-``clkbuf_leaf_2_clk`` on, which also drives the ``clk`` pin of ``u_slice0``: flat, that pin's load is
-the slice's own clock net, through the view only a pin capacitance. The slice's own worst path
-(``u_head.head_fields[8]`` into a bank's clock gate), which read -0.1 ps flat before, passes since
-the slice's threshold ECO leaves 5 ps of setup. In the
+Flat timing passes in every mode and corner and finds no slew miss. Its worst setup path at SS,
+``sr2_data[52]`` into ``u_return_xbar.g_port[2].g_entry[1].stored[52]``, is the top's own worst
+path in its sign-off, and reads 0.8 ps less flat. Before the top's ECOs had a setup target (release
+1.0), flat timing read -0.1 ps at SS on the top's path ``u_return_xbar.entry_valid[6]`` into
+``u_return_xbar.g_slice[0].output_data[68]``, which the top's sign-off met by 0.6 ps: its capture
+clock arrives 0.7 ps earlier flat, from the leaf buffer ``clkbuf_leaf_2_clk`` on, which also drives
+the ``clk`` pin of ``u_slice0``; flat, that pin's load is the slice's own clock net, through the view
+only a pin capacitance. An integrator timing the top with the slices as models should leave a few
+ps of setup for that. The slice's own worst path (``u_head.head_fields[8]`` into a bank's clock
+gate), which read -0.1 ps flat before, passes since the slice's threshold ECO leaves 5 ps of setup. In the
 functional and MBIST modes the scan inputs have no setup check, since with ``scan_en`` low they
 reach only unselected SI pins; the flat script checks that every endpoint of a scan input is such
 a pin, with SE held at 0 (20 of 20). Before the constraints were tightened, on the top of 767191b,
@@ -434,7 +438,7 @@ run, and 45.1 to 45.6 ps for each slice in place.
 Open items
 ----------
 
-Both levels pass the sign-off command. Three targets that only the project's own scripts measure
+Both levels pass the sign-off command. Two targets that only the project's own scripts measure
 stay open, each in ``signoff/pending`` with its figure and cause, so the design is not signed off.
 Release 1.0 is commit 9788c85 (Runs, Release 1.0).
 
@@ -448,10 +452,6 @@ Release 1.0 is commit 9788c85 (Runs, Release 1.0).
      - +7.19 ps at FF after routing against the specification's 10 ps margin, on eleven SRAM
        inputs whose cells are all RVT already; three attempts (``signoff/pending``)
      - slice sign-off, 9788c85 (route of 24238fe)
-   * - flat timing
-     - setup -0.1 ps at SS in ``func`` and ``mbist`` on the top's own worst path (+0.6 ps in the
-       top's sign-off); every other mode and corner passes
-     - own script ``flat_timing``, release run at 9788c85
    * - flat clock tree
      - skew 148.2 ps and insertion 604.3 ps at SS in ``func`` against 50 and 450 ps
      - own script ``clock_tree``, release run at 9788c85

@@ -548,7 +548,9 @@ The flat timing script checks the real paths across the boundary. Hold inside a 
 4 to 6 ps worse in flat timing than alone, so the slice is closed with 10 ps of hold margin. Its
 setup at SS was read 0.5 ps worse in flat timing than alone on its own worst path, so the slice's
 threshold ECO takes every path to 5 ps of setup slack, and no swap there may take a cell's hold
-below the 10 ps.
+below the 10 ps. The top's worst path was read 0.7 ps worse flat than in the top's own run, at a
+leaf clock buffer that also drives a slice's ``clk`` pin, so the top's ECOs take every path to 5 ps
+of setup slack at SS as well.
 
 The top sees the slices through their timing views, which differ from the slices' real paths in
 two ways, and its constraints make up for both:

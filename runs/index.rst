@@ -367,3 +367,25 @@ estimate.
      - none beyond a stock block; LVS passes at both levels
      - release 1.0; the slice's LEF and Liberty views byte-equal to the committed ones, both
        levels' figures equal to their records
+   * - ``top_route.rst``, ECO with a 5 ps setup target
+     - rob_top
+     - 7789a80 (ECO stage and run), on the release run's routed top and slice of 9788c85
+     - threshold swaps and repair on an incremental route, both aiming at 5 ps of setup; GDS; the
+       command at both levels with ``--record`` (SIGNOFF PASS)
+     - +6.9 (extracted, SS, after 917 threshold swaps and 3 resizes)
+     - 0
+     - +11.0 at FF
+     - 0 (incremental global route)
+     - no router marker after 8 passes; none beyond a stock block; LVS passes
+     - 29,142 cells; 83.12 mW
+   * - ``own_checks.rst``, own scripts on the top with the ECO setup target
+     - both
+     - 7789a80 (top ECO and run), 9788c85 (slice)
+     - ``make own-checks``: every script passes but the top's flat clock tree (148.2 and 604.3 ps);
+       flat timing in every mode at SS and FF
+     - flat +6.1 (the top's own path, +6.9 in its sign-off)
+     - 0
+     - flat +7.2 at FF (the slice's SRAM input)
+     - n/a
+     - n/a
+     - no flat slew miss; ``flat_timing`` leaves ``signoff/pending``

@@ -138,3 +138,56 @@ clock is the same to 0.1 ps in both reports (556.6 ps at the register). The capt
 whose load flat is the slice's own clock net in place of the view's pin capacitance. Closing it
 needs setup margin in the top's ECO as in the slice's, which changes the top; that was not run to
 an end this time.
+
+Own scripts on the top with the ECO setup target (7789a80)
+----------------------------------------------------------
+
+The top's ECOs now aim at 5 ps of setup at SS (``top_route.rst``, ECO with a 5 ps setup target).
+``make own-checks``, run at 7789a80 in a clean clone after both levels' ``--record`` runs at that
+commit, on the release's slice (9788c85) and the top of the release's route with the ECO stage of
+7789a80, reading the parasitics and voltage tables of those runs (06:00 to 06:46; the flat timing
+was also run alone beforehand, ``make own-flat-timing OWN_DIR=build/own_flat``, with the same
+lines). ``make`` exits 2, since the top's clock tree fails::
+
+   outline PASS slice utilization 55.90% placed (6764 of 12101 um2 of core in 3_place.odb), target 56.0% +- 2.0
+   outline INFO slice utilization 60.52% in 6_final.odb (7324 of 12101 um2 of core), not judged
+   outline PASS slice outline 136.080 x 90.720 um, aspect 1.5000, target 1.5
+   outline PASS channel 9.984 um between u_slice0 and u_slice1, limit 10.0 um
+   outline PASS channel 9.984 um between u_slice1 and u_slice0, limit 10.0 um
+   outline PASS channel 9.984 um between u_slice2 and u_slice3, limit 10.0 um
+   outline PASS channel 9.984 um between u_slice3 and u_slice2, limit 10.0 um
+   outline: PASS slice utilization 55.90% placed (60.52% in 6_final.odb, not judged), aspect 1.5000, widest channel 9.984 um
+   slvt_share rob_slice: PASS 0.00% SLVT (0 of 33563 cells), limit 25.0%
+   slvt_share rob_top: PASS 0.00% SLVT (0 of 29142 cells), limit 25.0%
+   scan_shift rob_slice: PASS 4 of 4 chains flushed, longest 1607 flops
+   scan_shift rob_top: PASS 20 of 20 chains flushed, longest 1863 flops
+   reset_x: PASS RTL clean and netlist clean
+   mbist_gatesim netlist: PASS clean fail 0000000, fault fail 0002000 (bit 13 expected), done after 2720 clk cycles
+   view_arcs rob_slice SS: view above the earliest arrival by up to 12.7% on 132 outputs; above the latest by 6.1 to 34.6 ps
+   view_arcs rob_slice SS: PASS the top's early derate 0.82 on the view against the cells' 0.95 leaves 3.3 ps at iss_data[44]
+   view_arcs rob_slice FF: view above the earliest arrival by up to 11.7% on 132 outputs; above the latest by 2.6 to 14.6 ps
+   view_arcs rob_slice FF: PASS the top's early derate 0.82 on the view against the cells' 0.95 leaves 4.7 ps at stat_sb_used[4]
+   flat_timing func SS: PASS setup WNS 6.1 ps TNS 0.0 ps, hold WNS 37.1 ps TNS 0.0 ps, 0 slew misses, scan inputs reach 20 SI pins, each with SE at 0
+   flat_timing func FF: PASS setup WNS 212.3 ps TNS 0.0 ps, hold WNS 7.2 ps TNS 0.0 ps, 0 slew misses, scan inputs reach 20 SI pins, each with SE at 0
+   flat_timing shift SS: PASS setup WNS 714.4 ps TNS 0.0 ps, hold WNS 39.4 ps TNS 0.0 ps, 0 slew misses
+   flat_timing shift FF: PASS setup WNS 857.8 ps TNS 0.0 ps, hold WNS 7.2 ps TNS 0.0 ps, 0 slew misses
+   flat_timing mbist SS: PASS setup WNS 6.1 ps TNS 0.0 ps, hold WNS 37.1 ps TNS 0.0 ps, 0 slew misses, scan inputs reach 20 SI pins, each with SE at 0
+   flat_timing mbist FF: PASS setup WNS 212.3 ps TNS 0.0 ps, hold WNS 7.2 ps TNS 0.0 ps, 0 slew misses, scan inputs reach 20 SI pins, each with SE at 0
+   clock_tree rob_slice func SS: PASS worst clock-pin slew 85.4 ps, skew 45.6 ps, insertion 283.9 ps
+   clock_tree rob_top func SS: FAIL worst clock-pin slew 177.3 ps, skew 148.2 ps, insertion 604.3 ps
+   clock_tree rob_top func FF: PASS worst clock-pin slew 119.2 ps, latency not held in this mode and corner
+   clock_tree rob_top shift SS: PASS worst clock-pin slew 177.3 ps, latency not held in this mode and corner
+   clock_tree rob_top shift FF: PASS worst clock-pin slew 119.2 ps, latency not held in this mode and corner
+   clock_tree rob_top mbist SS: PASS worst clock-pin slew 177.3 ps, latency not held in this mode and corner
+   clock_tree rob_top mbist FF: PASS worst clock-pin slew 119.2 ps, latency not held in this mode and corner
+   ir_clock_buffers rob_slice: PASS worst drop at a clock cell 0.154% of 0.7 V, limit 0.3%
+   ir_clock_buffers rob_top: PASS worst drop at a clock cell 0.816% of 0.7 V, limit 1.3%
+
+The worst setup path at SS is ``sr2_data[52]`` into
+``u_return_xbar.g_port[2].g_entry[1].stored[52]``, the top's own worst path in its sign-off (+6.86
+ps there, +6.1 ps flat). The earlier miss, ``entry_valid[6]`` into ``output_data[68]``, is not among
+the five worst setup paths that the report lists (+6.1 to +8.4 ps). Every mode and corner passes, so
+the ``flat_timing`` row is gone from ``signoff/pending``. Every other script gives the figures of
+the release run, the top's flat clock tree included, which stays open at 148.2 ps and 604.3 ps. Hold
+at FF (+7.2 ps, from ``u_slice0``'s MBIST address register into ``g_field[1].u_sram``) is the
+slice's own margin, which stays open.

@@ -38,11 +38,11 @@ rob_top,core_area_um2,66353.2
 rob_top,die_area_um2,66353.2
 rob_top,excepted_endpoints,1060
 rob_top,exceptions,44
-rob_top,hold_slack_ns,0.01103
+rob_top,hold_slack_ns,0.010997
 rob_top,max_delays_ns,1
 rob_top,period_ns,1
-rob_top,power_mw,83.1208
-rob_top,setup_slack_ns,0.000582
+rob_top,power_mw,83.1239
+rob_top,setup_slack_ns,0.006863
 rob_top,synth_cells,22331
 rob_top,timed_endpoints,39193
 rob_top,wire_length_um,470945

@@ -710,3 +710,73 @@ detailed route, the threshold ECO on the new views swapped the same 847 cells (s
 -17.63 ps, hold +10.98 ps as the ECO reads them) into a ``5_4_route_vt.odb`` equal byte for byte
 to the signed-off one. The repair on the incremental route was not run in this build; the release
 run rebuilds the whole top from a clean checkout (``release.rst``).
+
+ECO with a 5 ps setup target (7789a80)
+--------------------------------------
+
+Flat timing read the top's worst path, ``u_return_xbar.entry_valid[6]`` into
+``u_return_xbar.g_slice[0].output_data[68]``, at -0.1 ps, 0.7 ps worse than the top's own +0.58 ps
+(``own_checks.rst``): flat, the leaf buffer that clocks the capture also drives ``u_slice0``'s
+``clk`` pin and sees the slice's own clock net. Both ECOs of the top now aim at 5 ps of setup at SS
+(``ROB_TOP_ECO_SETUP_PS`` in ``flow/rob_top.mk``): the threshold swaps take it as their setup
+target, and the repair on the incremental route as its setup margin. An earlier trial had given the
+target to the threshold swaps alone, which leave the ECO at -17.6 ps on paths whose cells are all
+LVT already; it is the repair that takes those paths to the target.
+
+``make top-eco top-final`` at 7789a80, 12 threads, ran in a clean clone on a copy of the release
+run's build of 9788c85, from its routed top (30 minutes for the ECO)::
+
+   [INFO FLW-0966] eco: setup target 5 ps at SS, hold guard 0 ps at FF
+   [INFO FLW-0965] eco: 917 cells to LVT for setup, 0 cells to RVT for hold
+   setup_wns         -144.45       -17.63
+   hold_wns            10.98        10.95
+   repair_timing -setup_margin 5 -hold_margin 0 -repair_tns 100 -setup -verbose
+       final |       0 |       3 |        0 |      0 |     0 |    -0.0% |    5.220 |     -959.8 |        0.0 |      0 | u_slice0/scan_in[2]
+   [INFO FLW-0987] eco: 9 new or resized cells legalized, wires of 202 nets removed
+   figure             before        after
+   setup_wns    -17.42028750439644 6.139200283800762
+   hold_wns     10.948630934543246 10.997203192064681
+   slew_pins               0            0
+   markers                 0            0
+
+The threshold swaps took 70 cells more to LVT than with no target (917 against 847), among them
+those of the path into ``output_data[68]``, so the repair's three resizes now leave every path at 5.2
+ps by its estimate, where before they left that path at 2.1 ps. The incremental route had the same
+size as before (9 cells, 202 nets) and took the same 8 passes to no marker (2,342, 253, 142, 25, 5,
+4, 4, 0).
+
+``signoff run signoff/rob_top.toml --record -j 11`` on this top, in the same clone at 7789a80,
+gives **SIGNOFF PASS rob_top: 28 passed** (verdict lines in ``rob_top_signoff.txt``; ``lock`` is
+N/A in a clone, which has no locked limits beside it). The slice's run at the same commit, on the
+release's slice database, gives SIGNOFF PASS with the figures of its record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - ECO with no setup target (release, 9788c85)
+     - ECO with a 5 ps setup target (7789a80)
+   * - setup at SS, every mode
+     - +0.58 ps, ``entry_valid[6]`` into ``output_data[68]``
+     - +6.86 ps, ``sr2_data[52]`` into ``g_port[2].g_entry[1].stored[52]``
+   * - hold at FF
+     - +11.03 ps
+     - +11.00 ps, ``u_attr.g_view[2].head_data[80]`` into an entry's stored fragment
+   * - threshold swaps to LVT
+     - 847
+     - 917
+   * - incremental route
+     - 9 cells, 202 nets, 8 passes to no marker
+     - the same
+   * - power at virus power
+     - 83.12 mW
+     - 83.12 mW
+   * - IR drop, VDD and VSS
+     - 0.817%, 0.827%
+     - 0.817%, 0.827%
+   * - port skew at SS, clock slew at TT
+     - 44.2 ps, 52.9 ps
+     - 44.4 ps, 52.9 ps
+   * - slew at SS, worst pin
+     - 0.283 ns, ``al2_ready``
+     - 0.283 ns, ``al2_ready``

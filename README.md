@@ -10,35 +10,37 @@ tables, register port, TAP and MBIST), with 28 SRAMs in all.
 
 ![Routed rob_top: four slices around the spine, the attribute SRAMs and the M7 pin runs](runs/rob_top_route.png)
 
-Both levels pass the sign-off command. `signoff run --record` gives **SIGNOFF PASS** for the slice (29
-checks; route of commit 24238fe, threshold ECO with a 5 ps setup target and views at 9788c85, run at
-9788c85) and for the top built on it (29 checks; flow at c0437fd, ECO stage at ed5dcd6, run at
-65c1acf), with power and IR drop over the workload's steady window, the power virus
-(`runs/slice_signoff.rst`, `runs/top_route.rst`, `runs/signoff.csv`). The RTL is frozen at commit
-8489742 (`doc/spec.rst`, RTL freeze). The top is held to tighter constraints than before (967c8ea,
-931f7ae): every pin at the cells' 320 ps slew limit, the slices' inputs included, and an early
-derate of 0.82 on the slices' timing views, whose clock-to-output tables lie up to 12.7% above the
-earliest arrival (`runs/slice_interface.rst`).
+Both levels pass the sign-off command. `signoff run --record` at commit 7789a80 gives **SIGNOFF
+PASS** for the slice (28 checks; route of commit 24238fe, threshold ECO with a 5 ps setup target and
+views at 9788c85) and for the top built on it (28 checks; route of release 1.0, ECOs with a 5 ps
+setup target at 7789a80), with power and IR drop over the workload's steady window, the power virus
+(`runs/slice_signoff.rst`, `runs/top_route.rst`, `runs/signoff.csv`). Both runs were made in a clean
+clone, where `lock` has no locked limits to compare and is not applicable. The RTL is frozen at
+commit 8489742 (`doc/spec.rst`, RTL freeze). The top is held to tighter constraints than before
+(967c8ea, 931f7ae): every pin at the cells' 320 ps slew limit, the slices' inputs included, and an
+early derate of 0.82 on the slices' timing views, whose clock-to-output tables lie up to 12.7% above
+the earliest arrival (`runs/slice_interface.rst`).
 
 Release 1.0 is commit 9788c85 (`runs/release.rst`). `make signoff` from a clean clone of it, with no
 `build/` folder, rebuilt both levels to GDS with their ECOs in 5 hours 16 minutes, gave SIGNOFF PASS
 at both levels, passed every own script but the two on open flat targets (flat timing and the top's
 flat clock tree), and built the hand-off views. The rebuilt slice's abstract and timing views equal
-the committed ones byte for byte, and both levels' sign-off figures equal their records, so the
-figures below stand for the release. `signoff run --release`, whose bars leave nothing open and
-compare the figures with the record, passed at both levels on the release's databases. A first
-release run, on a machine that was replaced before its own scripts ended, is not counted.
+the committed ones byte for byte, and both levels' sign-off figures equal their records.
+`signoff run --release`, whose bars leave nothing open and compare the figures with the record,
+passed at both levels on the release's databases. A first release run, on a machine that was
+replaced before its own scripts ended, is not counted. Since the release, the top's ECOs aim at 5 ps
+of setup at SS (7789a80). That changes the top's database from its ECO on, takes its setup from +0.6
+to +6.9 ps, and closes flat timing. The top's figures below are from that ECO, run on the release's
+routed top; the slice's are those of the release.
 
-Still open, each in `signoff/pending` with its figure and cause, are three targets that only the
+Still open, each in `signoff/pending` with its figure and cause, are two targets that only the
 project's own scripts measure: the slice's hold margin (+7.2 ps at FF against the specification's 10
 ps, on eleven SRAM inputs whose cells are all RVT already; three attempts, the last a buffering ECO
-whose router stopped, a stop that a probe shows is not made by the ECO's placement), flat timing of
-both levels read together (setup -0.1 ps at SS on the top's own worst path, which the top's sign-off
-meets by 0.6 ps: flat, a leaf clock buffer that also drives a slice's `clk` pin sees the slice's
-real clock net and the capture clock comes 0.7 ps early; hold, slew and every other mode and corner
-pass) and the flat clock tree (skew 148.2 ps and insertion 604.3 ps against 50 and 450 ps; three
-changes to the tree builder tried, `runs/top_clock_tree.rst`). The design is therefore not signed
-off.
+whose router stopped, a stop that a probe shows is not made by the ECO's placement) and the flat
+clock tree (skew 148.2 ps and insertion 604.3 ps against 50 and 450 ps; three changes to the tree
+builder tried, `runs/top_clock_tree.rst`). The design is therefore not signed off. Flat timing of
+both levels read together passes in every mode and corner since the top's ECO target (setup +6.1 ps
+at SS, hold +7.2 ps at FF).
 
 The figures below come from the runs and commits named in each row.
 
@@ -59,24 +61,24 @@ The figures below come from the runs and commits named in each row.
 | Slice timing, extracted, every mode | setup and hold met at SS and FF, 10 ps of hold margin | setup +12.8 ps at SS after a threshold ECO of 23 cells with a 5 ps target, hold +7.2 ps at FF (the 10 ps margin is open) | `runs/slice_signoff.rst`, 24238fe (route) and 9788c85 (ECO, views, record; the release) |
 | Slice slew, clocks | at most 0.32 ns; skew and port skew within sign-off | no slew miss; skew 45.6 ps, port skew 14.6 ps, clock slew 42.9 ps | `runs/slice_signoff.rst`, 24238fe |
 | Slice power and IR drop at virus power | reported; 0.4% | 14.60 mW (7.20 SRAMs, 2.20 clock, 5.20 logic); 0.154% | `runs/ir_rob_slice.rst`, 9788c85 |
-| Slice utilization, outline | 56% +- 2 placed, 3:2, at most 12,346 um2 | 55.9% placed (60.5% routed, reported), 136.08 x 90.72 um | own script `outline` and sign-off goals, release run at 9788c85 |
+| Slice utilization, outline | 56% +- 2 placed, 3:2, at most 12,346 um2 | 55.9% placed (60.5% routed, reported), 136.08 x 90.72 um | own script `outline` and sign-off goals, run at 7789a80 and the release run at 9788c85 |
 | Top die | at most 66,500 um2 | 282.15 x 235.17 um, 66,353 um2, with a 0.81 um pin-access margin north and south | sign-off goals, 65c1acf and the release, 9788c85 |
 | Top cells | 16,000 of its own planned | 22,331 synthesized, 29,142 in the routed database | top sign-off run, 65c1acf; the release, 9788c85 |
 | Top global route | no overflow | none; repair in five rounds on the routes left setup +0.8 ps and hold -25.0 ps on shader-return inputs, which routing removed | `runs/top_route.rst`, sixth route, c0437fd |
-| Top detailed route | no marker | none after 8 passes (36 minutes on 12 threads); none after the ECO's incremental route | `runs/top_route.rst`, sixth route, c0437fd and ed5dcd6 |
-| Top DRC, LVS | no class of error beyond a stock block | DRC and LVS pass (no short, no open) | top sign-off run, c0437fd (ECO ed5dcd6), 65c1acf; the release, 9788c85 |
-| Top timing, every mode | setup and hold met at SS and FF | setup +0.6 ps at SS, hold +11.0 ps at FF, after 847 threshold swaps and an ECO of 9 cells on an incremental route | top sign-off run, c0437fd (ECO ed5dcd6), 65c1acf; the release, 9788c85 |
-| Top slew | at most 0.32 ns | no pin over at any corner, the slices' inputs included, worst 0.283 ns at SS | top sign-off run, c0437fd (ECO ed5dcd6), 65c1acf; the release, 9788c85 |
-| Top clock tree | skew and port skew within sign-off, clock slew 60 ps at TT | port skew 44.2 ps at SS; clock slew 52.9 ps at TT, no pin over | top sign-off run, c0437fd (ECO ed5dcd6), 65c1acf; the release, 9788c85 |
-| Top power and IR drop at virus power | reported; 2.0% | 83.12 mW; 0.817% on VDD, 0.827% on VSS | top sign-off run, 65c1acf, `runs/ir_rob_top.rst`; the release, 9788c85 |
-| IR drop at clock cells | 1.3% top, 0.3% slice | 0.816% at the top, 0.154% in the slice | own script `ir_clock_buffers`, release run at 9788c85 |
-| SLVT share | at most 25% at each level | 0% in both final netlists | own script `slvt_share`, release run at 9788c85 |
-| Scan shift, final netlists | every chain flushes | 4 of 4 slice chains and 20 of 20 top chains | own script `scan_shift`, release run at 9788c85 |
-| MBIST on all 28 SRAMs, gate level | shown by simulation | final netlists pass; the planted fault sets fail bit 13 alone; done after 2,720 clk cycles | own script `mbist_gatesim`, release run at 9788c85 |
-| Four-state reset simulation | no control output unknown | RTL and final netlists clean; `scan_out` reported, not judged (a test output) | own script `reset_x`, release run at 9788c85 |
-| Slice timing views against the slice | hold through the views no kinder than flat | views above the earliest clock-to-output arrival by up to 12.7% at SS and 11.7% at FF; the top's early derate of 0.82 leaves 3.3 and 4.7 ps | own script `view_arcs`, release run at 9788c85 |
-| Flat timing, both levels | met in every mode at SS and FF | func and mbist: setup -0.1 ps at SS on the top's own worst path into `u_return_xbar` (+0.6 ps in the top's sign-off; flat, a leaf clock buffer sees a slice's real `clk` net); the slice's own paths pass; hold +7.2 ps at FF, no slew miss, every scan input reaches only SI pins held by SE; shift passes | own script `flat_timing`, release run at 9788c85 |
-| Flat clock tree | skew 50 ps, insertion 450 ps at SS | slice alone 45.6 ps and 283.9 ps; flat 148.2 ps and 604.3 ps, the top's own registers 77.6 ps | own script `clock_tree`, release run at 9788c85 |
+| Top detailed route | no marker | none after 8 passes (36 minutes on 12 threads); none after the ECO's incremental route (8 passes) | `runs/top_route.rst`, sixth route, c0437fd; ECO stage 7789a80 |
+| Top DRC, LVS | no class of error beyond a stock block | DRC and LVS pass (no short, no open) | top sign-off run with `--record`, 7789a80 (route of the release, 9788c85) |
+| Top timing, every mode | setup and hold met at SS and FF | setup +6.9 ps at SS, hold +11.0 ps at FF, after 917 threshold swaps and an ECO of 9 cells on an incremental route, both aiming at 5 ps of setup (release 1.0: +0.6 ps, 847 swaps) | top sign-off run with `--record`, 7789a80 (route of the release, 9788c85) |
+| Top slew | at most 0.32 ns | no pin over at any corner, the slices' inputs included, worst 0.283 ns at SS | top sign-off run with `--record`, 7789a80 |
+| Top clock tree | skew and port skew within sign-off, clock slew 60 ps at TT | port skew 44.4 ps at SS; clock slew 52.9 ps at TT, no pin over | top sign-off run with `--record`, 7789a80 |
+| Top power and IR drop at virus power | reported; 2.0% | 83.12 mW; 0.817% on VDD, 0.827% on VSS | top sign-off run with `--record`, 7789a80; `runs/ir_rob_top.rst` (65c1acf, the same figures) |
+| IR drop at clock cells | 1.3% top, 0.3% slice | 0.816% at the top, 0.154% in the slice | own script `ir_clock_buffers`, run at 7789a80 and the release run at 9788c85 |
+| SLVT share | at most 25% at each level | 0% in both final netlists | own script `slvt_share`, run at 7789a80 and the release run at 9788c85 |
+| Scan shift, final netlists | every chain flushes | 4 of 4 slice chains and 20 of 20 top chains | own script `scan_shift`, run at 7789a80 and the release run at 9788c85 |
+| MBIST on all 28 SRAMs, gate level | shown by simulation | final netlists pass; the planted fault sets fail bit 13 alone; done after 2,720 clk cycles | own script `mbist_gatesim`, run at 7789a80 and the release run at 9788c85 |
+| Four-state reset simulation | no control output unknown | RTL and final netlists clean; `scan_out` reported, not judged (a test output) | own script `reset_x`, run at 7789a80 and the release run at 9788c85 |
+| Slice timing views against the slice | hold through the views no kinder than flat | views above the earliest clock-to-output arrival by up to 12.7% at SS and 11.7% at FF; the top's early derate of 0.82 leaves 3.3 and 4.7 ps | own script `view_arcs`, run at 7789a80 and the release run at 9788c85 |
+| Flat timing, both levels | met in every mode at SS and FF | every mode and corner passes: setup +6.1 ps at SS on the top's own worst path into `u_return_xbar` (+6.9 ps in the top's sign-off), hold +7.2 ps at FF (a slice's SRAM input), no slew miss, every scan input reaches only SI pins held by SE; release 1.0 read -0.1 ps at SS, before the top's ECO target | own script `flat_timing`, run at 7789a80 (`runs/own_checks.rst`) |
+| Flat clock tree | skew 50 ps, insertion 450 ps at SS | slice alone 45.6 ps and 283.9 ps; flat 148.2 ps and 604.3 ps, the top's own registers 77.6 ps | own script `clock_tree`, run at 7789a80 and the release run at 9788c85 |
 
 The last survivors, a March engine held inactive, a stuck fail bit, the fail vector's
 qualification, a descending March step and four slice faults (an entry's clock, a key bit and two
@@ -107,9 +109,9 @@ needs the Debian package `rumur`.
     ln -s /var/cache/SOMEWHERE build     # optional: keep build output outside the checkout
     make bench                           # testbench on the RTL through signoff
     make slice-place top-place           # flow stages, each from the stage before
-    make slice-eco top-eco               # post-route threshold-swap ECOs, no wire changed
+    make slice-eco top-eco               # post-route ECOs: threshold swaps, and at the top a repair on an incremental route
     make signoff                         # both levels to GDS, the command at each, own scripts, hand-off;
-                                         # about 4 hours, and the top's detailed route takes 21 GB: run it alone
+                                         # about 5 hours on 15 cores, and the top's detailed route takes 21 GB: run it alone
     make own-checks                      # the own sign-off scripts on the final databases
     make ir-reports                      # IR reports at virus power in runs/, from the sign-off runs
     make handoff                         # hand-off views and their manifest in build/handoff
