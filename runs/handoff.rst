@@ -63,3 +63,48 @@ The written SDCs name these reference pins:
      - ``u_return.g_flag_group[54].g_slot[4].slot_returned$_SDFFE_PN0P_/CLK``
    * - ``rob_slice_shift.sdc``
      - ``u_return.g_flag_group[54].g_slot[4].slot_returned$_SDFFE_PN0P_/CLK``
+
+
+Hand-off at 7789a80
+-------------------
+
+After release 1.0 the top's ECOs took a 5 ps setup target (``top_route.rst``, ECO with a 5 ps setup
+target). ``make handoff`` ran in the clean clone at 7789a80 (11 minutes on 5 cores beside other
+runs), after both levels' ``--record`` runs there, on the release's slice and the top of the
+release's route with the ECO stage of 7789a80. The local change in the manifest's checkout line is
+``runs/signoff.csv``, which the ``--record`` runs wrote::
+
+   rob_top.gds: top cell rob_top, 282.150 x 235.170 um, rob_slice placed 4 times
+   rob_slice.gds: top cell rob_slice, 136.080 x 90.720 um
+   checkout 7789a80 with local changes
+   0218a3a3504b776a73f6cfe2851b4e4a0379c77753389ae50e5c4bf4631b1120  rob_top/rob_top.gds
+   1e9b3b956d2cb8e0c79de69126bd6c342f0f96fec659289a89fad982a62f7c42  rob_top/rob_top.lef
+   483f7dcf0846beeca41cc68c47e396abc4a3c667aed711a8d07262fbfc114a30  rob_top/rob_top.v
+   300d429b7109c3e78f7eac5e7b244cf33b95877fd39ffb7bb1161e87ebafd8d1  rob_top/rob_top_FF.lib
+   c06d3a47aa22f3daaa2094ae91758b70d1d05dfcac838048f89c968dc7ef3a45  rob_top/rob_top_FF.spef
+   f3c7379097a773a23475694b9256bde144fbfdab08d0a5f522c99e933d1e72b6  rob_top/rob_top_SS.lib
+   c06d3a47aa22f3daaa2094ae91758b70d1d05dfcac838048f89c968dc7ef3a45  rob_top/rob_top_SS.spef
+   248e987cf544e7a63207ec053de5ca7567c0a85ff056ef1ab618a7f468a0bc48  rob_top/rob_top_TT.lib
+   c06d3a47aa22f3daaa2094ae91758b70d1d05dfcac838048f89c968dc7ef3a45  rob_top/rob_top_TT.spef
+   98e05fb8073b0b0d3b5a505109755e25930c717921d245ba7ad94c0c5ef22491  rob_top/rob_top_func.sdc
+   98e05fb8073b0b0d3b5a505109755e25930c717921d245ba7ad94c0c5ef22491  rob_top/rob_top_mbist.sdc
+   dc5281f996871b1450190f3e58b258591c3d48a019b17d683f886a453bde3653  rob_top/rob_top_shift.sdc
+   a37bb65d7ccfe2e245304be7bd91ea55792f2fdecaea449a5d5273bcb9c2fc23  rob_slice/rob_slice.gds
+   6a15e30660a34163bc21d7a074ccfb4bf8976da9483bc1854ef9dd2a408f27af  rob_slice/rob_slice.lef
+   1124a23bc391748170b54c0a5eb93a87ac3cfb403a772388c170e833ca50c121  rob_slice/rob_slice.v
+   21b90cc01fec509b1bdb9f4925e922696f041bbb87fb67f0685cc7091ea0ade6  rob_slice/rob_slice_FF.lib
+   5f33beae19270b88168f463dd98c6ec7779455443361880c2943162de87ca704  rob_slice/rob_slice_FF.spef
+   f6c94224a6a8314e1db4d9d952b42f6c48c52679ff6b631cc532561a6fd101b1  rob_slice/rob_slice_SS.lib
+   5f33beae19270b88168f463dd98c6ec7779455443361880c2943162de87ca704  rob_slice/rob_slice_SS.spef
+   a083e5016532f639a2b6513a5eebd523e594461fcd75c6d078e66612039d1d84  rob_slice/rob_slice_TT.lib
+   5f33beae19270b88168f463dd98c6ec7779455443361880c2943162de87ca704  rob_slice/rob_slice_TT.spef
+   2a1dea9bee1129a98790fc624e906ea0dfb0483f2866235d8fea52d2aacc642f  rob_slice/rob_slice_func.sdc
+   2a1dea9bee1129a98790fc624e906ea0dfb0483f2866235d8fea52d2aacc642f  rob_slice/rob_slice_mbist.sdc
+   44a804ce310dffbf56284d1007b7ef7cf5b95373dd055003272ab09933cf150b  rob_slice/rob_slice_shift.sdc
+
+Against release 1.0's manifest (``release.rst``): the slice's GDS, LEF, netlist and three Liberty
+views are the same files; its SPEF differs only in the date line, and its three SDCs only in the
+order of two ``set_timing_derate`` lines on the 256x34 SRAM (the same lines once sorted). The top's
+LEF and SDCs are the same; its GDS, netlist, Liberty views and SPEF differ, since its ECO swapped 70
+cells more to LVT. These views are not a release: they were built from the clone's databases, not
+by ``make signoff`` from a clean clone.

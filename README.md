@@ -15,7 +15,8 @@ PASS** for the slice (28 checks; route of commit 24238fe, threshold ECO with a 5
 views at 9788c85) and for the top built on it (28 checks; route of release 1.0, ECOs with a 5 ps
 setup target at 7789a80), with power and IR drop over the workload's steady window, the power virus
 (`runs/slice_signoff.rst`, `runs/top_route.rst`, `runs/signoff.csv`). Both runs were made in a clean
-clone, where `lock` has no locked limits to compare and is not applicable. The RTL is frozen at
+clone, where `lock` has no locked limits to compare and is not applicable; `--only lock` in the
+working checkout, which has them, passes at both levels (ac11002). The RTL is frozen at
 commit 8489742 (`doc/spec.rst`, RTL freeze). The top is held to tighter constraints than before
 (967c8ea, 931f7ae): every pin at the cells' 320 ps slew limit, the slices' inputs included, and an
 early derate of 0.82 on the slices' timing views, whose clock-to-output tables lie up to 12.7% above
@@ -51,8 +52,8 @@ The figures below come from the runs and commits named in each row.
 | Throughput, workload | at least 3.99 fragments a cycle | 4.000 | bench `workload` in both levels' sign-off runs of the release, 9788c85 |
 | Scoreboard depth and occupancy | 51 to 64 entries, nearest the planned size | 51 entries; occupancy 48 cycles, peak 46 held | bench `workload`, 24238fe |
 | Random view mix on the returns | reported | 2.84 returns a cycle | bench `random`, 24238fe |
-| Testbench, RTL | every run passes | passes at both levels (14 and 16 items) | `bash .ci/run`, 5e377f6 |
-| Landing checks | about 20 minutes | passed in 11 minutes in a clean clone with an empty HOME (3 passed, 0 failed); also at 9788c85, release 1.0, in 13 minutes | `bash .ci/run`, 5e377f6 and 9788c85 |
+| Testbench, RTL | every run passes | passes at both levels (14 and 16 items) | `bash .ci/run`, ac11002 |
+| Landing checks | about 20 minutes | passed in 18 minutes on 5 cores beside other runs, in a clean clone with an empty HOME (3 passed, 0 failed); also at 9788c85, release 1.0, in 13 minutes | `bash .ci/run`, ac11002 and 9788c85 |
 | Coverage, lines and branches | at least 90% each | 99.3% and 99.3% in the slice; 99.2% and 95.5% at the top | sign-off runs of the release, 9788c85 |
 | Mutants | 26 of 30, 14 of 20 in control | 100% and 100% in control at both levels | sign-off runs of the release, 9788c85 |
 | Protocol models | no error, under 5 minutes each | 732,584 and 475,012 states, no error | `make model`, 9d40d27 |
@@ -92,7 +93,8 @@ level and mode (`constraints/`), the OpenROAD-flow-scripts configurations and Tc
 the sign-off configurations (`signoff/`), the slice's abstract and timing views that the top is
 built on (`views/rob_slice`), the protocol models (`model/`), the documents (`doc/`) and the run
 records (`runs/`). `make handoff` builds the views for chip integration from the final databases
-(`runs/handoff.rst`); those of release 1.0 are listed with their checksums in `runs/release.rst`.
+(`runs/handoff.rst`); those of release 1.0 are listed with their checksums in `runs/release.rst`,
+and those of 7789a80, with the top's ECO target, in `runs/handoff.rst`.
 `doc/spec.rst` is the specification, `doc/interface.rst` the port
 and register contract, `doc/integration.rst` the notes for chip integration and
 `doc/design_review.rst` the review table.
