@@ -389,3 +389,14 @@ estimate.
      - n/a
      - n/a
      - no flat slew miss; ``flat_timing`` leaves ``signoff/pending``
+   * - ``slice_signoff.rst``, the buffering ECO run to its end
+     - rob_slice
+     - 7789a80 (run), on the release run's slice of 9788c85
+     - buffering ECO for 10 ps of hold: 13 hold buffers, one slew buffer, 300 nets on an incremental
+       route, one router stop and a retry, 64 passes
+     - +13.0 (the ECO's reading, SS)
+     - 0
+     - +9.44 at FF, short of 10
+     - n/a
+     - 923 router markers, unchanged over 60 passes; 563 a clock net against a supply rail
+     - not taken; the slice stays as signed off

@@ -312,3 +312,44 @@ in its repair passes. Which step of the router drops it was not found: that woul
 router's debug output on the named pin over a full first pass (about 20 minutes on 10 threads
 here), which was not run. The probe's branch that lists the cells beside a pin without access has
 not run on a real stop. What the retry costs stays as before.
+
+Hold margin, the buffering ECO run to its end
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The third attempt's buffering ECO was run again to its end, alone in its build: ``flow/common/eco.tcl``
+with ``ECO_STEP=repair ECO_BASE=5_4_route_vt HOLD_SLACK_MARGIN=10``, 10 threads, on a copy of the
+release run's slice build of 9788c85, from the checkout at 7789a80 (whose ``eco.tcl`` differs from
+9788c85's only in the early stop's setup test). It ran at low priority beside the top's runs, on 3
+cores for its first 70 minutes and 10 after, 04:51 to 07:32 (161 minutes). It repeats the third
+attempt exactly up to where that was stopped (13 hold buffers, one slew buffer, 300 nets, the same
+router stop and the same marker counts), and then::
+
+   [INFO DRT-0199]   Number of violations = 2324.
+   [INFO DRT-0199]   Number of violations = 1866.
+   [INFO DRT-0199]   Number of violations = 1851.
+   [INFO DRT-0199]   Number of violations = 929.
+   [INFO DRT-0199]   Number of violations = 923.      (and 923 in each of the 60 passes after)
+   Viol/Layer          M1     M2     M3     M4
+   Metal Spacing      313    589      4      1
+   Recheck              0      8      4      0
+   Short                0      4      0      0
+   figure             before        after
+   setup_wns    12.776002529226838 13.040679699355072
+   hold_wns     7.190345569928222 9.441641950471043
+   slew_pins               0            0
+   markers                 0          923
+   [ERROR FLW-0990] eco: 923 router markers; the result stays in 5_4_route_eco.odb
+
+So the ECO fails twice over: its 13 hold buffers take hold at FF from +7.19 to +9.44 ps, short of
+the 10 ps that the repair aimed at on estimated wires, and its route ends with 923 markers that 60
+passes do not change. The markers are not near the 14 new cells alone: they lie across the slice (x
+20 to 108 um, y 2 to 77 um), 914 of them on M1 and M2, and 616 involve clock nets (155 of them,
+among the 305 nets that carry the tree's non-default rules, ``CTS_NDR_*``), 563 of those a clock
+net against a supply rail. The same wires meet the rules after the flow's own detailed route (no
+marker). Whether these markers are present from the ECO's first pass, that is whether the router
+judges the unchanged clock wires against their non-default spacing differently in an incremental
+route than in a whole one, was not checked; a route of the swapped database with no ECO change
+would show it. The report is in the build (``5_4_eco_drc.rpt``), not committed.
+
+This is a fourth attempt on the hold margin. Neither its hold (+9.44 ps) nor its route would
+close the target; the slice and the top are left as signed off.
