@@ -20,7 +20,7 @@ ROB_SLICE_MACROS := fakeram7_128x64 fakeram7_256x34
 ROB_SLICE_LIBS := $(foreach m,$(ROB_SLICE_MACROS),$(ROB_SLICE_WORK)/lib/$(m).lib)
 
 .PHONY: slice-libs slice-synth slice-floorplan slice-place slice-cts slice-route slice-eco slice-final \
-        slice-abstract slice-check slice-early slice-ci slice-picture slice-eco-probe
+        slice-abstract slice-check slice-early slice-ci slice-picture slice-eco-probe slice-route-probe
 
 # MACRO VIEWS
 $(ROB_SLICE_LIBS) &: flow/common/macro_liberty.tcl
@@ -67,6 +67,14 @@ ROB_SLICE_PROBE_ARGS ?= ECO_BASE=5_4_route_vt HOLD_SLACK_MARGIN=10
 slice-eco-probe: $(ROB_SLICE_LIBS)
 	$(ROB_SLICE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_access_probe.tcl RUN_LOG_NAME_STEM=5_4_eco_probe \
 	  ECO_STEP=repair $(ROB_SLICE_PROBE_ARGS)
+
+# Probe of the buffering ECO's router markers: the incremental route's first pass over the
+# threshold ECO's result with no change at all, on a copy of the slice's build (ROB_SLICE_WORK)
+ROB_SLICE_ROUTE_PROBE_ARGS ?= PROBE_BASE=5_4_route_vt
+
+slice-route-probe: $(ROB_SLICE_LIBS)
+	$(ROB_SLICE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/route_check_probe.tcl RUN_LOG_NAME_STEM=5_4_route_probe \
+	  $(ROB_SLICE_ROUTE_PROBE_ARGS)
 
 slice-final: $(ROB_SLICE_LIBS)
 	$(ROB_SLICE_FLOW) do-finish
