@@ -400,3 +400,13 @@ estimate.
      - n/a
      - 923 router markers, unchanged over 60 passes; 563 a clock net against a supply rail
      - not taken; the slice stays as signed off
+   * - ``slice_signoff.rst``, probe of the markers
+     - rob_slice
+     - f5cbfbf (probe), on the release run's slice of 9788c85
+     - the ECO's incremental route with no change at all, one pass
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 380 markers by 40% of the pass, then DRT-1231 on an untouched pin
+     - the router routes the whole slice again; the ECO's route cannot serve this slice

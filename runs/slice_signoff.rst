@@ -353,3 +353,31 @@ would show it. The report is in the build (``5_4_eco_drc.rpt``), not committed.
 
 This is a fourth attempt on the hold margin. Neither its hold (+9.44 ps) nor its route would
 close the target; the slice and the top are left as signed off.
+
+Probe of the markers: the incremental route with no change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make slice-route-probe`` (``flow/common/route_check_probe.tcl``, 10 threads, on another copy of the
+release run's slice build, at f5cbfbf) takes the threshold ECO's result and does what the buffering
+ECO does before its detailed route, with no change at all: fillers removed, the incremental global
+route opened and closed, then the detailed route with the ECO's arguments for one pass::
+
+   probe: 151 non-default rules on 305 nets
+   [INFO DRT-0157] Number of guides:     362486
+   [INFO DRT-0182] Complete track assignment.
+   [INFO DRT-0195] Start 0th optimization iteration.
+       Completing 20% with 0 violations.
+       Completing 30% with 380 violations.
+       Completing 40% with 380 violations.
+   [ERROR DRT-1231] Pin u_return.g_bank\[2\].g_entry\[2\].data\[12\]$_DFF_P_/SE does not have access point
+
+It stopped in 11 minutes, before counting its markers. With nothing changed, the router still
+assigns tracks to every net from the guides and works over the whole slice in its first pass, so
+each ECO route is a whole route of the slice again; it finds markers there (380 by 40% of the pass),
+and it stops with DRT-1231 on a pin of a cell that nothing touched, another than in the ECO. So
+neither the stop nor, it is likely, the markers come from the ECO's cells: they come from routing
+the routed slice again in this session. The flow's own whole route, from the global route's
+database with no wires, ends with no marker on the same netlist. What differs between the two (the
+wires in place, the fillers removed, the incremental global route's guides) was not separated.
+Placing the hold buffers before the flow's detailed route, as the first attempt did with a higher
+target, avoids this route; an ECO on this slice cannot use it as it stands.
