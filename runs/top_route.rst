@@ -748,7 +748,12 @@ size as before (9 cells, 202 nets) and took the same 8 passes to no marker (2,34
 ``signoff run signoff/rob_top.toml --record -j 11`` on this top, in the same clone at 7789a80,
 gives **SIGNOFF PASS rob_top: 28 passed** (verdict lines in ``rob_top_signoff.txt``; ``lock`` is
 N/A in a clone, which has no locked limits beside it). The slice's run at the same commit, on the
-release's slice database, gives SIGNOFF PASS with the figures of its record.
+release's slice database, gives SIGNOFF PASS with the figures of its record. ``signoff run
+signoff/rob_top.toml --release -j 5`` on the same top, started in the clone at 0a09fd9 (52 minutes,
+beside other runs), whose bars leave nothing open and compare the figures with that record, ends::
+
+   PASS  record       26 of 26 items passed, 0 s
+   SIGNOFF PASS rob_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
 
 .. list-table::
    :header-rows: 1
@@ -780,3 +785,9 @@ release's slice database, gives SIGNOFF PASS with the figures of its record.
    * - slew at SS, worst pin
      - 0.283 ns, ``al2_ready``
      - 0.283 ns, ``al2_ready``
+
+The slice's ``--release`` run, on the release's slice database in the same clone at 6456706 (25
+minutes on 5 cores), also passes::
+
+   PASS  record       25 of 25 items passed, 0 s
+   SIGNOFF PASS rob_slice: 29 passed; not applicable: lock, frozen, antenna, levels, faults

@@ -26,13 +26,15 @@ Release 1.0 is commit 9788c85 (`runs/release.rst`). `make signoff` from a clean 
 `build/` folder, rebuilt both levels to GDS with their ECOs in 5 hours 16 minutes, gave SIGNOFF PASS
 at both levels, passed every own script but the two on open flat targets (flat timing and the top's
 flat clock tree), and built the hand-off views. The rebuilt slice's abstract and timing views equal
-the committed ones byte for byte, and both levels' sign-off figures equal their records.
-`signoff run --release`, whose bars leave nothing open and compare the figures with the record,
-passed at both levels on the release's databases. A first release run, on a machine that was
-replaced before its own scripts ended, is not counted. Since the release, the top's ECOs aim at 5 ps
-of setup at SS (7789a80). That changes the top's database from its ECO on, takes its setup from +0.6
-to +6.9 ps, and closes flat timing. The top's figures below are from that ECO, run on the release's
-routed top; the slice's are those of the release.
+the committed ones byte for byte, and both levels' sign-off figures equal their records. `signoff
+run --release`, whose bars leave nothing open and compare the figures with the record, passed at
+both levels on the release's databases. A first release run, on a machine that was replaced before
+its own scripts ended, is not counted. Since the release, the top's ECOs aim at 5 ps of setup at SS
+(7789a80). That changes the top's database from its ECO on, takes its setup from +0.6 to +6.9 ps,
+and closes flat timing. The top's figures below are from that ECO, run on the release's routed top,
+where `--release` passes too (0a09fd9), as it does on the release's slice again at 6456706; the
+slice's are those of the release. The flow up to the top's ECO is that of the release, unchanged,
+but `make signoff` from a clean clone has not been run at a later commit.
 
 Still open, each in `signoff/pending` with its figure and cause, are two targets that only the
 project's own scripts measure: the slice's hold margin (+7.2 ps at FF against the specification's 10
