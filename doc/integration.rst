@@ -450,7 +450,7 @@ Release 1.0 is commit 9788c85 (Runs, Release 1.0).
      - Run, commit
    * - slice hold margin
      - +7.19 ps at FF after routing against the specification's 10 ps margin, on eleven SRAM
-       inputs whose cells are all RVT already; four attempts (``signoff/pending``)
+       inputs whose cells are all RVT already; five attempts (``signoff/pending``)
      - slice sign-off, 9788c85 (route of 24238fe)
    * - flat clock tree
      - skew 148.2 ps and insertion 604.3 ps at SS in ``func`` against 50 and 450 ps

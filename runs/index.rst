@@ -410,3 +410,14 @@ estimate.
      - n/a
      - 380 markers by 40% of the pass, then DRT-1231 on an untouched pin
      - the router routes the whole slice again; the ECO's route cannot serve this slice
+   * - ``slice_signoff.rst``, a higher hold target at the SRAM inputs
+     - rob_slice
+     - 6456706 (option and run), from the release run's slice clock tree of 9788c85
+     - repair on the global routes with 14 ps of hold uncertainty at the SRAMs' clock pins (76 hold
+       buffers), detailed route, threshold ECO, GDS; the command's slack check alone
+     - -6.6 (sign-off constraints, SS, nine SRAM write-data inputs)
+     - -22.5
+     - +8.13 at FF, short of 10
+     - 0 (global route)
+     - no router marker after 7 passes
+     - not taken; the option stays unset

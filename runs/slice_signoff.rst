@@ -381,3 +381,37 @@ database with no wires, ends with no marker on the same netlist. What differs be
 wires in place, the fillers removed, the incremental global route's guides) was not separated.
 Placing the hold buffers before the flow's detailed route, as the first attempt did with a higher
 target, avoids this route; an ECO on this slice cannot use it as it stands.
+
+Hold margin, fifth attempt: a higher target at the SRAM inputs alone
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Since the ECO's route cannot serve the slice, the hold buffers have to come before the flow's
+detailed route, as in the first attempt, which aimed at 15 ps and lost up to 7.8 ps to routing. A
+margin of 20 ps for every endpoint (``HOLD_SLACK_MARGIN=20``, from the release's clock-tree
+database) found 3,535 endpoints under it; its worst stayed at 14.06 ps, an SRAM address pin, while it
+buffered the others one at a time, and it was stopped after 1,213 hold buffers, before routing. The
+SRAM inputs alone were then given a higher target: ``ROB_SLICE_SRAM_HOLD_UNCERTAINTY_PS=14``
+(``flow/rob_slice/global_route.tcl``, at 6456706) sets 14 ps of hold uncertainty at the six SRAMs'
+clock pins in place of the clock's 8 ps for the repair on the global routes, so that it aims 6 ps
+higher there. ``make slice-route slice-eco slice-final`` with it, 10 threads, on a copy of the
+release run's slice build, from its clock tree (08:00 to 09:37)::
+
+   [INFO FLW-0931] global route: hold uncertainty 14 ps at 6 SRAM clock pins
+   [INFO RSZ-0046] Found 69 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 76 hold buffers.
+   detailed route markers by pass: 11,427  1,592  1,275  15  1  1  0
+   [INFO FLW-0965] eco: 13 cells to LVT for setup, 0 cells to RVT for hold
+
+The repair placed 76 hold buffers (59 in the release) and the route ended with no marker after 7
+passes, as the release's did. The sign-off command's slack check alone (``signoff run
+signoff/rob_slice.toml --only parasitics,slack`` on this build, with the sign-off constraints, whose
+hold uncertainty is the clock's everywhere) reads::
+
+   setup/func/SS -0.006574 ns (at least 0), u_return.queue_read_pointer[3]$_SDFFE_PN0P_/QN to g_bank[1].u_sram.u_macro/wd_in[6]; 9 of 13333 endpoints miss, by 0.02253 ns in all
+   hold/func/FF 0.008133 ns (at least 0), u_return.g_bank[2].g_entry[0].data[43]$_DFF_P_/QN to g_bank[2].u_sram.u_macro/wd_in[43]
+
+Hold at FF rose from +7.19 to +8.13 ps, still short of 10 ps, and setup at SS fell to -6.6 ps on
+nine SRAM write-data inputs of ``g_bank[1]``, which the threshold ECO, whose reading carries the
+repair's SRAM uncertainty in its constraints, did not see. So the higher target bought under 1 ps
+of routed hold and cost setup on the same SRAM inputs. This trial is not taken: the slice and the
+top stay as signed off, and the option stays unset in the flow.

@@ -38,12 +38,13 @@ but `make signoff` from a clean clone has not been run at a later commit.
 
 Still open, each in `signoff/pending` with its figure and cause, are two targets that only the
 project's own scripts measure: the slice's hold margin (+7.2 ps at FF against the specification's 10
-ps, on eleven SRAM inputs whose cells are all RVT already; four attempts, the last a buffering ECO
-run to its end, which reached +9.4 ps and left 923 router markers, `runs/slice_signoff.rst`) and the
-flat clock tree (skew 148.2 ps and insertion 604.3 ps against 50 and 450 ps; three changes to the
-tree builder tried, `runs/top_clock_tree.rst`). The design is therefore not signed off. Flat timing
-of both levels read together passes in every mode and corner since the top's ECO target (setup +6.1
-ps at SS, hold +7.2 ps at FF).
+ps, on eleven SRAM inputs whose cells are all RVT already; five attempts, the last two a buffering
+ECO run to its end (+9.4 ps, 923 router markers) and a higher target at the SRAM inputs before
+routing (+8.1 ps, setup -6.6 ps), `runs/slice_signoff.rst`) and the flat clock tree (skew 148.2 ps
+and insertion 604.3 ps against 50 and 450 ps; three changes to the tree builder tried,
+`runs/top_clock_tree.rst`). The design is therefore not signed off. Flat timing of both levels read
+together passes in every mode and corner since the top's ECO target (setup +6.1 ps at SS, hold +7.2
+ps at FF).
 
 The figures below come from the runs and commits named in each row.
 
