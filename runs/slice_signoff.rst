@@ -394,7 +394,7 @@ SRAM inputs alone were then given a higher target: ``ROB_SLICE_SRAM_HOLD_UNCERTA
 (``flow/rob_slice/global_route.tcl``, at 6456706) sets 14 ps of hold uncertainty at the six SRAMs'
 clock pins in place of the clock's 8 ps for the repair on the global routes, so that it aims 6 ps
 higher there. ``make slice-route slice-eco slice-final`` with it, 10 threads, on a copy of the
-release run's slice build, from its clock tree (08:00 to 09:37)::
+release run's slice build, from its clock tree (07:56 to 09:37)::
 
    [INFO FLW-0931] global route: hold uncertainty 14 ps at 6 SRAM clock pins
    [INFO RSZ-0046] Found 69 endpoints with hold violations.
