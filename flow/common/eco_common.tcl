@@ -50,3 +50,18 @@ proc eco_slew_drivers {} {
   }
   return $drivers
 }
+
+# DETAILED ROUTE ARGUMENTS
+# The platform's and the flow's settings for the detailed route, as the flow's own route stage
+# passes them; each caller adds its passes and verbosity
+proc eco_route_args {} {
+  set route_args ""
+  append_env_var route_args dbProcessNode -db_process_node 1
+  append_env_var route_args OR_SEED -or_seed 1
+  append_env_var route_args OR_K -or_k 1
+  append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+  append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+  append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+  append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+  return $route_args
+}

@@ -4,18 +4,18 @@
 # and the detailed route with the ECO's arguments for its first pass only. Markers found here are
 # on wires that the flow's whole route left clean, so they come from how the incremental route
 # judges them, not from the ECO's cells. The probe counts the markers by layer and by what they
-# lie between (clock nets, supply rails, other nets, cells). It writes no database.
+# lie between (supply rails, nets with a non-default rule such as the clock tree's, other nets,
+# cells). It writes no database.
 source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] eco_common.tcl]
 
+# The base's wires with the constraints of the fresh route, as the ECO reads them
 set results $::env(RESULTS_DIR)
 set base $results/$::env(PROBE_BASE)
-foreach suffix {odb sdc} {
-  if {![file exists $base.$suffix] && ![file exists $results/5_4_route_pre_eco.$suffix]} {
-    utl::error FLW 940 "probe: neither $base.$suffix nor 5_4_route_pre_eco.$suffix found"
+foreach file [list $base.odb $results/5_4_route_pre_eco.sdc] {
+  if {![file exists $file]} {
+    utl::error FLW 940 "probe: $file not found"
   }
-}
-if {![file exists $base.odb]} {
-  utl::error FLW 941 "probe: $base.odb not found"
 }
 load_design [file tail $base].odb 5_4_route_pre_eco.sdc
 set block [ord::get_db_block]
@@ -35,14 +35,7 @@ source_env_var_if_exists PRE_GLOBAL_ROUTE_TCL
 global_route -start_incremental
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_probe.rpt
 
-set route_args ""
-append_env_var route_args dbProcessNode -db_process_node 1
-append_env_var route_args OR_SEED -or_seed 1
-append_env_var route_args OR_K -or_k 1
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
-append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+set route_args [eco_route_args]
 append route_args " -droute_end_iter 1 -verbose 1"
 set report $::env(REPORTS_DIR)/5_4_probe_drc.rpt
 file delete $report

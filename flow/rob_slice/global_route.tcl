@@ -10,7 +10,9 @@ set_global_routing_layer_adjustment M4-M6 0.20
 # routes (flow at 24238fe: +15 ps there, +7.19 ps at FF routed, against the specification's 10 ps).
 # ROB_SLICE_SRAM_HOLD_UNCERTAINTY_PS, where set, is the hold uncertainty at the SRAMs' clock pins
 # for that repair, in place of the clock's, so that the repair aims higher at their inputs alone.
-# Unset, the flow is as before.
+# Unset, the flow is as before. Set, the uncertainty stays in the constraints that the stage writes,
+# so the threshold ECO reads the SRAM inputs with it too (on the trial of 6456706 it read setup
+# +5.7 ps where sign-off read -6.6 ps).
 if {[info exists ::env(ROB_SLICE_SRAM_HOLD_UNCERTAINTY_PS)] && $::env(ROB_SLICE_SRAM_HOLD_UNCERTAINTY_PS) ne ""} {
   set sram_clock_pins {}
   foreach pin [get_pins -quiet -of_objects [get_cells -quiet *u_macro]] {
