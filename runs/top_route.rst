@@ -739,11 +739,11 @@ run's build of 9788c85, from its routed top (30 minutes for the ECO)::
    slew_pins               0            0
    markers                 0            0
 
-The threshold swaps took 70 cells more to LVT than with no target (917 against 847), among them
-those of the path into ``output_data[68]``, so the repair's three resizes now leave every path at 5.2
-ps by its estimate, where before they left that path at 2.1 ps. The incremental route had the same
-size as before (9 cells, 202 nets) and took the same 8 passes to no marker (2,342, 253, 142, 25, 5,
-4, 4, 0).
+The threshold swaps took 70 cells more to LVT than with no target (917 against 847). After them the
+repair's three resizes leave every path at 5.2 ps by its estimate, where with no target they left
+the path into ``output_data[68]`` at 2.1 ps; which of the 70 cells lie on that path was not read.
+The incremental route had the same size as before (9 cells, 202 nets) and the same markers in each
+of its 8 passes as the release's (2,342, 253, 142, 25, 5, 4, 4, 0).
 
 ``signoff run signoff/rob_top.toml --record -j 11`` on this top, in the same clone at 7789a80,
 gives **SIGNOFF PASS rob_top: 28 passed** (verdict lines in ``rob_top_signoff.txt``; ``lock`` is
