@@ -47,18 +47,27 @@ slice-route: $(ROB_SLICE_LIBS)
 	$(ROB_SLICE_FLOW) do-route
 
 # Repair on the routed database, which it replaces as 5_route.odb. The pre-ECO parasitics are
-# extracted in a session of their own. The routed slice meets setup and hold at sign-off, and its
-# slew misses sit on one net, so the ECO swaps thresholds only and changes no wire. The repair and
-# incremental route of flow/common/eco.tcl stopped on DRT-1231 here, even for one new buffer.
-# The swaps leave 5 ps of setup at SS, since flat timing reads the slice's own worst path up to
-# 0.5 ps worse than the slice alone, and take no cell's hold below the specification's 10 ps.
+# extracted in a session of their own. First the threshold swaps, which change no wire: they leave
+# 5 ps of setup at SS, since flat timing reads the slice's own worst path up to 0.5 ps worse than
+# the slice alone, and take no cell's hold below the specification's 10 ps.
 ROB_SLICE_ECO_ARGS ?= ECO_SETUP_MARGIN_PS=5 ECO_HOLD_MARGIN_PS=10
+
+# Hold buffers then go where the swaps leave less than 14 ps of hold at FF: the specification's
+# 10 ps and 4 ps for the detailed route again. On the route of 9788c85, 36 endpoints were under
+# 14 ps and 191 under 15, since the repair on the global routes aimed at 15; 28 of the 36 are
+# SRAM inputs. The buffers keep 5 ps of setup at SS. Every wire is removed and the whole slice is
+# routed again from its guides (ECO_ROUTE_ALL), since the incremental route over kept wires ended
+# with 923 router markers here and stopped on DRT-1231 even with no change. The whole route moves
+# every path, so a worst slack that falls is judged against its margin (eco_judge).
+ROB_SLICE_HOLD_ECO_ARGS ?= ECO_BASE=5_4_route_vt HOLD_SLACK_MARGIN=14 SETUP_SLACK_MARGIN=5 ECO_ROUTE_ALL=1
 
 slice-eco: $(ROB_SLICE_LIBS)
 	$(ROB_SLICE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_extract \
 	  ECO_STEP=extract $(ROB_SLICE_ECO_ARGS)
 	$(ROB_SLICE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_vt.tcl RUN_LOG_NAME_STEM=5_4_eco_vt \
 	  $(ROB_SLICE_ECO_ARGS)
+	$(ROB_SLICE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	  ECO_STEP=repair $(ROB_SLICE_HOLD_ECO_ARGS)
 
 # Probe of the buffering ECO's router stop (DRT-1231): the ECO up to its detailed route, with the
 # router's pin access alone in its place, on a copy of the slice's build (ROB_SLICE_WORK)

@@ -289,9 +289,15 @@ foreach inst $changed {
 }
 
 # REROUTE OF CHANGED NETS
+# With ECO_ROUTE_ALL set to 1, the wires of every signal net are removed and kept guides lead the
+# detailed route, as in the flow's own route stage. On the slice, the incremental route over the
+# kept wires of the others worked over the whole block and ended with 923 router markers, and with
+# no change at all it stopped on DRT-1231 (route_check_probe.tcl), while the flow's route of the
+# same guides ends with none.
+set route_all [expr {[env_var_exists_and_non_empty ECO_ROUTE_ALL] && $::env(ECO_ROUTE_ALL)}]
 set rerouted 0
 dict for {name entries} [net_pins $block] {
-  if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $entries
+  if {!$route_all && [dict exists $pins_before $name] && [dict get $pins_before $name] eq $entries
       && ![dict exists $neighbour_nets $name]} {
     continue
   }
@@ -378,17 +384,9 @@ foreach key {setup_wns setup_tns hold_wns hold_tns slew_pins worst_slew markers}
 }
 
 # CHECKS
-set failures {}
-if {[dict get $after markers] > 0} {
-  lappend failures "[dict get $after markers] router markers"
-}
-foreach key {setup_wns setup_tns hold_wns hold_tns} {
-  if {[dict get $after $key] < [dict get $before $key]} {
-    lappend failures "$key fell from [dict get $before $key] to [dict get $after $key] ps"
-  }
-}
-if {[dict get $after slew_pins] > [dict get $before slew_pins]} {
-  lappend failures "slew misses rose from [dict get $before slew_pins] to [dict get $after slew_pins]"
+lassign [eco_judge $before $after $route_all $setup_margin $hold_margin] failures kept
+foreach line $kept {
+  utl::info FLW 912 "eco: $line"
 }
 if {[llength $failures]} {
   utl::error FLW 990 "eco: [join $failures {, }]; the result stays in 5_4_route_eco.odb"

@@ -65,3 +65,32 @@ proc eco_route_args {} {
   append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
   return $route_args
 }
+
+# JUDGEMENT OF THE RESULT
+# The ECO fails on a router marker, on more slew misses, and on a slack figure worse than before
+# (worst and total, setup at SS and hold at FF). After a whole route (route_all), every path has new
+# wires, so a worst slack may move on paths that the ECO never touched: one that fell then fails
+# only below the margin that the repairs keep. Returns the failures and the falls so kept.
+proc eco_judge {before after route_all setup_margin hold_margin} {
+  set failures {}
+  set kept {}
+  if {[dict get $after markers] > 0} {
+    lappend failures "[dict get $after markers] router markers"
+  }
+  foreach {key margin} [list setup_wns $setup_margin setup_tns "" hold_wns $hold_margin hold_tns ""] {
+    set was [dict get $before $key]
+    set now [dict get $after $key]
+    if {$now >= $was} {
+      continue
+    }
+    if {$route_all && $margin ne "" && $now >= $margin} {
+      lappend kept "$key fell from $was to $now ps after the whole route, above its margin of $margin ps"
+    } else {
+      lappend failures "$key fell from $was to $now ps"
+    }
+  }
+  if {[dict get $after slew_pins] > [dict get $before slew_pins]} {
+    lappend failures "slew misses rose from [dict get $before slew_pins] to [dict get $after slew_pins]"
+  }
+  return [list $failures $kept]
+}
