@@ -13,14 +13,14 @@ BATUQUE-ROB interface, whose sections Normal operation and Resets also hold the 
 rasterizer, shaders and blend units keep. The inside of the block is specified in BATUQUE-ROB
 specification.
 
-Both levels pass the sign-off command. The slice passes on the database routed at commit 24238fe
-with its threshold ECO (a 5 ps setup target) and views of 9788c85, and the top built on it passes on
-its database (flow at commit c0437fd, ECO stage at ed5dcd6, checks at 65c1acf). Release 1.0 is
-commit 9788c85: a clean rebuild of it gave the slice's views byte for byte and the top's recorded
-figures again, and both levels pass the command there and with its release bars (Runs, Release
-1.0). The design is not signed
-off, since three targets that only the project's own scripts measure stay open (Open items). The figures below come from those databases and their sign-off runs unless a row names
-another run. The run records are kept in Runs.
+Both levels pass the sign-off command. The slice passes on the database routed at commit 24238fe,
+with its threshold ECO and its hold ECO of f9a29c5, which routed the whole slice again. The top
+built on it passes on the database routed by release 1.0, with its ECOs run again on the slice's
+new views at f9a29c5. Release 1.0 is commit 9788c85: a clean rebuild of it gave the slice's views
+byte for byte and the top's recorded figures again, and both levels pass the command there and
+with its release bars (Runs, Release 1.0). The design is not signed off, since one target that
+only the project's own scripts measure stays open (Open items). The figures below come from those
+databases and their sign-off runs unless a row names another run. The run records are kept in Runs.
 
 Pins
 ----
@@ -384,8 +384,8 @@ the top derates them early by 0.82. An integrator that times the slice through i
 keep both. The flat run (own script ``flat_timing``) reads both final netlists, with each level's
 extraction from its sign-off run, under the top's constraints of each mode at SS and FF, with each
 port budget referred to the same register as in the top's own run. Both columns below come from
-the slice of release 1.0 (9788c85) and the top of that release's route with the ECO stage of
-7789a80, whose ECOs aim at 5 ps of setup at SS.
+the slice with the hold ECO of f9a29c5 (route of 24238fe) and the top of release 1.0's route with
+its ECOs run again on that slice's views at f9a29c5. The top's ECOs aim at 5 ps of setup at SS.
 
 .. list-table::
    :header-rows: 1
@@ -398,19 +398,19 @@ the slice of release 1.0 (9788c85) and the top of that release's route with the 
      - setup +6.1 ps (``u_return_xbar``), hold +37.1 ps
    * - ``func``, FF
      - setup +212.3 ps, hold +11.0 ps
-     - setup +212.3 ps, hold +7.2 ps
+     - setup +212.3 ps, hold +11.6 ps
    * - ``shift``, SS
      - setup +714.4 ps, hold +37.1 ps
      - setup +714.4 ps, hold +39.4 ps
    * - ``shift``, FF
      - setup +857.8 ps, hold +11.0 ps
-     - setup +857.8 ps, hold +7.2 ps
+     - setup +857.8 ps, hold +13.3 ps
    * - ``mbist``, SS
      - setup +6.9 ps, hold +37.1 ps
      - setup +6.1 ps (the path of ``func``), hold +37.1 ps
    * - ``mbist``, FF
      - setup +212.3 ps, hold +11.0 ps
-     - setup +212.3 ps, hold +7.2 ps
+     - setup +212.3 ps, hold +11.6 ps
 
 Flat timing passes in every mode and corner and finds no slew miss. Its worst setup path at SS,
 ``sr2_data[52]`` into ``u_return_xbar.g_port[2].g_entry[1].stored[52]``, is the top's own worst
@@ -420,26 +420,31 @@ path in its sign-off, and reads 0.8 ps less flat. Before the top's ECOs had a se
 clock arrives 0.7 ps earlier flat, from the leaf buffer ``clkbuf_leaf_2_clk`` on, which also drives
 the ``clk`` pin of ``u_slice0``; flat, that pin's load is the slice's own clock net, through the view
 only a pin capacitance. An integrator timing the top with the slices as models should leave a few
-ps of setup for that. The slice's own worst path (``u_head.head_fields[8]`` into a bank's clock
-gate), which read -0.1 ps flat before, passes since the slice's threshold ECO leaves 5 ps of setup. In the
+ps of setup for that. The slice's worst path before its hold ECO (``u_head.head_fields[8]`` into a bank's clock
+gate) read -0.1 ps flat, and passed once the slice's threshold ECO left 5 ps of setup. Since the
+hold ECO routed the slice again, its worst path is ``u_return.slot[2]`` into an entry's clock gate:
++6.32 ps alone, and +6.3 to +6.4 ps flat in the four slices. The worst flat hold at FF is now the top's own
+path from ``u_attr.g_view[2].head_data[80]`` (+11.6 ps flat, +11.0 ps in the top's sign-off).
+Before the slice's hold ECO, it was +7.2 ps at a slice's SRAM input. In the
 functional and MBIST modes the scan inputs have no setup check, since with ``scan_en`` low they
 reach only unselected SI pins; the flat script checks that every endpoint of a scan input is such
 a pin, with SE held at 0 (20 of 20). Before the constraints were tightened, on the top of 767191b,
 flat timing read setup -108.4 ps at SS on the scan inputs, hold -2.3 ps at FF at slice outputs
 (+14.9 ps through the views) and 38 slew misses at SS at the slices' inputs, up to 677 ps.
 
-The flat clock tree has 148.2 ps of skew and 604.3 ps of insertion at SS in ``func``, against the
+The flat clock tree has 148.0 ps of skew and 604.3 ps of insertion at SS in ``func``, against the
 specification's 50 and 450 ps (own script ``clock_tree``). The slices' registers are clocked 420
 to 517 ps after the ``clk`` pin and the top's own 491 to 569 ps, so the flat skew is the gap
 between the two trees plus each one's own spread. The top's own registers alone have 77.6 ps of
-skew. Each slice alone passes, with 45.6 ps of skew and 283.9 ps of insertion in the slice's own
-run, and 45.1 to 45.6 ps for each slice in place.
+skew. Each slice alone passes, with 45.9 ps of skew and 284.5 ps of insertion in the slice's own
+run, and 45.5 to 45.9 ps for each slice in place.
 
 Open items
 ----------
 
-Both levels pass the sign-off command. Two targets that only the project's own scripts measure
-stay open, each in ``signoff/pending`` with its figure and cause, so the design is not signed off.
+Both levels pass the sign-off command. One target that only the project's own scripts measure
+stays open, in ``signoff/pending`` with its figure and cause, so the design is not signed off. The
+slice's hold margin, open until f9a29c5, is closed by the slice's hold ECO (+13.5 ps at FF).
 Release 1.0 is commit 9788c85 (Runs, Release 1.0).
 
 .. list-table::
@@ -448,10 +453,6 @@ Release 1.0 is commit 9788c85 (Runs, Release 1.0).
    * - Item
      - Figure
      - Run, commit
-   * - slice hold margin
-     - +7.19 ps at FF after routing against the specification's 10 ps margin, on eleven SRAM
-       inputs whose cells are all RVT already; five attempts (``signoff/pending``)
-     - slice sign-off, 9788c85 (route of 24238fe)
    * - flat clock tree
-     - skew 148.2 ps and insertion 604.3 ps at SS in ``func`` against 50 and 450 ps
-     - own script ``clock_tree``, release run at 9788c85
+     - skew 148.0 ps and insertion 604.3 ps at SS in ``func`` against 50 and 450 ps
+     - own script ``clock_tree``, f9a29c5 (148.2 ps in the release run at 9788c85)

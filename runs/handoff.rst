@@ -108,3 +108,48 @@ order of two ``set_timing_derate`` lines on the 256x34 SRAM (the same lines once
 LEF and SDCs are the same; its GDS, netlist, Liberty views and SPEF differ, since its ECO swapped 70
 cells more to LVT. These views are not a release: they were built from the clone's databases, not
 by ``make signoff`` from a clean clone.
+
+Hand-off at f9a29c5
+-------------------
+
+After the slice's hold ECO (``slice_signoff.rst``, sixth attempt) and the top's ECOs run again on
+its views (``top_route.rst``), ``make handoff`` ran in the clone at f9a29c5 (14:00 to 14:06). It
+ran after both levels' ``--record`` runs and ``make own-checks`` there. The local changes in the
+manifest's checkout line are ``runs/signoff.csv``, which the ``--record`` runs wrote, and the
+three timing views in ``views/rob_slice`` that ``make slice-views-commit`` copied::
+
+   rob_top.gds: top cell rob_top, 282.150 x 235.170 um, rob_slice placed 4 times
+   rob_slice.gds: top cell rob_slice, 136.080 x 90.720 um
+   checkout f9a29c5 with local changes
+   3528d1e874f55e1419958eb3a6c473a9117383fcb56115e35d2af4eeb6879d53  rob_top/rob_top.gds
+   1e9b3b956d2cb8e0c79de69126bd6c342f0f96fec659289a89fad982a62f7c42  rob_top/rob_top.lef
+   483f7dcf0846beeca41cc68c47e396abc4a3c667aed711a8d07262fbfc114a30  rob_top/rob_top.v
+   e25ab19e75f8bafbf54447e1e7cca774547f3625cde68a1c62752397b93583d8  rob_top/rob_top_FF.lib
+   5cb1eea75ad86b227217ccb6b8f60d1a2b42aa908bbbab8b561fe0a2d6aabf65  rob_top/rob_top_FF.spef
+   e8b86ba38cc1e07fc64b2c223914699d48031c3dfd444ddb8959bcf193099829  rob_top/rob_top_SS.lib
+   5cb1eea75ad86b227217ccb6b8f60d1a2b42aa908bbbab8b561fe0a2d6aabf65  rob_top/rob_top_SS.spef
+   e2aabdbf2feae5b21537d6207571cb029e58072a0d4b75ef3237a2e3be873af9  rob_top/rob_top_TT.lib
+   5cb1eea75ad86b227217ccb6b8f60d1a2b42aa908bbbab8b561fe0a2d6aabf65  rob_top/rob_top_TT.spef
+   98e05fb8073b0b0d3b5a505109755e25930c717921d245ba7ad94c0c5ef22491  rob_top/rob_top_func.sdc
+   98e05fb8073b0b0d3b5a505109755e25930c717921d245ba7ad94c0c5ef22491  rob_top/rob_top_mbist.sdc
+   dc5281f996871b1450190f3e58b258591c3d48a019b17d683f886a453bde3653  rob_top/rob_top_shift.sdc
+   c17c1ac10e1c583385879e99890c7b7fde77ea0ed8da7ff7cbeebc3d43aeb7f0  rob_slice/rob_slice.gds
+   6a15e30660a34163bc21d7a074ccfb4bf8976da9483bc1854ef9dd2a408f27af  rob_slice/rob_slice.lef
+   71ea6039697f7ffe8d30dbca4707408f925319fc4802972eb5a2b7b4fce9048e  rob_slice/rob_slice.v
+   6c916424d977e03e15247709d84213e6608495797fa90d8c3e8159d63b2bf0a6  rob_slice/rob_slice_FF.lib
+   54632d9b3994927b0bddd839a15a14f35d36962935aa4d99df4ef176aec5bcae  rob_slice/rob_slice_FF.spef
+   0be77d5e9a7185cc5f09b9744cf7cab1c061799fa8b37833773c21be496659cf  rob_slice/rob_slice_SS.lib
+   54632d9b3994927b0bddd839a15a14f35d36962935aa4d99df4ef176aec5bcae  rob_slice/rob_slice_SS.spef
+   ed1345ac9a8658f6d364eba81a8ca15d351c9c17dd91209b9e2df7eb1ba5af05  rob_slice/rob_slice_TT.lib
+   54632d9b3994927b0bddd839a15a14f35d36962935aa4d99df4ef176aec5bcae  rob_slice/rob_slice_TT.spef
+   70c72ad0da3bf9df4b270a9a2986493ba3fac58b008e0b744111a363a1e3a2df  rob_slice/rob_slice_func.sdc
+   70c72ad0da3bf9df4b270a9a2986493ba3fac58b008e0b744111a363a1e3a2df  rob_slice/rob_slice_mbist.sdc
+   5738387d6cdfb13f643511d4c5b87408f17da39a1daf9b4669bd4bd76b57de38  rob_slice/rob_slice_shift.sdc
+
+Against the hand-off at 7789a80: the slice's LEF is the same file, and all its other files differ,
+since the whole slice was routed again. The slice's SDCs now name
+``u_return.g_flag_group[46].g_slot[4].slot_mask[2]$_DFFE_PP_/CLK`` as the reference pin of the
+port budgets. The top's LEF, netlist and SDCs are the same files, with the same reference pins.
+The top's ECOs on the new views made the same swaps and the same cells, so its netlist did not
+change. Its GDS holds the new slice, and its Liberty views and SPEF differ. These views are not a
+release: they were built from the clone's databases, not by ``make signoff`` from a clean clone.

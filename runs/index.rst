@@ -421,3 +421,36 @@ estimate.
      - 0 (global route)
      - no router marker after 7 passes
      - not taken; the option stays unset
+   * - ``slice_signoff.rst``, hold ECO with a whole route
+     - rob_slice
+     - f9a29c5 (stage and run), on the release run's slice of 9788c85
+     - threshold ECO, 45 hold buffers for 14 ps at FF, every wire removed and the slice routed
+       again from its guides; GDS, views; the command with ``--record`` (SIGNOFF PASS)
+     - +6.3 (extracted, SS)
+     - 0
+     - +13.5 at FF; the 10 ps margin closed
+     - 0 (incremental global route)
+     - no router marker after 7 passes; none beyond a stock block; LVS passes
+     - 33,609 cells; 14.598 mW
+   * - ``top_route.rst``, on the slice with the hold ECO
+     - rob_top
+     - f9a29c5 (run), on the release run's routed top of 9788c85
+     - both ECOs and the GDS again on the new slice views; the command with ``--record`` (SIGNOFF
+       PASS)
+     - +6.9 (extracted, SS, after 917 threshold swaps and 3 resizes)
+     - 0
+     - +11.0 at FF
+     - 0 (incremental global route)
+     - no router marker after 8 passes; none beyond a stock block; LVS passes
+     - 29,142 cells; 83.12 mW
+   * - ``own_checks.rst``, own scripts on the slice with the hold ECO
+     - both
+     - f9a29c5 (slice hold ECO, top ECOs again, run)
+     - ``make own-checks``: every script passes but the top's flat clock tree (148.0 and 604.3 ps);
+       flat timing in every mode at SS and FF
+     - flat +6.1 (the top's own path), +6.3 (the slices' own path)
+     - 0
+     - flat +11.6 at FF (the top's own path)
+     - n/a
+     - n/a
+     - no flat slew miss

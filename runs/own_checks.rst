@@ -191,3 +191,55 @@ the ``flat_timing`` row is gone from ``signoff/pending``. Every other script giv
 the release run, the top's flat clock tree included, which stays open at 148.2 ps and 604.3 ps. Hold
 at FF (+7.2 ps, from ``u_slice0``'s MBIST address register into ``g_field[1].u_sram``) is the
 slice's own margin, which stays open.
+
+Own scripts on the slice with the hold ECO (f9a29c5)
+----------------------------------------------------
+
+The slice's hold ECO routes the whole slice again (``slice_signoff.rst``, sixth attempt), and the
+top's ECOs and GDS were run again on its views (``top_route.rst``). ``make own-checks`` ran at
+f9a29c5 in the clone, after both levels' ``--record`` runs at that commit, and read the
+parasitics and voltage tables of those runs (13:18 to 14:00). ``make`` exits 2, since the top's
+clock tree fails::
+
+   outline PASS slice utilization 55.90% placed (6764 of 12101 um2 of core in 3_place.odb), target 56.0% +- 2.0
+   outline INFO slice utilization 60.56% in 6_final.odb (7329 of 12101 um2 of core), not judged
+   outline PASS slice outline 136.080 x 90.720 um, aspect 1.5000, target 1.5
+   outline PASS channel 9.984 um between u_slice0 and u_slice1, limit 10.0 um
+   outline PASS channel 9.984 um between u_slice1 and u_slice0, limit 10.0 um
+   outline PASS channel 9.984 um between u_slice2 and u_slice3, limit 10.0 um
+   outline PASS channel 9.984 um between u_slice3 and u_slice2, limit 10.0 um
+   outline: PASS slice utilization 55.90% placed (60.56% in 6_final.odb, not judged), aspect 1.5000, widest channel 9.984 um
+   slvt_share rob_slice: PASS 0.00% SLVT (0 of 33609 cells), limit 25.0%
+   slvt_share rob_top: PASS 0.00% SLVT (0 of 29142 cells), limit 25.0%
+   scan_shift rob_slice: PASS 4 of 4 chains flushed, longest 1607 flops
+   scan_shift rob_top: PASS 20 of 20 chains flushed, longest 1863 flops
+   reset_x: PASS RTL clean and netlist clean
+   mbist_gatesim netlist: PASS clean fail 0000000, fault fail 0002000 (bit 13 expected), done after 2720 clk cycles
+   view_arcs rob_slice SS: view above the earliest arrival by up to 12.7% on 132 outputs; above the latest by 6.6 to 34.6 ps
+   view_arcs rob_slice SS: PASS the top's early derate 0.82 on the view against the cells' 0.95 leaves 3.3 ps at iss_data[44]
+   view_arcs rob_slice FF: view above the earliest arrival by up to 11.7% on 132 outputs; above the latest by 2.8 to 14.5 ps
+   view_arcs rob_slice FF: PASS the top's early derate 0.82 on the view against the cells' 0.95 leaves 4.7 ps at stat_sb_used[4]
+   flat_timing func SS: PASS setup WNS 6.1 ps TNS 0.0 ps, hold WNS 37.1 ps TNS 0.0 ps, 0 slew misses, scan inputs reach 20 SI pins, each with SE at 0
+   flat_timing func FF: PASS setup WNS 212.3 ps TNS 0.0 ps, hold WNS 11.6 ps TNS 0.0 ps, 0 slew misses, scan inputs reach 20 SI pins, each with SE at 0
+   flat_timing shift SS: PASS setup WNS 714.4 ps TNS 0.0 ps, hold WNS 39.4 ps TNS 0.0 ps, 0 slew misses
+   flat_timing shift FF: PASS setup WNS 857.8 ps TNS 0.0 ps, hold WNS 13.3 ps TNS 0.0 ps, 0 slew misses
+   flat_timing mbist SS: PASS setup WNS 6.1 ps TNS 0.0 ps, hold WNS 37.1 ps TNS 0.0 ps, 0 slew misses, scan inputs reach 20 SI pins, each with SE at 0
+   flat_timing mbist FF: PASS setup WNS 212.3 ps TNS 0.0 ps, hold WNS 11.6 ps TNS 0.0 ps, 0 slew misses, scan inputs reach 20 SI pins, each with SE at 0
+   clock_tree rob_slice func SS: PASS worst clock-pin slew 82.1 ps, skew 45.9 ps, insertion 284.5 ps
+   clock_tree rob_top func SS: FAIL worst clock-pin slew 177.3 ps, skew 148.0 ps, insertion 604.3 ps
+   clock_tree rob_top func FF: PASS worst clock-pin slew 119.2 ps, latency not held in this mode and corner
+   clock_tree rob_top shift SS: PASS worst clock-pin slew 177.3 ps, latency not held in this mode and corner
+   clock_tree rob_top shift FF: PASS worst clock-pin slew 119.2 ps, latency not held in this mode and corner
+   clock_tree rob_top mbist SS: PASS worst clock-pin slew 177.3 ps, latency not held in this mode and corner
+   clock_tree rob_top mbist FF: PASS worst clock-pin slew 119.2 ps, latency not held in this mode and corner
+   ir_clock_buffers rob_slice: PASS worst drop at a clock cell 0.154% of 0.7 V, limit 0.3%
+   ir_clock_buffers rob_top: PASS worst drop at a clock cell 0.816% of 0.7 V, limit 1.3%
+
+Hold at FF, flat, is now +11.6 ps on the top's own worst path, ``u_attr.g_view[2].head_data[80]``
+into an entry's stored fragment (+10.99 ps in the top's sign-off). Before the slice's ECO, the
+worst flat hold was +7.2 ps at a slice's SRAM input. Flat setup at SS is +6.1 ps on the top's
+``sr2_data[52]`` path, as before. The slices' own worst path, ``u_return.slot[2]`` into an entry's
+clock gate, reads +6.3 ps in ``u_slice1`` and +6.4 ps in the others, against +6.32 ps in the
+slice's own run. The slice's clock tree alone reads 45.9 ps of skew and 284.5 ps of insertion
+(45.6 and 283.9 before). The flat tree stays open at 148.0 ps and 604.3 ps. Every other script
+passes, as it did on the release's slice.

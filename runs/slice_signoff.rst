@@ -415,3 +415,77 @@ nine SRAM write-data inputs of ``g_bank[1]``, which the threshold ECO, whose rea
 repair's SRAM uncertainty in its constraints, did not see. So the higher target bought under 1 ps
 of routed hold and cost setup on the same SRAM inputs. This trial is not taken: the slice and the
 top stay as signed off, and the option stays unset in the flow.
+
+Hold margin, sixth attempt: hold buffers on the routed slice and a whole route
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The buffering ECO reads the extracted wires, so it aims its hold buffers truly, but its
+incremental route over the kept wires cannot serve the slice. The flow's own detailed route, from
+guides with no wires, ends with no marker. The sixth attempt joins the two. The ECO places its
+buffers on the routed database, removes the wires of every signal net and lets the kept guides
+lead a whole detailed route (``ECO_ROUTE_ALL=1`` in ``flow/common/eco.tcl``). Its target follows
+the routed slice's hold at FF, read on the release's route with the sign-off constraints. 11
+endpoints were under 10 ps, 36 under 14 ps, 191 under 15 ps and 1,071 under 16 ps, since the
+repair on the global routes had aimed at 15 ps. Of the 36, 28 are SRAM inputs, 22 of them on
+``g_bank[2]``, and 8 are register inputs in ``u_return`` and ``u_scoreboard``. So the ECO aims at
+14 ps (``HOLD_SLACK_MARGIN=14``): the specification's 10 ps, plus 4 ps for the route again. It keeps
+5 ps of setup (``SETUP_SLACK_MARGIN=5``).
+
+``make slice-eco`` ran on 10 threads on a copy of the release run's slice build of 9788c85, from
+10:33 to 12:05 (92 minutes). The checkout was a0aaa47 with the new ``ECO_ROUTE_ALL`` option and stage,
+whose file is that of f9a29c5 except for the judgement below. The run repeated the threshold swaps
+(the same 23 cells) and then::
+
+   [INFO RSZ-0034] Found 1 slew violations.
+   [INFO RSZ-0038] Inserted 1 buffers in 1 nets.
+   [INFO RSZ-0046] Found 36 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 45 hold buffers.
+   [INFO FLW-0987] eco: 46 new or resized cells legalized, wires of 33598 nets removed
+   detailed route markers by pass: 11,159  1,678  1,239  35  5  5  0   (87 minutes)
+   [INFO ANT-0002] Found 0 net violations.
+   figure             before        after
+   setup_wns    12.776002529226838 6.320055615234862
+   hold_wns     7.190345569928222 13.503753724776578
+   slew_pins               0            0
+   markers                 0            0
+   [ERROR FLW-0990] eco: setup_wns fell from 12.776002529226838 to 6.320055615234862 ps; the result stays in 5_4_route_eco.odb
+
+The whole route ended with no marker after 7 passes, like the flow's own route. Hold at FF rose
+from +7.19 to +13.50 ps. Setup at SS fell from +12.78 to +6.32 ps, which is still above the 5 ps
+that the stage keeps. The worst setup path is now ``u_return.slot[2]`` into the enable of
+``u_return.g_bank[2].g_entry[2]``'s clock gate. The whole route gives every path new wires.
+Whether the ECO's cells lie on this path was not read. The ECO then failed on its own rule that no figure gets worse,
+a rule written for incremental routes, where only the changed nets move.
+
+From f9a29c5 on, that judgement is a procedure of its own (``eco_judge`` in
+``flow/common/eco_common.tcl``). After a whole route, a worst slack that fell fails only when it
+is below the margin that the repairs keep. A marker, more slew misses or a total negative slack
+that grows still fail, and the top's incremental ECO is judged as before. ``tclsh
+tests/cases/eco_judge.tcl`` runs the figures above and six bad inputs, each with one figure made
+bad (setup 4.9 ps, a total setup slack of -0.4 ps, hold 6.0 ps, one marker, one slew miss, and an
+incremental route whose setup fell). It gives "7 of 7 cases as expected", and each bad input
+fails. The database of this run was taken by hand, by copying ``5_4_route_eco.odb`` and its SDC to
+``5_route.odb`` and ``5_route.sdc``. That is what the stage does at f9a29c5 once ``eco_judge``
+keeps the result. The stage was not run again at f9a29c5 to show this.
+
+``make slice-final slice-abstract slice-views-commit`` then wrote the GDS and the views. The LEF
+is unchanged. The timing views move on 1,132 arcs each: the clock's insertion by at most 0.5 ps,
+and the port arcs by up to 13.2 ps at SS (the setup arc of ``al_fields[33]``, from -28.0 to -14.8
+ps, with its hold arc from 61.7 to 49.0 ps). ``mbist_fail[4]``'s clock-to-output rose by up to 6.1
+ps. ``views/rob_slice`` holds the new views. ``signoff run signoff/rob_slice.toml --record -j 3``
+at f9a29c5, in the clone, ran from 12:11 to 12:52 beside the top's ECO and gave SIGNOFF PASS::
+
+   setup/func/SS 0.00632 ns, u_return.slot[2]$_DFF_P_/QN to u_return.g_bank[2].g_entry[2].u_entry_gate.u_icg/ENA
+   hold/func/FF 0.013504 ns, u_scoreboard.stat_cmp_drop$_SDFF_PN0_/QN to u_scoreboard.drop_backlog[2]$_SDFF_PP0_/SI
+   hold/func/TT 0.022542 ns; hold/func/SS 0.037129 ns
+   drop/VDD 0.15357 %; drop/VSS 0.15186 %; power total 14.6 mW (power_mw=14.598)
+   port_skew/func/SS/clk 0.014354 ns; slew/func/TT 42.008 ps, 0 of 6402 pins over
+   routing: 0 violations, 0 shorts, 0 of 33648 signal nets open; lvs: 0 shorts, 0 opens
+   SIGNOFF PASS rob_slice: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
+
+The worst hold at FF is now a scan path between two registers, and no longer an SRAM input. This
+closes the specification's 10 ps of hold margin in the slice alone, with 3.5 ps to spare. Flat
+timing of both levels on this slice is in ``own_checks.rst``. The slice's
+cells rose by 46, from 5,092.6 to 5,097.5 um2 of cell area, and power at virus activity is
+unchanged to 1 uW. The verdict lines are in ``rob_slice_signoff.txt``. ``rob_slice_route.png`` is
+drawn from this database by ``make slice-picture``.

@@ -791,3 +791,60 @@ minutes on 5 cores), also passes::
 
    PASS  record       25 of 25 items passed, 0 s
    SIGNOFF PASS rob_slice: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+
+On the slice with the hold ECO (f9a29c5)
+----------------------------------------
+
+The slice's hold ECO routes the whole slice again (``slice_signoff.rst``, sixth attempt), so its
+timing views move. The clock's insertion moves by at most 0.5 ps. The port arcs move by up to 13.2
+ps at SS, the largest the setup arc of ``al_fields[33]``, and ``mbist_fail[4]``'s clock-to-output
+rose by up to 6.1 ps. The LEF is unchanged. The top was not built again from synthesis on these
+views. Its stages up to the route are those of release 1.0. ``make top-eco top-final``, on 12
+threads in the clone at f9a29c5, reran both ECOs and the GDS on the new views from the release
+run's routed top (12:11 to 12:51, beside the slice's sign-off run on 3 cores)::
+
+   [INFO FLW-0965] eco: 917 cells to LVT for setup, 0 cells to RVT for hold
+   setup_wns         -144.43       -17.62
+   hold_wns            10.98        10.94
+       0* | ... |  -17.407 | ... | u_return_xbar.g_port\[2\].g_entry\[1\].stored\[51\]$_DFF_P_/D
+    final | ... |    5.744 | ... | u_slice0/scan_in[2]
+   [INFO FLW-0987] eco: 9 new or resized cells legalized, wires of 202 nets removed
+   detailed route markers by pass: 2,342  253  142  25  5  4  4  0
+   figure             before        after
+   setup_wns    -17.40652073883608 6.428968494385784
+   hold_wns     10.94371819763965 10.99231821073681
+   markers                 0            0
+
+The swaps took the same 917 cells, and the incremental route had the same size and the same marker
+counts in each pass as before. ``signoff run signoff/rob_top.toml --record -j 11`` at f9a29c5, in
+the clone, took 26 minutes and gave **SIGNOFF PASS rob_top: 28 passed**, ``levels`` included, on
+the new slice's report (``rob_top_signoff.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - on the release's slice (7789a80)
+     - on the slice with the hold ECO (f9a29c5)
+   * - setup at SS, every mode
+     - +6.86 ps, ``sr2_data[52]`` into ``g_port[2].g_entry[1].stored[52]``
+     - +6.88 ps, the same path
+   * - hold at FF
+     - +11.00 ps, ``u_attr.g_view[2].head_data[80]`` into an entry's stored fragment
+     - +10.99 ps, the same path
+   * - power at virus power
+     - 83.12 mW
+     - 83.12 mW
+   * - IR drop, VDD and VSS
+     - 0.817%, 0.827%
+     - 0.817%, 0.827%
+   * - port skew at SS, clock slew at TT
+     - 44.4 ps, 52.9 ps
+     - 44.4 ps, 52.9 ps
+   * - slew at SS, worst pin
+     - 0.283 ns, ``al2_ready``
+     - 0.283 ns, ``al2_ready``
+
+``make signoff`` from a clean clone builds the top from synthesis on the new views. That run has
+not been made at f9a29c5, so these figures come from the release's top route with the ECOs run
+again, not from a route made on the new views.

@@ -10,17 +10,18 @@ tables, register port, TAP and MBIST), with 28 SRAMs in all.
 
 ![Routed rob_top: four slices around the spine, the attribute SRAMs and the M7 pin runs](runs/rob_top_route.png)
 
-Both levels pass the sign-off command. `signoff run --record` at commit 7789a80 gives **SIGNOFF
-PASS** for the slice (28 checks; route of commit 24238fe, threshold ECO with a 5 ps setup target and
-views at 9788c85) and for the top built on it (28 checks; route of release 1.0, ECOs with a 5 ps
-setup target at 7789a80), with power and IR drop over the workload's steady window, the power virus
-(`runs/slice_signoff.rst`, `runs/top_route.rst`, `runs/signoff.csv`). Both runs were made in a clean
-clone, where `lock` has no locked limits to compare and is not applicable; `--only lock` in the
-working checkout, which has them, passes at both levels (ac11002). The RTL is frozen at
-commit 8489742 (`doc/spec.rst`, RTL freeze). The top is held to tighter constraints than before
+Both levels pass the sign-off command. `signoff run --record` at commit f9a29c5 gives **SIGNOFF
+PASS** for the slice (28 checks; route of commit 24238fe, then at f9a29c5 the threshold ECO and a
+hold ECO that routes the whole slice again) and for the top built on it (28 checks; route of
+release 1.0, ECOs with a 5 ps setup target and GDS again on the new slice views at f9a29c5). Power
+and IR drop are taken over the workload's steady window, the power virus (`runs/slice_signoff.rst`,
+`runs/top_route.rst`, `runs/signoff.csv`). Both runs were made in a clone, where `lock` has no
+locked limits to compare and is not applicable. `--only lock` in the working checkout, which has
+them, passed at both levels at ac11002; the locked limits have not changed since. The RTL is frozen
+at commit 8489742 (`doc/spec.rst`, RTL freeze). The top is held to tighter constraints than before
 (967c8ea, 931f7ae): every pin at the cells' 320 ps slew limit, the slices' inputs included, and an
-early derate of 0.82 on the slices' timing views, whose clock-to-output tables lie up to 12.7% above
-the earliest arrival (`runs/slice_interface.rst`).
+early derate of 0.82 on the slices' timing views, whose clock-to-output tables lie up to 12.7%
+above the earliest arrival (`runs/slice_interface.rst`).
 
 Release 1.0 is commit 9788c85 (`runs/release.rst`). `make signoff` from a clean clone of it, with no
 `build/` folder, rebuilt both levels to GDS with their ECOs in 5 hours 16 minutes, gave SIGNOFF PASS
@@ -29,22 +30,23 @@ flat clock tree), and built the hand-off views. The rebuilt slice's abstract and
 the committed ones byte for byte, and both levels' sign-off figures equal their records. `signoff
 run --release`, whose bars leave nothing open and compare the figures with the record, passed at
 both levels on the release's databases. A first release run, on a machine that was replaced before
-its own scripts ended, is not counted. Since the release, the top's ECOs aim at 5 ps of setup at SS
-(7789a80). That changes the top's database from its ECO on, takes its setup from +0.6 to +6.9 ps,
-and closes flat timing. The top's figures below are from that ECO, run on the release's routed top,
-where `--release` passes too (0a09fd9), as it does on the release's slice again at 6456706; the
-slice's are those of the release. The flow up to the top's ECO is that of the release, unchanged,
-but `make signoff` from a clean clone has not been run at a later commit.
+its own scripts ended, is not counted.
 
-Still open, each in `signoff/pending` with its figure and cause, are two targets that only the
-project's own scripts measure: the slice's hold margin (+7.2 ps at FF against the specification's 10
-ps, on eleven SRAM inputs whose cells are all RVT already; five attempts, the last two a buffering
-ECO run to its end (+9.4 ps, 923 router markers) and a higher target at the SRAM inputs before
-routing (+8.1 ps, setup -6.6 ps), `runs/slice_signoff.rst`) and the flat clock tree (skew 148.2 ps
-and insertion 604.3 ps against 50 and 450 ps; three changes to the tree builder tried,
-`runs/top_clock_tree.rst`). The design is therefore not signed off. Flat timing of both levels read
-together passes in every mode and corner since the top's ECO target (setup +6.1 ps at SS, hold +7.2
-ps at FF).
+Two changes came after the release. First, the top's ECOs aim at 5 ps of setup at SS (7789a80),
+which takes the top's setup from +0.6 to +6.9 ps and closes flat timing. Second, the slice's hold
+ECO (f9a29c5) places 45 hold buffers where hold at FF was under 14 ps, then removes every wire and
+routes the whole slice again from its guides. It ends with no router marker. It takes the slice's
+hold at FF from +7.2 to +13.5 ps, which closes the specification's 10 ps margin, and its setup at
+SS from +12.8 to +6.3 ps. The slice's figures below come from that ECO, run on the release's
+routed slice. The top's figures come from its ECOs and GDS, run again on the release's routed top
+with the new slice views. The top has not been placed or routed again on those views, and `make
+signoff` from a clean clone, which would do so, has not been run after the release.
+
+Still open is one target, which only the project's own scripts measure: the flat clock tree (skew
+148.0 ps and insertion 604.3 ps against 50 and 450 ps; three changes to the tree builder tried,
+`runs/top_clock_tree.rst`, in `signoff/pending`). The design is therefore not signed off. Flat
+timing of both levels read together passes in every mode and corner (setup +6.1 ps at SS, hold
++11.6 ps at FF).
 
 The figures below come from the runs and commits named in each row.
 
@@ -60,29 +62,29 @@ The figures below come from the runs and commits named in each row.
 | Coverage, lines and branches | at least 90% each | 99.3% and 99.3% in the slice; 99.2% and 95.5% at the top | sign-off runs of the release, 9788c85 |
 | Mutants | 26 of 30, 14 of 20 in control | 100% and 100% in control at both levels | sign-off runs of the release, 9788c85 |
 | Protocol models | no error, under 5 minutes each | 732,584 and 475,012 states, no error | `make model`, 9d40d27 |
-| Slice cells | 24,000 planned | 30,524 synthesized at 51 entries; 33,563 in the routed database | `runs/slice_signoff.rst`, 24238fe |
-| Slice detailed route, DRC, LVS | no marker; no class of error beyond a stock block | none after 7 passes (59 minutes on 10 threads); DRC and LVS pass | `runs/slice_signoff.rst`, 24238fe |
-| Slice timing, extracted, every mode | setup and hold met at SS and FF, 10 ps of hold margin | setup +12.8 ps at SS after a threshold ECO of 23 cells with a 5 ps target, hold +7.2 ps at FF (the 10 ps margin is open) | `runs/slice_signoff.rst`, 24238fe (route) and 9788c85 (ECO, views, record; the release) |
-| Slice slew, clocks | at most 0.32 ns; skew and port skew within sign-off | no slew miss; skew 45.6 ps, port skew 14.6 ps, clock slew 42.9 ps | `runs/slice_signoff.rst`, 24238fe |
-| Slice power and IR drop at virus power | reported; 0.4% | 14.60 mW (7.20 SRAMs, 2.20 clock, 5.20 logic); 0.154% | `runs/ir_rob_slice.rst`, 9788c85 |
-| Slice utilization, outline | 56% +- 2 placed, 3:2, at most 12,346 um2 | 55.9% placed (60.5% routed, reported), 136.08 x 90.72 um | own script `outline` and sign-off goals, run at 7789a80 and the release run at 9788c85 |
+| Slice cells | 24,000 planned | 30,524 synthesized at 51 entries; 33,609 in the routed database after the hold ECO (33,563 before) | `runs/slice_signoff.rst`, f9a29c5 |
+| Slice detailed route, DRC, LVS | no marker; no class of error beyond a stock block | none after 7 passes (59 minutes on 10 threads); after the hold ECO, the whole route again: none after 7 passes (87 minutes on 10 threads); DRC and LVS pass | `runs/slice_signoff.rst`, 24238fe (route), f9a29c5 (hold ECO, record) |
+| Slice timing, extracted, every mode | setup and hold met at SS and FF, 10 ps of hold margin | setup +6.3 ps at SS, hold +13.5 ps at FF, after a threshold ECO of 23 cells and 45 hold buffers for 14 ps (release 1.0: +12.8 ps and +7.2 ps) | slice sign-off run with `--record`, f9a29c5 (`runs/slice_signoff.rst`) |
+| Slice slew, clocks | at most 0.32 ns; skew and port skew within sign-off | no slew miss; skew 45.9 ps, port skew 14.4 ps, clock slew 42.0 ps | slice sign-off run with `--record` and own script `clock_tree`, f9a29c5 |
+| Slice power and IR drop at virus power | reported; 0.4% | 14.60 mW; 0.154% on VDD, 0.152% on VSS (by group at 9788c85: 7.20 SRAMs, 2.20 clock, 5.20 logic) | slice sign-off run with `--record`, f9a29c5; `runs/ir_rob_slice.rst`, 9788c85 |
+| Slice utilization, outline | 56% +- 2 placed, 3:2, at most 12,346 um2 | 55.9% placed (60.6% routed, reported), 136.08 x 90.72 um | own script `outline` and sign-off goals, f9a29c5 |
 | Top die | at most 66,500 um2 | 282.15 x 235.17 um, 66,353 um2, with a 0.81 um pin-access margin north and south | sign-off goals, 65c1acf and the release, 9788c85 |
 | Top cells | 16,000 of its own planned | 22,331 synthesized, 29,142 in the routed database | top sign-off run, 65c1acf; the release, 9788c85 |
 | Top global route | no overflow | none; repair in five rounds on the routes left setup +0.8 ps and hold -25.0 ps on shader-return inputs, which routing removed | `runs/top_route.rst`, sixth route, c0437fd |
-| Top detailed route | no marker | none after 8 passes (36 minutes on 12 threads); none after the ECO's incremental route (8 passes) | `runs/top_route.rst`, sixth route, c0437fd; ECO stage 7789a80 |
-| Top DRC, LVS | no class of error beyond a stock block | DRC and LVS pass (no short, no open) | top sign-off run with `--record`, 7789a80 (route of the release, 9788c85) |
-| Top timing, every mode | setup and hold met at SS and FF | setup +6.9 ps at SS, hold +11.0 ps at FF, after 917 threshold swaps and an ECO of 9 cells on an incremental route, both aiming at 5 ps of setup (release 1.0: +0.6 ps, 847 swaps) | top sign-off run with `--record`, 7789a80 (route of the release, 9788c85) |
-| Top slew | at most 0.32 ns | no pin over at any corner, the slices' inputs included, worst 0.283 ns at SS | top sign-off run with `--record`, 7789a80 |
-| Top clock tree | skew and port skew within sign-off, clock slew 60 ps at TT | port skew 44.4 ps at SS; clock slew 52.9 ps at TT, no pin over | top sign-off run with `--record`, 7789a80 |
-| Top power and IR drop at virus power | reported; 2.0% | 83.12 mW; 0.817% on VDD, 0.827% on VSS | top sign-off run with `--record`, 7789a80; `runs/ir_rob_top.rst` (65c1acf, the same figures) |
-| IR drop at clock cells | 1.3% top, 0.3% slice | 0.816% at the top, 0.154% in the slice | own script `ir_clock_buffers`, run at 7789a80 and the release run at 9788c85 |
-| SLVT share | at most 25% at each level | 0% in both final netlists | own script `slvt_share`, run at 7789a80 and the release run at 9788c85 |
-| Scan shift, final netlists | every chain flushes | 4 of 4 slice chains and 20 of 20 top chains | own script `scan_shift`, run at 7789a80 and the release run at 9788c85 |
-| MBIST on all 28 SRAMs, gate level | shown by simulation | final netlists pass; the planted fault sets fail bit 13 alone; done after 2,720 clk cycles | own script `mbist_gatesim`, run at 7789a80 and the release run at 9788c85 |
-| Four-state reset simulation | no control output unknown | RTL and final netlists clean; `scan_out` reported, not judged (a test output) | own script `reset_x`, run at 7789a80 and the release run at 9788c85 |
-| Slice timing views against the slice | hold through the views no kinder than flat | views above the earliest clock-to-output arrival by up to 12.7% at SS and 11.7% at FF; the top's early derate of 0.82 leaves 3.3 and 4.7 ps | own script `view_arcs`, run at 7789a80 and the release run at 9788c85 |
-| Flat timing, both levels | met in every mode at SS and FF | every mode and corner passes: setup +6.1 ps at SS on the top's own worst path into `u_return_xbar` (+6.9 ps in the top's sign-off), hold +7.2 ps at FF (a slice's SRAM input), no slew miss, every scan input reaches only SI pins held by SE; release 1.0 read -0.1 ps at SS, before the top's ECO target | own script `flat_timing`, run at 7789a80 (`runs/own_checks.rst`) |
-| Flat clock tree | skew 50 ps, insertion 450 ps at SS | slice alone 45.6 ps and 283.9 ps; flat 148.2 ps and 604.3 ps, the top's own registers 77.6 ps | own script `clock_tree`, run at 7789a80 and the release run at 9788c85 |
+| Top detailed route | no marker | none after 8 passes (36 minutes on 12 threads); none after the ECO's incremental route (8 passes) | `runs/top_route.rst`, sixth route, c0437fd; ECO stage 7789a80, run again at f9a29c5 |
+| Top DRC, LVS | no class of error beyond a stock block | DRC and LVS pass (no short, no open) | top sign-off run with `--record`, f9a29c5 (route of the release, 9788c85) |
+| Top timing, every mode | setup and hold met at SS and FF | setup +6.9 ps at SS, hold +11.0 ps at FF, after 917 threshold swaps and an ECO of 9 cells on an incremental route, both aiming at 5 ps of setup (release 1.0: +0.6 ps, 847 swaps) | top sign-off run with `--record`, f9a29c5 (route of the release, 9788c85) |
+| Top slew | at most 0.32 ns | no pin over at any corner, the slices' inputs included, worst 0.283 ns at SS | top sign-off run with `--record`, f9a29c5 |
+| Top clock tree | skew and port skew within sign-off, clock slew 60 ps at TT | port skew 44.4 ps at SS; clock slew 52.9 ps at TT, no pin over | top sign-off run with `--record`, f9a29c5 |
+| Top power and IR drop at virus power | reported; 2.0% | 83.12 mW; 0.817% on VDD, 0.827% on VSS | top sign-off run with `--record`, f9a29c5; `runs/ir_rob_top.rst` (65c1acf, the same figures) |
+| IR drop at clock cells | 1.3% top, 0.3% slice | 0.816% at the top, 0.154% in the slice | own script `ir_clock_buffers`, run at f9a29c5 and the release run at 9788c85 |
+| SLVT share | at most 25% at each level | 0% in both final netlists | own script `slvt_share`, run at f9a29c5 and the release run at 9788c85 |
+| Scan shift, final netlists | every chain flushes | 4 of 4 slice chains and 20 of 20 top chains | own script `scan_shift`, run at f9a29c5 and the release run at 9788c85 |
+| MBIST on all 28 SRAMs, gate level | shown by simulation | final netlists pass; the planted fault sets fail bit 13 alone; done after 2,720 clk cycles | own script `mbist_gatesim`, run at f9a29c5 and the release run at 9788c85 |
+| Four-state reset simulation | no control output unknown | RTL and final netlists clean; `scan_out` reported, not judged (a test output) | own script `reset_x`, run at f9a29c5 and the release run at 9788c85 |
+| Slice timing views against the slice | hold through the views no kinder than flat | views above the earliest clock-to-output arrival by up to 12.7% at SS and 11.7% at FF; the top's early derate of 0.82 leaves 3.3 and 4.7 ps | own script `view_arcs`, run at f9a29c5 and the release run at 9788c85 |
+| Flat timing, both levels | met in every mode at SS and FF | every mode and corner passes: setup +6.1 ps at SS on the top's own worst path into `u_return_xbar` (+6.9 ps in the top's sign-off), the slices' own worst path +6.3 ps, hold +11.6 ps at FF on the top's own worst path (+11.0 ps in its sign-off; +7.2 ps at a slice's SRAM input before the slice's hold ECO), no slew miss, every scan input reaches only SI pins held by SE; release 1.0 read -0.1 ps at SS, before the top's ECO target | own script `flat_timing`, run at f9a29c5 (`runs/own_checks.rst`) |
+| Flat clock tree | skew 50 ps, insertion 450 ps at SS | slice alone 45.9 ps and 284.5 ps; flat 148.0 ps and 604.3 ps, the top's own registers 77.6 ps | own script `clock_tree`, run at f9a29c5 and the release run at 9788c85 |
 
 The last survivors, a March engine held inactive, a stuck fail bit, the fail vector's
 qualification, a descending March step and four slice faults (an entry's clock, a key bit and two
@@ -97,7 +99,7 @@ the sign-off configurations (`signoff/`), the slice's abstract and timing views 
 built on (`views/rob_slice`), the protocol models (`model/`), the documents (`doc/`) and the run
 records (`runs/`). `make handoff` builds the views for chip integration from the final databases
 (`runs/handoff.rst`); those of release 1.0 are listed with their checksums in `runs/release.rst`,
-and those of 7789a80, with the top's ECO target, in `runs/handoff.rst`.
+and those of 7789a80 and of f9a29c5, with the slice's hold ECO, in `runs/handoff.rst`.
 `doc/spec.rst` is the specification, `doc/interface.rst` the port
 and register contract, `doc/integration.rst` the notes for chip integration and
 `doc/design_review.rst` the review table.
