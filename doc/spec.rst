@@ -548,7 +548,9 @@ The flat timing script checks the real paths across the boundary. Hold inside a 
 4 to 6 ps worse in flat timing than alone, so the slice is closed with 10 ps of hold margin. Its
 setup at SS was read 0.5 ps worse in flat timing than alone on its own worst path, so the slice's
 threshold ECO takes every path to 5 ps of setup slack, and no swap there may take a cell's hold
-below the 10 ps. The top's worst path was read 0.7 ps worse flat than in the top's own run, at a
+below the 10 ps. The slice's hold ECO then buffers every path with under 14 ps of hold at FF
+(the 10 ps, and 4 ps for routing the slice again), keeps 5 ps of setup, and routes the whole
+slice again from its guides. The top's worst path was read 0.7 ps worse flat than in the top's own run, at a
 leaf clock buffer that also drives a slice's ``clk`` pin, so the top's ECOs take every path to 5 ps
 of setup slack at SS as well.
 
