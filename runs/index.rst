@@ -454,3 +454,14 @@ estimate.
      - n/a
      - n/a
      - no flat slew miss
+   * - ``slice_signoff.rst`` and ``top_route.rst``, the stage again and the release bars
+     - both
+     - 83a2f33 (runs), on the databases of f9a29c5
+     - ``make slice-eco`` again in a clean clone: the same result, kept by the stage itself;
+       ``signoff run --release`` at both levels (SIGNOFF PASS, records 25 of 25 and 26 of 26)
+     - +6.3 (slice), +6.9 (top)
+     - 0
+     - +13.5 (slice), +11.0 (top) at FF
+     - 0
+     - no router marker; none beyond a stock block; LVS passes
+     - the slice's extraction equal to the first run's apart from its date line

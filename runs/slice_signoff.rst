@@ -489,3 +489,25 @@ timing of both levels on this slice is in ``own_checks.rst``. The slice's
 cells rose by 46, from 5,092.6 to 5,097.5 um2 of cell area, and power at virus activity is
 unchanged to 1 uW. The verdict lines are in ``rob_slice_signoff.txt``. ``rob_slice_route.png`` is
 drawn from this database by ``make slice-picture``.
+
+The stage run again at 83a2f33, and the release bars
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make slice-eco`` ran again in a clean clone at 83a2f33, on another copy of the release run's
+slice build, on 10 threads (14:19 to 15:30, beside the ``--release`` runs). It repeated the run
+above step for step: the same 23 swaps, 36 endpoints and 45 hold buffers, the same marker counts in
+each of the 7 passes, and the same figures. This time the stage kept its result itself::
+
+   [INFO FLW-0912] eco: setup_wns fell from 12.776002529226838 to 6.320055615234862 ps after the whole route, above its margin of 5 ps
+   [INFO FLW-0991] eco: 5_route.odb replaced by the ECO result
+
+Its ``5_route.sdc`` equals the hand-copied one, and its extraction (``5_4_route_eco.spef``) equals
+the first run's apart from the date line. The two ``5_route.odb`` files differ in 345 bytes, which
+were not read.
+
+``signoff run signoff/rob_slice.toml --release -j 4``, run at 83a2f33 in the clone on the database
+recorded above (14:19 to 14:44), compares the figures with their record. Its bars leave nothing
+open::
+
+   PASS  record       25 of 25 items passed, 0 s
+   SIGNOFF PASS rob_slice: 29 passed; not applicable: lock, frozen, antenna, levels, faults

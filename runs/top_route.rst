@@ -848,3 +848,9 @@ the new slice's report (``rob_top_signoff.txt``):
 ``make signoff`` from a clean clone builds the top from synthesis on the new views. That run has
 not been made at f9a29c5, so these figures come from the release's top route with the ECOs run
 again, not from a route made on the new views.
+
+``signoff run signoff/rob_top.toml --release -j 4`` on this top, at 83a2f33 in the same clone after
+the slice's ``--release`` run (14:44 to 15:27), also passes with its record::
+
+   PASS  record       26 of 26 items passed, 0 s
+   SIGNOFF PASS rob_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults

@@ -39,8 +39,10 @@ routes the whole slice again from its guides. It ends with no router marker. It 
 hold at FF from +7.2 to +13.5 ps, which closes the specification's 10 ps margin, and its setup at
 SS from +12.8 to +6.3 ps. The slice's figures below come from that ECO, run on the release's
 routed slice. The top's figures come from its ECOs and GDS, run again on the release's routed top
-with the new slice views. The top has not been placed or routed again on those views, and `make
-signoff` from a clean clone, which would do so, has not been run after the release.
+with the new slice views. `signoff run --release` passes at both levels on these databases
+(83a2f33), and the slice's ECO stage, run again in a clean clone, gave the same wires and
+figures. The top has not been placed or routed again on the new views, and `make signoff` from a
+clean clone, which would do so, has not been run after the release.
 
 Still open is one target, which only the project's own scripts measure: the flat clock tree (skew
 148.0 ps and insertion 604.3 ps against 50 and 450 ps; three changes to the tree builder tried,
