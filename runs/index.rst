@@ -429,7 +429,7 @@ estimate.
      - +6.3 (extracted, SS)
      - 0
      - +13.5 at FF; the 10 ps margin closed
-     - 0 (incremental global route)
+     - not read: the incremental global route wrote no congestion report
      - no router marker after 7 passes; none beyond a stock block; LVS passes
      - 33,609 cells; 14.598 mW
    * - ``top_route.rst``, on the slice with the hold ECO
@@ -440,7 +440,7 @@ estimate.
      - +6.9 (extracted, SS, after 917 threshold swaps and 3 resizes)
      - 0
      - +11.0 at FF
-     - 0 (incremental global route)
+     - not read: the incremental global route wrote no congestion report
      - no router marker after 8 passes; none beyond a stock block; LVS passes
      - 29,142 cells; 83.12 mW
    * - ``own_checks.rst``, own scripts on the slice with the hold ECO
@@ -462,6 +462,6 @@ estimate.
      - +6.3 (slice), +6.9 (top)
      - 0
      - +13.5 (slice), +11.0 (top) at FF
-     - 0
+     - not read
      - no router marker; none beyond a stock block; LVS passes
      - the slice's extraction equal to the first run's apart from its date line
