@@ -30,22 +30,23 @@ Levels
    * - ``rob_slice``
      - ``u_slice0`` to ``u_slice3`` (view 0 to 3)
      - reorder store, scoreboard, head and issue, slice MBIST engine
-     - 24,000 each
+     - 30,500 each (first estimate 24,000)
      - 4 x fakeram7_128x64 (color banks), 2 x fakeram7_256x34 (field macros)
    * - ``rob_top``
      - one
      - allocation input, return crossbar, attribute tables, blend crossbar, completion routing,
        register block, TAP, MBIST sequencer
-     - 16,000 of its own
+     - 22,300 of its own (first estimate 16,000)
      - 4 x fakeram_256x64 (attribute tables)
 
-The block has 4 x 24,000 + 16,000 = 112,000 cells and 4 x 6 + 4 = 28 SRAMs. The slice is
-hardened once and placed four times. The top overrides no parameter, so the scoreboard depth is
-the slice's own parameter ``SB_DEPTH``. Every slice port is registered inside the slice and every
-slice input is driven by a flop in the top (BATUQUE-ROB interface, Slice ports), so no path of
-either level runs through the other's logic. Each level has its sign-off configuration
-(``signoff/rob_slice.toml``, ``signoff/rob_top.toml``). The slice is tested where it stands, by
-the top's testbench ``rob_top_tb``.
+The block was first estimated at 4 x 24,000 + 16,000 = 112,000 cells. After synthesis it is planned
+at 4 x 30,500 + 22,300 = 144,300 cells (Synthesized size), with 4 x 6 + 4 = 28 SRAMs. The slice is
+hardened once and placed four times. The top overrides no parameter, so the scoreboard depth is the
+slice's own parameter ``SB_DEPTH``. Every slice port is registered inside the slice and every slice
+input is driven by a flop in the top (BATUQUE-ROB interface, Slice ports), so no path of either
+level runs through the other's logic. Each level has its sign-off configuration
+(``signoff/rob_slice.toml``, ``signoff/rob_top.toml``). The slice is tested where it stands, by the
+top's testbench ``rob_top_tb``.
 
 Slice units
 ~~~~~~~~~~~
@@ -288,20 +289,137 @@ Sizes and margins
 Slice area and outline
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The slice's 24,000 cells are planned at about 3,700 um2. Its SRAMs take
+The first estimate of 24,000 slice cells was planned at about 3,700 um2. Its SRAMs take
 4 x 16.72 x 21.6 + 2 x 8.93 x 42 = 1,445 + 750 = 2,195 um2. At the 56% utilization of the
 requirements (cells, taps and macros over the core) the core needs
 (3,700 + 2,195) / 0.56 = 10,530 um2, which as a 3:2 rectangle is about 126 x 84 um. This outline
 is planned. It is fixed at RTL freeze from the measured cell area and then joins the limits.
 
-The measured slice is larger than planned. The flow's synthesis gives about 28,500 cells, most of
-them in the return unit's 512-slot flags and mask store, and the placed slice at 56 entries held
-27,573 cells on a core of 11,956 um2 at 55.8% utilization. The planned cell count of the slice is
-therefore corrected to about 28,500, and the block to about 4 x 28,500 + 16,000 = 130,000 cells.
-No function was added or removed to approach the plan.
+The measured slice is larger than this. The placed slice at 56 entries held 27,573 cells on a
+core of 11,956 um2 at 55.8% utilization. The planned cell count is corrected from synthesis in
+Synthesized size below. No function was added or removed to approach the plan.
 
 Among the slice's flops are the 2,048 of the mask array and ``SB_DEPTH`` x 23 in the scoreboard
 (1,173 at the chosen depth of 51).
+
+Synthesized size
+~~~~~~~~~~~~~~~~
+
+The flow's synthesis at ``SB_DEPTH`` 51 gives 30,524 standard cells in the slice and 22,331 in the
+top's own logic (``make signoff`` of release 1.0, 9788c85, whose RTL is that of the RTL freeze).
+The planned counts are corrected to about 30,500 for the slice and 22,300 for the top, so the
+block comes to about 4 x 30,500 + 22,300 = 144,300 cells. An earlier correction of the slice to
+28,500 rested on the trial synthesis of 8489742 and is replaced.
+
+The flow flattens each level, so the counts by unit come from a second synthesis with the same
+flow and settings and with the hierarchy kept (``SYNTH_HIERARCHICAL=1`` at the platform's keep
+size, with the issue unit, the TAP and the completion routing also kept by name). It was run at
+1a830a8, whose RTL and synthesis settings are those of 9788c85. Without optimization across unit
+boundaries it gives 5.7% more cells than the flat slice and 3.3% more than the flat top, so the
+unit counts show shares and do not add up to the flat figures. The flops are counted exactly in
+the flat netlists, by instance name.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice unit
+     - Module
+     - Cells, hierarchy kept
+     - Flops, flat
+   * - Return
+     - ``rob_return``
+     - 22,578
+     - 4,134
+   * - Scoreboard
+     - ``rob_scoreboard``
+     - 4,469
+     - 1,227
+   * - Head
+     - ``rob_head``
+     - 1,529
+     - 472
+   * - MBIST engine
+     - ``rob_mbist``
+     - 1,451
+     - 100
+   * - SRAM wrappers (six, without the macros)
+     - ``rob_sram_128x64``, ``rob_sram_256x34``
+     - 848
+     - 0
+   * - Allocation
+     - ``rob_alloc``
+     - 804
+     - 250
+   * - Issue
+     - ``rob_issue``
+     - 577
+     - 218
+   * - slice level
+     - ``rob_slice``
+     - 8
+     - 1
+   * - total
+     -
+     - 32,264 (flat 30,524)
+     - 6,402
+
+The first estimate gave no count by unit. The return unit holds 70% of the slice's cells, and by
+itself it comes close to the 24,000 estimated for the whole slice. Of its 4,134 flops, 2,048 are
+the sample masks of the 512 slots, 1,024 their pending and returned bits and 768 the color queues.
+The scoreboard follows with 4,469 cells, whose flops are the 1,173 entry bits and 54 of control.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top unit
+     - Module
+     - Cells, hierarchy kept
+     - Flops, flat
+   * - Attribute tables (with four SRAM wrappers, without the macros)
+     - ``rob_attr``
+     - 6,889
+     - 2,313
+   * - Blend crossbar
+     - ``rob_blend_xbar``
+     - 5,913
+     - 1,354
+   * - Return crossbar
+     - ``rob_return_xbar``
+     - 4,426
+     - 964
+   * - Register block
+     - ``rob_regs``
+     - 2,652
+     - 511
+   * - Allocation input
+     - ``rob_alloc_in``
+     - 1,455
+     - 356
+   * - MBIST sequencer
+     - ``rob_mbist_seq``
+     - 1,254
+     - 100
+   * - TAP
+     - ``rob_tap``
+     - 289
+     - 58
+   * - Completion routing
+     - ``rob_cmpl``
+     - 170
+     - 41
+   * - top level
+     - ``rob_top``
+     - 21
+     - 4
+   * - total
+     -
+     - 23,069 (flat 22,331)
+     - 5,701
+
+At the top, the attribute tables and the two crossbars hold 17,228 of the 23,069 cells (75%), and
+most of their flops are wide data registers: 2,176 in the attribute tables' head, skid and holding
+entries, 1,328 in the blend crossbar's two-entry skid on each 166-bit output, and 940 in the return
+crossbar's two-entry buffers of 79 bits on each port and its registers toward the slices.
 
 Slice pins
 ~~~~~~~~~~
@@ -341,9 +459,9 @@ The four slices sit 2x2 around a central spine. The spine's height is set by the
 attribute SRAMs (fakeram_256x64, 16.72 x 42 um) with 5 um above and below them, which hold the
 register rows that meet the slice ports, so it is 52 um high. It is as wide as the slice pair,
 2 x 126 + 10 = 262 um, where the 10 um is the plain channel between the two slices of a row.
-Its logic is 16,000 cells, about 2,470 um2 at the slice's cell density, and the four tables take
-4 x 16.72 x 42 = 2,809 um2, so the spine is at about 39% and leaves room for the crossbars'
-wiring. The slices abut the spine and reach the die edges, so the die is planned at
+Its logic was first estimated at 16,000 cells, about 2,470 um2 at the slice's cell density, and
+the four tables take 4 x 16.72 x 42 = 2,809 um2, so the spine is at about 39% and leaves room for
+the crossbars' wiring. The slices abut the spine and reach the die edges, so the die is planned at
 262 x (2 x 84 + 52) = 262 x 220 um, about 57,600 um2. The plan's first estimate of
 266 x 240 um held margins that this floorplan does not need.
 

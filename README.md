@@ -64,14 +64,14 @@ The figures below come from the runs and commits named in each row.
 | Coverage, lines and branches | at least 90% each | 99.3% and 99.3% in the slice; 99.2% and 95.5% at the top | sign-off runs of the release, 9788c85 |
 | Mutants | 26 of 30, 14 of 20 in control | 100% and 100% in control at both levels | sign-off runs of the release, 9788c85 |
 | Protocol models | no error, under 5 minutes each | 732,584 and 475,012 states, no error | `make model`, 9d40d27 |
-| Slice cells | 24,000 planned | 30,524 synthesized at 51 entries; 33,609 in the routed database after the hold ECO (33,563 before) | `runs/slice_signoff.rst`, f9a29c5 |
+| Slice cells | about 30,500 planned after synthesis (first estimate 24,000) | 30,524 synthesized at 51 entries (with hierarchy kept 32,264, the return unit 22,578); 33,609 in the routed database after the hold ECO (33,563 before) | synthesis of the release run, 9788c85; units, 1a830a8 (BATUQUE-ROB specification, Synthesized size); `runs/slice_signoff.rst`, f9a29c5 |
 | Slice detailed route, DRC, LVS | no marker; no class of error beyond a stock block | none after 7 passes (59 minutes on 10 threads); after the hold ECO, the whole route again: none after 7 passes (87 minutes on 10 threads); DRC and LVS pass | `runs/slice_signoff.rst`, 24238fe (route), f9a29c5 (hold ECO, record) |
 | Slice timing, extracted, every mode | setup and hold met at SS and FF, 10 ps of hold margin | setup +6.3 ps at SS, hold +13.5 ps at FF, after a threshold ECO of 23 cells and 45 hold buffers for 14 ps (release 1.0: +12.8 ps and +7.2 ps) | slice sign-off run with `--record`, f9a29c5 (`runs/slice_signoff.rst`) |
 | Slice slew, clocks | at most 0.32 ns; skew and port skew within sign-off | no slew miss; skew 45.9 ps, port skew 14.4 ps, clock slew 42.0 ps | slice sign-off run with `--record` and own script `clock_tree`, f9a29c5 |
 | Slice power and IR drop at virus power | reported; 0.4% | 14.60 mW; 0.154% on VDD, 0.152% on VSS (by group at 9788c85: 7.20 SRAMs, 2.20 clock, 5.20 logic) | slice sign-off run with `--record`, f9a29c5; `runs/ir_rob_slice.rst`, 9788c85 |
 | Slice utilization, outline | 56% +- 2 placed, 3:2, at most 12,346 um2 | 55.9% placed (60.6% routed, reported), 136.08 x 90.72 um | own script `outline` and sign-off goals, f9a29c5 |
 | Top die | at most 66,500 um2 | 282.15 x 235.17 um, 66,353 um2, with a 0.81 um pin-access margin north and south | sign-off goals, 65c1acf and the release, 9788c85 |
-| Top cells | 16,000 of its own planned | 22,331 synthesized, 29,142 in the routed database | top sign-off run, 65c1acf; the release, 9788c85 |
+| Top cells | about 22,300 of its own planned after synthesis (first estimate 16,000) | 22,331 synthesized (with hierarchy kept 23,069, the attribute tables and both crossbars 17,228); 29,142 in the routed database | top sign-off run, 65c1acf; the release, 9788c85; units, 1a830a8 (BATUQUE-ROB specification, Synthesized size) |
 | Top global route | no overflow | none; repair in five rounds on the routes left setup +0.8 ps and hold -25.0 ps on shader-return inputs, which routing removed | `runs/top_route.rst`, sixth route, c0437fd |
 | Top detailed route | no marker | none after 8 passes (36 minutes on 12 threads); none after the ECO's incremental route (8 passes) | `runs/top_route.rst`, sixth route, c0437fd; ECO stage 7789a80, run again at f9a29c5 |
 | Top DRC, LVS | no class of error beyond a stock block | DRC and LVS pass (no short, no open) | top sign-off run with `--record`, f9a29c5 (route of the release, 9788c85) |
