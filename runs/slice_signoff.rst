@@ -417,7 +417,7 @@ of routed hold and cost setup on the same SRAM inputs. This trial is not taken: 
 top stay as signed off, and the option stays unset in the flow.
 
 Hold margin, sixth attempt: hold buffers on the routed slice and a whole route
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The buffering ECO reads the extracted wires, so it aims its hold buffers truly, but its
 incremental route over the kept wires cannot serve the slice. The flow's own detailed route, from
@@ -454,8 +454,9 @@ The whole route ended with no marker after 7 passes, like the flow's own route. 
 from +7.19 to +13.50 ps. Setup at SS fell from +12.78 to +6.32 ps, which is still above the 5 ps
 that the stage keeps. The worst setup path is now ``u_return.slot[2]`` into the enable of
 ``u_return.g_bank[2].g_entry[2]``'s clock gate. The whole route gives every path new wires.
-Whether the ECO's cells lie on this path was not read. The ECO then failed on its own rule that no figure gets worse,
-a rule written for incremental routes, where only the changed nets move.
+Whether the ECO's cells lie on this path was read later, on the final database (below). The ECO
+then failed on its own rule that no figure gets worse, a rule written for incremental routes,
+where only the changed nets move.
 
 From f9a29c5 on, that judgement is a procedure of its own (``eco_judge`` in
 ``flow/common/eco_common.tcl``). After a whole route, a worst slack that fell fails only when it
@@ -489,6 +490,50 @@ timing of both levels on this slice is in ``own_checks.rst``. The slice's
 cells rose by 46, from 5,092.6 to 5,097.5 um2 of cell area, and power at virus activity is
 unchanged to 1 uW. The verdict lines are in ``rob_slice_signoff.txt``. ``rob_slice_route.png`` is
 drawn from this database by ``make slice-picture``.
+
+The worst setup path at SS was then read in OpenROAD on the final database of f9a29c5
+(``6_final.odb`` with ``6_final.spef``), with the slice flow's SS libraries and the functional
+constraints with scan held off, and on the threshold ECO's database with the release's extraction
+for comparison. The instances of the two databases differ by the 45 hold buffers ``hold6414`` to
+``hold6458`` (HB4xp67) and the slew buffer ``wire6413`` (BUFx16f), and no other instance changed
+its master, place or orientation. None of the new cells lies on the path, on its launch or capture
+clock, or on any net of these. The path is the same cell for cell before and after the ECO: the
+clock through ``u_return.u_input_gate`` to ``u_return.slot[2]`` (SDFHx2), the buffer ``place2542``
+with 19 loads, ten gates, and the enable of the entry's clock gate. Its arrival rose by 6.98 ps, by
+up to 1.4 ps a stage, and its required time by 0.52 ps. The setup that the ECO cost therefore comes
+from the new wires of the whole route, not from its cells::
+
+   Startpoint: u_return.slot[2]$_DFF_P_
+   Endpoint: u_return.g_bank[2].g_entry[2].u_entry_gate.u_icg
+       19   27.03  136.23   66.94  458.09 v place2542/Y (BUFx2_ASAP7_75t_L)
+        4    9.55   78.64   41.77  942.64 ^ _41188_/Y (NOR2x2_ASAP7_75t_L)
+                   49.74    1.48 1040.89 ^ u_return.g_bank[2].g_entry[2].u_entry_gate.u_icg/ENA (ICGx2_ASAP7_75t_R)
+                                 1047.21   data required time
+                                    6.32   slack (MET)
+   launch path: 19 nets, 0 pins of ECO cells on them
+   capture path: 4 nets, 0 pins of ECO cells on them
+
+.. list-table::
+   :header-rows: 1
+
+   * - Same path, SS
+     - Release route, threshold ECO
+     - Hold ECO, f9a29c5
+   * - data arrival
+     - 1,033.91 ps
+     - 1,040.89 ps
+   * - data required
+     - 1,046.69 ps
+     - 1,047.21 ps
+   * - slack
+     - +12.78 ps
+     - +6.32 ps
+   * - ``_41188_`` (NOR2x2), the largest rise
+     - 40.35 ps
+     - 41.77 ps
+
+Only this path was read. Paths just above it, and whether the hold buffers load nets of other
+near-critical paths, were not read.
 
 The stage run again at 83a2f33, and the release bars
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
