@@ -121,6 +121,11 @@ foreach entry $::macro_clock_pins {
   utl::info FLW 953 "clock: [[$iterm getInst] getName] on [$leaf getName]"
 }
 
+# LEVEL'S OWN CLOCK BALANCING
+if {[info exists ::clock_balance_script]} {
+  source $::clock_balance_script
+}
+
 # PORT BUDGETS AGAINST THE BUILT TREE
 set ::clock_tree_built 1
 source $::env(ROB_SDC_FILE)

@@ -63,6 +63,7 @@ export PLACE_DENSITY = 0.55
 
 # CLOCK TREE
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+# The clk port drives the trunk of clock_trunk.tcl, which names the builder's nets in CTS_ARGS
 export PRE_CTS_TCL = $(ROB_TOP)/sram_clock_detach.tcl
 export POST_CTS_TCL = $(ROB_TOP)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -32,7 +32,8 @@ foreach bterm [$block getBTerms] {
 }
 
 # CLOCK RULES
-# The tree's double-spacing rule stays on its trunks, the clock nets that span more than 100 um.
+# The tree's double-spacing rule stays on its trunks, the clock nets that span more than 100 um,
+# and on every net of the clock trunk from the clk port.
 # On the short gated-clock nets the router took the rule off one net at a time under congestion
 # and started its iterations again, which did not end.
 set trunks 0
@@ -50,7 +51,7 @@ foreach net [$block getNets] {
     lappend ys [$box yMin]
   }
   set span [expr {[llength $xs] ? ([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu) : 0}]
-  if {$span > 100} {
+  if {$span > 100 || [string match clk_trunk_* [$net getName]]} {
     incr trunks
   } else {
     $net setNonDefaultRule NULL
