@@ -41,9 +41,28 @@ proc cell_pins {inst} {
 }
 
 # BUILDER'S LATENCY BUFFERS OUT
+# Only those below the feed, since rp_clk keeps its own
+proc below_feed {inst} {
+  while {$inst ne ""} {
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set input [$inst findITerm CLK]
+    } elseif {[string match BUF* $master]} {
+      lassign [cell_pins $inst] input output
+    } else {
+      return 0
+    }
+    set net [$input getNet]
+    if {$net eq "NULL"} { return 0 }
+    if {[$net getName] eq "clk_trunk_top_net"} { return 1 }
+    set inst [net_driver $net]
+  }
+  return 0
+}
+
 set removed 0
 foreach inst [$block getInsts] {
-  if {![string match delaybuf_* [$inst getName]]} continue
+  if {![string match delaybuf_* [$inst getName]] || ![below_feed $inst]} continue
   lassign [cell_pins $inst] input output
   set upstream [$input getNet]
   set downstream [$output getNet]
