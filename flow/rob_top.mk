@@ -64,17 +64,20 @@ top-eco: $(ROB_TOP_LIBS)
 	  ECO_SETUP_MARGIN_PS=$(ROB_TOP_ECO_SETUP_PS)
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) top-eco-route ROB_TOP_ECO_BASE=5_4_route_vt
 
-# The buffering ECO with an incremental route, for misses that a threshold swap cannot mend; from
-# the fresh route, or from ROB_TOP_ECO_BASE. It mends hold misses with no margin, since the
-# threshold ECO leaves hold met and a margin there took 162 hold buffers and 2,749 rerouted nets
-# on the route of c0437fd. Register clock pins over 60 ps at SS get a stronger driver: sign-off's
-# limit is 60 ps at TT, and the three pins over it there (63.4 ps) read 68 ps at SS, the next 59.5.
+# The buffering ECO, for misses that a threshold swap cannot mend; from the fresh route, or from
+# ROB_TOP_ECO_BASE. It mends hold misses with no margin, since the threshold ECO leaves hold met
+# and a margin there took 162 hold buffers and 2,749 rerouted nets on the route of c0437fd.
+# Register clock pins over 60 ps at SS get a stronger driver: sign-off's limit is 60 ps at TT, and
+# the three pins over it there (63.4 ps) read 68 ps at SS, the next 59.5. Every signal net but the
+# pin runs is then routed again from its guides (ECO_ROUTE_ALL). On the top rebuilt with the clock
+# trunk, the incremental route over the kept wires stopped falling at 585 markers in the spine
+# after two leaf buffers were enlarged.
 ROB_TOP_ECO_BASE ?=
 top-eco-route: $(ROB_TOP_LIBS)
 	$(ROB_TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	  ECO_STEP=repair ECO_BASE=$(ROB_TOP_ECO_BASE) PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/rob_top/eco_global_route.tcl \
 	  DETAILED_ROUTE_END_ITERATION=10 HOLD_SLACK_MARGIN=0 SETUP_SLACK_MARGIN=$(ROB_TOP_ECO_SETUP_PS) \
-	  ECO_CLOCK_SLEW_PS=60
+	  ECO_CLOCK_SLEW_PS=60 ECO_ROUTE_ALL=1
 
 top-final: $(ROB_TOP_LIBS)
 	$(ROB_TOP_FLOW) do-finish
