@@ -384,7 +384,10 @@ foreach key {setup_wns setup_tns hold_wns hold_tns slew_pins worst_slew markers}
 }
 
 # CHECKS
-lassign [eco_judge $before $after $route_all $setup_margin $hold_margin] failures kept
+# Where a threshold ECO follows to restore the setup margin, the result is judged against
+# ECO_SETUP_JUDGE_PS instead
+set judge_setup [expr {[env_var_exists_and_non_empty ECO_SETUP_JUDGE_PS] ? $::env(ECO_SETUP_JUDGE_PS) : $setup_margin}]
+lassign [eco_judge $before $after $route_all $judge_setup $hold_margin] failures kept
 foreach line $kept {
   utl::info FLW 912 "eco: $line"
 }
