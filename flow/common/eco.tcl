@@ -317,6 +317,11 @@ append route_args " -verbose 1"
 if {[env_var_exists_and_non_empty DETAILED_ROUTE_ARGS]} {
   set route_args $::env(DETAILED_ROUTE_ARGS)
 }
+# The level's own hooks around the detailed route, as in the flow's route stage. At the top they
+# hold signals to M2 to M7 and close the spare M7 tracks of the pin runs; without them the whole
+# route of the rebuilt top put 49 nets on M8.
+source_env_var_if_exists PRE_DETAIL_ROUTE_TCL
+
 # The router can stop in pin access with DRT-1231 on a pin of a cell that the ECO left alone. The
 # wires of every net on that cell are then removed and the router runs again, at most eight times.
 set route_tries 0
@@ -352,6 +357,7 @@ while 1 {
   }
   utl::info FLW 995 "eco: router stop $route_tries on $access_pin, wires of $cleared nets on its cell removed"
 }
+source_env_var_if_exists POST_DETAIL_ROUTE_TCL
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 if {![design_is_routed]} {
   utl::error FLW 988 "eco: the design has unrouted nets"
