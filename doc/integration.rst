@@ -15,8 +15,8 @@ specification.
 
 Both levels pass the sign-off command. The slice passes on the database routed at commit 24238fe,
 with its threshold ECO and its hold ECO of f9a29c5, which routed the whole slice again. The top
-built on it passes on the database routed by release 1.0, with its ECOs run again on the slice's
-new views at f9a29c5. Release 1.0 is commit 9788c85: a clean rebuild of it gave the slice's views
+built on it was rebuilt from synthesis on the slice's final views, with a clock trunk of its own,
+and passes on that database at de0d011. Release 1.0 is commit 9788c85: a clean rebuild of it gave the slice's views
 byte for byte and the top's recorded figures again, and both levels pass the command there and
 with its release bars (Runs, Release 1.0). The design is not signed off, since one target that
 only the project's own scripts measure stays open (Open items). The figures below come from those
@@ -384,8 +384,8 @@ the top derates them early by 0.82. An integrator that times the slice through i
 keep both. The flat run (own script ``flat_timing``) reads both final netlists, with each level's
 extraction from its sign-off run, under the top's constraints of each mode at SS and FF, with each
 port budget referred to the same register as in the top's own run. Both columns below come from
-the slice with the hold ECO of f9a29c5 (route of 24238fe) and the top of release 1.0's route with
-its ECOs run again on that slice's views at f9a29c5. The top's ECOs aim at 5 ps of setup at SS.
+the slice with the hold ECO of f9a29c5 (route of 24238fe) and the top rebuilt on that slice's views
+with its clock trunk, ECOs and GDS at de0d011. The top's ECOs aim at 5 ps of setup at SS.
 
 .. list-table::
    :header-rows: 1
@@ -394,23 +394,29 @@ its ECOs run again on that slice's views at f9a29c5. The top's ECOs aim at 5 ps 
      - Top sign-off, slice as model
      - Flat
    * - ``func``, SS
-     - setup +6.9 ps (``u_return_xbar``), hold +37.1 ps
-     - setup +6.1 ps (``u_return_xbar``), hold +37.1 ps
+     - setup +9.2 ps (``u_return_xbar``), hold +24.2 ps
+     - setup +6.3 ps (the slices' ``u_return``), hold +24.2 ps
    * - ``func``, FF
-     - setup +212.3 ps, hold +11.0 ps
-     - setup +212.3 ps, hold +11.6 ps
+     - setup +224.1 ps, hold +5.9 ps (``u_alloc_in``)
+     - setup +224.1 ps, hold +5.9 ps (``u_alloc_in``)
    * - ``shift``, SS
-     - setup +714.4 ps, hold +37.1 ps
-     - setup +714.4 ps, hold +39.4 ps
+     - setup +725.4 ps, hold +24.2 ps
+     - setup +693.1 ps, hold +38.9 ps
    * - ``shift``, FF
-     - setup +857.8 ps, hold +11.0 ps
-     - setup +857.8 ps, hold +13.3 ps
+     - setup +864.1 ps, hold +5.9 ps
+     - setup +843.6 ps, hold +13.5 ps
    * - ``mbist``, SS
-     - setup +6.9 ps, hold +37.1 ps
-     - setup +6.1 ps (the path of ``func``), hold +37.1 ps
+     - setup +9.2 ps, hold +24.2 ps
+     - setup +6.3 ps (the path of ``func``), hold +24.2 ps
    * - ``mbist``, FF
-     - setup +212.3 ps, hold +11.0 ps
-     - setup +212.3 ps, hold +11.6 ps
+     - setup +224.1 ps, hold +5.9 ps
+     - setup +224.1 ps, hold +5.9 ps
+
+On the rebuilt top (de0d011) flat timing passes in every mode and corner and finds no slew miss.
+Its worst setup path at SS is the slice's own, ``u_return.slot[2]`` into an entry's clock gate, at
++6.3 ps in each of the four slices, and its worst hold at FF the top's allocation input
+``al0_data[2]`` into ``u_alloc_in.g_lane[0].captured[2]`` at +5.9 ps, as in the top's sign-off. The
+paragraph below was written for the release's top with its ECOs run again at f9a29c5.
 
 Flat timing passes in every mode and corner and finds no slew miss. Its worst setup path at SS,
 ``sr2_data[52]`` into ``u_return_xbar.g_port[2].g_entry[1].stored[52]``, is the top's own worst
@@ -432,12 +438,14 @@ a pin, with SE held at 0 (20 of 20). Before the constraints were tightened, on t
 flat timing read setup -108.4 ps at SS on the scan inputs, hold -2.3 ps at FF at slice outputs
 (+14.9 ps through the views) and 38 slew misses at SS at the slices' inputs, up to 677 ps.
 
-The flat clock tree has 148.0 ps of skew and 604.3 ps of insertion at SS in ``func``, against the
-specification's 50 and 450 ps (own script ``clock_tree``). The slices' registers are clocked 420
-to 517 ps after the ``clk`` pin and the top's own 491 to 569 ps, so the flat skew is the gap
-between the two trees plus each one's own spread. The top's own registers alone have 77.6 ps of
-skew. Each slice alone passes, with 45.9 ps of skew and 284.5 ps of insertion in the slice's own
-run, and 45.5 to 45.9 ps for each slice in place.
+The ``clk`` port drives a trunk of placed buffers to a root in the middle of the spine, and the
+root reaches the four slices' ``clk`` pins through equal branches. The top's own tree grows from a
+feed beside the root. The flat clock tree has 88.0 ps of skew and 498.5 ps of insertion at SS in
+``func``, against the specification's 50 and 450 ps (own script ``clock_tree``). The slices'
+registers are clocked 376.8 to 429.0 ps after the ``clk`` pin and the top's own 395.4 to 464.8 ps,
+so the top's latest register sets both figures. Each slice alone passes, with 45.9 ps of skew and
+284.5 ps of insertion in the slice's own run, and 45.8 ps for each slice in place. The integrator
+should expect the ``clk`` pin to see the input capacitance of one BUFx16f.
 
 Open items
 ----------
@@ -454,5 +462,5 @@ Release 1.0 is commit 9788c85 (Runs, Release 1.0).
      - Figure
      - Run, commit
    * - flat clock tree
-     - skew 148.0 ps and insertion 604.3 ps at SS in ``func`` against 50 and 450 ps
-     - own script ``clock_tree``, f9a29c5 (148.2 ps in the release run at 9788c85)
+     - skew 88.0 ps and insertion 498.5 ps at SS in ``func`` against 50 and 450 ps
+     - own script ``clock_tree``, de0d011 (148.2 ps in the release run at 9788c85)

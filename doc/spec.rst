@@ -668,9 +668,9 @@ setup at SS was read 0.5 ps worse in flat timing than alone on its own worst pat
 threshold ECO takes every path to 5 ps of setup slack, and no swap there may take a cell's hold
 below the 10 ps. The slice's hold ECO then buffers every path with under 14 ps of hold at FF
 (the 10 ps, and 4 ps for routing the slice again), keeps 5 ps of setup, and routes the whole
-slice again from its guides. The top's worst path was read 0.7 ps worse flat than in the top's own run, at a
-leaf clock buffer that also drives a slice's ``clk`` pin, so the top's ECOs take every path to 5 ps
-of setup slack at SS as well.
+slice again from its guides. The top's worst path was read 0.7 ps worse flat than in the top's own run, when a
+leaf clock buffer of the top also drove a slice's ``clk`` pin, so the top's ECOs take every path to
+5 ps of setup slack at SS as well.
 
 The top sees the slices through their timing views, which differ from the slices' real paths in
 two ways, and its constraints make up for both:
@@ -881,9 +881,12 @@ reset. The minimum lengths follow from the synchronizers:
 Clock trees and gating
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Each slice has its own tree from its ``clk`` pin. The top's tree drives the top's flops and the
-four slices' ``clk`` pins early by the slice's own insertion delay, so that the top's and the
-slices' flops see the clock together. The SRAMs' clock pins hang on the register tree, not on a
+Each slice has its own tree from its ``clk`` pin. At the top the ``clk`` port drives a trunk of
+placed buffers to a root in the middle of the spine, midway between the four slices' ``clk`` pins.
+The root reaches the four pins through equal branches, so they see the clock together. The top's
+own tree grows from a feed beside the root, and delay buffers in front of its early clock gates set
+the top's flops inside the window in which the slices' flops are clocked. The flat skew is then
+the slice's own, and the insertion is the trunk's plus the slice's. The SRAMs' clock pins hang on the register tree, not on a
 separate macro tree. The trees are built to these targets at SS in ``func``, measured flat across
 both levels:
 

@@ -465,3 +465,39 @@ estimate.
      - not read
      - no router marker; none beyond a stock block; LVS passes
      - the slice's extraction equal to the first run's apart from its date line
+   * - ``top_clock_tree.rst``, fourth attempt: a clock trunk of our own
+     - rob_top
+     - c70a5d6 and 0027375 (stage), on the top placed at 1a830a8 on the slice views of f9a29c5
+     - trunk from the ``clk`` port to a root between the four slice pins, the top's tree from a
+       feed beside it, 100 delay buffers setting the top's registers inside the slices' window;
+       the tree stage and global routing
+     - +1.6 after the tree (+1.2 with the builder's tree); +0.8 after global routing (-8.4)
+     - 0
+     - +15.0 after the tree; +8.3 after global routing (+14.2)
+     - 0 (the builder's tree: 0)
+     - n/a
+     - flat clock tree 46.2 and 443.9 ps on estimated parasitics, against 136.1 and 585.1 ps; taken
+   * - ``top_route.rst``, the top rebuilt with the clock trunk
+     - rob_top
+     - 1a830a8 (to placement), 0027375 (tree and route), de0d011 (ECO stage and run)
+     - detailed route; threshold ECO (12 swaps); buffering ECO with two enlarged clock leaves and the
+       whole top routed again; threshold ECO again (no swap); GDS; the command with ``--record``
+       (SIGNOFF PASS)
+     - +9.2 (extracted, SS)
+     - 0
+     - +5.9 at FF
+     - 0 (global route)
+     - no router marker after 8 passes, and after the ECO's whole route; none beyond a stock
+       block; LVS passes
+     - 27,548 cells; 82.70 mW
+   * - ``own_checks.rst``, own scripts on the rebuilt top
+     - both
+     - de0d011 (runs)
+     - ``make own-checks``' targets: every script passes but the flat clock tree (88.0 and 498.5
+       ps, 148.0 and 604.3 on the release's top)
+     - flat +6.3
+     - 0
+     - flat +5.9 at FF (the allocation inputs)
+     - n/a
+     - n/a
+     - no flat slew miss

@@ -243,3 +243,61 @@ clock gate, reads +6.3 ps in ``u_slice1`` and +6.4 ps in the others, against +6.
 slice's own run. The slice's clock tree alone reads 45.9 ps of skew and 284.5 ps of insertion
 (45.6 and 283.9 before). The flat tree stays open at 148.0 ps and 604.3 ps. Every other script
 passes, as it did on the release's slice.
+
+Own scripts on the rebuilt top (de0d011)
+----------------------------------------
+
+The top was rebuilt from synthesis on the slice's final views, with the clock trunk of
+``top_clock_tree.rst`` (``top_route.rst``). The own scripts ran at de0d011 in the clone on both
+levels' final databases, with the parasitics and voltage tables of the two ``--record`` runs at that
+commit. The targets of ``make own-checks`` were started side by side once the top's sign-off run had
+written its parasitics, and ``ir_clock_buffers`` after that run ended. The three simulation scripts
+then failed to compile: each builds the shared cell models in ``build/own/cells`` when they are
+missing, and three at once left a file that held only the clock-gate models. They were run again one
+after another and pass. ``make own-checks`` itself runs its targets in turn and does not meet this,
+but the scripts are not safe to run side by side::
+
+   outline PASS slice utilization 55.90% placed (6764 of 12101 um2 of core in 3_place.odb), target 56.0% +- 2.0
+   outline PASS slice outline 136.080 x 90.720 um, aspect 1.5000, target 1.5
+   outline PASS channel 9.984 um between u_slice0 and u_slice1, limit 10.0 um
+   outline PASS channel 9.984 um between u_slice1 and u_slice0, limit 10.0 um
+   outline PASS channel 9.984 um between u_slice2 and u_slice3, limit 10.0 um
+   outline PASS channel 9.984 um between u_slice3 and u_slice2, limit 10.0 um
+   slvt_share rob_slice: PASS 0.00% SLVT (0 of 33609 cells), limit 25.0%
+   slvt_share rob_top: PASS 0.00% SLVT (0 of 27548 cells), limit 25.0%
+   scan_shift rob_slice: PASS 4 of 4 chains flushed, longest 1607 flops
+   scan_shift rob_top: PASS 20 of 20 chains flushed, longest 1871 flops
+   reset_x: PASS RTL clean and netlist clean
+   mbist_gatesim netlist: PASS clean fail 0000000, fault fail 0002000 (bit 13 expected), done after 2720 clk cycles
+   view_arcs rob_slice SS: PASS the top's early derate 0.82 on the view against the cells' 0.95 leaves 3.3 ps at iss_data[44]
+   view_arcs rob_slice FF: PASS the top's early derate 0.82 on the view against the cells' 0.95 leaves 4.7 ps at stat_sb_used[4]
+   flat_timing func SS: PASS setup WNS 6.3 ps TNS 0.0 ps, hold WNS 24.2 ps TNS 0.0 ps, 0 slew misses, scan inputs reach 20 SI pins, each with SE at 0
+   flat_timing func FF: PASS setup WNS 224.1 ps TNS 0.0 ps, hold WNS 5.9 ps TNS 0.0 ps, 0 slew misses, scan inputs reach 20 SI pins, each with SE at 0
+   flat_timing shift SS: PASS setup WNS 693.1 ps TNS 0.0 ps, hold WNS 38.9 ps TNS 0.0 ps, 0 slew misses
+   flat_timing shift FF: PASS setup WNS 843.6 ps TNS 0.0 ps, hold WNS 13.5 ps TNS 0.0 ps, 0 slew misses
+   flat_timing mbist SS: PASS setup WNS 6.3 ps TNS 0.0 ps, hold WNS 24.2 ps TNS 0.0 ps, 0 slew misses, scan inputs reach 20 SI pins, each with SE at 0
+   flat_timing mbist FF: PASS setup WNS 224.1 ps TNS 0.0 ps, hold WNS 5.9 ps TNS 0.0 ps, 0 slew misses, scan inputs reach 20 SI pins, each with SE at 0
+     all registers of clk (6402): PASS skew 45.9 ps (limit 50), latency 219.8 to 265.7 ps, insertion 284.5 ps
+   clock_tree rob_slice func SS: PASS worst clock-pin slew 82.1 ps, skew 45.9 ps, insertion 284.5 ps
+     all registers of clk (31164): FAIL skew 88.0 ps (limit 50), latency 376.8 to 464.8 ps, insertion 498.5 ps
+     own registers of clk (5556): FAIL skew 69.4 ps (limit 50), latency 395.4 to 464.8 ps, insertion 498.5 ps
+     u_slice0 registers of clk (6402): FAIL skew 45.8 ps (limit 50), latency 382.5 to 428.3 ps, insertion 458.4 ps
+     u_slice1 registers of clk (6402): FAIL skew 45.8 ps (limit 50), latency 376.8 to 422.6 ps, insertion 452.3 ps
+     u_slice2 registers of clk (6402): FAIL skew 45.8 ps (limit 50), latency 383.2 to 429.0 ps, insertion 459.2 ps
+     u_slice3 registers of clk (6402): FAIL skew 45.8 ps (limit 50), latency 376.8 to 422.6 ps, insertion 452.4 ps
+   clock_tree rob_top func SS: FAIL worst clock-pin slew 171.4 ps, skew 88.0 ps, insertion 498.5 ps
+   clock_tree rob_top func FF: PASS worst clock-pin slew 134.9 ps, latency not held in this mode and corner
+   clock_tree rob_top shift SS: PASS worst clock-pin slew 171.4 ps, latency not held in this mode and corner
+   clock_tree rob_top shift FF: PASS worst clock-pin slew 134.9 ps, latency not held in this mode and corner
+   clock_tree rob_top mbist SS: PASS worst clock-pin slew 171.4 ps, latency not held in this mode and corner
+   clock_tree rob_top mbist FF: PASS worst clock-pin slew 134.9 ps, latency not held in this mode and corner
+   ir_clock_buffers rob_slice: PASS worst drop at a clock cell 0.154% of 0.7 V, limit 0.3%
+   ir_clock_buffers rob_top: PASS worst drop at a clock cell 0.818% of 0.7 V, limit 1.3%
+
+(The per-slice lines are shortened here.) Every script passes but the flat clock tree, which now
+reads 88.0 ps and 498.5 ps against 148.0 and 604.3 ps on the release's top. Flat setup at SS is +6.3
+ps. Flat hold at FF is +5.9 ps on the allocation input ``al0_data[2]`` into
+``u_alloc_in.g_lane[0].captured[2]``, the top's own worst hold in its sign-off too (+5.9 ps), and
+the next paths are allocation inputs as well (``al2_data[28]``, +7.3 ps). On the release's top it was +11.6 ps on an
+attribute-table path. The rebuilt top's repair on global routes ended at +8.3 ps of hold, short of
+its 15 ps margin, and its ECO mends hold to 0 ps only.
