@@ -153,3 +153,44 @@ port budgets. The top's LEF, netlist and SDCs are the same files, with the same 
 The top's ECOs on the new views made the same swaps and the same cells, so its netlist did not
 change. Its GDS holds the new slice, and its Liberty views and SPEF differ. These views are not a
 release: they were built from the clone's databases, not by ``make signoff`` from a clean clone.
+
+Hand-off at de0d011 (the top rebuilt with the clock trunk)
+----------------------------------------------------------
+
+After the top was rebuilt from synthesis on the slice's final views with its clock trunk
+(``top_route.rst``), ``make handoff`` ran in the clone at de0d011, after both levels' ``--record``
+runs and the own scripts there. The local changes in the manifest's checkout line are
+``runs/signoff.csv``, which the ``--record`` runs wrote, and the two top pictures::
+
+   rob_top.gds: top cell rob_top, 282.150 x 235.170 um, rob_slice placed 4 times
+   rob_slice.gds: top cell rob_slice, 136.080 x 90.720 um
+   checkout de0d011 with local changes
+   d4e81f3fced56c24abb50fd5a4a624c94288dce53299c0bb12b1ffd704615a9d  rob_top/rob_top.gds
+   1e9b3b956d2cb8e0c79de69126bd6c342f0f96fec659289a89fad982a62f7c42  rob_top/rob_top.lef
+   cff1d60c0394cc025a64ea1492eb79dba29eb52fad9b11be3516b92e537a3ad2  rob_top/rob_top.v
+   b2050755f2e607be46512d6ca534388e175142d614259e38154c6f7193f2e4eb  rob_top/rob_top_FF.lib
+   0be111ddce9c59ae688f5523d38ba715839d37faf5beb88882b766d720cbc82d  rob_top/rob_top_FF.spef
+   65db70cbd6bbdc8b4eec049d4c7726071be95a38494d8b4ea171c77b54471f2f  rob_top/rob_top_SS.lib
+   0be111ddce9c59ae688f5523d38ba715839d37faf5beb88882b766d720cbc82d  rob_top/rob_top_SS.spef
+   d34b87e027f95c7aa5b881d85bfda2b1b86c55a089e7e638ad2e463056585444  rob_top/rob_top_TT.lib
+   0be111ddce9c59ae688f5523d38ba715839d37faf5beb88882b766d720cbc82d  rob_top/rob_top_TT.spef
+   8aff668b90d8f8a71a98e3603af8364c48543e08a3ca72ece5314385dd0a6559  rob_top/rob_top_func.sdc
+   8aff668b90d8f8a71a98e3603af8364c48543e08a3ca72ece5314385dd0a6559  rob_top/rob_top_mbist.sdc
+   12df26d2a574d09c0ac2128b86f82ec752a14a8cf565965ca17caf08fcf8b2e9  rob_top/rob_top_shift.sdc
+   c17c1ac10e1c583385879e99890c7b7fde77ea0ed8da7ff7cbeebc3d43aeb7f0  rob_slice/rob_slice.gds
+   6a15e30660a34163bc21d7a074ccfb4bf8976da9483bc1854ef9dd2a408f27af  rob_slice/rob_slice.lef
+   71ea6039697f7ffe8d30dbca4707408f925319fc4802972eb5a2b7b4fce9048e  rob_slice/rob_slice.v
+   6c916424d977e03e15247709d84213e6608495797fa90d8c3e8159d63b2bf0a6  rob_slice/rob_slice_FF.lib
+   fb76614512238a72632193a7310d5a52799dca60b0c8415ca0b7e3bb565532ba  rob_slice/rob_slice_FF.spef
+   0be77d5e9a7185cc5f09b9744cf7cab1c061799fa8b37833773c21be496659cf  rob_slice/rob_slice_SS.lib
+   fb76614512238a72632193a7310d5a52799dca60b0c8415ca0b7e3bb565532ba  rob_slice/rob_slice_SS.spef
+   ed1345ac9a8658f6d364eba81a8ca15d351c9c17dd91209b9e2df7eb1ba5af05  rob_slice/rob_slice_TT.lib
+   fb76614512238a72632193a7310d5a52799dca60b0c8415ca0b7e3bb565532ba  rob_slice/rob_slice_TT.spef
+   70c72ad0da3bf9df4b270a9a2986493ba3fac58b008e0b744111a363a1e3a2df  rob_slice/rob_slice_func.sdc
+   70c72ad0da3bf9df4b270a9a2986493ba3fac58b008e0b744111a363a1e3a2df  rob_slice/rob_slice_mbist.sdc
+   5738387d6cdfb13f643511d4c5b87408f17da39a1daf9b4669bd4bd76b57de38  rob_slice/rob_slice_shift.sdc
+
+Against the hand-off at f9a29c5: the slice's GDS, LEF, netlist, Liberty views and SDCs are the same
+files. Its SPEF differs only in its date line, since sign-off extracted the slice again at de0d011. Every top file but the LEF differs, since the top was placed and routed
+again. The top's LEF is the same file, as the die and pins did not move. These views are not a
+release: they were built from the clone's databases, not by ``make signoff`` from a clean clone.

@@ -18,7 +18,7 @@ clock trunk of its own, its ECOs and GDS at de0d011. Power and IR drop are taken
 workload's steady window, the power virus (`runs/slice_signoff.rst`, `runs/top_route.rst`,
 `runs/signoff.csv`). Both runs were made in a clone, where `lock` has no locked limits to compare
 and is not applicable. `--only lock` in the working checkout, which has them, passes at both levels
-(83a2f33). The RTL is frozen
+(34f5444). The RTL is frozen
 at commit 8489742 (`doc/spec.rst`, RTL freeze). The top is held to tighter constraints than before
 (967c8ea, 931f7ae): every pin at the cells' 320 ps slew limit, the slices' inputs included, and an
 early derate of 0.82 on the slices' timing views, whose clock-to-output tables lie up to 12.7%
@@ -64,8 +64,8 @@ The figures below come from the runs and commits named in each row.
 | Throughput, workload | at least 3.99 fragments a cycle | 4.000 | bench `workload` in both levels' sign-off runs of the release, 9788c85 |
 | Scoreboard depth and occupancy | 51 to 64 entries, nearest the planned size | 51 entries; occupancy 48 cycles, peak 46 held | bench `workload`, 24238fe |
 | Random view mix on the returns | reported | 2.84 returns a cycle | bench `random`, 24238fe |
-| Testbench, RTL | every run passes | passes at both levels (14 and 16 items) | `bash .ci/run`, b07cd2a |
-| Landing checks | about 20 minutes | passed in 9 minutes in a clean clone with an empty HOME (3 passed, 0 failed); also at 83a2f33, ed4b44c, ac11002, 34cf563 and e2d5d13, and at 9788c85, release 1.0, in 13 minutes | `bash .ci/run`, b07cd2a |
+| Testbench, RTL | every run passes | passes at both levels (14 and 16 items) | `bash .ci/run`, de0d011 |
+| Landing checks | about 20 minutes | passed in 8 minutes in a clean clone with an empty HOME (4 passed, 0 failed, the ECO's judgement cases of `tests/cases/eco_judge.tcl` among them); also at b07cd2a, 83a2f33, ed4b44c, ac11002, 34cf563 and e2d5d13 (3 groups), and at 9788c85, release 1.0, in 13 minutes | `bash .ci/run`, de0d011 |
 | Coverage, lines and branches | at least 90% each | 99.3% and 99.3% in the slice; 99.2% and 95.5% at the top | sign-off runs of the release, 9788c85 |
 | Mutants | 26 of 30, 14 of 20 in control | 100% and 100% in control at both levels | sign-off runs of the release, 9788c85 |
 | Protocol models | no error, under 5 minutes each | 732,584 and 475,012 states, no error | `make model`, 9d40d27 |
@@ -106,7 +106,8 @@ the sign-off configurations (`signoff/`), the slice's abstract and timing views 
 built on (`views/rob_slice`), the protocol models (`model/`), the documents (`doc/`) and the run
 records (`runs/`). `make handoff` builds the views for chip integration from the final databases
 (`runs/handoff.rst`); those of release 1.0 are listed with their checksums in `runs/release.rst`,
-and those of 7789a80 and of f9a29c5, with the slice's hold ECO, in `runs/handoff.rst`.
+and those of 7789a80, of f9a29c5, with the slice's hold ECO, and of de0d011, with the top rebuilt
+on its clock trunk, in `runs/handoff.rst`.
 `doc/spec.rst` is the specification, `doc/interface.rst` the port
 and register contract, `doc/integration.rst` the notes for chip integration and
 `doc/design_review.rst` the review table.
