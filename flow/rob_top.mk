@@ -45,8 +45,8 @@ top-route: $(ROB_TOP_LIBS)
 
 # Repair on the routed database, which it replaces as 5_route.odb. The pre-ECO parasitics are
 # extracted in a session of their own. Timing is repaired on the global routes, so the first ECO
-# swaps thresholds only and changes no wire. What it leaves goes to the repair with an incremental
-# route, which starts from the swapped database and stops at once where nothing is left. On the
+# swaps thresholds only and changes no wire. What it leaves goes to the repair, which starts from
+# the swapped database, stops at once where nothing is left, and otherwise routes the top again. On the
 # route of c0437fd the swaps left two shader-return inputs 16.5 and 1.5 ps short at SS behind
 # three hold buffers each, with 111 ps of hold slack at FF: the budgets' reference register came
 # 50 ps later after routing than where the repair on the global routes had found it.

@@ -125,7 +125,7 @@ needs the Debian package `rumur`.
     make bench                           # testbench on the RTL through signoff
     make slice-place top-place           # flow stages, each from the stage before
     make slice-eco top-eco               # post-route ECOs: threshold swaps, then hold buffers and a whole route in the slice,
-                                         # and a repair on an incremental route at the top
+                                         # and a repair and a whole route at the top
     make signoff                         # both levels to GDS, the command at each, own scripts, hand-off;
                                          # about 5 hours on 15 cores, and the top's detailed route takes 21 GB: run it alone
     make own-checks                      # the own sign-off scripts on the final databases
