@@ -885,8 +885,9 @@ Each slice has its own tree from its ``clk`` pin. At the top the ``clk`` port dr
 placed buffers to a root in the middle of the spine, midway between the four slices' ``clk`` pins.
 The root reaches the four pins through equal branches, so they see the clock together. The top's
 own tree grows from a feed beside the root, and delay buffers in front of its early clock gates set
-the top's flops inside the window in which the slices' flops are clocked. The flat skew is then
-the slice's own, and the insertion is the trunk's plus the slice's. The SRAMs' clock pins hang on the register tree, not on a
+the top's flops inside the window in which the slices' flops are clocked, so that the flat skew
+is the slice's own and the insertion the trunk's plus the slice's. The balancing works on the
+placement's estimate of the wires. The SRAMs' clock pins hang on the register tree, not on a
 separate macro tree. The trees are built to these targets at SS in ``func``, measured flat across
 both levels:
 
