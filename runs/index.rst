@@ -501,3 +501,13 @@ estimate.
      - n/a
      - n/a
      - no flat slew miss
+   * - ``top_route.rst``, the release bars on the rebuilt top
+     - both
+     - de0d011 (runs)
+     - ``signoff run --release`` at both levels (SIGNOFF PASS, records 25 of 25 and 26 of 26)
+     - +6.3 (slice), +9.2 (top)
+     - 0
+     - +13.5 (slice), +5.9 (top) at FF
+     - n/a
+     - no router marker; none beyond a stock block; LVS passes
+     - not a release: no ``make signoff`` from a clean clone

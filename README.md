@@ -14,7 +14,8 @@ Both levels pass the sign-off command. `signoff run --record` at commit de0d011 
 PASS** for the slice (28 checks; route of commit 24238fe, then at f9a29c5 the threshold ECO and a
 hold ECO that routes the whole slice again) and for the top built on it (28 checks, the slice's own
 run of its GDS included). The top was rebuilt from synthesis on the slice's final views, with a
-clock trunk of its own, its ECOs and GDS at de0d011. Power and IR drop are taken over the
+clock trunk of its own, its ECOs and GDS at de0d011. `signoff run --release` also passes at both
+levels on these databases at de0d011 (records 25 of 25 and 26 of 26). Power and IR drop are taken over the
 workload's steady window, the power virus (`runs/slice_signoff.rst`, `runs/top_route.rst`,
 `runs/signoff.csv`). Both runs were made in a clone, where `lock` has no locked limits to compare
 and is not applicable. `--only lock` in the working checkout, which has them, passes at both levels
