@@ -62,12 +62,7 @@ top-eco: $(ROB_TOP_LIBS)
 	  ECO_STEP=extract
 	$(ROB_TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_vt.tcl RUN_LOG_NAME_STEM=5_4_eco_vt \
 	  ECO_SETUP_MARGIN_PS=$(ROB_TOP_ECO_SETUP_PS)
-	rm -f $(addprefix $(ROB_TOP_RESULTS)/5_4_route_eco.,odb sdc spef)
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) top-eco-route ROB_TOP_ECO_BASE=5_4_route_vt
-	if [ -f $(ROB_TOP_RESULTS)/5_4_route_eco.spef ]; then \
-	  $(ROB_TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_vt.tcl RUN_LOG_NAME_STEM=5_4_eco_vt_route \
-	    ECO_SETUP_MARGIN_PS=$(ROB_TOP_ECO_SETUP_PS) ECO_VT_BASE=5_4_route_eco ECO_VT_OUT=5_4_route_vt_final; \
-	fi
 
 # The buffering ECO, for misses that a threshold swap cannot mend; from the fresh route, or from
 # ROB_TOP_ECO_BASE. It mends hold misses with no margin, since the threshold ECO leaves hold met
@@ -76,15 +71,13 @@ top-eco: $(ROB_TOP_LIBS)
 # the three pins over it there (63.4 ps) read 68 ps at SS, the next 59.5. Every signal net but the
 # pin runs is then routed again from its guides (ECO_ROUTE_ALL). On the top rebuilt with the clock
 # trunk, the incremental route over the kept wires stopped falling at 585 markers in the spine
-# after two leaf buffers were enlarged. The whole route can cost setup (10.6 to 4.6 ps there), so
-# its result is judged against 0 ps, and a threshold ECO on its extraction, in top-eco, restores
-# the 5 ps.
+# after two leaf buffers were enlarged.
 ROB_TOP_ECO_BASE ?=
 top-eco-route: $(ROB_TOP_LIBS)
 	$(ROB_TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	  ECO_STEP=repair ECO_BASE=$(ROB_TOP_ECO_BASE) PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/rob_top/eco_global_route.tcl \
 	  DETAILED_ROUTE_END_ITERATION=10 HOLD_SLACK_MARGIN=0 SETUP_SLACK_MARGIN=$(ROB_TOP_ECO_SETUP_PS) \
-	  ECO_CLOCK_SLEW_PS=60 ECO_ROUTE_ALL=1 ECO_SETUP_JUDGE_PS=0
+	  ECO_CLOCK_SLEW_PS=60 ECO_ROUTE_ALL=1
 
 top-final: $(ROB_TOP_LIBS)
 	$(ROB_TOP_FLOW) do-finish

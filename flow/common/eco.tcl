@@ -379,6 +379,11 @@ file delete $::env(DESIGN_NAME).totCap
 foreach corner {slow fast} {
   read_spef -corner $corner $results/5_4_route_eco.spef
 }
+# The port budgets' reference register is picked again on the new parasitics, as eco_load_routed
+# picks it for the figures before. With the pick of the old ones, the whole route of the rebuilt
+# top read setup +4.6 ps where a session that read the result afresh found +6.5 ps.
+source $::env(ROB_SDC_FILE)
+set_propagated_clock [all_clocks]
 
 utl::info FLW 989 "eco: after the ECO"
 set after [eco_figures]
@@ -390,10 +395,7 @@ foreach key {setup_wns setup_tns hold_wns hold_tns slew_pins worst_slew markers}
 }
 
 # CHECKS
-# Where a threshold ECO follows to restore the setup margin, the result is judged against
-# ECO_SETUP_JUDGE_PS instead
-set judge_setup [expr {[env_var_exists_and_non_empty ECO_SETUP_JUDGE_PS] ? $::env(ECO_SETUP_JUDGE_PS) : $setup_margin}]
-lassign [eco_judge $before $after $route_all $judge_setup $hold_margin] failures kept
+lassign [eco_judge $before $after $route_all $setup_margin $hold_margin] failures kept
 foreach line $kept {
   utl::info FLW 912 "eco: $line"
 }

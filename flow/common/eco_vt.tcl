@@ -5,8 +5,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 # pins are the same, so no wire changes and the parasitics stay valid. Setup and hold misses that
 # remain are mended the same way, in both directions.
 set results $::env(RESULTS_DIR)
-set pre_eco $results/[expr {[env_var_exists_and_non_empty ECO_VT_BASE] ? $::env(ECO_VT_BASE) : "5_4_route_pre_eco"}]
-set vt_result $results/[expr {[env_var_exists_and_non_empty ECO_VT_OUT] ? $::env(ECO_VT_OUT) : "5_4_route_vt"}]
+set pre_eco $results/5_4_route_pre_eco
 foreach suffix {odb sdc spef} {
   if {![file exists $pre_eco.$suffix]} {
     utl::error FLW 960 "eco: $pre_eco.$suffix not found, run the extraction step first"
@@ -157,7 +156,7 @@ if {[llength $failures]} {
   utl::error FLW 963 "eco: [join $failures {, }]; 5_route.odb is left as it was"
 }
 
-write_db $vt_result.odb
-file copy -force $vt_result.odb $results/5_route.odb
+write_db $results/5_4_route_vt.odb
+file copy -force $results/5_4_route_vt.odb $results/5_route.odb
 file copy -force $pre_eco.sdc $results/5_route.sdc
 utl::info FLW 964 "eco: [expr {$swapped + $setup_swaps + $hold_swaps}] cells swapped, 5_route.odb replaced"
