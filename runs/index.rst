@@ -481,7 +481,8 @@ estimate.
      - rob_top
      - 1a830a8 (to placement), 0027375 (tree and route), de0d011 (ECO stage and run)
      - detailed route; threshold ECO (12 swaps); buffering ECO with two enlarged clock leaves and the
-       whole top routed again; threshold ECO again (no swap); GDS; the command with ``--record``
+       whole top routed again; threshold ECO again (no swap; not in the stage from 8186392, whose route
+       ECO gives the same database); GDS; the command with ``--record``
        (SIGNOFF PASS)
      - +9.2 (extracted, SS)
      - 0

@@ -44,8 +44,8 @@ SS from +12.8 to +6.3 ps. `signoff run --release` passed at both levels on those
 root midway between the four slices' `clk` pins, with the top's own tree grown from a feed beside
 the root and its registers set inside the window of the slices' registers (c70a5d6, 0027375,
 `runs/top_clock_tree.rst`). The top was rebuilt on it from synthesis, on the slice's final views.
-Its ECO now routes the whole top again after its repair, the pin runs kept, with a threshold ECO
-after it (ad21f41 to de0d011, `runs/top_route.rst`). The top's figures below come from that
+Its ECO now routes the whole top again after its repair, the pin runs kept (ad21f41 to de0d011;
+run again at 8186392 with the same database, `runs/top_route.rst`). The top's figures below come from that
 rebuild. Synthesis to placement ran at 1a830a8, whose flow up to placement is the same. `make
 signoff` from a clean clone has not been run after the release, so release 1.1 has not been made.
 
