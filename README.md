@@ -66,7 +66,7 @@ The figures below come from the runs and commits named in each row.
 | Scoreboard depth and occupancy | 51 to 64 entries, nearest the planned size | 51 entries; occupancy 48 cycles, peak 46 held | bench `workload`, 24238fe |
 | Random view mix on the returns | reported | 2.84 returns a cycle | bench `random`, 24238fe |
 | Testbench, RTL | every run passes | passes at both levels (14 and 16 items) | `bash .ci/run`, de0d011 |
-| Landing checks | about 20 minutes | passed in 8 minutes in a clean clone with an empty HOME (4 passed, 0 failed, the ECO's judgement cases of `tests/cases/eco_judge.tcl` among them); also at de0d011; with 3 groups at b07cd2a, 83a2f33, ed4b44c, ac11002, 34cf563 and e2d5d13, and at 9788c85, release 1.0, in 13 minutes | `bash .ci/run`, 7ad8896 |
+| Landing checks | about 20 minutes | passed in 10 minutes in a clean clone with an empty HOME (4 passed, 0 failed, the ECO's judgement cases of `tests/cases/eco_judge.tcl` among them); also at 7ad8896 and de0d011; with 3 groups at b07cd2a, 83a2f33, ed4b44c, ac11002, 34cf563 and e2d5d13, and at 9788c85, release 1.0, in 13 minutes | `bash .ci/run`, 3ee44d5 |
 | Coverage, lines and branches | at least 90% each | 99.3% and 99.3% in the slice; 99.2% and 95.5% at the top | sign-off runs of the release, 9788c85 |
 | Mutants | 26 of 30, 14 of 20 in control | 100% and 100% in control at both levels | sign-off runs of the release, 9788c85 |
 | Protocol models | no error, under 5 minutes each | 732,584 and 475,012 states, no error | `make model`, 9d40d27 |
