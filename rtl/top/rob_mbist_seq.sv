@@ -66,15 +66,19 @@ module rob_mbist_seq (
   assign running = running_q;
 
   // RESULT
-  // The fail vector is loaded once when every engine is done and stays until the next run,
-  // so it is stable whenever the synchronized done is high
+  // The fail vector is cleared at the start of a run and loaded once when every engine is done,
+  // before done rises. rst_n leaves it unchanged, since the synchronized done in tck stays high for
+  // up to two tck edges after rst_n clears done. A start needs the run level seen low after the last
+  // done and then high again: two updates of MBIST_CTRL at least four tck cycles apart, while
+  // the synchronized done falls within two tck edges of done, a few clk cycles after the level.
+  // The vector is therefore stable whenever the synchronized done is high.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      fail_q <= '0;
-    end else if (start) begin
-      fail_q <= '0;
-    end else if (running_q & run_seen & all_done & ~done_q) begin
-      fail_q <= {table_fail, slice_fail[3], slice_fail[2], slice_fail[1], slice_fail[0]};
+    if (rst_n) begin
+      if (start) begin
+        fail_q <= '0;
+      end else if (running_q & run_seen & all_done & ~done_q) begin
+        fail_q <= {table_fail, slice_fail[3], slice_fail[2], slice_fail[1], slice_fail[0]};
+      end
     end
   end
 

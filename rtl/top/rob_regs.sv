@@ -129,7 +129,13 @@ module rob_regs (
 
   // CORE SIDE HANDSHAKE
   // While its synchronized request is high the core side ignores rst_n, so an access in flight
-  // completes once; a request that comes during the reset starts after it
+  // completes once; a request that comes during the reset starts after it. Until rp_rst_n has
+  // acted, that request is the register side's power-up value and may be high through the whole of
+  // rst_n, so the core side may keep any power-up state. Its stages then run out on their own: an
+  // access stage ends (a table access within the attribute window's bound), the acknowledge falls
+  // with the request, and the busy level is taken afresh each cycle from the stages, so it is never
+  // high with no stage active. Once the cleared request has crossed, no access starts until the
+  // register side takes a request, and it takes none until the busy level has crossed back low.
   rob_sync u_request_sync (
     .clk      (clk),
     .data_in  (port_request),
@@ -149,7 +155,7 @@ module rob_regs (
       execute <= start;
       table_wait <= (execute & table_access) | (table_wait & ~access_done);
       core_ack <= (execute & ~table_access) | (table_wait & access_done) | (core_ack & request_seen);
-      core_busy <= start | (core_busy & ~(core_ack & ~request_seen));
+      core_busy <= start | execute | table_wait | (core_ack & request_seen);
     end
   end
 
