@@ -287,8 +287,7 @@ Returns
    A return to a slot that is not outstanding (not allocated, or already released) or that
    already has a return is dropped. It changes nothing else and counts in the view's
    dropped-return counter and error flag. Of two returns to one slot, exactly one counts and the
-   other is dropped. Which one counts is free when both are in the block at once, since the
-   return crossbar may take either first.
+   other is dropped. Which one counts is free.
 
    The block checks a return a few cycles after its transfer. A stray return whose slot is
    allocated within 16 cycles after the stray's transfer may be taken as that slot's return, and
@@ -362,6 +361,14 @@ Handshake
    cycle (a view at full rate), the block stops that view's release for one cycle after 16 cycles
    of waiting, so an attribute access waits at most 20 ``clk`` cycles for the table.
 
+   After ``rp_rst_n`` rises, a request is taken from the third rising ``rp_clk`` edge on (two
+   synchronizer stages), once the core side has also finished an access that it took before the
+   reset and its busy level has crossed back. The register side can pass on a request as late as
+   the second rising ``rp_clk`` edge after ``rp_rst_n`` falls, and the core side is idle at most 24
+   ``clk`` cycles after that edge (3 cycles to cross and 21 for a table access that waits the full
+   16 cycles). The crossing back takes at most 3 ``rp_clk`` cycles. The 8 ``rp_clk`` cycles of a
+   status or counter access count from whichever of the two comes later.
+
 Register map
    Addresses are word addresses. Reserved bits read 0. RO is read-only, RW read-write, and W1C a
    flag that a write of 1 clears.
@@ -383,7 +390,10 @@ Register map
      - ``STATUS``
      - RO
      - 0x0
-     - bit N (0..3): view N holds any fragment; bit 4: core in reset or held after MBIST
+     - bit N (0..3): view N holds a fragment, from 5 cycles after its ``alN`` transfer through the
+       cycle after its blend transfer, or for a zero-mask fragment through the first cycle in which
+       ``REL_PRIM`` shows it. Bit 4: core in reset or held after MBIST. It is 0 by the time the
+       ready outputs are high again after ``rst_n``.
    * - 0x002
      - ``ERR``
      - W1C
@@ -415,7 +425,9 @@ Register map
      - ``SB_USED`` N
      - RO
      - 0x0
-     - bits 6:0 scoreboard entries of view N held now; bits 22:16 the most held at once since reset
+     - bits 6:0 scoreboard entries of view N in use. An entry counts from 3 cycles after its insert
+       through the cycle after its completion reaches the scoreboard, which is two cycles after the
+       completion's transfer. Bits 22:16 the most in use at once since reset.
    * - 0x018 + N
      - ``CREDITS`` N
      - RO
@@ -434,8 +446,10 @@ Register map
      - bits 63:32 of the word. A write commits {this data, staging register} to the table in one
        table cycle.
 
-The staging register is shared by all views and primitives. A read of either half reads the
-table word. The counters count from the ``clk`` domain and are cleared by ``rst_n`` only.
+The staging register is shared by all views and primitives. It keeps its value through every
+reset. A read of either half reads the table word. An error that arrives in the cycle in which a
+write clears its flag stays flagged. The counters count from the ``clk`` domain and are cleared
+by ``rst_n`` only.
 ``RET_DROP`` counts dropped returns, at most one a cycle for each view. ``CMP_DROP`` counts
 dropped completions. Up to four can be dropped in one cycle, and the slice reports them one a
 cycle over the following cycles, so the count can lag by a few cycles. A burst that leaves more
@@ -445,8 +459,10 @@ the same cycle clear it once, and the second counts as a dropped completion.
 TAP and MBIST
 -------------
 
-The TAP follows IEEE 1149.1 with a 4-bit instruction register. Capture-IR loads 0b0001. After
-Test-Logic-Reset the instruction is ``IDCODE``.
+The TAP follows the state machine, instruction register, ``IDCODE`` and ``BYPASS`` of IEEE 1149.1,
+with a 4-bit instruction register. The block has no boundary-scan register, so SAMPLE/PRELOAD and
+EXTEST are not provided. Capture-IR loads 0b0001. After Test-Logic-Reset the instruction is
+``IDCODE``.
 
 .. list-table::
    :header-rows: 1
@@ -471,11 +487,14 @@ Test-Logic-Reset the instruction is ``IDCODE``.
 in Shift-IR and Shift-DR. It is 0 in other states.
 
 An MBIST run starts at a rise of the run level that the core sees after ``rst_n`` has ended (the
-level is at 0 first, after each ``rst_n``). The run holds the core in reset, so every ready output
-is low, and runs March C- on all 28 SRAMs at the ``clk`` rate, all in parallel. It takes at most
-3,000 ``clk`` cycles. When it ends, done is 1 and the fail bits are stable until the run level
-falls, which clears done and the fail bits. Fail bit 6V + K is slice V's color bank K (K = 0 to 3)
-and field macro K - 4 (K = 4, 5). Fail bit 24 + V is view V's attribute table.
+level is at 0 first, after each ``rst_n``). The run holds the core in reset. Every ready output and
+``boN_valid`` are low from the fourth rising ``clk`` edge after the level rises (two synchronizer
+stages, the start register and one register). The run tests all 28 SRAMs with March C- at the
+``clk`` rate, all in parallel. It takes at most 3,000 ``clk`` cycles. When it ends, done is 1 and
+the fail bits are stable until the run level falls, which clears done and the fail bits. Fail bit
+6V + K is slice V's color bank K (K = 0 to 3) and field macro K - 4 (K = 4, 5). Fail bit 24 + V is
+view V's attribute table. From the start of a run until the run level falls, an attribute access
+completes, but a read returns an undefined value and a write is lost.
 
 After a run ends or stops, the core stays in reset, with every ready output low, until the next
 ``rst_n`` pulse. The rasterizer, shaders and blend units drop their work with that pulse, as with
@@ -496,8 +515,9 @@ Each reset clears its own domain only.
    * - ``rst_n``
      - 4 ``clk`` cycles
      - Empties every store, scoreboard, buffer and skid, and clears the counters, error flags,
-       ``REL_PRIM`` and the MBIST sequencer. Credits return to 512, the next slot of each view is
-       0 and the first tag 0. ``alN_ready``, ``srN_ready`` and ``cpN_ready`` are low and
+       ``REL_PRIM`` and the MBIST sequencer. The attribute tables keep their words. Credits return
+       to 512, the next slot of each view is 0 and the first tag 0. ``alN_ready``, ``srN_ready``
+       and ``cpN_ready`` are low and
        ``boN_valid`` is low from the third rising ``clk`` edge after ``rst_n`` falls (two
        synchronizer stages and one register) until ``rst_n`` rises. Transfers in those cycles
        are part of the work that the neighbours drop. Every ready is
@@ -513,10 +533,10 @@ Each reset clears its own domain only.
    * - ``trst_n``
      - 10 ns, released with ``tms`` high
      - Acts at once without ``tck``. The TAP goes to Test-Logic-Reset with ``IDCODE``, the run
-       level goes to 0, a running MBIST stops and the SRAMs return to functional use. The core
-       stays in reset until the next ``rst_n``, as after any MBIST run. ``trst_n`` reaches the TAP
-       flops directly, so the TAP follows ``tms`` from the first ``tck`` edge after release. Five
-       ``tck`` cycles with ``tms`` high also reach Test-Logic-Reset.
+       level goes to 0, a running MBIST stops and the SRAMs return to functional use. If it stops a
+       run, the core stays in reset until the next ``rst_n``. Otherwise the core is not affected.
+       ``trst_n`` reaches the TAP flops directly, so the TAP follows ``tms`` from the first ``tck``
+       edge after release. Five ``tck`` cycles with ``tms`` high also reach Test-Logic-Reset.
 
 After power-up, ``rst_n``, ``rp_rst_n`` and ``trst_n`` must each be applied once before use.
 
@@ -594,7 +614,7 @@ slice's own parameter, and the top overrides no parameter.
    * - ``ret_valid``
      - in
      - 1
-     - a return
+     - a return, which must not come before the cycle after its slot's ``al_valid``
    * - ``ret_ready``
      - out
      - 1
@@ -623,7 +643,8 @@ slice's own parameter, and the top overrides no parameter.
      - out
      - 108
      - bits 5:0 tag, 15:6 x, 25:16 y, 27:26 render target, 31:28 coverage, 39:32 primitive,
-       43:40 sample mask, 107:44 color; a zero mask marks a retire
+       43:40 sample mask, 107:44 color; a zero mask marks a retire. A retire carries its
+       primitive (bits 39:32). Its tag, x, y, render target, coverage and color are free.
    * - ``cmp_valid``
      - in
      - 4
