@@ -5,7 +5,7 @@ include flow/rob_slice.mk
 include flow/rob_top.mk
 include scripts/signoff.mk
 
-.PHONY: all model bench function top-ci ci signoff clean
+.PHONY: all model bench function formal top-ci ci signoff clean
 
 all: slice-final top-final
 
@@ -20,6 +20,10 @@ bench:
 function:
 	signoff run signoff/rob_slice.toml --only lock,design,bench,mutants --out build/function/rob_slice
 	signoff run signoff/rob_top.toml --only lock,design,bench,mutants --out build/function/rob_top
+
+# Bounded proof of the register port's power-up from any start state, in three reset orders
+formal:
+	tests/formal/run.sh build/formal
 
 # CONTINUOUS INTEGRATION
 # The top is synthesized on views of the placed slice, one session a corner.
