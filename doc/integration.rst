@@ -170,6 +170,8 @@ specification, Resets. The chip applies them as follows:
    ``trst_n`` acts on the TAP flops directly, without ``tck``.
 #. Apply ``rp_rst_n`` in any order. An access already taken by the core side completes, and the
    register side takes no new request until the core side is idle.
+#. Write the attribute tables after the resets. Until ``rp_rst_n`` has acted, the register
+   side's power-up state can pass the core side one access, which may write a table word.
 #. After an MBIST run, or a ``trst_n`` during one, the core stays in reset until the next
    ``rst_n``, which the neighbours see as an ordinary core reset.
 
@@ -307,8 +309,8 @@ takes n + 5. The testbenches run a test this way:
    poll with one-bit data scans, whose single bit is done, as the gate-level MBIST script does.
 #. Once done is 1, read the 29-bit register. ``tdo`` gives done first, then fail[0] to fail[27].
    The fail vector stays stable until the run level falls.
-#. Set ``MBIST_CTRL`` to 0, which clears done and the fail vector, then apply ``rst_n`` and load
-   the attribute tables again, since the March leaves every SRAM overwritten.
+#. Set ``MBIST_CTRL`` to 0, which clears done, so that the fail vector reads 0. Then apply
+   ``rst_n`` and load the attribute tables again, since the March leaves every SRAM overwritten.
 
 From the RTL, done is set in the ``clk`` domain at the 2,568th ``clk`` edge, counting the first
 edge that samples the raised level as edge 1. That count is two synchronizer stages and the start

@@ -367,7 +367,8 @@ Handshake
    the second rising ``rp_clk`` edge after ``rp_rst_n`` falls, and the core side is idle at most 24
    ``clk`` cycles after that edge (3 cycles to cross and 21 for a table access that waits the full
    16 cycles). The crossing back takes at most 3 ``rp_clk`` cycles. The 8 ``rp_clk`` cycles of a
-   status or counter access count from whichever of the two comes later.
+   status or counter access count from whichever of the two comes later. The same holds at
+   power-up.
 
 Register map
    Addresses are word addresses. Reserved bits read 0. RO is read-only, RW read-write, and W1C a
@@ -491,7 +492,9 @@ level is at 0 first, after each ``rst_n``). The run holds the core in reset. Eve
 ``boN_valid`` are low from the fourth rising ``clk`` edge after the level rises (two synchronizer
 stages, the start register and one register). The run tests all 28 SRAMs with March C- at the
 ``clk`` rate, all in parallel. It takes at most 3,000 ``clk`` cycles. When it ends, done is 1 and
-the fail bits are stable until the run level falls, which clears done and the fail bits. Fail bit
+the fail bits are stable until the run level falls. The fall of the level or ``rst_n`` clears
+done, and the fail bits read 0 while done is 0. A capture within two ``tck`` cycles of ``rst_n``
+can still show done, and then with the run's fail bits. Fail bit
 6V + K is slice V's color bank K (K = 0 to 3) and field macro K - 4 (K = 4, 5). Fail bit 24 + V is
 view V's attribute table. From the start of a run until the run level falls, an attribute access
 completes, but a read returns an undefined value and a write is lost.
@@ -515,7 +518,8 @@ Each reset clears its own domain only.
    * - ``rst_n``
      - 4 ``clk`` cycles
      - Empties every store, scoreboard, buffer and skid, and clears the counters, error flags,
-       ``REL_PRIM`` and the MBIST sequencer. The attribute tables keep their words. Credits return
+       ``REL_PRIM`` and the MBIST sequencer's done. The attribute tables keep their words, and the
+       MBIST fail bits keep theirs but read 0 once done is 0 at the TAP. Credits return
        to 512, the next slot of each view is 0 and the first tag 0. ``alN_ready``, ``srN_ready``
        and ``cpN_ready`` are low and
        ``boN_valid`` is low from the third rising ``clk`` edge after ``rst_n`` falls (two
@@ -539,6 +543,10 @@ Each reset clears its own domain only.
        edge after release. Five ``tck`` cycles with ``tms`` high also reach Test-Logic-Reset.
 
 After power-up, ``rst_n``, ``rp_rst_n`` and ``trst_n`` must each be applied once before use.
+Until ``rp_rst_n`` has acted, the register side's power-up state can pass the core side one
+access with an arbitrary address and data. That access ends before the register side takes its
+first request, and it may write an attribute word or the staging register, or clear error flags.
+The attribute tables must therefore be written after the resets.
 
 Modes
 -----

@@ -267,9 +267,13 @@ Register block
    register and raises its acknowledge level, which crosses back through ``rob_sync``. On the
    synchronized rise, the register side loads ``rp_rdata`` from the held read data and raises
    ``rp_ack`` in the same edge. The core side also drives a busy level from taking a request
-   until its acknowledge has fallen again. It crosses back through ``rob_sync``, and the register
-   side takes a request only while both the synchronized busy and acknowledge are low. After
-   ``rp_rst_n`` this keeps a new request out until the core side has finished an old one.
+   until its acknowledge has fallen again. The level is registered each cycle from the core
+   side's stages, so it is never high with no stage active. It crosses back through
+   ``rob_sync``, and the register side takes a request only while both the synchronized busy and
+   acknowledge are low. After ``rp_rst_n`` this keeps a new request out until the core side has
+   finished an old one. ``rst_n`` leaves the core side as it is while its synchronized request
+   is high. At power-up that request is a random level until ``rp_rst_n`` has acted, so the
+   core side may start from any state, and its stages then run out on their own.
    Counters, flags and ``REL_PRIM`` live in the ``clk`` domain and are read by the core side.
 
 TAP and MBIST sequencer
@@ -280,7 +284,9 @@ TAP and MBIST sequencer
    starts a run. A run holds the core in reset, selects the MBIST port of every wrapper, and
    starts the four slice engines (``mbist_run``) and the top's four table engines at once. When
    every engine is done, the sequencer loads the 28 fail bits and raises done. Done crosses to
-   ``tck`` through ``rob_sync``, and the fail bits cross as data qualified by it. After the run
+   ``tck`` through ``rob_sync``, and the fail bits cross as data qualified by it. The fail bits
+   are cleared at the start of a run and kept through ``rst_n``, since the synchronized done can
+   stay high for two ``tck`` edges after ``rst_n`` clears done. After the run
    ends or is stopped, the sequencer keeps the core in reset until the next ``rst_n``.
 
 Sizes and margins
@@ -468,9 +474,12 @@ the crossbars' wiring. The slices abut the spine and reach the die edges, so the
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at commit 8489742, the last change to ``rtl/`` (``SB_DEPTH`` of 51). The routes
-and sign-off runs since then called for no RTL change, and slack and slew misses are mended by
-the flow and the post-route ECO. The measured outlines below are fixed from now on.
+The RTL was frozen at commit 8489742 (``SB_DEPTH`` of 51). The routes and sign-off runs since
+then called for no RTL change, and slack and slew misses are mended by the flow and the
+post-route ECO. The one later change, at commit be0fc77, mends the register port's power-up and
+the MBIST fail vector across ``rst_n`` in two of the top's modules (``rob_regs``,
+``rob_mbist_seq``). The slice's RTL is that of 8489742, and the top is built again from
+synthesis on it. The measured outlines below are fixed from now on.
 
 .. list-table::
    :header-rows: 1
@@ -857,7 +866,7 @@ Crossings
 
 Every crossing path is bounded to 1.0 ns, which is no longer than a ``clk`` period, so held data
 has settled long before its synchronized qualifier is used. The fail bits are stable from before
-done rises until the run level falls. The host can read ``MBIST_STATUS`` after lowering the run
+done rises until the next run starts, and ``rst_n`` leaves them as they are. The host can read ``MBIST_STATUS`` after lowering the run
 level only through a new instruction scan, which takes more ``tck`` cycles than done needs to fall.
 
 Resets

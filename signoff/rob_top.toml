@@ -131,7 +131,7 @@ reason = "MBIST done from clk back into tck"
 [[crossing]]
 scheme = "qualified"
 from = ["u_mbist_seq.fail_q"]
-reason = "fail vector loaded once at the end of the run and gated in tck by the synchronized done"
+reason = "fail vector cleared at the start of a run, loaded once at its end and kept through rst_n, so it is unchanged while the synchronized done is high, which gates it in tck"
 
 # SCAN
 [[crossing]]
