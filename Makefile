@@ -5,7 +5,7 @@ include flow/rob_slice.mk
 include flow/rob_top.mk
 include scripts/signoff.mk
 
-.PHONY: all model bench function formal top-ci ci signoff clean
+.PHONY: all model bench function formal powerup top-ci ci signoff clean
 
 all: slice-final top-final
 
@@ -24,6 +24,10 @@ function:
 # Bounded proof of the register port's power-up from any start state, in three reset orders
 formal:
 	tests/formal/run.sh build/formal
+
+# The register port after power-up from forced and random starts, in simulation
+powerup:
+	bash tests/powerup.sh build/powerup
 
 # CONTINUOUS INTEGRATION
 # The top is synthesized on views of the placed slice, one session a corner.

@@ -79,8 +79,9 @@
       "+test=bank",
       "+test=tap_mbist",
       "+test=mbist_fault +stuck_macro=u_slice0.g_bank[0].u_sram.u_macro,u_slice2.g_bank[3].u_sram.u_macro,u_attr.g_view[1].u_table.u_macro +coupled_macro=u_slice0.g_field[0].u_sram.u_macro +aggressor_row=200 +victim_row=40",
-      "+test=resets",
-      "+test=crossings"
+      "+test=resets +verilator+rand+reset+2 +verilator+seed+1519",
+      "+test=crossings",
+      "+test=powerup +verilator+rand+reset+2 +verilator+seed+1272"
     ]
   },
   "spec": "doc/spec.rst",

@@ -544,8 +544,9 @@ Each reset clears its own domain only.
 
 After power-up, ``rst_n``, ``rp_rst_n`` and ``trst_n`` must each be applied once before use.
 Until ``rp_rst_n`` has acted, the register side's power-up state can pass the core side one
-access with an arbitrary address and data. That access ends before the register side takes its
-first request, and it may write an attribute word or the staging register, or clear error flags.
+access with an arbitrary address and data, and ``rp_ack`` can pulse. That access ends before the
+register side takes its first request, and it may write an attribute word or the staging
+register, or clear error flags.
 The attribute tables must therefore be written after the resets.
 
 Modes

@@ -999,6 +999,7 @@ module rob_top_tb;
   // Mirror of the model's run level, since a wait cannot watch a class member
   bit run_level_seen;
   longint status_capture_cycle;
+  real status_capture_time;
 
   always @(negedge trst_n) begin
     tap.reset();
@@ -1006,8 +1007,10 @@ module rob_top_tb;
   end
 
   always @(posedge tck) begin
-    if (trst_n === 1'b1 && tap.state == TAP_CAPTURE_DR && tap.instruction == IR_MBIST_STATUS)
+    if (trst_n === 1'b1 && tap.state == TAP_CAPTURE_DR && tap.instruction == IR_MBIST_STATUS) begin
       status_capture_cycle = cycle;
+      status_capture_time = $realtime;
+    end
     if (tap_checking) begin
       if (tap.tdo_known && tdo !== tap.tdo_expected)
         fail($sformatf("tdo is %b in TAP state %s, expected %b", tdo, tap.state.name(), tap.tdo_expected));
@@ -1285,8 +1288,7 @@ module rob_top_tb;
   endtask
 
   // POWER-UP
-  // Each reset gets a falling edge, so that the TAP's asynchronous reset acts from any start
-  task automatic power_up();
+  task automatic power_up_inputs();
     rst_n = 1'b1;
     rp_rst_n = 1'b1;
     trst_n = 1'b1;
@@ -1308,6 +1310,11 @@ module rob_top_tb;
       sr_data[index] = '0;
       cp_data[index] = '0;
     end
+  endtask
+
+  // Each reset gets a falling edge, so that the TAP's asynchronous reset acts from any start
+  task automatic power_up();
+    power_up_inputs();
     #1.0;
     rst_n = 1'b0;
     rp_rst_n = 1'b0;
@@ -1325,6 +1332,71 @@ module rob_top_tb;
     rst_rise_time = $realtime;
     tap_checking = 1;
     rp_checking = 1;
+    wait_running();
+  endtask
+
+  // Every reset at its minimum length from the run's start state, with tck stopped and tms high.
+  // rst_n and rp_rst_n fall in one instant, or rst_n is over before rp_rst_n falls. Until rp_rst_n
+  // has acted the register side may finish an access of its power-up state, so the port is judged
+  // from the fall of rp_rst_n. An ID read and an attribute read follow at once.
+  task automatic power_up_short(bit together);
+    bit [31:0] value;
+    power_up_inputs();
+    tck_running = 0;
+    #1.0;
+    trst_n = 1'b0;
+    #10.0;
+    trst_n = 1'b1;
+    tap_checking = 1;
+
+    // With the bench's clock phases the fall is clear of every clk and rp_clk edge
+    @(posedge rp_clk);
+    @(posedge clk);
+    repeat (random.below(3))
+      @(posedge clk);
+    #(clk_period * (0.15 + 0.7 * random.below(1000) / 1000.0));
+    rst_n = 1'b0;
+    started = 1;
+    if (together) begin
+      rp_rst_n = 1'b0;
+      rp_checking = 1;
+      fork
+        begin
+          #(clk_period * 4);
+          rst_n = 1'b1;
+          rst_rise_time = $realtime;
+        end
+        begin
+          #16.0;
+          rp_rst_n = 1'b1;
+          rp_rst_rise_time = $realtime;
+        end
+      join
+    end else begin
+      #(clk_period * 4);
+      rst_n = 1'b1;
+      rst_rise_time = $realtime;
+      fork
+        pulse_rp_rst(4);
+        begin
+          wait (rp_rst_n === 1'b0);
+          rp_checking = 1;
+        end
+      join
+    end
+
+    // The first access may wait one rp_clk cycle beyond the two of the reset synchronizer. The
+    // core side's request synchronizer can hold the power-up request until 2 ns before rp_rst_n
+    // rises, so an access of the power-up state can start that late. No release reads a table
+    // after rst_n, so even a table access ends 5 clk cycles later, and the busy level has crossed
+    // back by the fourth rp_clk edge after the rise, one after the port could first take a request.
+    rp_bound_extra = 1;
+    reg_read(ADDR_ID, value);
+    rp_bound_extra = 0;
+    reg_read(attr_address(2, 85, 0), value);
+
+    tms = 1'b0;
+    tck_running = 1;
     wait_running();
   endtask
 
@@ -2609,6 +2681,74 @@ module rob_top_tb;
     reg_read(ADDR_STATUS, value);
     if (value != 32'h10)
       fail($sformatf("STATUS %h after MBIST, expected only bit 4", value));
+
+    // rst_n just before a status capture, early and late in the two tck edges in which the
+    // synchronized done outlasts the reset
+    status_across_reset(expected, 6.0);
+    status_across_reset(expected, 38.0);
+    tap_status(status);
+    if (status != 0)
+      fail($sformatf("MBIST_STATUS %h after rst_n and the run level's fall", status));
+    reg_check(ADDR_STATUS);
+  endtask
+
+  // A run, then MBIST_STATUS captured with rst_n falling lead ns before the rising tck edge of
+  // Capture-DR and low through the scan. The capture shows done with the run's fail bits, or no done.
+  task automatic status_across_reset(bit [27:0] expected, real lead);
+    bit [31:0] value;
+    bit [28:0] status;
+    longint update;
+    real fall_time;
+
+    mbist_run(0, expected, update);
+    tap_instruction(IR_MBIST_STATUS);
+    fork
+      tap_dr(29, 0, value);
+      begin
+        // Run-Test/Idle to Select-DR-Scan, two tck cycles before the capture
+        @(posedge tck);
+        #(40.0 - lead);
+        rst_n = 1'b0;
+        fall_time = $realtime;
+      end
+    join
+    rst_n = 1'b1;
+    rst_rise_time = $realtime;
+    status = value[28:0];
+    if (status_capture_time - fall_time < lead - 0.01 || status_capture_time - fall_time > lead + 0.01)
+      fail($sformatf("bench: rst_n fell %0.2f ns before Capture-DR, planned %0.2f", status_capture_time - fall_time,
+                     lead));
+    $display("MBIST_STATUS %h captured %0.1f ns after rst_n fell", status, lead);
+    if (status[0] && status[28:1] != expected)
+      fail($sformatf("MBIST_STATUS %h with rst_n falling %0.1f ns before Capture-DR: done with fail %h (%s), expected %h (%s)",
+                     status, lead, status[28:1], sram_names(status[28:1]), expected, sram_names(expected)));
+    wait_running();
+    tap_level(0, update);
+  endtask
+
+  // POWER-UP
+  // rst_n and rp_rst_n fall together from the run's start state. Later rst_n ends before rp_rst_n
+  // falls in mid-traffic, and an attribute read comes first. With Verilator's random start, the
+  // seeds of this run and of the resets run leave the register port's request high through rst_n,
+  // with the core side busy and no stage active.
+  task automatic test_powerup();
+    bit [31:0] value;
+
+    power_up_short(1);
+    tap_idcode();
+    check_all_registers();
+    primitive_count = 4;
+    load_tables(4);
+    traffic_random(1);
+    wait_cycles(300);
+
+    pulse_rst(4);
+    pulse_rp_rst(4);
+    reg_read(attr_address(1, 2, 1), value);
+    reg_read(ADDR_ID, value);
+    wait_cycles(300);
+    drain(10000);
+    check_all_registers();
   endtask
 
   // RESETS
@@ -2616,7 +2756,7 @@ module rob_top_tb;
     bit [31:0] value;
     bit completed;
 
-    power_up();
+    power_up_short(0);
     primitive_count = 4;
     load_tables(4);
 
@@ -2837,6 +2977,7 @@ module rob_top_tb;
     tap_abort_count = 0;
     run_level_seen = 0;
     status_capture_cycle = 0;
+    status_capture_time = 0.0;
     transfers_bo = 0;
     transfers_sr = 0;
     transfers_al = 0;
@@ -2914,6 +3055,7 @@ module rob_top_tb;
       "mbist_fault": test_mbist_fault();
       "resets":      test_resets();
       "crossings":   test_crossings();
+      "powerup":     test_powerup();
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_fail();
