@@ -35,11 +35,16 @@ proc eco_slew_pins {} {
   return $pins
 }
 
-# Each cell that drives a pin over its slew limit, once, with the first such pin
+# Each cell that drives a pin over its slew limit, once, with the first such pin. An output port
+# over its limit counts as a pin of its net.
 proc eco_slew_drivers {} {
   set drivers {}
   foreach pin [eco_slew_pins] {
-    set driver [lindex [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction==output"] 0]
+    set object [get_ports -quiet $pin]
+    if {[llength $object] == 0} {
+      set object [get_pins $pin]
+    }
+    set driver [lindex [get_pins -quiet -of_objects [get_nets -of_objects $object] -filter "direction==output"] 0]
     if {$driver eq ""} {
       continue
     }
