@@ -40,11 +40,13 @@ proc eco_slew_pins {} {
 proc eco_slew_drivers {} {
   set drivers {}
   foreach pin [eco_slew_pins] {
-    set object [get_ports -quiet $pin]
-    if {[llength $object] == 0} {
-      set object [get_pins $pin]
+    set bterm [[ord::get_db_block] findBTerm $pin]
+    if {$bterm ne "NULL"} {
+      set net [get_nets [[$bterm getNet] getName]]
+    } else {
+      set net [get_nets -of_objects [get_pins $pin]]
     }
-    set driver [lindex [get_pins -quiet -of_objects [get_nets -of_objects $object] -filter "direction==output"] 0]
+    set driver [lindex [get_pins -quiet -of_objects $net -filter "direction==output"] 0]
     if {$driver eq ""} {
       continue
     }
