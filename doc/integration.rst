@@ -3,7 +3,7 @@ BATUQUE-ROB integration notes
 
 BATUQUE-ROB sits in each render output partition between the rasterizer, the shaders' return path
 and the four blend units. We deliver it as one hard block, ``rob_top``, which measures 282.15 x
-235.17 um (66,353 um2) as built at commit c0437fd. It holds four copies of the hardened slice
+235.17 um (66,353 um2) as built at commit ecebc76. It holds four copies of the hardened slice
 ``rob_slice`` (136.08 x 90.72 um) around a central spine. ``u_slice0`` and ``u_slice1`` stand R0 in
 the north row, and ``u_slice2`` and ``u_slice3`` are mirrored about x (MX) in the south row, so
 every slice's port edge faces the spine. A pin-access margin of three rows (0.81 um) lies between
@@ -13,14 +13,13 @@ BATUQUE-ROB interface, whose sections Normal operation and Resets also hold the 
 rasterizer, shaders and blend units keep. The inside of the block is specified in BATUQUE-ROB
 specification.
 
-Both levels pass the sign-off command. The slice passes on the database routed at commit 24238fe,
-with its threshold ECO and its hold ECO of f9a29c5, which routed the whole slice again. The top
-built on it was rebuilt from synthesis on the slice's final views, with a clock trunk of its own,
-and passes on that database at de0d011. Release 1.0 is commit 9788c85: a clean rebuild of it gave the slice's views
-byte for byte and the top's recorded figures again, and both levels pass the command there and
-with its release bars (Runs, Release 1.0). The design is not signed off, since one target that
-only the project's own scripts measure stays open (Open items). The figures below come from those
-databases and their sign-off runs unless a row names another run. The run records are kept in Runs.
+Both levels pass the sign-off command at commit ecebc76. The slice passes on the database routed
+at commit 24238fe, with its threshold ECO and its hold ECO of f9a29c5, which routed the whole slice
+again. The top was built from synthesis on the RTL of be0fc77 and the slice's final views, with a
+clock trunk of its own, and its ECOs and GDS are those of ecebc76. Release 1.0 is commit 9788c85
+(Runs, Release 1.0). The design is not signed off, since one target that only the project's own
+scripts measure stays open (Open items). The figures below come from the databases of ecebc76 and
+their sign-off runs unless a row names another run. The run records are kept in Runs.
 
 Pins
 ----
@@ -152,11 +151,10 @@ own synchronizers. It has no clock mux or divider, so the chip selects the teste
 scan shift, in which ``clk`` and ``rp_clk`` run at 100 MHz. Modes, periods and uncertainties are
 those of BATUQUE-ROB specification, Clocks, modes and resets.
 
-The top's tree is built to drive each slice's ``clk`` pin early by the slice's insertion delay as
-its timing view gives it (182.6 to 260.2 ps at SS on the rising edge, the shortest and longest
-clock path), so that the top's and the slices' registers see the clock together. On the final
-databases it falls short: the top's own registers are clocked 491 to 569 ps after the ``clk`` pin
-and the slices' 420 to 517 ps (see Top slack at the slice ports and flat timing).
+The ``clk`` port drives a trunk of placed buffers to a root midway between the four slices'
+``clk`` pins, and the top's own tree grows from a feed beside the root. On the final databases at
+SS the slices' registers are clocked 370.9 to 422.9 ps after the ``clk`` port and the top's own
+384.2 to 453.3 ps (see Top slack at the slice ports and flat timing).
 
 The resets are ``rst_n`` (``clk``), ``rp_rst_n`` (``rp_clk``) and ``trst_n`` (``tck``). Their
 minimum lengths are those of BATUQUE-ROB interface, Resets, and are derived in BATUQUE-ROB
@@ -213,20 +211,20 @@ full access rate. Power is taken in mode ``func`` at TT, and the top counts each
      - reported
      - 14.60 mW, of which 7.20 mW in the SRAMs, 2.21 mW in the clock network and 5.20 mW in
        logic
-     - slice sign-off, 9788c85 (route of 24238fe)
+     - slice sign-off, ecebc76 (route of 24238fe, ECOs of f9a29c5)
    * - slice static IR drop, and at clock cells
      - 0.4%, 0.3%
      - 0.154% on VDD (0.152% on VSS), 0.154% at ``clkbuf_leaf_17_clk_regs``
-     - slice sign-off, 9788c85 (route of 24238fe); own script ``ir_clock_buffers`` on it
+     - slice sign-off, ecebc76; own script ``ir_clock_buffers`` on it
    * - top power at virus power
      - reported
-     - 83.12 mW (groups in Runs, IR drop of rob_top at virus power)
-     - top sign-off, c0437fd (ECO stage ed5dcd6), 65c1acf
+     - 82.72 mW (groups in Runs, IR drop of rob_top at virus power)
+     - top sign-off, ecebc76
    * - top static IR drop, and at clock cells
      - 2.0%, 1.3%
-     - 0.827% on VSS (0.817% on VDD); 0.816% at the clock buffer of an attribute table,
+     - 0.825% on VSS (0.817% on VDD); 0.813% at the clock buffer of an attribute table,
        ``u_attr_g_view_0__u_table_u_macro_clkbuf``
-     - top sign-off, c0437fd (ECO stage ed5dcd6), 65c1acf; own script ``ir_clock_buffers`` on it
+     - top sign-off, ecebc76; own script ``ir_clock_buffers`` on it
 
 Neither level has a bin that the reports' strap rule takes as a hot spot, so no strap or via was
 added to the sized grid. The maps and hot spots are in Runs, IR drop of rob_slice at virus power
@@ -256,20 +254,20 @@ lengths below are read from the flow's ``scan_chains.txt`` of each level.
    * - 16 to 18
      - the top's own ``clk`` flops
      - ``clk``
-     - 1,863, 1,852 and 1,841 (top, c0437fd)
+     - 1,871, 1,836 and 1,849 (top, ecebc76)
    * - 19
      - the top's ``rp_clk`` flops
      - ``rp_clk``
-     - 85 (top, c0437fd)
+     - 85 (top, ecebc76)
 
 The slices' chains pass through the top as plain wires. A load takes as many shift cycles as the
-longest chain, 1,863 (chain 16), or 18.63 us at 100 MHz. The TAP flops and the MBIST sequencer's
-``tck``-side flops are on no chain. On the final netlists (slice at 9788c85, top at c0437fd with
-the ECO stage of ed5dcd6) a pattern flushed through all 4 slice chains and all 20 top chains (own script
+longest chain, 1,871 (chain 16), or 18.71 us at 100 MHz. The TAP flops and the MBIST sequencer's
+``tck``-side flops are on no chain. On the final netlists of ecebc76 a pattern flushed through all
+4 slice chains and all 20 top chains (own script
 ``scan_shift``). After reset, ``scan_out`` bits 0 to 15, 17 and 19 stay unknown until a shift,
 since those chains end on flops without a reset. ``reset_x`` reports these bits and does not judge
 them, because ``scan_out`` is a test output defined only while shifting, and it finds the RTL and
-the final netlists otherwise clean (c0437fd). The chip must not read ``scan_out`` outside scan
+the final netlists otherwise clean (ecebc76). The chip must not read ``scan_out`` outside scan
 test.
 
 MBIST through the TAP
@@ -335,8 +333,7 @@ at the sequencer on edge 2,568 and at the TAP on edge 2,610.
      - attribute table of view V in ``u_attr`` (fakeram_256x64)
 
 Fail bit 13, for instance, is color bank 1 of ``u_slice2``, the SRAM in which the gate-level MBIST
-script plants its stuck bit. On the final netlists (top at c0437fd with the ECO stage of ed5dcd6,
-slice at 9788c85) the gate-level run passes. A clean run reports no fail bit and done after 2,720 ``clk``
+script plants its stuck bit. On the final netlists of ecebc76 the gate-level run passes. A clean run reports no fail bit and done after 2,720 ``clk``
 cycles, and the planted fault sets bit 13 alone (own script ``mbist_gatesim``).
 
 The 2,720 cycles are not the run length above. The script counts ``clk`` cycles from the end of
@@ -386,8 +383,8 @@ the top derates them early by 0.82. An integrator that times the slice through i
 keep both. The flat run (own script ``flat_timing``) reads both final netlists, with each level's
 extraction from its sign-off run, under the top's constraints of each mode at SS and FF, with each
 port budget referred to the same register as in the top's own run. Both columns below come from
-the slice with the hold ECO of f9a29c5 (route of 24238fe) and the top rebuilt on that slice's views
-with its clock trunk, ECOs and GDS at de0d011. The top's ECOs aim at 5 ps of setup at SS.
+the databases of ecebc76: the slice with the hold ECO of f9a29c5 (route of 24238fe), and the top
+built on it from the RTL of be0fc77, with its clock trunk. The top's ECOs aim at 5 ps of setup at SS.
 
 .. list-table::
    :header-rows: 1
@@ -396,55 +393,37 @@ with its clock trunk, ECOs and GDS at de0d011. The top's ECOs aim at 5 ps of set
      - Top sign-off, slice as model
      - Flat
    * - ``func``, SS
-     - setup +9.2 ps (``u_return_xbar``), hold +24.2 ps
-     - setup +6.3 ps (the slices' ``u_return``), hold +24.2 ps
+     - setup +8.9 ps (``u_return_xbar``), hold +24.6 ps
+     - setup +6.3 ps (the slices' ``u_return``), hold +33.9 ps
    * - ``func``, FF
-     - setup +224.1 ps, hold +5.9 ps (``u_alloc_in``)
-     - setup +224.1 ps, hold +5.9 ps (``u_alloc_in``)
+     - setup +218.2 ps, hold +8.3 ps (``u_attr``)
+     - setup +218.2 ps, hold +8.3 ps (``u_attr``)
    * - ``shift``, SS
-     - setup +725.4 ps, hold +24.2 ps
-     - setup +693.1 ps, hold +38.9 ps
+     - setup +683.3 ps, hold +24.6 ps
+     - setup +683.3 ps, hold +37.6 ps
    * - ``shift``, FF
-     - setup +864.1 ps, hold +5.9 ps
-     - setup +843.6 ps, hold +13.5 ps
+     - setup +851.8 ps, hold +8.3 ps
+     - setup +851.8 ps, hold +11.1 ps
    * - ``mbist``, SS
-     - setup +9.2 ps, hold +24.2 ps
-     - setup +6.3 ps (the path of ``func``), hold +24.2 ps
+     - setup +8.9 ps, hold +24.6 ps
+     - setup +6.3 ps (the path of ``func``), hold +33.9 ps
    * - ``mbist``, FF
-     - setup +224.1 ps, hold +5.9 ps
-     - setup +224.1 ps, hold +5.9 ps
+     - setup +218.2 ps, hold +8.3 ps
+     - setup +218.2 ps, hold +8.3 ps
 
-On the rebuilt top (de0d011) flat timing passes in every mode and corner and finds no slew miss.
-Its worst setup path at SS is the slice's own, ``u_return.slot[2]`` into an entry's clock gate, at
-+6.3 ps in each of the four slices, and its worst hold at FF the top's allocation input
-``al0_data[2]`` into ``u_alloc_in.g_lane[0].captured[2]`` at +5.9 ps, as in the top's sign-off. The
-paragraph below was written for the release's top with its ECOs run again at f9a29c5.
-
-Flat timing passes in every mode and corner and finds no slew miss. Its worst setup path at SS,
-``sr2_data[52]`` into ``u_return_xbar.g_port[2].g_entry[1].stored[52]``, is the top's own worst
-path in its sign-off, and reads 0.8 ps less flat. Before the top's ECOs had a setup target (release
-1.0), flat timing read -0.1 ps at SS on the top's path ``u_return_xbar.entry_valid[6]`` into
-``u_return_xbar.g_slice[0].output_data[68]``, which the top's sign-off met by 0.6 ps: its capture
-clock arrives 0.7 ps earlier flat, from the leaf buffer ``clkbuf_leaf_2_clk`` on, which also drives
-the ``clk`` pin of ``u_slice0``; flat, that pin's load is the slice's own clock net, through the view
-only a pin capacitance. An integrator timing the top with the slices as models should leave a few
-ps of setup for that. The slice's worst path before its hold ECO (``u_head.head_fields[8]`` into a bank's clock
-gate) read -0.1 ps flat, and passed once the slice's threshold ECO left 5 ps of setup. Since the
-hold ECO routed the slice again, its worst path is ``u_return.slot[2]`` into an entry's clock gate:
-+6.32 ps alone, and +6.3 to +6.4 ps flat in the four slices. The worst flat hold at FF is now the top's own
-path from ``u_attr.g_view[2].head_data[80]`` (+11.6 ps flat, +11.0 ps in the top's sign-off).
-Before the slice's hold ECO, it was +7.2 ps at a slice's SRAM input. In the
-functional and MBIST modes the scan inputs have no setup check, since with ``scan_en`` low they
-reach only unselected SI pins; the flat script checks that every endpoint of a scan input is such
-a pin, with SE held at 0 (20 of 20). Before the constraints were tightened, on the top of 767191b,
-flat timing read setup -108.4 ps at SS on the scan inputs, hold -2.3 ps at FF at slice outputs
-(+14.9 ps through the views) and 38 slew misses at SS at the slices' inputs, up to 677 ps.
+Flat timing passes in every mode and corner and finds no slew miss. Its worst setup path at SS is
+the slice's own, ``u_return.slot[2]`` into an entry's clock gate, at +6.3 ps, and its worst hold
+at FF the top's ``u_attr.g_view[0].head_data[34]`` into ``u_attr.g_view[0].primitive_q[2]`` at
++8.3 ps, as in the top's sign-off. In the functional and
+MBIST modes the scan inputs have no setup check, since with ``scan_en`` low they reach only
+unselected SI pins. The flat script checks that every endpoint of a scan input is such a pin,
+with SE held at 0 (20 of 20).
 
 The ``clk`` port drives a trunk of placed buffers to a root in the middle of the spine, and the
 root reaches the four slices' ``clk`` pins through equal branches. The top's own tree grows from a
-feed beside the root. The flat clock tree has 88.0 ps of skew and 498.5 ps of insertion at SS in
+feed beside the root. The flat clock tree has 82.4 ps of skew and 485.8 ps of insertion at SS in
 ``func``, against the specification's 50 and 450 ps (own script ``clock_tree``). The slices'
-registers are clocked 376.8 to 429.0 ps after the ``clk`` pin and the top's own 395.4 to 464.8 ps,
+registers are clocked 370.9 to 422.9 ps after the ``clk`` pin and the top's own 384.2 to 453.3 ps,
 so the top's latest register sets both figures. Each slice alone passes, with 45.9 ps of skew and
 284.5 ps of insertion in the slice's own run, and 45.8 ps for each slice in place. The integrator
 should expect the ``clk`` pin to see the input capacitance of one BUFx16f.
@@ -464,5 +443,5 @@ Release 1.0 is commit 9788c85 (Runs, Release 1.0).
      - Figure
      - Run, commit
    * - flat clock tree
-     - skew 88.0 ps and insertion 498.5 ps at SS in ``func`` against 50 and 450 ps
-     - own script ``clock_tree``, de0d011 (148.2 ps in the release run at 9788c85)
+     - skew 82.4 ps and insertion 485.8 ps at SS in ``func`` against 50 and 450 ps
+     - own script ``clock_tree``, ecebc76 (148.2 ps in the release run at 9788c85)

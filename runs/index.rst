@@ -512,3 +512,38 @@ estimate.
      - n/a
      - no router marker; none beyond a stock block; LVS passes
      - not a release: no ``make signoff`` from a clean clone
+   * - ``regs_powerup.rst``
+     - rob_top RTL
+     - be0fc77, 373d962
+     - bounded proof of the register port's power-up in three reset orders, forced and random
+       power-up simulations, MBIST status across ``rst_n``; all fail on ed0c517 and pass after
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - ``top_route.rst``, rebuilt on the mended RTL
+     - rob_top
+     - be0fc77 (synthesis to route), ecebc76 (ECO, GDS, record)
+     - synthesis to GDS beside a clean rebuild of the slice, whose views equal the committed ones;
+       ECO with a stronger driver at ``al3_ready``; the command with ``--record`` at both levels
+       (SIGNOFF PASS)
+     - +8.9 (extracted, SS)
+     - 0
+     - +8.3 at FF
+     - 0 (global route)
+     - no router marker after 8 passes, and after the ECO's whole route; none beyond a stock
+       block; LVS passes
+     - 27,367 cells; 82.72 mW
+   * - ``own_checks.rst``, own scripts on the top rebuilt on the mended RTL
+     - both
+     - ecebc76 (runs)
+     - ``make own-checks``' targets: every script passes but the flat clock tree (82.4 and 485.8
+       ps)
+     - flat +6.3
+     - 0
+     - flat +8.3 at FF
+     - n/a
+     - n/a
+     - no flat slew miss

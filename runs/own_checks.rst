@@ -301,3 +301,57 @@ ps. Flat hold at FF is +5.9 ps on the allocation input ``al0_data[2]`` into
 the next paths are allocation inputs as well (``al2_data[28]``, +7.3 ps). On the release's top it was +11.6 ps on an
 attribute-table path. The rebuilt top's repair on global routes ended at +8.3 ps of hold, short of
 its 15 ps margin, and its ECO mends hold to 0 ps only.
+
+Own scripts on the top rebuilt on the mended RTL (ecebc76)
+----------------------------------------------------------
+
+The top was built again from synthesis on the RTL of be0fc77 (``top_route.rst``), and the slice
+was rebuilt from a clean checkout. The own scripts ran at ecebc76 in the clone on both levels'
+final databases, with the parasitics and voltage tables of the two ``--record`` runs at that commit.
+The outline, SLVT and three simulation scripts ran in turn during the top's sign-off run, the first
+simulation script alone so that the shared cell models were built once. ``view_arcs``,
+``flat_timing`` and ``clock_tree`` ran side by side once the top's run had written its parasitics,
+and ``ir_clock_buffers`` after that run ended::
+
+   outline PASS slice utilization 55.90% placed (6764 of 12101 um2 of core in 3_place.odb), target 56.0% +- 2.0
+   outline PASS slice outline 136.080 x 90.720 um, aspect 1.5000, target 1.5
+   outline PASS channel 9.984 um between u_slice0 and u_slice1, limit 10.0 um
+   outline PASS channel 9.984 um between u_slice1 and u_slice0, limit 10.0 um
+   outline PASS channel 9.984 um between u_slice2 and u_slice3, limit 10.0 um
+   outline PASS channel 9.984 um between u_slice3 and u_slice2, limit 10.0 um
+   slvt_share rob_slice: PASS 0.00% SLVT (0 of 33609 cells), limit 25.0%
+   slvt_share rob_top: PASS 0.00% SLVT (0 of 27367 cells), limit 25.0%
+   scan_shift rob_slice: PASS 4 of 4 chains flushed, longest 1607 flops
+   scan_shift rob_top: PASS 20 of 20 chains flushed, longest 1871 flops
+   reset_x: PASS RTL clean and netlist clean
+   mbist_gatesim netlist: PASS clean fail 0000000, fault fail 0002000 (bit 13 expected), done after 2720 clk cycles
+   view_arcs rob_slice SS: PASS the top's early derate 0.82 on the view against the cells' 0.95 leaves 3.3 ps at iss_data[44]
+   view_arcs rob_slice FF: PASS the top's early derate 0.82 on the view against the cells' 0.95 leaves 4.7 ps at stat_sb_used[4]
+   flat_timing func SS: PASS setup WNS 6.3 ps TNS 0.0 ps, hold WNS 33.9 ps TNS 0.0 ps, 0 slew misses, scan inputs reach 20 SI pins, each with SE at 0
+   flat_timing func FF: PASS setup WNS 218.2 ps TNS 0.0 ps, hold WNS 8.3 ps TNS 0.0 ps, 0 slew misses, scan inputs reach 20 SI pins, each with SE at 0
+   flat_timing shift SS: PASS setup WNS 683.3 ps TNS 0.0 ps, hold WNS 37.6 ps TNS 0.0 ps, 0 slew misses
+   flat_timing shift FF: PASS setup WNS 851.8 ps TNS 0.0 ps, hold WNS 11.1 ps TNS 0.0 ps, 0 slew misses
+   flat_timing mbist SS: PASS setup WNS 6.3 ps TNS 0.0 ps, hold WNS 33.9 ps TNS 0.0 ps, 0 slew misses, scan inputs reach 20 SI pins, each with SE at 0
+   flat_timing mbist FF: PASS setup WNS 218.2 ps TNS 0.0 ps, hold WNS 8.3 ps TNS 0.0 ps, 0 slew misses, scan inputs reach 20 SI pins, each with SE at 0
+     all registers of clk (6402): PASS skew 45.9 ps (limit 50), latency 219.8 to 265.7 ps, insertion 284.5 ps
+   clock_tree rob_slice func SS: PASS worst clock-pin slew 82.1 ps, skew 45.9 ps, insertion 284.5 ps
+     all registers of clk (31164): FAIL skew 82.4 ps (limit 50), latency 370.9 to 453.3 ps, insertion 485.8 ps
+     own registers of clk (5556): FAIL skew 69.1 ps (limit 50), latency 384.2 to 453.3 ps, insertion 485.8 ps
+     u_slice0 registers of clk (6402): FAIL skew 45.8 ps (limit 50), latency 375.7 to 421.5 ps, insertion 451.1 ps
+     u_slice1 registers of clk (6402): PASS skew 45.8 ps (limit 50), latency 370.9 to 416.7 ps, insertion 446.0 ps
+     u_slice2 registers of clk (6402): FAIL skew 45.8 ps (limit 50), latency 377.2 to 422.9 ps, insertion 452.6 ps
+     u_slice3 registers of clk (6402): PASS skew 45.8 ps (limit 50), latency 371.1 to 416.9 ps, insertion 446.2 ps
+   clock_tree rob_top func SS: FAIL worst clock-pin slew 139.2 ps, skew 82.4 ps, insertion 485.8 ps
+   clock_tree rob_top func FF: PASS worst clock-pin slew 108.8 ps, latency not held in this mode and corner
+   clock_tree rob_top shift SS: PASS worst clock-pin slew 139.2 ps, latency not held in this mode and corner
+   clock_tree rob_top shift FF: PASS worst clock-pin slew 108.8 ps, latency not held in this mode and corner
+   clock_tree rob_top mbist SS: PASS worst clock-pin slew 139.2 ps, latency not held in this mode and corner
+   clock_tree rob_top mbist FF: PASS worst clock-pin slew 108.8 ps, latency not held in this mode and corner
+   ir_clock_buffers rob_slice: PASS worst drop at a clock cell 0.154% of 0.7 V, limit 0.3%
+   ir_clock_buffers rob_top: PASS worst drop at a clock cell 0.813% of 0.7 V, limit 1.3%
+
+Every script passes but the flat clock tree, which reads 82.4 ps and 485.8 ps against 88.0 and
+498.5 ps on the top of de0d011. The top's own registers spread 69.1 ps (69.4 ps before), and the
+slices' registers now lie at 370.9 to 422.9 ps. Flat setup at SS is +6.3 ps, on the slice's own
+worst path as before. Flat hold at FF is +8.3 ps, the top's worst hold in its sign-off too
+(``u_attr.g_view[0].head_data[34]`` into ``u_attr.g_view[0].primitive_q[2]``).

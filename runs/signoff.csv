@@ -33,16 +33,16 @@ rob_top,bench_sb_used_max,46
 rob_top,bench_sb_used_peak,46
 rob_top,bench_virus_end_ns,6303
 rob_top,bench_virus_start_ns,4291
-rob_top,cell_area_um2,4336.59
+rob_top,cell_area_um2,4320.42
 rob_top,core_area_um2,66353.2
 rob_top,die_area_um2,66353.2
 rob_top,excepted_endpoints,1060
 rob_top,exceptions,44
-rob_top,hold_slack_ns,0.005905
+rob_top,hold_slack_ns,0.008311
 rob_top,max_delays_ns,1
 rob_top,period_ns,1
-rob_top,power_mw,82.7006
-rob_top,setup_slack_ns,0.009241
-rob_top,synth_cells,22331
+rob_top,power_mw,82.7195
+rob_top,setup_slack_ns,0.008936
+rob_top,synth_cells,22206
 rob_top,timed_endpoints,39193
-rob_top,wire_length_um,472033
+rob_top,wire_length_um,470064

@@ -185,3 +185,27 @@ open after four attempts, with this figure as the best.
    * - Top's own registers (ps)
      - 491.1 to 568.7 (77.6)
      - 395.4 to 464.8 (69.4)
+
+The top rebuilt on the RTL of be0fc77 (``top_route.rst``, signed off at ecebc76) has the same trunk
+and balancing. The balancing placed 162 delay buffers, and at the tree stage the top's registers
+sat at 371.4 to 397.6 ps against the slices' window of 371.4 to 410.5 ps on placement parasitics.
+After routing, with sign-off parasitics (own script ``clock_tree``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flat clock tree at SS, ``func``
+     - Own trunk, rebuilt top (de0d011)
+     - Own trunk, top on the mended RTL (ecebc76)
+   * - Skew, insertion (ps)
+     - 88.0, 498.5
+     - 82.4, 485.8
+   * - Slices' registers (ps)
+     - 376.8 to 429.0
+     - 370.9 to 422.9
+   * - Top's own registers (ps)
+     - 395.4 to 464.8 (69.4)
+     - 384.2 to 453.3 (69.1)
+
+The spread of the top's own registers after routing is the same as before, so the gap to the
+targets has the same cause. A post-route balancing of the top's tree was not tried.
