@@ -194,3 +194,48 @@ Against the hand-off at f9a29c5: the slice's GDS, LEF, netlist, Liberty views an
 files. Its SPEF differs only in its date line, since sign-off extracted the slice again at de0d011. Every top file but the LEF differs, since the top was placed and routed
 again. The top's LEF is the same file, as the die and pins did not move. These views are not a
 release: they were built from the clone's databases, not by ``make signoff`` from a clean clone.
+
+Hand-off at ecebc76 (the top rebuilt on the mended RTL)
+-------------------------------------------------------
+
+After the top was rebuilt from synthesis on the RTL of be0fc77 and the slice was rebuilt from a
+clean checkout (``top_route.rst``), ``make handoff`` ran in the clone at ecebc76, after both
+levels' ``--record`` runs and the own scripts there. The local changes in the manifest's checkout
+line are ``runs/signoff.csv``, which the ``--record`` runs wrote, and the IR reports and pictures
+that ``make ir-reports``, ``make top-picture`` and ``make top-route-picture`` wrote::
+
+   rob_top.gds: top cell rob_top, 282.150 x 235.170 um, rob_slice placed 4 times
+   rob_slice.gds: top cell rob_slice, 136.080 x 90.720 um
+   checkout ecebc76 with local changes
+   04e7287297a7ca3403e3da0462524fbb2850215d3a776f6fe692c7923f2d0453  rob_top/rob_top.gds
+   1e9b3b956d2cb8e0c79de69126bd6c342f0f96fec659289a89fad982a62f7c42  rob_top/rob_top.lef
+   59b8a41c1f6b71aafccac7125eabb8e5193d7e5110e3c5795e889d7d7b712630  rob_top/rob_top.v
+   19a78fbe607e55da3c926a9944339ecc3591ed00fa12fc7cf8a954110b0634c8  rob_top/rob_top_FF.lib
+   6cd2762a2a6aa047aab169cdfc51a0dd74893970aa75e98b74cfb4bd662c890f  rob_top/rob_top_FF.spef
+   d19d4abd48280edde8d874cc2c4c166d09017ccf64d533b1fd0b3c3c1e335d95  rob_top/rob_top_SS.lib
+   6cd2762a2a6aa047aab169cdfc51a0dd74893970aa75e98b74cfb4bd662c890f  rob_top/rob_top_SS.spef
+   5fa3f84b1791f943b1132b4f8b9ad2d41182663f00d6acbf5a5e341a0b17d1ef  rob_top/rob_top_TT.lib
+   6cd2762a2a6aa047aab169cdfc51a0dd74893970aa75e98b74cfb4bd662c890f  rob_top/rob_top_TT.spef
+   7a0c6c305b09045af4e54fd0914008b14762269fa539d9eddcf508d7095256b1  rob_top/rob_top_func.sdc
+   7a0c6c305b09045af4e54fd0914008b14762269fa539d9eddcf508d7095256b1  rob_top/rob_top_mbist.sdc
+   d98470ce9df96639ef6594e4614cee42cc6b242c3f5b8a3e5bed5016fac4b527  rob_top/rob_top_shift.sdc
+   0f0ec2277248aa36d0bcaaa5a05052225386267fb0316a9dff1d48933bebb213  rob_slice/rob_slice.gds
+   6a15e30660a34163bc21d7a074ccfb4bf8976da9483bc1854ef9dd2a408f27af  rob_slice/rob_slice.lef
+   71ea6039697f7ffe8d30dbca4707408f925319fc4802972eb5a2b7b4fce9048e  rob_slice/rob_slice.v
+   6c916424d977e03e15247709d84213e6608495797fa90d8c3e8159d63b2bf0a6  rob_slice/rob_slice_FF.lib
+   594273892da2bcb056fa5e1314b5669c318f863c9da5932516be2ae80539cb25  rob_slice/rob_slice_FF.spef
+   0be77d5e9a7185cc5f09b9744cf7cab1c061799fa8b37833773c21be496659cf  rob_slice/rob_slice_SS.lib
+   594273892da2bcb056fa5e1314b5669c318f863c9da5932516be2ae80539cb25  rob_slice/rob_slice_SS.spef
+   ed1345ac9a8658f6d364eba81a8ca15d351c9c17dd91209b9e2df7eb1ba5af05  rob_slice/rob_slice_TT.lib
+   594273892da2bcb056fa5e1314b5669c318f863c9da5932516be2ae80539cb25  rob_slice/rob_slice_TT.spef
+   70c72ad0da3bf9df4b270a9a2986493ba3fac58b008e0b744111a363a1e3a2df  rob_slice/rob_slice_func.sdc
+   70c72ad0da3bf9df4b270a9a2986493ba3fac58b008e0b744111a363a1e3a2df  rob_slice/rob_slice_mbist.sdc
+   5738387d6cdfb13f643511d4c5b87408f17da39a1daf9b4669bd4bd76b57de38  rob_slice/rob_slice_shift.sdc
+
+Against the hand-off at de0d011: the slice's LEF, netlist, Liberty views and SDCs are the same
+files. Its SPEF differs, and so does its GDS. The SPEF was extracted again by this sign-off run,
+and the GDS was written again by the rebuild; the earlier files are gone, so the differences were
+not read, and the layout they hold was not compared beyond the equal netlist, views and sign-off
+figures. Every top file but the LEF differs, since the top was synthesized, placed and routed
+again. These views are not a release: they were built from the clone's databases, not by ``make
+signoff`` from a clean clone.

@@ -31,8 +31,8 @@ included, and an early derate of 0.82 on the slices' timing views, whose clock-t
 up to 12.7% above the earliest arrival (`runs/slice_interface.rst`).
 
 One target stays open, which only the project's own scripts measure: the flat clock tree (skew
-82.4 ps and insertion 485.8 ps against 50 and 450 ps at ecebc76; 88.0 and 498.5 ps on the top of de0d011; four attempts, `runs/top_clock_tree.rst`,
-in `signoff/pending`). The design is therefore not signed off. Flat timing of both levels read
+82.4 ps and insertion 485.8 ps against 50 and 450 ps at ecebc76, 88.0 and 498.5 ps on the top of
+de0d011; four attempts, `runs/top_clock_tree.rst`, in `signoff/pending`). The design is therefore not signed off. Flat timing of both levels read
 together passes in every mode and corner (setup +6.3 ps at SS, hold +8.3 ps at FF).
 
 Release 1.0 is commit 9788c85 (`runs/release.rst`). `make signoff` from a clean clone of it, with no
@@ -55,7 +55,7 @@ The figures below come from the runs and commits named in each row.
 | Random view mix on the returns | reported | 2.84 returns a cycle | bench `random`, 24238fe |
 | Testbench, RTL | every run passes | passes at both levels (14 and 17 items; the top's 12 runs include power-up from random starts and MBIST status across `rst_n`) | both levels' sign-off runs, ecebc76 |
 | Landing checks | about 20 minutes | passed in 10 minutes in a clean clone with an empty HOME (4 passed, 0 failed, the ECO's judgement cases of `tests/cases/eco_judge.tcl` among them); also at 7ad8896 and de0d011; with 3 groups at b07cd2a, 83a2f33, ed4b44c, ac11002, 34cf563 and e2d5d13, and at 9788c85, release 1.0, in 13 minutes | `bash .ci/run`, 3ee44d5 |
-| Register port after power-up | `rp_ack` within the interface's bound, from any start state and reset order | bounded proof from every start state in three reset orders, latest answer 44.5 ns after `rp_rst_n` rises; 4,016 forced and random power-ups simulated; all fail on the RTL before be0fc77 | `make formal`, `make powerup` and `bash .ci/run`, 373d962 (`runs/regs_powerup.rst`) |
+| Register port after power-up | `rp_ack` within the interface's bound, from any start state and reset order | bounded proof from every start state in three reset orders, latest answer 44.5 ns after `rp_rst_n` rises; 4,016 forced and random power-ups pass; on the RTL before be0fc77 two of the three orders and 22 power-ups fail | `make formal`, `make powerup` and `bash .ci/run`, 373d962 (`runs/regs_powerup.rst`) |
 | Coverage, lines and branches | at least 90% each | 99.3% and 99.3% in the slice; 99.7% and 96.4% at the top | both levels' sign-off runs, ecebc76 |
 | Mutants | 26 of 30, 14 of 20 in control | 100% and 100% in control at both levels | both levels' sign-off runs, ecebc76 |
 | Protocol models | no error, under 5 minutes each | 732,584 and 475,012 states, no error | `make model`, 9d40d27 |
