@@ -23,7 +23,8 @@ thresholds, gives drivers of slew misses more strength and routes the whole top 
 (`runs/top_route.rst`). Power and IR drop are taken over the workload's steady window, the power
 virus. Both runs were made in a clone, where `lock` has no locked limits to compare and is not
 applicable; `--only lock` in the working checkout, which has them, passes at both levels
-(ecebc76).
+(ecebc76). `signoff run --release`, whose bars leave nothing open and compare the figures with the
+record, also passes at both levels on these databases at ecebc76 (records 25 of 25 and 26 of 26).
 
 The RTL is frozen at commit be0fc77 (`doc/spec.rst`, RTL freeze). The top is held to tighter
 constraints than the stock flow's: every pin at the cells' 320 ps slew limit, the slices' inputs
