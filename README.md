@@ -55,7 +55,7 @@ The figures below come from the runs and commits named in each row.
 | Scoreboard depth and occupancy | 51 to 64 entries, nearest the planned size | 51 entries; occupancy 48 cycles, peak 46 held | bench `workload`, 24238fe |
 | Random view mix on the returns | reported | 2.84 returns a cycle | bench `random`, 24238fe |
 | Testbench, RTL | every run passes | passes at both levels (14 and 17 items; the top's 12 runs include power-up from random starts and MBIST status across `rst_n`) | both levels' sign-off runs, ecebc76 |
-| Landing checks | about 20 minutes | passed in 13 minutes in a clean clone with an empty HOME (6 passed, 0 failed: function at both levels, the flow, the ECO's judgement cases, the register port's power-up proof and its power-up simulations); also at 373d962 (66 minutes at low priority beside two detailed routes); with 4 groups at 3ee44d5, 7ad8896 and de0d011, and at 9788c85, release 1.0, in 13 minutes | `bash .ci/run`, 08c7809 |
+| Landing checks | about 20 minutes | passed in 12 minutes in a clean clone with an empty HOME (6 passed, 0 failed: function at both levels, the flow, the ECO's judgement cases, the register port's power-up proof and its power-up simulations); also at 08c7809 in 13 minutes and at 373d962 (66 minutes at low priority beside two detailed routes); with 4 groups at 3ee44d5, 7ad8896 and de0d011, and at 9788c85, release 1.0, in 13 minutes | `bash .ci/run`, fb0af4e |
 | Register port after power-up | `rp_ack` within the interface's bound, from any start state and reset order | bounded proof from every start state in three reset orders, latest answer 44.5 ns after `rp_rst_n` rises; 4,016 forced and random power-ups pass; on the RTL before be0fc77 two of the three orders and 22 power-ups fail | `make formal`, `make powerup` and `bash .ci/run`, 373d962 (`runs/regs_powerup.rst`) |
 | Coverage, lines and branches | at least 90% each | 99.3% and 99.3% in the slice; 99.7% and 96.4% at the top | both levels' sign-off runs, ecebc76 |
 | Mutants | 26 of 30, 14 of 20 in control | 100% and 100% in control at both levels | both levels' sign-off runs, ecebc76 |
