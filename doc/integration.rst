@@ -152,9 +152,8 @@ scan shift, in which ``clk`` and ``rp_clk`` run at 100 MHz. Modes, periods and u
 those of BATUQUE-ROB specification, Clocks, modes and resets.
 
 The ``clk`` port drives a trunk of placed buffers to a root midway between the four slices'
-``clk`` pins, and the top's own tree grows from a feed beside the root. On the final databases at
-SS the slices' registers are clocked 370.9 to 422.9 ps after the ``clk`` port and the top's own
-384.2 to 453.3 ps (see Top slack at the slice ports and flat timing).
+``clk`` pins. The arrival times at the slices' and the top's registers are given in Top slack at
+the slice ports and flat timing.
 
 The resets are ``rst_n`` (``clk``), ``rp_rst_n`` (``rp_clk``) and ``trst_n`` (``tck``). Their
 minimum lengths are those of BATUQUE-ROB interface, Resets, and are derived in BATUQUE-ROB
